@@ -1,0 +1,176 @@
+========================
+garua-rtmr Design Review
+========================
+
+The plan was reviewed against the requirements before any design work. Each
+finding was shown with a concrete failing case, and the plan was changed as
+the table states. The tests and runs named are those of the specification,
+section Test plan.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane 0 locks at codeword 10 and lane 1 at codeword 14, with ordered
+       sets in codewords 12, 16 and 20. Lane 0 tags codeword 16 as 1 and lane
+       1 as 0, so every later adjustment lands one ordered set apart. One
+       uncorrectable codeword that hides an ordered set on one lane does the
+       same.
+     - serious
+     - The arbiter pairs requests inside a lane-skew window and issues its own
+       tag. A poisoned codeword also makes a request and is adjusted at a
+       fixed place. An unpaired request is counted and the lanes go solo
+       until both present an ordered set inside one window.
+     - pair protocol model check, runs pair_skew and poison
+   * - R2
+     - Arriving sets of 4 SKP symbols with a floor of 4 leave nothing to
+       delete. At a mean difference of 2,700 ppm the 32 words above target
+       fill in about 12 us.
+     - serious
+     - Arriving sets carry 8 to 16 SKP, sent sets 4 to 20, and one set gains
+       or loses up to 4, which covers the 3.3 bytes needed at 5,200 ppm.
+     - run skp_range
+   * - R3
+     - Ordered sets in consecutive codewords, 62 bytes apart, land in one
+       output codeword whenever the realignment offset is 31 to 100 bytes,
+       and one descriptor cannot describe both.
+     - serious
+     - Runs start at least 290 payload bytes apart, and a run that crosses a
+       boundary is described in each codeword by its own part.
+     - run offsets
+   * - R4
+     - At byte offset 1 a cycle that sends 5 bytes and deletes 4 moves the
+       read pointer from word 5 to 7, two Gray bits at once, and the receive
+       side can sample word 4.
+     - minor
+     - The read side crosses back a released word pointer that steps at most
+       one word a cycle.
+     - run offsets, crossings check
+   * - R5
+     - With the write pointer at 100 and the read pointer at 68, a PHY reset
+       clears the Gray pointer in one edge and the transmit side can decode
+       27, an occupancy of 87. With the recovered clock stopped no receive
+       flip-flop changes at all.
+     - serious
+     - The receive reset is synchronized to ``tx_clk`` with asynchronous
+       assertion and stops the transmit side's use of the pointer and marks.
+       Only the restart handshake clears the pointers.
+     - run rx_reset, crossings check
+   * - R6
+     - With slice 2's receive side in reset, a write of a receive-side control
+       waits for an acknowledge that never comes and blocks the register path
+       for every slice. Without the wait, the reset clears the receive copy
+       while a read returns the written value.
+     - serious
+     - Receive-side controls live in transmit-domain registers and reach the
+       receive side as levels. Every access completes on the transmit clock,
+       and status reads during the reset return defined values with
+       ``STATUS.rx_in_reset`` set.
+     - run rx_reset
+   * - R7
+     - After loss of framing the buffer drains, and on re-lock the transmit
+       side reads about 3 words behind the writer, so a mark is seen too late
+       for a decision in cycle 3.
+     - serious
+     - Loss of framing, overflow and underflow start the same restart as a
+       reset, and the lane rejoins its pair as in R1.
+     - run framing
+   * - R8
+     - With ``LOG_DEPTH`` = 24 a Gray log pointer wraps from 23 to 0 with
+       three bits changing.
+     - minor
+     - The log is kept on the transmit clock and each record crosses through
+       a handshake, at most one per codeword, so any depth in range works.
+     - crossings check, runs workload and registers
+   * - R9
+     - With the stated channels the slices need 366 um of height against the
+       die's 330 um, or are cut to 30 um, below the 31 um that the 64x64
+       macro needs.
+     - serious
+     - The channel budget is stated (12 um north band, 6 um pair channels,
+       2 um between pairs, 5 um side strips), giving slices near
+       207 x 35 um and a die near 218 x 327 um.
+     - floorplan check on the trial placement
+   * - R10
+     - Beside a 28 um macro in a 31 to 33 um slice only 3 to 5 um of M2 and
+       M4 remain for about 120 east-going receive nets.
+     - serious
+     - The correction buffer stands flush against the receive edge with its
+       pins facing east, and the receive pins sit in the free band beside it.
+     - trial placement and early global route, congestion map
+   * - R11
+     - The slice's analysis feeds its whole M5 pins and the top's stops at the
+       via stacks, so the drop along the M5 straps is counted nowhere. One
+       strap over the 64x64 fed only at its ends drops about 48 mV.
+     - serious
+     - The slice's analysis is fed where the top's M6 straps land on its M5
+       straps.
+     - IR drop at the slice with those feed points, and at the top
+   * - R12
+     - The kit's SRAM Liberty gives 1.345 pJ on every clock edge and 129 uW
+       of leakage, about 5.5 mW per macro at 1 GHz, which the estimates
+       would be added to.
+     - serious
+     - The flow and sign-off read run-time Liberty copies with that power
+       removed, and only the estimates are added.
+     - slice power, which must show 5.5 mW of macro power
+   * - R13
+     - Each SRAM input needs two to five hold buffers at the fast corner,
+       340 to 850 cells per slice, which a synthesis count leaves out.
+     - minor
+     - ``LOG_DEPTH`` is set against the placed count, with the growth seen in
+       trial placement.
+     - cell count in the trial placement's run record
+
+A later review of the plan gave four more cases.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An uncorrectable codeword without an ordered set on one lane made a
+       request that left the pair unpaired and could shift one lane by the
+       adjustment.
+     - serious
+     - Only a verified ordered set starts a decision. A poisoned codeword
+       only offers its fixed place near its end, and the offer expires
+       silently.
+     - run poison: an uncorrectable codeword without an ordered set on one
+       lane, checking both lanes' byte counts and that the pair stays
+   * - S2
+     - The receive reset was asserted asynchronously into running transmit
+       logic through the synchronizer.
+     - serious
+     - Two more transmit flip-flops follow the reset synchronizer before any
+       use, and only the restart handshake clears the write pointer and the
+       marks.
+     - run rx_reset at several phases against ``tx_clk``, crossings check
+   * - S3
+     - Waiting for the second lane's request would break the 5-cycle
+       decision bound.
+     - serious
+     - The decision for both lanes is made at the first verified ordered-set
+       request and sent to both. The window only matches it to the later
+       lane.
+     - run pair_skew with lanes skewed inside the window, compensation
+       latency check
+   * - S4
+     - An ordered set running from a good codeword into a poisoned one was
+       adjusted by fewer symbols on that lane.
+     - serious
+     - The remainder is applied at the poisoned codeword's fixed place, and
+       both parts count as one adjustment.
+     - run poison: a run from payload byte 144 with the next codeword
+       uncorrectable on one lane, for insert and delete

@@ -1,0 +1,726 @@
+============================
+Port and Register Interface
+============================
+
+Slice ports
+===========
+
+``rtmr_slice`` has one parameter, ``LOG_DEPTH`` (8 to 32, default 16), the
+number of correction log entries. The edges named are those of the slice's own
+frame. Cycles are ``tx_clk`` cycles unless another clock is named. The line
+format and the protocols behind these ports are given in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 54
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - recovered receive clock, west edge
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - none
+     - receive reset, active low, asynchronous (``rst_n`` AND the PHY reset)
+   * - ``rx_data``
+     - in
+     - 40
+     - ``rx_clk``
+     - received word, bit 0 first on the line
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock, middle of the pair edge
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - ``tx_clk``
+     - transmit reset, active low, synchronous
+   * - ``tx_data``
+     - out
+     - 40
+     - ``tx_clk``
+     - sent word, east edge
+   * - ``reg_req_valid``
+     - in
+     - 1
+     - ``tx_clk``
+     - register request, one-cycle pulse
+   * - ``reg_req_write``
+     - in
+     - 1
+     - ``tx_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_req_addr``
+     - in
+     - 6
+     - ``tx_clk``
+     - register word address
+   * - ``reg_req_wdata``
+     - in
+     - 32
+     - ``tx_clk``
+     - write data
+   * - ``reg_rsp_valid``
+     - out
+     - 1
+     - ``tx_clk``
+     - response, one-cycle pulse exactly 2 cycles after the request
+   * - ``reg_rsp_rdata``
+     - out
+     - 32
+     - ``tx_clk``
+     - read data, 0 for a write and 0 while ``reg_rsp_valid`` is 0
+   * - ``comp_req_valid``
+     - out
+     - 1
+     - ``tx_clk``
+     - compensation request, one-cycle pulse
+   * - ``comp_req_poison``
+     - out
+     - 1
+     - ``tx_clk``
+     - with the request, 1 for a poison mark and 0 for an OS mark
+   * - ``comp_err``
+     - out
+     - 8
+     - ``tx_clk``
+     - occupancy minus target in words, two's complement, every cycle
+   * - ``comp_active``
+     - out
+     - 1
+     - ``tx_clk``
+     - level, the lane is in RUN
+   * - ``comp_dec_valid``
+     - in
+     - 1
+     - ``tx_clk``
+     - decision, one-cycle pulse
+   * - ``comp_dec_adj``
+     - in
+     - 4
+     - ``tx_clk``
+     - adjustment, two's complement, -4 to +4, positive for an insert
+   * - ``comp_dec_tag``
+     - in
+     - 2
+     - ``tx_clk``
+     - tag of the decision
+   * - ``comp_rsp_valid``
+     - in
+     - 1
+     - ``tx_clk``
+     - response to the oldest request without one, one-cycle pulse
+   * - ``comp_rsp_apply``
+     - in
+     - 1
+     - ``tx_clk``
+     - 1 to apply the decision with ``comp_rsp_tag``, 0 for no adjustment
+   * - ``comp_rsp_tag``
+     - in
+     - 2
+     - ``tx_clk``
+     - tag of the decision to apply
+   * - ``stat_lane_up``
+     - out
+     - 1
+     - ``tx_clk``
+     - level, the lane is in RUN and its receive side is locked
+   * - ``stat_event``
+     - out
+     - 3
+     - ``tx_clk``
+     - one-cycle pulses: bit 0 framing lost, bit 1 uncorrectable codeword,
+       bit 2 overflow or underflow
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in ``shift``, selects the raw resets at the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 2
+     -
+     - chain inputs, bit 0 receive chain, bit 1 transmit chain
+   * - ``scan_out``
+     - out
+     - 2
+     -
+     - chain outputs, same order
+
+``rx_data`` is ignored while the receive side is in reset. While ``tx_rst_n``
+is low the slice ignores ``reg_req_valid``, ``comp_dec_valid`` and
+``comp_rsp_valid``, and every transmit-domain output is 0. ``comp_err`` has a
+meaning only while ``comp_active`` is 1.
+
+Top ports
+=========
+
+LN is the link and lane, one of 00, 01, 10 and 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 16 50
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``a_rx_clk_LN``
+     - in
+     - 1
+     -
+     - side A recovered clock of slice 4L+N, west edge
+   * - ``a_rx_rst_n_LN``
+     - in
+     - 1
+     - none
+     - side A PHY reset of slice 4L+N, active low, asynchronous
+   * - ``a_rx_data_LN``
+     - in
+     - 40
+     - ``a_rx_clk_LN``
+     - data received by slice 4L+N
+   * - ``a_tx_data_LN``
+     - out
+     - 40
+     - ``tx_clk``
+     - data sent by slice 4L+2+N, west edge
+   * - ``b_rx_clk_LN``
+     - in
+     - 1
+     -
+     - side B recovered clock of slice 4L+2+N, east edge
+   * - ``b_rx_rst_n_LN``
+     - in
+     - 1
+     - none
+     - side B PHY reset of slice 4L+2+N, active low, asynchronous
+   * - ``b_rx_data_LN``
+     - in
+     - 40
+     - ``b_rx_clk_LN``
+     - data received by slice 4L+2+N
+   * - ``b_tx_data_LN``
+     - out
+     - 40
+     - ``tx_clk``
+     - data sent by slice 4L+N, east edge
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - ``tx_clk``
+     - configuration stream in, valid
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ``tx_clk``
+     - configuration stream in, ready, 0 in reset
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - ``tx_clk``
+     - configuration stream in, data
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - ``tx_clk``
+     - response stream out, valid
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ``tx_clk``
+     - response stream out, ready
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - ``tx_clk``
+     - response stream out, data
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock from the retimer PLL, north edge
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - reset of the whole engine, active low, asynchronous
+   * - ``stat_irq``
+     - out
+     - 1
+     - ``tx_clk``
+     - interrupt, OR of ``EVENT_SUMMARY`` AND ``IRQ_MASK``, registered
+   * - ``stat_lane_up``
+     - out
+     - 8
+     - ``tx_clk``
+     - bit k is slice k's ``stat_lane_up``, as in ``LANE_UP``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, south edge
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, south edge
+   * - ``scan_in``
+     - in
+     - 12
+     -
+     - chain inputs, south edge
+   * - ``scan_out``
+     - out
+     - 12
+     -
+     - chain outputs, south edge
+
+Chain k (0 to 7) is slice k's receive chain, and chain 8+p the transmit
+chains of slices 2p and 2p+1 with the flip-flops of pair channel p.
+
+Slice register port
+===================
+
+A request is at the slice pins in cycle t. Cycle t+1 is its access cycle. A
+read returns the register values of that cycle, so it sees the value before
+any update made at the end of it. A write takes effect at the end of the access
+cycle. The response is at the pins in cycle t+2. The slice can take a request
+in every cycle, but the register path keeps at most one outstanding.
+
+Slice registers
+===============
+
+Bits that no field names read 0 and ignore writes. Addresses not listed read
+0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 18 14 40
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x534C0001
+     - identification
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x00000425
+     - see below
+   * - 0x02
+     - ``EB_TARGET``
+     - RW
+     - 0x00000020
+     - bits 5:0 target occupancy in words. A write stores bits 5:0 of the
+       data clamped to 16 to 48.
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - follows the hardware
+     - see below
+   * - 0x04
+     - ``EVENTS``
+     - W1C, sticky
+     - 0
+     - see below
+   * - 0x05
+     - ``CNT_CORRECTED``
+     - RO, a write clears
+     - 0
+     - bits 15:0 corrected codewords, saturating
+   * - 0x06
+     - ``CNT_UNCORRECTABLE``
+     - RO, a write clears
+     - 0
+     - bits 15:0 uncorrectable codewords, saturating
+   * - 0x07
+     - ``CNT_SKP_INSERTED``
+     - RO, a write clears
+     - 0
+     - bits 15:0 SKP symbols inserted, saturating
+   * - 0x08
+     - ``CNT_SKP_DELETED``
+     - RO, a write clears
+     - 0
+     - bits 15:0 SKP symbols deleted, saturating
+   * - 0x09
+     - ``CNT_RESTARTS``
+     - RO, a write clears
+     - 0
+     - bits 15:0 restarts begun in FILL or RUN, saturating
+   * - 0x0A
+     - ``CNT_CODEWORDS``
+     - RO, a write clears
+     - 0
+     - bits 31:0 codewords processed by the receive side, idle ones
+       included, wrapping
+   * - 0x10
+     - ``LOG_STATUS``
+     - RO
+     - 0
+     - bits 5:0 entries held
+   * - 0x11
+     - ``LOG_DATA``
+     - RO, a read pops
+     - 0
+     - see below
+
+A write to a counter clears it whatever the data. Saturating counters stop at
+0xFFFF.
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - ``lane_enable``
+     - 1
+     - 0 starts a restart and holds the lane in FLUSH, sending idle codewords
+   * - 1
+     - ``restart``
+     - 0
+     - writing 1 starts a restart, reads 0
+   * - 2
+     - ``correct_en``
+     - 1
+     - receive side, 0 makes every codeword with a non-zero syndrome
+       uncorrectable
+   * - 5:4
+     - ``confirm_count``
+     - 2
+     - receive side, CONFIRM_COUNT, 0 acts as 1 and reads 0
+   * - 10:8
+     - ``loss_limit``
+     - 4
+     - receive side, LOSS_LIMIT, 0 acts as 1 and reads 0
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - ``rx_in_reset``
+     - the receive side is in reset, as seen on the transmit side
+   * - 1
+     - ``locked``
+     - the receive side is LOCKED, 0 while ``rx_in_reset`` is 1
+   * - 2
+     - ``running``
+     - the lane is in RUN
+   * - 3
+     - ``restarting``
+     - the lane is in FLUSH, CLEAR or FILL
+   * - 14:8
+     - ``occupancy``
+     - elastic buffer occupancy in words, 0 to 64
+
+.. list-table:: EVENTS
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Field
+     - Set by
+   * - 0
+     - ``framing_lost``
+     - loss of framing (not by a receive reset)
+   * - 1
+     - ``uncorrectable``
+     - an uncorrectable codeword
+   * - 2
+     - ``overflow``
+     - occupancy of 60 words or more
+   * - 3
+     - ``underflow``
+     - occupancy of 8 words or fewer in RUN, or a request without a response
+       when its place reaches the shifter
+   * - 4
+     - ``corrected``
+     - a corrected codeword
+   * - 5
+     - ``log_overflow``
+     - a corrected codeword that found the log full
+
+.. list-table:: LOG_DATA
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bits
+     - Field
+     - Function
+   * - 31
+     - ``valid``
+     - 1 when an entry is returned, the whole register reads 0 when the log
+       is empty
+   * - 30:16
+     - ``codeword``
+     - codeword number
+   * - 15:8
+     - ``symbol``
+     - symbol index of the corrected symbol (154 to 0)
+   * - 7:0
+     - ``value``
+     - error value e that was XORed into the symbol
+
+Only corrected codewords make log entries, at most one per codeword. The log
+holds ``LOG_DEPTH`` entries and returns them oldest first. A read of
+``LOG_DATA`` returns the oldest entry and removes it.
+
+Top registers
+=============
+
+The top's registers are addressed with target 0xF. Bits and addresses not
+listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 12 40
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x52544D52
+     - identification
+   * - 0x01
+     - ``COMP_CTRL``
+     - RW
+     - 0x00000118
+     - bits 3:0 ``window`` W in cycles (0 acts as 1 and reads 0), bits 6:4
+       ``band`` in words, bit 8 ``enable`` (0 forces adj = 0)
+   * - 0x02
+     - ``EVENT_SUMMARY``
+     - RO
+     - 0
+     - bit k (0 to 7) is the OR of ``EVENT_k``, bit 8+p is 1 while
+       ``UNPAIRED_p`` is non-zero
+   * - 0x03
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - bits 11:0, same layout as ``EVENT_SUMMARY``
+   * - 0x04
+     - ``LANE_UP``
+     - RO
+     - 0
+     - bit k is slice k's ``stat_lane_up``
+   * - 0x08 to 0x0F
+     - ``EVENT_k``
+     - W1C, sticky
+     - 0
+     - slice k = address - 8: bit 0 framing lost, bit 1 uncorrectable
+       codeword, bit 2 overflow or underflow
+   * - 0x10 to 0x13
+     - ``UNPAIRED_p``
+     - RO, a write clears
+     - 0
+     - pair p = address - 0x10: bits 15:0 unpaired events, saturating
+
+``stat_irq`` is the OR of ``EVENT_SUMMARY`` AND ``IRQ_MASK``, registered, so
+it follows a change of either one cycle later.
+
+Configuration packets
+=====================
+
+Packets arrive on ``cfg_in`` and responses leave on ``cfg_out``. Both are
+32-bit valid/ready streams on ``tx_clk``. A word moves in a cycle in which
+valid and ready are both 1. ``cfg_out_valid`` and ``cfg_out_data`` hold until
+the word is taken, and ``cfg_in_ready`` can be 0 in any cycle.
+
+============ =========== ============================================================
+Header bits  Field       Values
+============ =========== ============================================================
+31:28        op          0x1 write, 0x2 read, 0x5 write and 0x6 read at a fixed address
+27:24        target      0 to 7 slice, 0x8 all slices (writes only), 0xF top
+23:16        address     first register address
+15:8         count       number of registers, 1 to 16
+7:0          sequence    returned in the response
+============ =========== ============================================================
+
+A write header is followed by count data words. Word i goes to address + i
+(modulo 256), or to the address itself for the fixed-address forms, which suit
+repeated reads of ``LOG_DATA``. A slice has 6-bit addresses, so slice addresses
+0x40 to 0xFF are unmapped.
+
+The response header is the request header with bits 27:24 replaced by the
+status. A good read's header is followed by count data words in access order.
+
+====== ============== ====================================== ===================
+Status Meaning        Words consumed                         Words returned
+====== ============== ====================================== ===================
+0      ok             header and count data words of a write header and read data
+1      bad op         header                                 header
+2      bad target     header and count data words of a write header
+3      bad count      header and count data words of a write header
+4      broadcast read header                                 header
+====== ============== ====================================== ===================
+
+A bad count is 0 or more than 16, and a count of 0 carries no data words. The
+status is the first of 1, 2, 3 and 4 that applies. Packets are handled one at a
+time and answered in the order received. A write's response is sent after its
+last register write has completed, so a later packet sees every write of an
+earlier one.
+
+Register path
+=============
+
+The decoder sends one register request at a time through a registered hop
+stage in each pair channel to a slice's register port, and waits for the
+response. A broadcast write reaches all eight slices in the same cycle and
+completes when all eight have responded. Every access completes on the
+transmit clock, also to a slice whose receive side is in reset, so the path
+never waits on a receive clock. The time from a packet to its access cycle is
+not fixed at the ports. A testbench that cannot place an event against an
+access cycle must accept the outcome of either order.
+
+Compensation port
+=================
+
+The protocol is given in the specification, section Pair compensation. At the
+slice pins:
+
+* ``comp_req_valid`` is a one-cycle pulse, with ``comp_req_poison`` valid in
+  the same cycle. A slice sends at most one request a cycle and only while
+  ``comp_active`` is 1.
+* ``comp_err`` is valid in every cycle. A decision uses the value of both lanes
+  in the cycle of the deciding request.
+* ``comp_dec_*`` and ``comp_rsp_*`` for a request in cycle t are at the slice
+  pins in cycle t+2 and are registered by the slice at the end of that cycle.
+  The outcome of a window opened in cycle t that ends unmatched is at the pins
+  in cycle t+W+2.
+* A paired decision reaches both slices of the pair in the same cycle. A solo
+  decision reaches one.
+* ``comp_dec_valid`` and ``comp_rsp_valid`` can be 1 in the same cycle. The
+  decision is then stored before the response binds its tag.
+* ``comp_active`` is a level that rises when the lane enters RUN and falls when
+  it leaves RUN.
+
+Status port
+===========
+
+``stat_lane_up`` is 1 while the lane is in RUN and its receive side is locked.
+``stat_event`` carries one-cycle pulses, one for each event. At the top each
+slice's status passes a register stage in its pair channel, then sets the bits
+of ``EVENT_k`` and drives ``LANE_UP`` and ``stat_lane_up``.
+
+Where requests meet
+===================
+
+Two register accesses never meet, because the path carries one at a time.
+"One cycle" below means the access cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - Counter write and increment in one cycle (slice counters,
+       ``UNPAIRED_p``)
+     - The clear wins and the counter reads 0 afterwards.
+   * - W1C of a bit and its hardware set in one cycle (``EVENTS``,
+       ``EVENT_k``)
+     - The set wins and the bit stays 1. Other bits written with 1 are
+       cleared.
+   * - Read of a register that hardware updates in the same cycle
+     - The read returns the value before the update.
+   * - ``LOG_DATA`` read and a new entry in one cycle
+     - Both happen. The read returns the oldest entry, or 0 if the log was
+       empty, and the new entry is kept.
+   * - New entry to a full log
+     - The entry is dropped and ``EVENTS.log_overflow`` is set, unless a read
+       of ``LOG_DATA`` pops in the same cycle, in which case it is kept.
+   * - ``CTRL.restart`` write and a hardware restart cause in one cycle
+     - One restart, counted once.
+   * - ``CTRL.restart`` write during FLUSH or FILL
+     - The sequence starts again from FLUSH. It is counted when it begins in
+       FILL.
+   * - ``CTRL`` or ``EB_TARGET`` write
+     - Hardware never updates these registers, so the order is free. A new
+       target applies from the next cycle, to FILL and to ``comp_err``.
+   * - ``COMP_CTRL`` write while a window is open
+     - The open window keeps its length. Band and enable apply to decisions
+       made after the access cycle.
+   * - ``IRQ_MASK`` write and an event in one cycle
+     - The order is free, and ``stat_irq`` follows both one cycle later.
+   * - Broadcast write
+     - It reaches every slice in the same cycle, and each slice resolves its
+       own cases as above.
+   * - Any access to a slice whose receive side is in reset
+     - It completes normally. A write to a receive-side field of ``CTRL`` is
+       stored and reaches the receive side when it leaves reset.
+       ``STATUS.rx_in_reset`` reads 1, ``STATUS.locked`` 0, and every other
+       field and register reads as held.
+   * - Write to a read-only register or unmapped address
+     - Ignored, status 0.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - While asserted
+     - First cycles after it ends
+   * - ``rst_n``
+     - ``cfg_in_ready``, ``cfg_out_valid``, ``stat_irq``, ``stat_lane_up``
+       and every ``*_tx_data`` are 0 from the 3rd ``tx_clk`` edge after
+       ``rst_n`` falls. A packet in progress when ``rst_n`` falls is dropped
+       without a response.
+     - The top leaves reset at the 4th or 5th ``tx_clk`` rising edge after
+       ``rst_n`` rises (two synchronizer stages and two pipeline stages), in
+       the same cycle in the decoder and every slice. ``cfg_in_ready`` may
+       rise from the next cycle. A packet presented from the first cycle after
+       ``rst_n`` rises is taken then and completes with reset values. Every lane sends its first
+       alignment word in the same cycle and idle codewords until it is in RUN.
+   * - PHY reset of one lane
+     - The lane's transmit side restarts and sends idle codewords from the next
+       codeword boundary. ``STATUS.rx_in_reset`` reads 1 from the 3rd
+       ``tx_clk`` edge after the reset falls, and an earlier access cycle may
+       still read 0. Register accesses complete
+       normally. The other lanes are unaffected, except that the pair partner
+       becomes solo.
+     - The receive side hunts as soon as its window holds data received after
+       reset. ``STATUS.rx_in_reset`` reads 0 from the 5th ``tx_clk`` edge
+       after the reset rises, and an earlier access cycle may still read 1.
+   * - ``tx_rst_n`` of a slice
+     - Register and compensation inputs are ignored and every transmit-domain
+       output is 0.
+     - A register request in the first cycle with ``tx_rst_n`` high is taken
+       and answered 2 cycles later with reset values. ``tx_data`` carries the
+       first alignment word in cycle 3, where cycle 0 is the first with
+       ``tx_rst_n`` high. ``comp_active`` stays 0 until the lane reaches RUN.

@@ -1,0 +1,1088 @@
+========================
+garua-rtmr Specification
+========================
+
+Design
+======
+
+The engine is the clock-compensation and SKP stage of a dual-link USB4 Gen4
+retimer, built in ASAP7 for 1.0 GHz. The retimer joins its A and B sides over
+two links, each with two lanes in each direction, so the engine is made of
+eight identical lane slices. A slice takes 40 bits per cycle of its own
+recovered receive clock, finds the codeword framing, checks and corrects each
+codeword, and passes the payload through an elastic buffer into the common
+transmit clock. On the transmit side it inserts or deletes SKP symbols,
+realigns the bytes across codeword boundaries and sends new codewords in the
+unchanged framing.
+
+The slice (``rtmr_slice``) is hardened once and placed eight times in the top
+level (``rtmr_top``). The top adds the configuration packet decoder with its
+register path, four compensation arbiters and status aggregation. An arbiter
+serves the two lanes of one link direction, which must insert and delete
+identically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAM macros
+   * - partition
+     - ``rtmr_slice``
+     - ``u_slice_0`` to ``u_slice_7``
+     - 24,000 each
+     - one ``fakeregfile_64x64``, two ``fakeregfile_32x46``
+   * - top
+     - ``rtmr_top``
+     - one, with arbiters ``u_comp_arb_0`` to ``u_comp_arb_3``
+     - 13,000
+     - none of its own
+
+The ports and registers of both levels are given in the port and register
+interface. The sign-off levels are named ``rtmr_slice`` and ``rtmr_top`` and
+the modes ``func`` and ``shift``. The depth of the correction log (parameter
+``LOG_DEPTH``, 8 to 32, default 16) is the sizing parameter. It is set once,
+from the first synthesis and trial placement, to the value that brings the
+placed slice nearest 24,000 cells. The placed count includes the hold buffers
+at the SRAM inputs and the clock tree. Throughput does not depend on it.
+
+Lanes
+-----
+
+Slice k serves link L, direction D (0 for A to B) and lane N, with
+k = 4L + 2D + N. Slices 2p and 2p+1 form pair p and are served by
+``u_comp_arb_p``. In its own frame a slice receives on its west edge, sends on
+its east edge and faces its pair partner across its south edge (the pair
+edge). Rows are counted from the north.
+
+===== ==== ========= ==== ============= ================ === ===========
+Slice Link Direction Lane Receives      Sends            Row Orientation
+===== ==== ========= ==== ============= ================ === ===========
+0     0    A to B    0    ``a_rx_*_00`` ``b_tx_data_00`` 0   R0
+1     0    A to B    1    ``a_rx_*_01`` ``b_tx_data_01`` 1   MX
+2     0    B to A    0    ``b_rx_*_00`` ``a_tx_data_00`` 2   MY
+3     0    B to A    1    ``b_rx_*_01`` ``a_tx_data_01`` 3   R180
+4     1    A to B    0    ``a_rx_*_10`` ``b_tx_data_10`` 4   R0
+5     1    A to B    1    ``a_rx_*_11`` ``b_tx_data_11`` 5   MX
+6     1    B to A    0    ``b_rx_*_10`` ``a_tx_data_10`` 6   MY
+7     1    B to A    1    ``b_rx_*_11`` ``a_tx_data_11`` 7   R180
+===== ==== ========= ==== ============= ================ === ===========
+
+Every slice spans the core from the west PHYs to the east PHYs. Each 80-bit
+PHY bus therefore runs inside its own partition, and the two flow directions
+pass each other in alternate pairs of rows without crossing at the top.
+
+Line format
+===========
+
+Bit and byte order
+------------------
+
+Bit 0 of a 40-bit word is first on the line. Byte b of a word is bits
+8b+7:8b, so byte 0 is first on the line. In words 1 to 29, byte b of word w
+is payload byte 5(w-1)+b. The CRC bytes are sent most significant
+byte first. Inside the CRC calculation, bit 7 of each byte is shifted in
+first.
+
+Codeword
+--------
+
+A codeword is 32 words (160 bytes). The alignment word is not covered by the
+CRC or the Reed-Solomon code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Content
+   * - 0
+     - alignment word, bytes A3 5C 0F 96 E2 in line order (40'hE2_96_0F_5C_A3)
+   * - 1 to 29
+     - payload bytes 0 to 144
+   * - 30
+     - byte 0 OS_FIRST, byte 1 OS_COUNT, bytes 2 to 4 CRC[31:24], CRC[23:16],
+       CRC[15:8]
+   * - 31
+     - byte 0 CRC[7:0], bytes 1 to 4 RS parity P3, P2, P1, P0
+
+OS_FIRST is the index of the first ordered-set byte in the payload (0 to 144)
+and OS_COUNT is the number of ordered-set bytes (0 for none, else 1 to 145).
+A codeword without ordered-set bytes is sent with OS_FIRST and OS_COUNT both
+0x00.
+
+CRC-32
+------
+
+The CRC uses polynomial 0x04C11DB7 with initial value 0xFFFFFFFF, no
+reflection and no final XOR. These are the CRC-32/MPEG-2 parameters, whose
+check value for the ASCII string "123456789" is 0x0376E6E7. The CRC covers 147
+bytes in line order: payload bytes 0 to 144, OS_FIRST and OS_COUNT.
+
+Reed-Solomon code
+-----------------
+
+The code is a systematic RS(155,151) over GF(2^8) with field polynomial 0x11D
+and alpha = 0x02. The generator is
+
+  g(x) = (x+1)(x+alpha)(x+alpha^2)(x+alpha^3) = x^4 + 0x0F x^3 + 0x36 x^2 + 0x78 x + 0x40
+
+The 155 symbols are words 1 to 31 in line order. Word 1 byte 0 is the
+coefficient of x^154 and word 31 byte 4 (P0) that of x^0. The parity is
+m(x) x^4 mod g(x), with P3 the coefficient of x^3. The syndromes are
+S_j = r(alpha^j) for j = 0 to 3. A symbol index i (0 to 154) in registers and
+logs is the exponent, so word 1 byte 0 is index 154 and word 31 byte 4 is
+index 0.
+
+Symbols and ordered sets
+------------------------
+
+======= ====
+Symbol  Byte
+======= ====
+SKP     0xB5
+SKP_END 0xE1
+IDLE    0x00
+======= ====
+
+A SKP ordered set is a run of n SKP bytes followed by one SKP_END. The far-end
+transmitter sends n = 8 to 16, in the same codeword on both lanes of a link
+direction, every 2 to 4 codewords. The engine sends n = 4 to 20. Runs start at
+least 290 payload bytes apart, so a codeword holds at most one run or one part
+of a run. A run can cross one codeword boundary. Its head is then described in
+codeword N, where it ends at byte 144, and its tail in codeword N+1 with
+OS_FIRST = 0.
+
+Idle codeword
+-------------
+
+A transmitter with no data sends idle codewords: payload bytes all 0x00,
+OS_FIRST = 0xFF, OS_COUNT = 0x00, with valid CRC and parity. OS_FIRST = 0xFF
+alone marks a codeword as idle. Words 30 and 31 of the idle codeword are
+40'h8C_E1_04_00_FF and 40'h66_EC_C9_8A_5F (CRC 0x04E18C5F).
+
+Receive side
+============
+
+Lock and loss
+-------------
+
+The receiver keeps an 80-bit window made of the current word and the previous
+one, with the previous word in bits 39:0. The aligned word at bit offset o (0
+to 39) is window[o+39:o]. All comparisons with the alignment word are exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Behaviour
+   * - HUNT
+     - Every cycle the window is searched at all 40 offsets, once both halves
+       hold data received after reset. The lowest matching offset o is taken,
+       the matching word becomes word 0 and the state becomes CONFIRM.
+   * - CONFIRM
+     - At each later word 0 the aligned word at offset o must equal the
+       alignment word. A mismatch returns to HUNT. The CONFIRM_COUNT-th match
+       enters LOCKED.
+   * - LOCKED
+     - A word 0 that differs from the alignment word counts a miss, and a
+       match clears the count. LOSS_LIMIT consecutive misses return to HUNT,
+       which is a loss of framing.
+
+CONFIRM_COUNT (1 to 3, default 2) and LOSS_LIMIT (1 to 7, default 4) are
+register fields. Only codewords received in LOCKED are processed. The first is
+the codeword that begins with the alignment word that completed CONFIRM. A
+codeword whose alignment word is missed is still processed, unless the miss
+ends the lock. Each processed codeword gets a 15-bit codeword number, which
+starts from 0 at the first and wraps.
+
+Correction and poisoning
+------------------------
+
+Each processed codeword is checked and gets one of three results.
+
+============= ==== ====================================================
+Result        Code Condition
+============= ==== ====================================================
+clean         0    all syndromes zero and the CRC matches
+corrected     1    one symbol corrected and the CRC then matches
+uncorrectable 2    anything else
+============= ==== ====================================================
+
+A single error is accepted when S0, S1, S2 and S3 are all non-zero,
+S1^2 = S0 S2, S2^2 = S1 S3 and X = S1/S0 = alpha^i with 0 <= i <= 154. Symbol i
+is then corrected by XOR with e = S0. With ``CTRL.correct_en`` = 0 every
+codeword with a non-zero syndrome is uncorrectable. The CRC is checked over
+the corrected bytes, and a mismatch makes the codeword uncorrectable even when
+the code found it clean or corrected it.
+
+An uncorrectable codeword is poisoned. All 29 of its payload words enter the
+elastic buffer with the poison flag and without ordered-set flags. A good
+(clean or corrected) codeword with OS_FIRST = 0xFF is idle. It is counted and
+logged like any other, but none of its words enter the elastic buffer. A
+poisoned codeword is never taken as idle.
+
+Ordered-set flags and marks
+---------------------------
+
+In a good codeword, payload byte i carries an ordered-set flag when
+OS_FIRST <= i < OS_FIRST + OS_COUNT, with the sum taken in 9 bits. The first
+payload word of a good codeword that holds a run head carries an OS mark,
+wherever the head lies in that codeword, and the adjustment decided for the
+mark applies to that head. A part at OS_FIRST = 0 counts as a head in the
+first codeword after lock, or when the previous processed codeword was good
+and its byte 144 was not flagged. A tail after a poisoned codeword gets no
+mark. The first payload word of every poisoned codeword carries a poison mark.
+
+Both kinds of mark sit on the first payload word, so a codeword has at most
+one mark, and the marks of the two lanes for the same far-end codeword lie
+no further apart than the lane skew. A poison offer can therefore meet the
+other lane's request inside the window even when the run head lies late in
+the codeword. With the mark on the head's own word, a head at payload byte
+120 would be requested about 24 cycles after the other lane's poison mark,
+beyond the longest window of 15 cycles.
+
+Slice pipeline
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 58 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells, estimate
+   * - ``rx_align``
+     - rx
+     - input register, window, frame search, barrel shift, lock
+     - 3,000
+   * - ``rx_check``
+     - rx
+     - RS syndromes and CRC-32 at 5 bytes a cycle
+     - 2,500
+   * - ``rx_decode``
+     - rx
+     - error value and location, consistency, CRC fix-up
+     - 3,500
+   * - ``rx_correct``
+     - rx
+     - correction buffer, readout, correction, flags and marks
+     - 1,500
+   * - ``corr_log``
+     - tx
+     - log of corrected codewords, fed by one record a codeword from the
+       receive side
+     - 3,000 at 16
+   * - ``eb_ctrl``
+     - rx and tx
+     - pointers, Gray synchronizers, occupancy, marks, restart
+     - 1,000
+   * - ``tx_realign``
+     - tx
+     - bank mux, SKP shifter with insert and delete, repack
+     - 2,500
+   * - ``tx_encode``
+     - tx
+     - descriptor, CRC-32, RS parity, alignment word, poisoning
+     - 3,000
+   * - ``comp_client``
+     - tx
+     - lookahead, occupancy sample, decision queue
+     - 500
+   * - ``slice_regs``
+     - tx
+     - registers, counters, status, receive-side controls
+     - 3,000
+
+The correction buffer (``fakeregfile_64x64``, both ports on the receive clock)
+holds two codeword halves of 32 entries. One codeword is read out and
+corrected while the next is written. Bits 39:0 of an entry are used and the
+rest are written as zero. The transmit side reads both elastic buffer banks in
+every cycle, so the bank mux and the SKP shifter see a 10-byte window in the
+cycle of the read. CRC and parity are updated with precomputed matrices to keep
+the encoder well inside the period.
+
+Latency
+-------
+
+The first payload word of a codeword has the longest latency of any byte,
+because it waits for the rest of its codeword. Its latency from the receive pin
+to the transmit pin, without the elastic buffer's fill, is bounded by one
+codeword time plus 28 cycles, 60 cycles.
+
+=============================================================== ======
+Step                                                            Cycles
+=============================================================== ======
+input register, window, barrel shift, word tag                  4
+rest of the codeword (words 2 to 31)                            30
+final syndromes, decode, CRC fix-up                             6
+correction buffer read, correction, flags, elastic buffer write 3
+elastic buffer read with bank mux and shifter, repack           2
+encoder, output select, output register                         3
+total                                                           48
+=============================================================== ======
+
+This leaves 12 cycles of margin. The measurement is defined in section
+Performance.
+
+Elastic buffer
+==============
+
+The buffer is two ``fakeregfile_32x46`` banks that hold the even and the odd
+word addresses, 64 entries in all. They are written on the receive clock and
+read on the transmit clock.
+
+===== ===================================================
+Bits  Entry field
+===== ===================================================
+39:0  payload data
+44:40 ordered-set flags of bytes 4 to 0 (bit 40 is byte 0)
+45    poison
+===== ===================================================
+
+The marks are a flip-flop array of 64 entries of two bits (the mark, and its
+kind, 0 for OS and 1 for poison). They are written on the receive clock with
+the entry and read on the transmit clock only for entries that the
+synchronized write pointer shows as written.
+
+The write pointer is a 7-bit binary count on the receive clock and crosses to
+the transmit clock as a Gray count through a two-stage synchronizer. The read
+side crosses back a released word pointer, also 7-bit Gray. A cycle that
+deletes SKP symbols can consume two words, so the released pointer steps at
+most one word a cycle and catches up afterwards. The occupancy is the
+synchronized write pointer minus the read word pointer, 0 to 64 words,
+computed on the transmit clock.
+
+Each clock is 1.0 GHz within 100 ppm, with independent triangular down-spread
+of up to 5,000 ppm at 30 to 33 kHz. Two clocks can therefore differ by
+5,200 ppm at any instant. Over the 640 bytes of four codewords between ordered
+sets this is 3.3 bytes, so one ordered set may gain or lose up to 4 SKP
+symbols. The arriving lengths of 8 to 16 leave that room both ways.
+
+========= ================================ ==================================
+Level     Value                            Action
+========= ================================ ==================================
+target    ``EB_TARGET``, 16 to 48 words    compensation aims here, default 32
+overflow  60 words or more                 restart, sticky event
+underflow 8 words or fewer while in RUN    restart, sticky event
+========= ================================ ==================================
+
+When the synchronized write pointer passes a marked entry, the transmit side
+samples its occupancy and sends a compensation request for it. A marked word
+is then seen at least 6 words before it reaches the shifter as long as the
+occupancy stays above 9 words, and the underflow level of 8 words keeps the
+lane inside that condition.
+
+Transmit side
+=============
+
+Output framing
+--------------
+
+A free-running 32-cycle word counter starts at the transmit reset. It is the
+same in every slice, because ``tx_rst_n`` leaves reset in the same cycle
+everywhere. Word 0 carries the alignment word, words 1 to 29 the payload and
+words 30 and 31 the descriptor, CRC and parity. The payload byte stream comes
+from the elastic buffer. An output codeword whose first payload word finds no
+data is sent as an idle codeword. A codeword cut short by a restart after its
+first payload word is completed with 0x00 bytes and poisoned.
+
+SKP adjustment
+--------------
+
+A decision gives a signed adjustment adj of -4 to +4 symbols for one ordered
+set, positive for an insert.
+
+* An insert places adj SKP bytes right after the first SKP byte of the run.
+  The inserted bytes carry the ordered-set flag.
+* A delete removes ``|adj|`` SKP bytes starting with the first SKP byte of the
+  run. SKP_END is never removed.
+* When the run crosses into a good codeword, its tail is flagged and a delete
+  continues into it.
+
+The realignment offset between input and output codewords (0 to 144 bytes)
+moves with every adjustment.
+
+Poisoned codewords
+------------------
+
+A lane whose copy of a codeword is poisoned cannot see the ordered set in it.
+It applies the pair's decision at the codeword's fixed place, payload byte 140
+(the first byte of its last payload word). An insert of r places r SKP bytes
+before byte 140, and these bytes carry the poison flag. A delete of r removes
+bytes 140 to 140+r-1.
+
+If a run ends at byte 144 before ``|adj|`` symbols have been deleted and the
+next codeword in the buffer is poisoned, the remainder is deleted at that
+codeword's fixed place. Both parts together are one adjustment, which consumes
+one decision and adds ``|adj|`` to ``CNT_SKP_DELETED``. An insert never
+splits, because it follows the first SKP byte. If the lane restarts before the
+remainder is applied, the remainder is dropped.
+
+Descriptor and poisoned output
+------------------------------
+
+OS_FIRST and OS_COUNT of an output codeword give the first flagged byte and the
+number of flagged bytes among its 145 payload bytes. An output codeword with
+any poisoned byte is sent with its CRC inverted (bitwise NOT) and with RS
+parity computed over what is sent, so the next receiver finds it
+uncorrectable.
+
+Pair compensation
+=================
+
+The two slices of a pair must adjust their ordered sets identically. Each
+slice asks its arbiter for a decision when a marked word becomes visible. The
+arbiter returns one decision to both slices with a tag of its own, so the lanes
+never need to agree on a count of ordered sets.
+
+Messages
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Message
+     - Direction
+     - Meaning
+   * - ``comp_req_valid``
+     - slice to arbiter
+     - request for a marked word, one-cycle pulse
+   * - ``comp_req_poison``
+     - slice to arbiter
+     - 1 for a poison mark, 0 for an OS mark
+   * - ``comp_err[7:0]``
+     - slice to arbiter
+     - occupancy minus target in words, signed, every cycle
+   * - ``comp_active``
+     - slice to arbiter
+     - the lane is in RUN
+   * - ``comp_dec_*``
+     - arbiter to slice
+     - decision, with adjustment and tag
+   * - ``comp_rsp_*``
+     - arbiter to slice
+     - response to the oldest request, with apply and tag
+
+A slice sends at most one request a cycle, in buffer order, and only while it
+is in RUN. Every request gets exactly one response, in request order, unless
+the lane leaves RUN first.
+
+Cycle table
+-----------
+
+===== ===============================================================
+Cycle Event
+===== ===============================================================
+0     occupancy sample and request registered at the slice pins
+1     arbiter input register in the pair channel
+2     decision register in the arbiter
+3     ``comp_dec_*`` and ``comp_rsp_*`` registered in both slices
+===== ===============================================================
+
+A decision must land identically in both slices within 5 transmit cycles of
+the occupancy sample, so 2 cycles are spare. Every decision is formed from the
+samples of the cycle-0 request that triggers it and lands in cycle 3.
+
+Decision rule
+-------------
+
+With e the error in words and b the dead band (``COMP_CTRL.band``):
+
+* e > b gives adj = -min(4, e - b), a delete.
+* e < -b gives adj = +min(4, -b - e), an insert.
+* Otherwise adj = 0.
+
+A paired decision uses e = (err0 + err1) >>> 1 (arithmetic shift), with both
+lanes' ``comp_err`` taken in the cycle of the deciding request. A solo decision
+uses the lane's own error. ``COMP_CTRL.enable`` = 0 forces adj = 0. The tag
+is a 2-bit count per arbiter that starts at 0 after reset and steps by one
+with every decision. Two solo decisions in one cycle take consecutive tags,
+slice 2p's first.
+
+Windows
+-------
+
+A window opened by a request at the slice pins in cycle t covers the other
+lane's requests in cycles t+1 to t+W, with W = ``COMP_CTRL.window`` (1 to 15).
+Requests of both lanes in one cycle are handled together, as the table below
+gives. When a window ends unmatched, its outcome is at the slice pins in cycle
+t+W+2. A window keeps the length it had when it opened.
+
+Arbiter rules
+-------------
+
+The arbiter holds a paired flag (0 after reset), one window with its timer, the
+stored decision (adj and tag) and the tag count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event while paired
+     - Action
+   * - OS request from one lane, no window open
+     - Decide, send the decision to both slices and apply = 1 to the
+       requester, and open a window for the other lane.
+   * - The other lane's OS or poison request inside that window
+     - Apply = 1 with the stored tag, and the window closes.
+   * - That window ends unmatched
+     - Unpaired event, counted per pair, and paired becomes 0.
+   * - OS from both lanes in one cycle, or OS from one and poison from the
+       other
+     - Decide, send the decision to both and apply = 1 to both.
+   * - Poison request from one lane, no window open
+     - Open a poison offer.
+   * - The other lane's OS request inside the offer
+     - Decide with both lanes' errors of that cycle, send the decision to both
+       and apply = 1 to both.
+   * - The other lane's poison request inside the offer, or poison from both
+       in one cycle
+     - Apply = 0 to both. No event, and the pair stays.
+   * - The offer ends unmatched
+     - Apply = 0 to the poisoned lane. No event, and the pair stays.
+
+A lane out of its pair is solo. Its OS request gets a solo decision sent to
+that slice alone with apply = 1, and its poison request gets apply = 0 at once.
+When both lanes are in RUN and their OS requests fall within one window,
+paired becomes 1 for the requests that follow. Those two requests are still
+decided solo. When ``comp_active`` falls on either lane, paired becomes 0 and
+an open window is dropped without an event. A poisoned lane that was waiting
+then gets apply = 0.
+
+The ordered sets of one lane are at least 290 bytes apart, but a poison mark
+can follow an OS mark of the same lane by a single word. A request from the
+lane that holds the open window is handled as follows.
+
+* A poison request gets apply = 0 at once, and the window stays open. The
+  other lane cannot have a run head in that codeword.
+* An OS request first ends the window as if it had run out, then is served as
+  a new request.
+
+An ordered set that one lane sees and the other loses in a poisoned codeword
+is handled through the poison offer. An uncorrectable codeword without an
+ordered set only offers its fixed place, and the offer expires silently, so it
+never breaks the pair.
+
+Slice side
+----------
+
+A slice keeps a queue of up to 4 outstanding requests. Each response binds the
+oldest entry without one. The decisions are held by tag in 4 entries. When the
+matching ordered set, or the poisoned codeword's fixed place, reaches the
+shifter, the slice applies the adjustment of the bound tag if apply = 1 and
+nothing if apply = 0. An entry that reaches the shifter without a response
+counts as an underflow and starts a restart. A slice that leaves RUN clears its
+queue and ignores decisions and responses until it is in RUN again.
+
+The protocol was model-checked before its RTL was written. The pair protocol
+model check gives the models, what they leave out and the results.
+
+Restart
+=======
+
+A transmit reset, a receive reset seen on the transmit side, loss of framing,
+overflow, underflow, a write of ``CTRL.restart`` and ``CTRL.lane_enable`` = 0
+all start the same restart, run by a state machine on the transmit clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Step
+     - Action
+   * - FLUSH
+     - ``comp_active`` falls, reading stops, idle codewords are sent from the
+       next codeword boundary, and the restart request (a level) is raised to
+       the receive side.
+   * - CLEAR
+     - The receive side clears the write pointer and the marks, stops writing
+       and raises its acknowledge (a level), whether or not its own reset is
+       asserted. The transmit side then clears its read pointers and drops the
+       request, and the receive side drops the acknowledge.
+   * - FILL
+     - The receive side writes again from the first payload word of a codeword
+       once it is LOCKED and out of reset. The transmit side waits for an
+       occupancy of at least the target.
+   * - RUN
+     - Reading starts at buffer word 0 in the next output codeword's first
+       payload slot and ``comp_active`` rises. The lane enters RUN out of its
+       pair.
+
+Request and acknowledge each cross through a two-stage synchronizer. While
+``CTRL.lane_enable`` is 0 the lane stays in FLUSH. A restart cause during
+FLUSH or FILL starts the sequence again from FLUSH. ``CNT_RESTARTS`` counts
+restarts that begin in FILL or RUN, so the one that follows a transmit reset
+is not counted.
+
+Resets
+======
+
+``rst_n`` resets the whole engine. A per-lane PHY reset (``a_rx_rst_n_LN`` or
+``b_rx_rst_n_LN``) resets one slice's receive side alone. The top combines it
+with ``rst_n`` (an AND, asynchronous) into that slice's ``rx_rst_n``. The
+transmit reset is ``rst_n`` synchronized once to ``tx_clk`` at the top and
+passed through two pipeline stages of equal depth (one in the north band, one
+in each pair channel) to every slice's ``tx_rst_n`` and to the top's own logic.
+At the top a transmit reset never comes without ``rst_n``, but a slice's
+transmit reset alone is defined for the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Everything is reset. Every lane hunts, completes a restart and sends
+       idle codewords until FILL reaches the target. All registers take their
+       reset values, and the configuration port accepts nothing until the top
+       leaves reset.
+   * - PHY receive reset
+     - The slice's receive side is reset (lock, pipeline, codeword number).
+       The write pointer, the marks and the restart acknowledge are not reset.
+       The transmit side sees the reset after its synchronizer and two more
+       flip-flops, stops using the synchronized pointer and the marks, and
+       restarts. The lane leaves its pair and sends idle codewords. Registers,
+       counters and the log keep their values, and register accesses complete
+       normally. No framing-lost event is reported.
+   * - transmit reset of a slice alone
+     - The slice's transmit side is reset with its registers, counters and
+       log. The restart state machine wakes in FLUSH with its request raised,
+       so the receive side clears the write pointer and stops writing. The
+       receive side keeps its lock. ``tx_data`` is 0 and no port transfer is
+       accepted.
+
+The receive reset reaches the transmit side through ``rtmr_reset_sync``
+(asynchronous assertion) followed by two plain ``tx_clk`` flip-flops, so no
+transmit logic sees an asynchronous edge. Only the restart handshake clears the
+write pointer and the marks. If the PHY stops its recovered clock during the
+reset, no receive flip-flop changes and the transmit side still sees the reset.
+The handshake then completes once the clock runs again.
+
+The receive-side controls (``correct_en``, ``confirm_count``, ``loss_limit``)
+live in transmit-domain registers. They reach the receive side as levels
+through ``rtmr_sync``, so the receive side takes their current values when it
+leaves reset.
+
+Clocks, resets and scan
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 10 10 32
+
+   * - Clock
+     - Source
+     - func
+     - shift
+     - Reaches
+   * - ``a_rx_clk_LN``, ``b_rx_clk_LN``
+     - PHY recovered clock, one per slice
+     - 1.0 GHz
+     - 100 MHz
+     - that slice's receive side
+   * - ``tx_clk``
+     - retimer PLL, north edge
+     - 1.0 GHz
+     - 100 MHz
+     - every slice's transmit side and all top logic
+
+The nine clocks are mutually asynchronous. In a slice they are ``rx_clk`` and
+``tx_clk``. Every crossing goes through ``rtmr_sync``, ``rtmr_reset_sync`` or a
+handshake whose data is held stable while it is sampled. Each crossing is
+bounded by ``set_max_delay`` of 1.0 ns with ``-ignore_clock_latency`` and has
+no hold check. No clock groups are used.
+
+Every flip-flop has a synchronous reset or none, so each one maps to a scan
+flip-flop. Only the reset synchronizers use an asynchronous reset, and
+``test_mode`` selects the reset pin around them. Clock gates are ICG cells
+behind ``rtmr_clock_gate``, with the test enable on ``scan_en``. In ``func``,
+``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and every clock
+runs at 100 MHz from its own port.
+
+Chains stay inside one clock domain. A slice has a receive chain
+(``scan_in[0]``, ``scan_out[0]``) and a transmit chain (``scan_in[1]``,
+``scan_out[1]``). The top has 12 chains. Chain k (0 to 7) is slice k's receive
+chain. Chain 8+p is the transmit chain of slice 2p followed by that of slice
+2p+1, with the flip-flops of pair channel p and a share of the north band's.
+``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
+
+Performance
+===========
+
+Data latency
+------------
+
+The data latency of a payload byte runs from the ``rx_clk`` edge at which its
+word is at the ``rx_data`` pin to the ``tx_clk`` edge at which it is at the
+``tx_data`` pin, in 1.0 ns cycles, less the elastic buffer's fill. The fill is
+the word's residence in the buffer, O x 32/29 cycles, where O is the occupancy
+in words, because 29 of every 32 output words carry payload. The bound is 60
+cycles.
+
+The testbench runs the receive and transmit clocks at the same period with
+``COMP_CTRL.enable`` = 0, so every output byte is one input byte. After at
+least 4 codewords in RUN it reads ``STATUS.occupancy`` as O. It prints the
+largest figure over every byte of every lane as the figure ``latency_cycles``.
+
+Throughput
+----------
+
+Each slice sustains one 40-bit word a cycle, which is 40 Gb/s per lane and
+320 Gb/s for the engine. Of that, 145 of every 160 bytes are payload. The
+workload run measures throughput at the ``tx_data`` pins with ``tx_clk`` at
+exactly 1.0 GHz. It counts 40 bits for every output word of a non-idle
+codeword, divides by the window's time, and prints the sum over the eight
+lanes as the figure ``throughput_gbps``. An idle codeword inside the window
+means that a lane fell behind.
+
+Floorplan
+=========
+
+Die and slice sizes
+-------------------
+
+The slice is sized at 54% utilization, counting cells and macros, so its area
+is
+
+  A = (A_cells + A_macros) / 0.54
+
+The PHY pitch on both side edges sets a die outline of height H = 1.5 W. From
+north to south the die holds a 12 um band for the top's logic, the eight slice
+rows with a 6 um pair channel inside each pair and 2 um between adjacent
+pairs, and a 2 um margin. A 5 um strip along each side edge holds one buffer
+per PHY pin, with its own taps. With slice height h and width w = A/h,
+
+  H = 12 + 8h + 4 x 6 + 3 x 2 + 2 = 8h + 44
+
+  W = w + 2 x 5 = A/h + 10
+
+H = 1.5 W then gives 8h^2 + 29h - 1.5A = 0, and
+
+  h = (-29 + sqrt(841 + 48A)) / 16
+
+The estimate is 3,500 um2 of cells and 440 um2 of macros. The macros are
+8.36 x 28.0 um for ``fakeregfile_64x64`` and 6.08 x 16.8 um for each
+``fakeregfile_32x46``, 438 um2 together.
+
+=============== ======================== ====================
+Quantity        Estimate                 On the row grid
+=============== ======================== ====================
+slice area A    3,940 / 0.54 = 7,296 um2 7,356 um2 (53.6%)
+slice height h  35.2 um                  35.37 um (131 rows)
+slice width w   207.2 um                 208.0 um
+die width W     217.2 um                 218.0 um
+die height H    325.8 um                 327.0 um
+=============== ======================== ====================
+
+The height is rounded up to whole rows of 0.27 um and the width then follows
+from H = 1.5 W. The final numbers come from the first synthesis and are
+recorded in the run records. The slice must be at least 31 um tall to hold the
+28 um macro with the free band beside it. If the first synthesis gives a
+shorter slice, the floorplan is revisited before any later stage.
+
+The top's 13,000 cells need about 1,900 um2, or 3,500 um2 at 54%. The north
+band, the four pair channels and the gaps between pairs offer about
+8,900 um2.
+
+Top level
+---------
+
+The north band holds the configuration decoder, status aggregation, the
+transmit clock root and the transmit reset synchronizer. Below it stand pair 0
+(rows 0 and 1 with channel 0 between them), then pairs 1, 2 and 3, each 2 um
+below the one before, and the south margin.
+
+Pair channel p holds ``u_comp_arb_p``, the register path's hop stage, a
+register stage for the two slices' status outputs, the transmit reset pipeline
+stage and the transmit clock buffers. The top routes signals on M1 to M7 and
+crosses the slices only on M6 and M7. The register path, the status and the
+transmit clock spine run on M7 down the middle of the die, with their buffers
+and hop stages in the channels.
+
+Inside a slice
+--------------
+
+The data flows west to east. The correction buffer stands flush against the
+receive edge and the outer edge (the edge away from the pair edge), with its
+pins facing east. The receive pins sit in the free band between the macro and
+the pair edge, so only the PHY bus passes the macro and no east-going receive
+net has to squeeze past it. The receive logic follows east of the buffer's pin
+edge. The two elastic buffer banks stand against the outer edge near the middle
+of the slice and face each other across the transmit realign logic, with their
+pin edges about 20 um apart. The encoder and the output registers fill the
+east third. The registers, the log and the compensation client sit near the
+pair edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 14 12 26
+
+   * - Macro
+     - Use
+     - Orientation
+     - Pin edge
+     - Place in the slice
+   * - ``fakeregfile_64x64``
+     - correction buffer
+     - MY
+     - east
+     - flush with the west and outer edges
+   * - ``fakeregfile_32x46``
+     - elastic buffer, even words
+     - MY
+     - east
+     - outer edge, west of the middle
+   * - ``fakeregfile_32x46``
+     - elastic buffer, odd words
+     - R0
+     - west
+     - outer edge, east of the middle
+
+The kit's macros have all their signal pins on their west edge in R0, which is
+why the orientations differ. Each macro has a 1 um placement halo on the sides
+that face cells and none on the slice edges.
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slice edge
+     - Pins
+   * - west, receive
+     - ``rx_clk`` at the middle of the free band, ``rx_rst_n``,
+       ``rx_data[39:0]``, on M4
+   * - east, transmit
+     - ``tx_data[39:0]``, on M4
+   * - south, pair
+     - ``tx_clk`` and ``tx_rst_n`` at the middle, ``comp_*``, ``reg_*``,
+       ``stat_*``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``,
+       ``scan_out[1:0]``, on M5
+   * - north, outer
+     - none
+
+The placed orientations in section Lanes turn these into the die's sides.
+Each slice's PHY pins stand in its own row. The receive clock enters each slice
+from its side strip, and ``tx_clk`` from the spine at the middle of the pair
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Die edge
+     - Ports
+   * - west
+     - side A PHYs: ``a_rx_clk_LN``, ``a_rx_rst_n_LN``, ``a_rx_data_LN``,
+       ``a_tx_data_LN``
+   * - east
+     - side B PHYs: ``b_rx_clk_LN``, ``b_rx_rst_n_LN``, ``b_rx_data_LN``,
+       ``b_tx_data_LN``
+   * - north
+     - ``cfg_*`` in the middle, ``tx_clk``, ``rst_n``, ``stat_irq``,
+       ``stat_lane_up[7:0]``
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
+
+The die's pins are on M4 on the west and east edges and on M5 on the north and
+south edges.
+
+Power grid and IR drop
+======================
+
+A slice has M1 and M2 rails on its rows and M5 straps over its whole area,
+joined to the macros' M4 supply pins. The M5 straps are the slice's supply
+pins. The top has M6 and M7 straps over the channels and the north band for
+its own cells, M6 straps across every slice row that land on the slices' M5
+straps, and M8 and M9 straps over the whole die.
+
+The static IR-drop limit of 2.5% per rail is shared between the levels,
+because their drops add. A slice may drop 0.8% (5.6 mV at the typical 0.70 V)
+and the top 1.7% (11.9 mV) from its supply to the slice pins. The slice's own
+analysis is fed at the points where the top's M6 straps land on its M5 straps,
+so the drop along the M5 straps is counted at the slice level.
+
+SRAM power is taken from estimates at full rate, 1.5 mW per
+``fakeregfile_32x46`` and 2.5 mW per ``fakeregfile_64x64``, which is 5.5 mW
+per slice. The kit's Liberty for these macros carries about 5.5 mW each of
+placeholder clock and leakage power. The flow and sign-off therefore read
+run-time copies with that power removed, and only the estimates are added. The
+IR figures are estimates for this reason.
+
+Timing budgets
+==============
+
+Setup is closed at SS, 0.63 V, 100 C, with 5% OCV derates. Hold is closed at SS
+and at FF. The clock uncertainty is 30 ps for setup and 8 ps for hold. At most
+28% of the cells may be SLVT.
+
+Port budgets count from the mean clock arrival at the registers behind the
+port. Every top port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+``scan_en`` and ``test_mode`` are constant in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 26 16
+
+   * - Top ports
+     - Clock
+     - Budget
+     - Mode
+   * - ``a_rx_data_LN``, ``b_rx_data_LN``
+     - own receive clock
+     - input 350 ps
+     - func
+   * - ``a_tx_data_LN``, ``b_tx_data_LN``
+     - ``tx_clk``
+     - output 400 ps
+     - func
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - ``tx_clk``
+     - 500 ps each way
+     - func
+   * - ``stat_irq``, ``stat_lane_up``
+     - ``tx_clk``
+     - output 500 ps
+     - func
+   * - ``rst_n``, PHY resets
+     - none
+     - max delay 1.0 ns
+     - func
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 2.0 ns each way
+     - shift
+
+A slice has one set of budgets, which must close in all eight placed contexts.
+For each port the top-level delay outside the slice is measured in every
+instance after the top's placement, and the worst of the eight must fit the
+budget. The top's clock tree is balanced to the slices' port registers using
+the insertion delay in the slice's timing model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 18 26
+
+   * - Slice ports
+     - Clock
+     - Budget
+   * - ``rx_data``
+     - ``rx_clk``
+     - input 400 ps
+   * - ``tx_data``
+     - ``tx_clk``
+     - output 450 ps
+   * - ``tx_rst_n``, ``reg_req_*``, ``comp_dec_*``, ``comp_rsp_*``
+     - ``tx_clk``
+     - input 300 ps
+   * - ``reg_rsp_*``, ``comp_req_*``, ``comp_err``, ``comp_active``,
+       ``stat_*``
+     - ``tx_clk``
+     - output 300 ps
+   * - ``rx_rst_n``
+     - none
+     - max delay 1.0 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 2.0 ns each way, shift
+
+The PHY budgets add 50 ps to the die's for the side strip's buffer and wire.
+The pair-facing ports connect to registers in the adjacent channel, and 300 ps
+outside leaves the slice 670 ps inside.
+
+Test plan
+=========
+
+Each level has a self-checking testbench. The slice testbench drives one
+slice and plays a solo arbiter. The top-level testbench tests all eight
+slices where they stand, with the real arbiters. The runs below are those of
+the top-level testbench, and the slice testbench repeats the runs that need
+no pair. Every run compares each lane's output with the reference model. The payload with SKP symbols removed must match the input,
+every output codeword must be well formed, and the two lanes of a paired pair
+must adjust identically. A run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Run
+     - Content
+     - Findings
+   * - workload
+     - Eight lanes under independent spread clocks, random single-symbol
+       errors and log readout. Gives the throughput figure and the activity
+       for power.
+     - R8
+   * - latency
+     - Equal clock periods, compensation off. Gives the latency figure.
+     -
+   * - skp_range
+     - Shortest sets (8 SKP) at +5,200 ppm and longest (16 SKP) at
+       -5,200 ppm.
+     - R2
+   * - offsets
+     - Realignment offset through all 145 values, and a delete of 4 at every
+       byte offset.
+     - R3, R4
+   * - pair_skew
+     - One lane locking late, and lanes skewed inside the window.
+     - R1, S3
+   * - poison
+     - An uncorrectable codeword carrying the ordered set on one lane. An
+       uncorrectable codeword without an ordered set on one lane, checking
+       both lanes' byte counts and that the pair stays. A run from payload
+       byte 144 with the next codeword uncorrectable on one lane, for insert
+       and delete.
+     - R1, S1, S4
+   * - rx_reset
+     - Each PHY reset alone in mid-traffic at several phases against
+       ``tx_clk``, one with the recovered clock stopped. Register writes,
+       reads and broadcasts during the reset, and an access in the first
+       cycle after it.
+     - R5, R6, S2
+   * - reset
+     - ``rst_n`` in mid-traffic, and an access in the first cycle after it.
+     -
+   * - framing
+     - Loss of framing and re-acquisition, checking both lanes' adjustments
+       afterwards.
+     - R7
+   * - registers
+     - Packets and error responses, broadcasts, and every case where requests
+       meet.
+     - R8
+   * - buffer_limits
+     - Overflow and underflow restarts.
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Check outside the testbench
+     - Findings
+   * - pair protocol model check
+     - R1, S1, S3
+   * - crossings check
+     - R4, R5, R8, S2
+   * - compensation latency check against the cycle table
+     - S3
+   * - floorplan check on the trial placement
+     - R9
+   * - trial placement and early global route, with the congestion map
+     - R10
+   * - IR drop of the slice fed at the M6 landing points, and of the top
+     - R11
+   * - slice power, which must show 5.5 mW of macro power
+     - R12
+   * - placed cell count in the trial placement's run record
+     - R13
