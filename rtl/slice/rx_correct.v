@@ -39,8 +39,10 @@ module rx_correct (
     wire [8:0]  os_end;
     wire        last_flagged;
     wire        head;
+    wire        conditional;
 
     reg         previous_clear;
+    reg         previous_poisoned;
 
     reg         read_active;
     reg         read_half;
@@ -48,6 +50,7 @@ module rx_correct (
     reg         read_stream;
     reg         read_poison;
     reg         read_head;
+    reg         read_conditional;
     reg  [4:0]  read_fix_word;
     reg  [39:0] read_fix_pattern;
     reg  [9:0]  read_to_first;
@@ -64,6 +67,7 @@ module rx_correct (
     reg  [4:0]  pending_os;
     reg         pending_poison;
     reg         pending_mark;
+    reg         pending_kind;
     reg         pending_first;
     reg         pending_fix;
 
@@ -107,11 +111,18 @@ module rx_correct (
     // a run at byte 0 is a new head only after a good codeword whose last byte was not flagged, or at lock
     assign head = good && count_nonzero && (decode_os_first != 8'd0 || previous_clear || decode_first);
 
+    // A part at byte 0 after a poisoned codeword is either the tail of a run that the
+    // poisoned codeword hid or a new run. It gets a conditional mark, and the transmit
+    // side requests for it only if the poisoned codeword's own request applied nothing.
+    assign conditional = good && count_nonzero && decode_os_first == 8'd0 && previous_poisoned && !decode_first;
+
     always @(posedge rx_clk) begin
         if (!rx_reset_n) begin
             previous_clear <= 1'b0;
+            previous_poisoned <= 1'b0;
         end else if (decode_valid) begin
             previous_clear <= good && !last_flagged;
+            previous_poisoned <= !good;
         end
     end
 
@@ -120,6 +131,7 @@ module rx_correct (
             read_stream <= !(good && decode_os_first == 8'hFF);
             read_poison <= !good;
             read_head <= head;
+            read_conditional <= conditional;
             read_fix_word <= decode_word;
             read_fix_pattern <= {32'd0, decode_value} << {decode_lane, 3'd0};
             read_to_first <= {2'd0, decode_os_first};
@@ -169,6 +181,7 @@ module rx_correct (
         pending_os <= flags;
         pending_poison <= read_poison;
         pending_mark <= read_word == 5'd1 && (read_poison || read_head);
+        pending_kind <= read_word == 5'd1 && (read_poison || read_conditional);
         pending_first <= read_word == 5'd1;
         pending_fix <= read_word == read_fix_word;
     end
@@ -187,7 +200,7 @@ module rx_correct (
             eb_wr_os <= pending_os & {5{pending_valid}};
             eb_wr_poison <= pending_valid && pending_poison;
             eb_wr_mark <= pending_valid && pending_mark;
-            eb_wr_mark_poison <= pending_valid && pending_poison;
+            eb_wr_mark_poison <= pending_valid && pending_kind;
             eb_wr_first <= pending_valid && pending_first;
         end
     end
