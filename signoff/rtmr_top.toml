@@ -1,0 +1,40 @@
+include = "signoff/rtmr_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtmr_top/1_synth.v"
+odb = "build/rtmr_top/6_final.odb"
+gds = "build/rtmr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtmr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtmr_top_shift.sdc"]
+
+[[macro]]
+name = "rtmr_slice"
+lef = "build/rtmr_slice/views/rtmr_slice.lef"
+gds = "build/rtmr_slice/6_final.gds"
+lib = { slow = "build/rtmr_slice/views/rtmr_slice_slow.lib", fast = "build/rtmr_slice/views/rtmr_slice_fast.lib", typical = "build/rtmr_slice/views/rtmr_slice_typical.lib" }
+
+# the kit's register files carry placeholder clock and leakage power; the run-time copies drop it
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/lib/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "build/lib/fakeregfile_32x46.lib" }
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the twelve chains stitched after placement"
