@@ -4,7 +4,7 @@ garua-rtmr Design Review
 
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a concrete failing case, and the plan was changed as
-the table states. The tests and runs named are those of the specification,
+the tables state. The tests and runs named are those of the specification,
 section Test plan.
 
 .. list-table:: First review
@@ -174,3 +174,51 @@ A later review of the plan gave four more cases.
        both parts count as one adjustment.
      - run poison: a run from payload byte 144 with the next codeword
        uncorrectable on one lane, for insert and delete
+
+The pair protocol model check found four more cases in the protocol as first
+specified. The changes P1 to P3 are those given in the model check.
+
+.. list-table:: Model check
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A run head late in codeword N was marked on its own word, and the poison
+       mark of codeword N+1 on the same lane followed one word later. The lane
+       then requested again inside the window of its own first request, for
+       which the arbiter had no rule.
+     - serious
+     - P1: the OS mark goes on the first payload word of the codeword that
+       holds the run head, so a lane's requests are at least 29 words apart.
+     - pair protocol model check, top testbench run poison (case C1)
+   * - C2
+     - After a poisoned codeword without an ordered set on lane 1, a fresh run
+       at byte 0 of the next codeword was marked on lane 0 only. Lane 0's
+       window ran out, the pair broke and the lanes adjusted the set
+       differently.
+     - serious
+     - P2: a part at byte 0 after a poisoned codeword gets a conditional mark
+       and is requested only if the poisoned codeword's response was
+       apply = 0.
+     - pair protocol model check, top testbench run poison (case C2)
+   * - C3
+     - With the head late in codeword N on lane 0 and N poisoned on lane 1,
+       the poison offer expired before lane 0 requested, and the adjustment
+       landed on lane 0 only.
+     - serious
+     - P1, with the conditional mark of P2 keeping the tail in N+1 from being
+       adjusted again.
+     - pair protocol model check, top testbench run poison (case C3)
+   * - C4
+     - A response to a poison request made in the cycle before a restart
+       reached the slice 4 cycles into the restart. It found an empty queue,
+       or bound a request made after the restart.
+     - serious
+     - P3: the slice ignores responses and decisions outside RUN, and FLUSH
+       lasts at least 5 transmit cycles.
+     - pair protocol model check, top testbench run poison (case C4)

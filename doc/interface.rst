@@ -133,13 +133,13 @@ format and the protocols behind these ports are given in the specification.
      - out
      - 1
      - ``tx_clk``
-     - level, the lane is in RUN and its receive side is locked
+     - level, the lane is in RUN and its receive side is locked, registered
    * - ``stat_event``
      - out
      - 3
      - ``tx_clk``
-     - one-cycle pulses: bit 0 framing lost, bit 1 uncorrectable codeword,
-       bit 2 overflow or underflow
+     - registered one-cycle pulses: bit 0 framing lost, bit 1 uncorrectable
+       codeword, bit 2 overflow or underflow
    * - ``scan_en``
      - in
      - 1
@@ -300,8 +300,9 @@ Slice register port
 A request is at the slice pins in cycle t. Cycle t+1 is its access cycle. A
 read returns the register values of that cycle, so it sees the value before
 any update made at the end of it. A write takes effect at the end of the access
-cycle. The response is at the pins in cycle t+2. The slice can take a request
-in every cycle, but the register path keeps at most one outstanding.
+cycle. A read of ``LOG_DATA`` removes the entry in the access cycle. The
+response is at the pins in cycle t+2. The slice can take a request in every
+cycle, but the register path keeps at most one outstanding.
 
 Slice registers
 ===============
@@ -332,8 +333,8 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - ``EB_TARGET``
      - RW
      - 0x00000020
-     - bits 5:0 target occupancy in words. A write stores bits 5:0 of the
-       data clamped to 16 to 48.
+     - bits 5:0 target occupancy in words. A write takes bits 5:0 of the data
+       and clamps them to 16 to 48 (a write of 0x41 stores 16).
    * - 0x03
      - ``STATUS``
      - RO
@@ -440,7 +441,7 @@ A write to a counter clears it whatever the data. Saturating counters stop at
      - the lane is in FLUSH, CLEAR or FILL
    * - 14:8
      - ``occupancy``
-     - elastic buffer occupancy in words, 0 to 64
+     - elastic buffer occupancy in words, 0 to 64, and 0 in FLUSH and CLEAR
 
 .. list-table:: EVENTS
    :header-rows: 1
@@ -457,11 +458,10 @@ A write to a counter clears it whatever the data. Saturating counters stop at
      - an uncorrectable codeword
    * - 2
      - ``overflow``
-     - occupancy of 60 words or more
+     - an overflow restart
    * - 3
      - ``underflow``
-     - occupancy of 8 words or fewer in RUN, or a request without a response
-       when its place reaches the shifter
+     - an underflow restart
    * - 4
      - ``corrected``
      - a corrected codeword
@@ -497,8 +497,10 @@ holds ``LOG_DEPTH`` entries and returns them oldest first. A read of
 Top registers
 =============
 
-The top's registers are addressed with target 0xF. Bits and addresses not
-listed read 0 and ignore writes.
+The top's registers are addressed with target 0xF, and all 8 address bits are
+decoded. Bits and addresses not listed read 0 and ignore writes. A request is
+served in the cycle in which it reaches the top's registers and answered in
+the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +520,8 @@ listed read 0 and ignore writes.
      - ``COMP_CTRL``
      - RW
      - 0x00000118
-     - bits 3:0 ``window`` W in cycles (0 acts as 1 and reads 0), bits 6:4
-       ``band`` in words, bit 8 ``enable`` (0 forces adj = 0)
+     - bits 3:0 ``window`` W in cycles (0 is stored, reads 0 and acts as 1),
+       bits 6:4 ``band`` in words, bit 8 ``enable`` (0 forces adj = 0)
    * - 0x02
      - ``EVENT_SUMMARY``
      - RO
@@ -557,7 +559,9 @@ Configuration packets
 Packets arrive on ``cfg_in`` and responses leave on ``cfg_out``. Both are
 32-bit valid/ready streams on ``tx_clk``. A word moves in a cycle in which
 valid and ready are both 1. ``cfg_out_valid`` and ``cfg_out_data`` hold until
-the word is taken, and ``cfg_in_ready`` can be 0 in any cycle.
+the word is taken. ``cfg_in_ready`` is 0 in the cycle after every word taken,
+so at most one word is taken every two cycles, and it can be 0 in any other
+cycle.
 
 ============ =========== ============================================================
 Header bits  Field       Values
@@ -572,10 +576,13 @@ Header bits  Field       Values
 A write header is followed by count data words. Word i goes to address + i
 (modulo 256), or to the address itself for the fixed-address forms, which suit
 repeated reads of ``LOG_DATA``. A slice has 6-bit addresses, so slice addresses
-0x40 to 0xFF are unmapped.
+0x40 to 0xFF are never sent to the slice. They read 0 and writes to them are
+dropped.
 
 The response header is the request header with bits 27:24 replaced by the
-status. A good read's header is followed by count data words in access order.
+status, so it echoes the received op. A good read's header is sent before its
+first register access and is followed by count data words in access order.
+Each further access starts after the previous word has been taken.
 
 ====== ============== ====================================== ===================
 Status Meaning        Words consumed                         Words returned
@@ -588,10 +595,11 @@ Status Meaning        Words consumed                         Words returned
 ====== ============== ====================================== ===================
 
 A bad count is 0 or more than 16, and a count of 0 carries no data words. The
-status is the first of 1, 2, 3 and 4 that applies. Packets are handled one at a
-time and answered in the order received. A write's response is sent after its
-last register write has completed, so a later packet sees every write of an
-earlier one.
+status is the first of 1, 2, 3 and 4 that applies. A rejected write is answered
+after its last data word has been taken. Packets are handled one at a time and
+answered in the order received. A write's response is sent after its last
+register write has completed, so a later packet sees every write of an earlier
+one.
 
 Register path
 =============
@@ -599,11 +607,14 @@ Register path
 The decoder sends one register request at a time through a registered hop
 stage in each pair channel to a slice's register port, and waits for the
 response. A broadcast write reaches all eight slices in the same cycle and
-completes when all eight have responded. Every access completes on the
-transmit clock, also to a slice whose receive side is in reset, so the path
-never waits on a receive clock. The time from a packet to its access cycle is
-not fixed at the ports. A testbench that cannot place an event against an
-access cycle must accept the outcome of either order.
+completes when all eight have responded. From the decoder's request register
+to its response input register, a slice access takes 5 cycles (the hop stage
+each way, the slice's 2 cycles and the input register) and a top register
+access 2 cycles. Every access completes on the transmit clock, also to a slice
+whose receive side is in reset, so the path never waits on a receive clock.
+The time from a packet to its access cycle is not fixed at the ports. A
+testbench that cannot place an event against an access cycle must accept the
+outcome of either order.
 
 Compensation port
 =================
@@ -618,8 +629,8 @@ slice pins:
   in the cycle of the deciding request.
 * ``comp_dec_*`` and ``comp_rsp_*`` for a request in cycle t are at the slice
   pins in cycle t+2 and are registered by the slice at the end of that cycle.
-  The outcome of a window opened in cycle t that ends unmatched is at the pins
-  in cycle t+W+2.
+  The outcome of a window that ends unmatched is timed as given in the
+  specification, section Windows.
 * A paired decision reaches both slices of the pair in the same cycle. A solo
   decision reaches one.
 * ``comp_dec_valid`` and ``comp_rsp_valid`` can be 1 in the same cycle. The
@@ -632,8 +643,9 @@ Status port
 
 ``stat_lane_up`` is 1 while the lane is in RUN and its receive side is locked.
 ``stat_event`` carries one-cycle pulses, one for each event. At the top each
-slice's status passes a register stage in its pair channel, then sets the bits
-of ``EVENT_k`` and drives ``LANE_UP`` and ``stat_lane_up``.
+slice's status passes one register stage, then sets the bits of ``EVENT_k``
+and drives ``LANE_UP`` and ``stat_lane_up``. A pulse at the slice pins in cycle
+n reads in ``EVENT_k`` from cycle n+2 and reaches ``stat_irq`` in cycle n+3.
 
 Where requests meet
 ===================
@@ -664,15 +676,19 @@ Two register accesses never meet, because the path carries one at a time.
        of ``LOG_DATA`` pops in the same cycle, in which case it is kept.
    * - ``CTRL.restart`` write and a hardware restart cause in one cycle
      - One restart, counted once.
-   * - ``CTRL.restart`` write during FLUSH or FILL
-     - The sequence starts again from FLUSH. It is counted when it begins in
-       FILL.
+   * - ``CTRL.restart`` write during a restart
+     - Handled like any other restart cause (specification, section
+       Restart).
    * - ``CTRL`` or ``EB_TARGET`` write
      - Hardware never updates these registers, so the order is free. A new
-       target applies from the next cycle, to FILL and to ``comp_err``.
+       target applies from the next cycle, to the start level of FILL and to
+       ``comp_err``.
+   * - Change of a receive-side field of ``CTRL``
+     - The six bits can reach the receive side a cycle apart, so they must be
+       changed only while ``CTRL.lane_enable`` is 0.
    * - ``COMP_CTRL`` write while a window is open
-     - The open window keeps its length. Band and enable apply to decisions
-       made after the access cycle.
+     - The open window keeps its length. The new values reach the arbiters as
+       given in the specification, section Decision rule.
    * - ``IRQ_MASK`` write and an event in one cycle
      - The order is free, and ``stat_irq`` follows both one cycle later.
    * - Broadcast write
@@ -703,17 +719,17 @@ Resets at the ports
        without a response.
      - The top leaves reset at the 4th or 5th ``tx_clk`` rising edge after
        ``rst_n`` rises (two synchronizer stages and two pipeline stages), in
-       the same cycle in the decoder and every slice. ``cfg_in_ready`` may
-       rise from the next cycle. A packet presented from the first cycle after
-       ``rst_n`` rises is taken then and completes with reset values. Every lane sends its first
-       alignment word in the same cycle and idle codewords until it is in RUN.
+       the same cycle in the decoder and every slice. ``cfg_in_ready`` is 0 in
+       the first cycle out of reset and rises in the next. A packet presented
+       earlier waits and completes with reset values. Every lane sends its
+       first alignment word in the same cycle and idle codewords until it is
+       in RUN.
    * - PHY reset of one lane
      - The lane's transmit side restarts and sends idle codewords from the next
        codeword boundary. ``STATUS.rx_in_reset`` reads 1 from the 3rd
        ``tx_clk`` edge after the reset falls, and an earlier access cycle may
-       still read 0. Register accesses complete
-       normally. The other lanes are unaffected, except that the pair partner
-       becomes solo.
+       still read 0. Register accesses complete normally. The other lanes
+       are unaffected, except that the pair partner becomes solo.
      - The receive side hunts as soon as its window holds data received after
        reset. ``STATUS.rx_in_reset`` reads 0 from the 5th ``tx_clk`` edge
        after the reset rises, and an earlier access cycle may still read 1.

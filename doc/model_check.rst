@@ -13,7 +13,7 @@ pair of lanes and one arbiter, both kinds of requests, decisions and responses.
 It also models paired and solo operation, joining, a lane leaving through a
 restart, and the transmit reset. ``model/pair_pipeline.m`` checks the same
 protocol cycle by cycle through the registers of the cycle table in the
-specification, section Compensation protocol. It adds the slice's decision queue
+specification, section Cycle table. It adds the slice's decision queue
 and its decision registers by tag.
 
 Both models check the protocol with the three changes proposed below under
@@ -33,11 +33,11 @@ at byte 0, late in the codeword, or at the end so that it crosses into the next
 codeword. It also chooses whether the codeword is poisoned on each lane. Runs
 keep the spacing of the specification, section Symbols and ordered sets: no run
 starts in the codeword after a run, and a run two codewords on starts no earlier
-in its codeword. The receive side marks each codeword by the rules of that
-section, and the lookahead requests when it reaches the mark. Every message is
-delivered in the step in which it is sent. A restart can start at any step, a
-lane returns to RUN at a codeword boundary, and a transmit reset can occur at
-any codeword boundary. An adjustment is one of two values, which is enough to
+in its codeword. The receive side marks each codeword by the rules of section
+Ordered-set flags and marks, and the lookahead requests when it reaches the
+mark. Every message is delivered in the step in which it is sent. A restart
+can start at any step, a lane returns to RUN at a codeword boundary, and a
+transmit reset can occur at any codeword boundary. An adjustment is one of two values, which is enough to
 tell two decisions apart. Codewords are numbered modulo 4 for the checks.
 
 Any message that the receiving state has no rule for stops the run with an

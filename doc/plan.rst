@@ -185,8 +185,8 @@ to 39) is window[o+39:o]. All comparisons with the alignment word are exact.
        the matching word becomes word 0 and the state becomes CONFIRM.
    * - CONFIRM
      - At each later word 0 the aligned word at offset o must equal the
-       alignment word. A mismatch returns to HUNT. The CONFIRM_COUNT-th match
-       enters LOCKED.
+       alignment word. A mismatch returns to HUNT, which searches again from
+       the next cycle. The CONFIRM_COUNT-th match enters LOCKED.
    * - LOCKED
      - A word 0 that differs from the alignment word counts a miss, and a
        match clears the count. LOSS_LIMIT consecutive misses return to HUNT,
@@ -196,8 +196,8 @@ CONFIRM_COUNT (1 to 3, default 2) and LOSS_LIMIT (1 to 7, default 4) are
 register fields. Only codewords received in LOCKED are processed. The first is
 the codeword that begins with the alignment word that completed CONFIRM. A
 codeword whose alignment word is missed is still processed, unless the miss
-ends the lock. Each processed codeword gets a 15-bit codeword number, which
-starts from 0 at the first and wraps.
+ends the lock. Each processed codeword, idle ones included, gets a 15-bit
+codeword number, which starts from 0 at the first and wraps.
 
 Correction and poisoning
 ------------------------
@@ -220,30 +220,51 @@ the corrected bytes, and a mismatch makes the codeword uncorrectable even when
 the code found it clean or corrected it.
 
 An uncorrectable codeword is poisoned. All 29 of its payload words enter the
-elastic buffer with the poison flag and without ordered-set flags. A good
-(clean or corrected) codeword with OS_FIRST = 0xFF is idle. It is counted and
-logged like any other, but none of its words enter the elastic buffer. A
-poisoned codeword is never taken as idle.
+elastic buffer as received, without correction, with the poison flag and
+without ordered-set flags. A good (clean or corrected) codeword with
+OS_FIRST = 0xFF is idle. It is checked, numbered, counted and logged like any
+other, but none of its words enter the elastic buffer. A poisoned codeword is
+never taken as idle.
 
 Ordered-set flags and marks
 ---------------------------
 
 In a good codeword, payload byte i carries an ordered-set flag when
-OS_FIRST <= i < OS_FIRST + OS_COUNT, with the sum taken in 9 bits. The first
-payload word of a good codeword that holds a run head carries an OS mark,
-wherever the head lies in that codeword, and the adjustment decided for the
-mark applies to that head. A part at OS_FIRST = 0 counts as a head in the
-first codeword after lock, or when the previous processed codeword was good
-and its byte 144 was not flagged. A tail after a poisoned codeword gets no
-mark. The first payload word of every poisoned codeword carries a poison mark.
+OS_FIRST <= i < OS_FIRST + OS_COUNT, with the sum taken in 9 bits, so a run
+that would extend past byte 144 is cut off there. A good codeword with
+OS_FIRST from 145 to 254 gets no flags and no mark.
 
-Both kinds of mark sit on the first payload word, so a codeword has at most
-one mark, and the marks of the two lanes for the same far-end codeword lie
-no further apart than the lane skew. A poison offer can therefore meet the
-other lane's request inside the window even when the run head lies late in
-the codeword. With the mark on the head's own word, a head at payload byte
-120 would be requested about 24 cycles after the other lane's poison mark,
-beyond the longest window of 15 cycles.
+A mark is kept as two bits per buffer entry (mark and kind), and only the
+first payload word of a codeword can carry one.
+
+=========== ========== ==================================================
+Mark        Mark, kind Placed on the first payload word of
+=========== ========== ==================================================
+OS          1, 0       a good codeword that holds a run head
+poison      1, 1       every poisoned codeword
+conditional 0, 1       a good codeword whose run part starts at
+                       OS_FIRST = 0 right after a poisoned codeword
+=========== ========== ==================================================
+
+The OS mark is set wherever the head lies in its codeword, and the
+adjustment decided for it applies at the first flagged byte at or after the
+marked word. A part at OS_FIRST = 0 counts as a head in the first codeword
+after lock, or when the previous processed codeword was good and its byte 144
+was not flagged. After a poisoned codeword such a part is either the tail of
+a run that the poisoned codeword hid or a new run, and it gets the
+conditional mark. The transmit side sends an OS request for a conditional
+mark only if the response to the poisoned codeword's request was apply = 0.
+A response of apply = 1 shows that the other lane held the head in that
+codeword, so the run was already adjusted at the poisoned codeword's fixed
+place and the part gets no request. The scan of marks waits at a conditional
+mark until that response has arrived.
+
+Every mark sits on the first payload word, so the marks of the two lanes for
+the same far-end codeword lie no further apart than the lane skew. A poison
+offer can therefore meet the other lane's request inside the window even when
+the run head lies late in the codeword. With the mark on the head's own word, a
+head at payload byte 120 would be requested about 24 cycles after the other
+lane's poison mark, beyond the longest window of 15 cycles.
 
 Slice pipeline
 ==============
@@ -306,6 +327,13 @@ every cycle, so the bank mux and the SKP shifter see a 10-byte window in the
 cycle of the read. CRC and parity are updated with precomputed matrices to keep
 the encoder well inside the period.
 
+Every processed codeword, idle ones included, gives one record (status,
+codeword number, symbol index and error value) that crosses to the transmit
+clock through a four-phase handshake with a round trip of about 12 cycles.
+The records update the counters and events, and a corrected codeword's record
+becomes a log entry. A record that arrives while the previous one is still in
+flight is dropped, which cannot happen at one record per 32 cycles.
+
 Latency
 -------
 
@@ -314,20 +342,19 @@ because it waits for the rest of its codeword. Its latency from the receive pin
 to the transmit pin, without the elastic buffer's fill, is bounded by one
 codeword time plus 28 cycles, 60 cycles.
 
-=============================================================== ======
-Step                                                            Cycles
-=============================================================== ======
-input register, window, barrel shift, word tag                  4
-rest of the codeword (words 2 to 31)                            30
-final syndromes, decode, CRC fix-up                             6
-correction buffer read, correction, flags, elastic buffer write 3
-elastic buffer read with bank mux and shifter, repack           2
-encoder, output select, output register                         3
-total                                                           48
-=============================================================== ======
+========================================================== ============
+Step                                                       Cycles
+========================================================== ============
+``rx_data`` pin to the elastic buffer write                42
+buffer write to the encoder input, less the fill           3.2 to 3.7
+encoder to the ``tx_data`` pin                             3
+total                                                      48.2 to 48.7
+========================================================== ============
 
-This leaves 12 cycles of margin. The measurement is defined in section
-Performance.
+The receive figure covers the input register, the frame search, the rest of
+the codeword, decoding and correction. The buffer figure holds at equal clock
+periods. This leaves about 11 cycles of margin. The measurement is defined in
+section Performance.
 
 Elastic buffer
 ==============
@@ -344,9 +371,9 @@ Bits  Entry field
 45    poison
 ===== ===================================================
 
-The marks are a flip-flop array of 64 entries of two bits (the mark, and its
-kind, 0 for OS and 1 for poison). They are written on the receive clock with
-the entry and read on the transmit clock only for entries that the
+The marks are a flip-flop array of 64 entries of two bits, coded as in section
+Ordered-set flags and marks. They are written on the receive clock with the
+entry and read on the transmit clock only for entries that the
 synchronized write pointer shows as written.
 
 The write pointer is a 7-bit binary count on the receive clock and crosses to
@@ -371,11 +398,18 @@ overflow  60 words or more                 restart, sticky event
 underflow 8 words or fewer while in RUN    restart, sticky event
 ========= ================================ ==================================
 
-When the synchronized write pointer passes a marked entry, the transmit side
-samples its occupancy and sends a compensation request for it. A marked word
-is then seen at least 6 words before it reaches the shifter as long as the
-occupancy stays above 9 words, and the underflow level of 8 words keeps the
-lane inside that condition.
+The receive side stops writing when 64 words are unreleased. This blocked
+state crosses to the transmit clock and counts as an overflow, because the
+synchronizer delays let the writer meet a full buffer before the transmit side
+sees 60 words.
+
+The transmit side scans the marks as the synchronized write pointer passes
+their entries. For a marked entry it samples its occupancy and sends a
+compensation request. A marked word is then seen at least 6 words before it
+reaches the shifter as long as the occupancy stays above 9 words, and the
+underflow level of 8 words keeps the lane inside that condition. A full
+request queue (section Slice side) stalls the scan. If an unscanned word comes
+within 4 words of the read pointer, the lane restarts with an overflow event.
 
 Transmit side
 =============
@@ -383,13 +417,16 @@ Transmit side
 Output framing
 --------------
 
-A free-running 32-cycle word counter starts at the transmit reset. It is the
-same in every slice, because ``tx_rst_n`` leaves reset in the same cycle
-everywhere. Word 0 carries the alignment word, words 1 to 29 the payload and
-words 30 and 31 the descriptor, CRC and parity. The payload byte stream comes
-from the elastic buffer. An output codeword whose first payload word finds no
-data is sent as an idle codeword. A codeword cut short by a restart after its
-first payload word is completed with 0x00 bytes and poisoned.
+A free-running word counter is 0 in the first cycle after the transmit reset
+and counts 0 to 31. It is the same in every slice, because ``tx_rst_n`` leaves
+reset in the same cycle everywhere. Word 0 carries the alignment word, words 1
+to 29 the payload and words 30 and 31 the descriptor, CRC and parity. The
+encoder takes 3 cycles, so ``tx_data`` carries word (n - 3) mod 32 while the
+counter is at n. The payload byte stream comes from the elastic buffer. An
+output codeword whose first payload word finds no data is sent as an idle
+codeword. If the data runs out at a later payload word (at a restart, for
+example), the rest of the payload is sent as 0x00 bytes and the codeword is
+poisoned.
 
 SKP adjustment
 --------------
@@ -400,9 +437,15 @@ set, positive for an insert.
 * An insert places adj SKP bytes right after the first SKP byte of the run.
   The inserted bytes carry the ordered-set flag.
 * A delete removes ``|adj|`` SKP bytes starting with the first SKP byte of the
-  run. SKP_END is never removed.
+  run.
 * When the run crosses into a good codeword, its tail is flagged and a delete
   continues into it.
+
+The shifter works on whole words. An insert is placed after the word that
+holds the first SKP byte, and a delete shortens that word and continues at the
+start of the next. The bytes from the first SKP byte to the end of its word are
+all SKP, so the output byte stream equals the one the rule gives. Arriving sets
+hold at least 8 SKP, so a delete never reaches SKP_END.
 
 The realignment offset between input and output codewords (0 to 144 bytes)
 moves with every adjustment.
@@ -413,8 +456,10 @@ Poisoned codewords
 A lane whose copy of a codeword is poisoned cannot see the ordered set in it.
 It applies the pair's decision at the codeword's fixed place, payload byte 140
 (the first byte of its last payload word). An insert of r places r SKP bytes
-before byte 140, and these bytes carry the poison flag. A delete of r removes
-bytes 140 to 140+r-1.
+before byte 140, and these bytes carry the poison flag and no ordered-set
+flag. A delete of r removes bytes 140 to 140+r-1. The adjustment at the fixed
+place is the codeword's own decision plus any remainder (below). A delete of
+more than 5 there can only follow a mispairing and is clipped to 5.
 
 If a run ends at byte 144 before ``|adj|`` symbols have been deleted and the
 next codeword in the buffer is poisoned, the remainder is deleted at that
@@ -455,7 +500,7 @@ Messages
      - request for a marked word, one-cycle pulse
    * - ``comp_req_poison``
      - slice to arbiter
-     - 1 for a poison mark, 0 for an OS mark
+     - 1 for a poison mark, 0 for an OS or conditional mark
    * - ``comp_err[7:0]``
      - slice to arbiter
      - occupancy minus target in words, signed, every cycle
@@ -486,8 +531,10 @@ Cycle Event
 ===== ===============================================================
 
 A decision must land identically in both slices within 5 transmit cycles of
-the occupancy sample, so 2 cycles are spare. Every decision is formed from the
-samples of the cycle-0 request that triggers it and lands in cycle 3.
+the occupancy sample, so 2 cycles are spare. The bound counts from the sample
+whose ``comp_err`` the decision uses. That is the request that opens an OS
+window, or the OS request that meets a poison offer, and the decision lands in
+cycle 3 after it.
 
 Decision rule
 -------------
@@ -500,25 +547,34 @@ With e the error in words and b the dead band (``COMP_CTRL.band``):
 
 A paired decision uses e = (err0 + err1) >>> 1 (arithmetic shift), with both
 lanes' ``comp_err`` taken in the cycle of the deciding request. A solo decision
-uses the lane's own error. ``COMP_CTRL.enable`` = 0 forces adj = 0. The tag
-is a 2-bit count per arbiter that starts at 0 after reset and steps by one
-with every decision. Two solo decisions in one cycle take consecutive tags,
-slice 2p's first.
+uses the lane's own error. ``COMP_CTRL.enable`` = 0 forces adj = 0, and the
+decisions are still sent. Each arbiter works from its own registered copy of
+``COMP_CTRL``, so a change of window, band or enable takes effect one cycle
+after the register is written.
+
+The tag is a 2-bit count per arbiter that starts at 0 after reset and steps by
+one with every decision. Two solo decisions in one cycle take tags T (slice
+2p) and T+1 (slice 2p+1). A response with apply = 0 carries tag 0.
 
 Windows
 -------
 
-A window opened by a request at the slice pins in cycle t covers the other
-lane's requests in cycles t+1 to t+W, with W = ``COMP_CTRL.window`` (1 to 15).
-Requests of both lanes in one cycle are handled together, as the table below
-gives. When a window ends unmatched, its outcome is at the slice pins in cycle
-t+W+2. A window keeps the length it had when it opened.
+Windows are timed at the arbiter's input register, cycle 1 of the cycle table.
+A window opened by a request in cycle t there takes the other lane's request
+in cycles t+1 to t+W, with W = ``COMP_CTRL.window`` (1 to 15). A request of the
+other lane in cycle t itself counts as the same cycle. When a window runs out
+unmatched, its outcome is in the arbiter's decision register, and so at the
+slice pins, in cycle t+W+1. A window keeps the length it had when it opened. W
+must exceed the lane skew at the lookahead in cycles, because otherwise the
+lanes never join.
 
 Arbiter rules
 -------------
 
 The arbiter holds a paired flag (0 after reset), one window with its timer, the
-stored decision (adj and tag) and the tag count.
+stored decision (adj and tag) and the tag count. An OS window is opened by a
+decided OS request and waits for the other lane, and a poison offer is opened
+by a poison request.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +584,7 @@ stored decision (adj and tag) and the tag count.
      - Action
    * - OS request from one lane, no window open
      - Decide, send the decision to both slices and apply = 1 to the
-       requester, and open a window for the other lane.
+       requester, and open an OS window for the other lane.
    * - The other lane's OS or poison request inside that window
      - Apply = 1 with the stored tag, and the window closes.
    * - That window ends unmatched
@@ -547,27 +603,43 @@ stored decision (adj and tag) and the tag count.
    * - The offer ends unmatched
      - Apply = 0 to the poisoned lane. No event, and the pair stays.
 
-A lane out of its pair is solo. Its OS request gets a solo decision sent to
-that slice alone with apply = 1, and its poison request gets apply = 0 at once.
-When both lanes are in RUN and their OS requests fall within one window,
-paired becomes 1 for the requests that follow. Those two requests are still
-decided solo. When ``comp_active`` falls on either lane, paired becomes 0 and
-an open window is dropped without an event. A poisoned lane that was waiting
-then gets apply = 0.
-
-The ordered sets of one lane are at least 290 bytes apart, but a poison mark
-can follow an OS mark of the same lane by a single word. A request from the
-lane that holds the open window is handled as follows.
-
-* A poison request gets apply = 0 at once, and the window stays open. The
-  other lane cannot have a run head in that codeword.
-* An OS request first ends the window as if it had run out, then is served as
-  a new request.
-
 An ordered set that one lane sees and the other loses in a poisoned codeword
 is handled through the poison offer. An uncorrectable codeword without an
 ordered set only offers its fixed place, and the offer expires silently, so it
 never breaks the pair.
+
+With the marks on the first payload word, a lane never requests twice inside
+its own window in normal traffic. The arbiter still defines these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Action
+   * - Poison request from the lane that holds an open OS window
+     - Apply = 0 at once, and the window stays open.
+   * - OS request from the lane that holds an open OS window
+     - Unpaired event, paired becomes 0, and the OS request is decided solo.
+   * - Any request from the lane that holds an open poison offer
+     - The earlier poison request gets apply = 0, and the new request becomes
+       a new offer.
+   * - The other lane's request and the window holder's request in one cycle
+     - The other lane's request is handled first, then the holder's as a new
+       request.
+
+A lane out of its pair is solo. Its OS request gets a solo decision sent to
+that slice alone with apply = 1, and its poison request gets apply = 0 at once.
+Requests are also decided solo while either lane's ``comp_active`` is 0. When
+``comp_active`` falls on either lane, paired becomes 0, an open OS window is
+dropped without an event, and an open poison offer is answered with apply = 0.
+
+While unpaired and with both lanes active, an OS request opens a join window
+(poison requests do not count). When the other lane's OS request falls inside
+it, or both lanes send OS requests in one cycle, paired becomes 1 for the
+requests that follow. Those two requests are still decided solo. A newer OS
+request from the same lane restarts the join window, and a join window that
+runs out ends silently.
 
 Slice side
 ----------
@@ -577,11 +649,18 @@ oldest entry without one. The decisions are held by tag in 4 entries. When the
 matching ordered set, or the poisoned codeword's fixed place, reaches the
 shifter, the slice applies the adjustment of the bound tag if apply = 1 and
 nothing if apply = 0. An entry that reaches the shifter without a response
-counts as an underflow and starts a restart. A slice that leaves RUN clears its
-queue and ignores decisions and responses until it is in RUN again.
+counts as an underflow and starts a restart. A queue entry is removed in the
+cycle in which its place reaches the shifter, before a new entry is written in
+that cycle.
+
+The slice ignores decisions and responses outside RUN, and its queue is
+cleared when the lane leaves RUN. Marks that the scan passes during FILL are
+settled without a request, so their ordered sets and fixed places are not
+adjusted.
 
 The protocol was model-checked before its RTL was written. The pair protocol
-model check gives the models, what they leave out and the results.
+model check gives the models, what they leave out, the results, and the
+changes P1 to P3 that it led to.
 
 Restart
 =======
@@ -607,18 +686,32 @@ all start the same restart, run by a state machine on the transmit clock.
        request, and the receive side drops the acknowledge.
    * - FILL
      - The receive side writes again from the first payload word of a codeword
-       once it is LOCKED and out of reset. The transmit side waits for an
-       occupancy of at least the target.
+       once it is LOCKED and out of reset. The transmit side waits for the
+       start level at a codeword boundary.
    * - RUN
      - Reading starts at buffer word 0 in the next output codeword's first
        payload slot and ``comp_active`` rises. The lane enters RUN out of its
        pair.
 
-Request and acknowledge each cross through a two-stage synchronizer. While
-``CTRL.lane_enable`` is 0 the lane stays in FLUSH. A restart cause during
-FLUSH or FILL starts the sequence again from FLUSH. ``CNT_RESTARTS`` counts
-restarts that begin in FILL or RUN, so the one that follows a transmit reset
-is not counted.
+FILL ends at the first codeword boundary, checked while the word counter is
+31, at which the occupancy is at least the start level
+
+  S = min(27, max(12, ``EB_TARGET`` - 14)) words.
+
+The buffer gains 29 words a codeword while the lane waits for a boundary, so
+starting at the first boundary with the target reached would land anywhere
+from the target to 28 words above it and could overflow. With S, reading
+starts within about 15 words of the target and always between 12 and 56
+words.
+
+Request and acknowledge each cross through a two-stage synchronizer, and the
+round trip makes FLUSH last at least 5 transmit cycles. The slice relies on
+this to drop responses to requests made before the restart. While
+``CTRL.lane_enable`` is 0 or the receive side is in reset, the lane stays in
+FLUSH. A restart cause during FLUSH joins the restart in progress. A cause
+during CLEAR lets the handshake finish and then enters FLUSH again, and a cause
+in FILL or RUN starts a new restart. ``CNT_RESTARTS`` counts restarts that
+begin in FILL or RUN, so the one that follows a transmit reset is not counted.
 
 Resets
 ======
@@ -640,7 +733,7 @@ transmit reset alone is defined for the partition.
      - Effect
    * - ``rst_n``
      - Everything is reset. Every lane hunts, completes a restart and sends
-       idle codewords until FILL reaches the target. All registers take their
+       idle codewords until it enters RUN. All registers take their
        reset values, and the configuration port accepts nothing until the top
        leaves reset.
    * - PHY receive reset
@@ -656,7 +749,8 @@ transmit reset alone is defined for the partition.
        log. The restart state machine wakes in FLUSH with its request raised,
        so the receive side clears the write pointer and stops writing. The
        receive side keeps its lock. ``tx_data`` is 0 and no port transfer is
-       accepted.
+       accepted. A record that the log's handshake took before the reset can
+       still be logged once after it.
 
 The receive reset reaches the transmit side through ``rtmr_reset_sync``
 (asynchronous assertion) followed by two plain ``tx_clk`` flip-flops, so no
@@ -666,9 +760,10 @@ reset, no receive flip-flop changes and the transmit side still sees the reset.
 The handshake then completes once the clock runs again.
 
 The receive-side controls (``correct_en``, ``confirm_count``, ``loss_limit``)
-live in transmit-domain registers. They reach the receive side as levels
-through ``rtmr_sync``, so the receive side takes their current values when it
-leaves reset.
+live in transmit-domain registers. Their six bits reach the receive side as
+levels through one ``rtmr_sync``, so the receive side takes their current
+values when it leaves reset. ``correct_en`` is read once per codeword, and
+``confirm_count`` and ``loss_limit`` at every alignment word.
 
 Clocks, resets and scan
 =======================
@@ -702,9 +797,11 @@ no hold check. No clock groups are used.
 Every flip-flop has a synchronous reset or none, so each one maps to a scan
 flip-flop. Only the reset synchronizers use an asynchronous reset, and
 ``test_mode`` selects the reset pin around them. Clock gates are ICG cells
-behind ``rtmr_clock_gate``, with the test enable on ``scan_en``. In ``func``,
-``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and every clock
-runs at 100 MHz from its own port.
+behind ``rtmr_clock_gate``, with the test enable on ``scan_en``. A slice has
+``LOG_DEPTH`` + 8 of them (24 at the default depth): one per log entry, one
+for each of the log's two record registers and one for each of the six
+counters. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both
+are 1 and every clock runs at 100 MHz from its own port.
 
 Chains stay inside one clock domain. A slice has a receive chain
 (``scan_in[0]``, ``scan_out[0]``) and a transmit chain (``scan_in[1]``,
@@ -726,20 +823,22 @@ the word's residence in the buffer, O x 32/29 cycles, where O is the occupancy
 in words, because 29 of every 32 output words carry payload. The bound is 60
 cycles.
 
-The testbench runs the receive and transmit clocks at the same period with
-``COMP_CTRL.enable`` = 0, so every output byte is one input byte. After at
-least 4 codewords in RUN it reads ``STATUS.occupancy`` as O. It prints the
-largest figure over every byte of every lane as the figure ``latency_cycles``.
+The latency is measured by the workload run of the slice testbench and the
+latency run of the top testbench. Both run the receive and transmit clocks at
+the same period with compensation off, so every output byte is one input byte.
+O is read from ``STATUS.occupancy`` after at least 4 codewords in RUN (the
+slice testbench averages reads at all 32 phases of a codeword). The largest
+figure over every byte of every lane is printed as ``latency_cycles``.
 
 Throughput
 ----------
 
 Each slice sustains one 40-bit word a cycle, which is 40 Gb/s per lane and
 320 Gb/s for the engine. Of that, 145 of every 160 bytes are payload. The
-workload run measures throughput at the ``tx_data`` pins with ``tx_clk`` at
-exactly 1.0 GHz. It counts 40 bits for every output word of a non-idle
-codeword, divides by the window's time, and prints the sum over the eight
-lanes as the figure ``throughput_gbps``. An idle codeword inside the window
+workload run of each testbench measures throughput at the ``tx_data`` pins with
+``tx_clk`` at exactly 1.0 GHz. It counts 40 bits for every output word of a
+non-idle codeword, divides by the window's time, and prints the sum over its
+lanes (one or eight) as ``throughput_gbps``. An idle codeword inside the window
 means that a lane fell behind.
 
 Floorplan
@@ -1002,15 +1101,61 @@ outside leaves the slice 670 ps inside.
 Test plan
 =========
 
-Each level has a self-checking testbench. The slice testbench drives one
-slice and plays a solo arbiter. The top-level testbench tests all eight
-slices where they stand, with the real arbiters. The runs below are those of
-the top-level testbench, and the slice testbench repeats the runs that need
-no pair. Every run compares each lane's output with the reference model. The payload with SKP symbols removed must match the input,
-every output codeword must be well formed, and the two lanes of a paired pair
-must adjust identically. A run is selected with ``+test=NAME``.
+There are two self-checking testbenches. The slice testbench drives one
+``rtmr_slice`` and plays a solo arbiter that answers every request itself. The
+top testbench drives ``rtmr_top`` with all eight slices where they stand, the
+real arbiters and both lanes of every pair. Every run compares each lane's
+output with the reference model. The payload with SKP symbols removed must
+match the input, every output codeword must be well formed, and in the top
+testbench the two lanes of a paired pair must adjust identically. A run is
+selected with ``+test=NAME``.
 
-.. list-table::
+.. list-table:: Slice testbench
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Run
+     - Content
+     - Findings
+   * - workload
+     - Traffic with ordered sets at equal clock periods, compensation off.
+       Gives the slice's throughput and latency figures.
+     -
+   * - errors
+     - A corrected symbol at every index, uncorrectable codewords and CRC
+       errors, ``correct_en`` switched off and on, and alignment misses below
+       the loss limit. The log is filled until an entry is dropped, then
+       drained, and the counters and events are checked.
+     - R8
+   * - ppm_fast, ppm_slow
+     - Receive clock 5,200 ppm fast with sets of 8 SKP, and 5,200 ppm slow with
+       sets of 16 SKP. The occupancy must stay between 9 and 59 words.
+     - R2
+   * - offsets
+     - Target 16, realignment offset through all 145 values, and a delete of
+       4 at every byte offset.
+     - R3, R4
+   * - poison
+     - Poisoned codewords alone and hiding a run, runs from byte 144 and 142
+       into a poisoned codeword for insert and delete, and inserts and deletes
+       at the fixed place.
+     - S4
+   * - resets
+     - Receive reset alone in mid-traffic, with status reads in every cycle
+       around it and with the recovered clock stopped, and a transmit reset
+       alone with requests and decisions offered during it.
+     - R5, R6, S2
+   * - framing
+     - Alignment misses below the limit, a slip and a loss of framing, and
+       re-acquisition.
+     - R7
+   * - registers
+     - Reset values, every access type, and every case where requests meet in
+       a slice, including the full log, a restart by register and a lane held
+       disabled.
+     - R6, R8
+
+.. list-table:: Top testbench
    :header-rows: 1
    :widths: 16 66 18
 
@@ -1041,8 +1186,9 @@ must adjust identically. A run is selected with ``+test=NAME``.
        uncorrectable codeword without an ordered set on one lane, checking
        both lanes' byte counts and that the pair stays. A run from payload
        byte 144 with the next codeword uncorrectable on one lane, for insert
-       and delete.
-     - R1, S1, S4
+       and delete. The cases C1 to C4 given in the pair protocol model check,
+       section Bench cases.
+     - R1, S1, S4, C1 to C4
    * - rx_reset
      - Each PHY reset alone in mid-traffic at several phases against
        ``tx_clk``, one with the recovered clock stopped. Register writes,
@@ -1050,7 +1196,8 @@ must adjust identically. A run is selected with ``+test=NAME``.
        cycle after it.
      - R5, R6, S2
    * - reset
-     - ``rst_n`` in mid-traffic, and an access in the first cycle after it.
+     - ``rst_n`` in mid-traffic during a write packet, and a packet presented
+       from the first cycle after it.
      -
    * - framing
      - Loss of framing and re-acquisition, checking both lanes' adjustments
@@ -1068,10 +1215,10 @@ must adjust identically. A run is selected with ``+test=NAME``.
    :header-rows: 1
    :widths: 70 30
 
-   * - Check outside the testbench
+   * - Check outside the testbenches
      - Findings
    * - pair protocol model check
-     - R1, S1, S3
+     - R1, S1, S3, C1 to C4
    * - crossings check
      - R4, R5, R8, S2
    * - compensation latency check against the cycle table
