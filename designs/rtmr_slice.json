@@ -70,9 +70,10 @@
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=offsets",
-      "+test=poison",
+      "+test=limits",
       "+test=resets",
       "+test=framing",
+      "+test=poison",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

@@ -5,7 +5,7 @@ Port and Register Interface
 Slice ports
 ===========
 
-``rtmr_slice`` has one parameter, ``LOG_DEPTH`` (8 to 32, default 16), the
+``rtmr_slice`` has one parameter, ``LOG_DEPTH`` (8 to 32, default 32), the
 number of correction log entries. The edges named are those of the slice's own
 frame. Cycles are ``tx_clk`` cycles unless another clock is named. The line
 format and the protocols behind these ports are given in the specification.
@@ -641,7 +641,9 @@ slice pins:
 Status port
 ===========
 
-``stat_lane_up`` is 1 while the lane is in RUN and its receive side is locked.
+``stat_lane_up`` is registered: it is 1 in the cycle after one in which the lane
+is in RUN and its receive side is locked, so it follows ``comp_active`` one
+cycle later.
 ``stat_event`` carries one-cycle pulses, one for each event. At the top each
 slice's status passes one register stage, then sets the bits of ``EVENT_k``
 and drives ``LANE_UP`` and ``stat_lane_up``. A pulse at the slice pins in cycle

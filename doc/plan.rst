@@ -43,10 +43,12 @@ identically.
 The ports and registers of both levels are given in the port and register
 interface. The sign-off levels are named ``rtmr_slice`` and ``rtmr_top`` and
 the modes ``func`` and ``shift``. The depth of the correction log (parameter
-``LOG_DEPTH``, 8 to 32, default 16) is the sizing parameter. It is set once,
-from the first synthesis and trial placement, to the value that brings the
-placed slice nearest 24,000 cells. The placed count includes the hold buffers
-at the SRAM inputs and the clock tree. Throughput does not depend on it.
+``LOG_DEPTH``, 8 to 32) is the sizing parameter. It is set once, from the
+first synthesis and trial placement, to the value that brings the placed slice
+nearest 24,000 cells. The placed count includes the hold buffers at the SRAM
+inputs and the clock tree. Throughput does not depend on it. The trial
+placement at a depth of 16 gave 18,295 cells, and each entry adds about 100,
+so even the largest depth stays below 24,000. ``LOG_DEPTH`` is therefore 32.
 
 Lanes
 -----
@@ -243,7 +245,8 @@ Mark        Mark, kind Placed on the first payload word of
 OS          1, 0       a good codeword that holds a run head
 poison      1, 1       every poisoned codeword
 conditional 0, 1       a good codeword whose run part starts at
-                       OS_FIRST = 0 right after a poisoned codeword
+                       OS_FIRST = 0 right after a poisoned codeword and
+                       holds at least six bytes
 =========== ========== ==================================================
 
 The OS mark is set wherever the head lies in its codeword, and the
@@ -258,6 +261,12 @@ A response of apply = 1 shows that the other lane held the head in that
 codeword, so the run was already adjusted at the poisoned codeword's fixed
 place and the part gets no request. The scan of marks waits at a conditional
 mark until that response has arrived.
+
+A part shorter than six bytes after a poisoned codeword gets no mark at all.
+It can only be the tail of a run, because a new run holds at least nine
+bytes, and the shifter places an insert after the head's first word, which
+must then hold SKP symbols only. Both lanes see the same short tail, so
+neither requests for it.
 
 Every mark sits on the first payload word, so the marks of the two lanes for
 the same far-end codeword lie no further apart than the lane skew. A poison
@@ -798,7 +807,7 @@ Every flip-flop has a synchronous reset or none, so each one maps to a scan
 flip-flop. Only the reset synchronizers use an asynchronous reset, and
 ``test_mode`` selects the reset pin around them. Clock gates are ICG cells
 behind ``rtmr_clock_gate``, with the test enable on ``scan_en``. A slice has
-``LOG_DEPTH`` + 8 of them (24 at the default depth): one per log entry, one
+``LOG_DEPTH`` + 8 of them (40 at the depth of 32): one per log entry, one
 for each of the log's two record registers and one for each of the six
 counters. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both
 are 1 and every clock runs at 100 MHz from its own port.

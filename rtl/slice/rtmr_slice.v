@@ -1,5 +1,5 @@
 module rtmr_slice #(
-    parameter LOG_DEPTH = 16
+    parameter LOG_DEPTH = 32
 ) (
     input         rx_clk,
     input         rx_rst_n,

@@ -109,12 +109,14 @@ module rx_correct (
     assign last_flagged = count_nonzero && decode_os_first <= 8'd144 && os_end >= 9'd145;
 
     // a run at byte 0 is a new head only after a good codeword whose last byte was not flagged, or at lock
-    assign head = good && count_nonzero && (decode_os_first != 8'd0 || previous_clear || decode_first);
+    assign head = good && count_nonzero && decode_os_first <= 8'd144 && (decode_os_first != 8'd0 || previous_clear || decode_first);
 
     // A part at byte 0 after a poisoned codeword is either the tail of a run that the
     // poisoned codeword hid or a new run. It gets a conditional mark, and the transmit
     // side requests for it only if the poisoned codeword's own request applied nothing.
-    assign conditional = good && count_nonzero && decode_os_first == 8'd0 && previous_poisoned && !decode_first;
+    // A new run holds at least nine bytes; a part shorter than six is left unmarked
+    // because the shifter places an insert after a first word that must be all SKP.
+    assign conditional = good && decode_os_count >= 8'd6 && decode_os_first == 8'd0 && previous_poisoned && !decode_first;
 
     always @(posedge rx_clk) begin
         if (!rx_reset_n) begin
