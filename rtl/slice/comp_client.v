@@ -43,14 +43,14 @@ module comp_client (
     reg  [6:0]  scan_pointer;
 
     reg  [3:0]  entry_poison;
-    reg  [27:0] entry_word;
+    reg  [6:0]  entry_word [0:3];
     reg  [3:0]  entry_ready;
     reg  [3:0]  entry_apply;
-    reg  [7:0]  entry_tag;
+    reg  [1:0]  entry_tag [0:3];
     reg  [1:0]  head;
     reg  [2:0]  count;
 
-    reg  [15:0] decision_adjust;
+    reg  [3:0]  decision_adjust [0:3];
 
     reg         decision_valid;
     reg  [3:0]  decision_value;
@@ -101,9 +101,11 @@ module comp_client (
     // decisions by tag
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin
-            decision_adjust <= 16'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                decision_adjust[i] <= 4'd0;
+            end
         end else if (running && decision_valid) begin
-            decision_adjust[{decision_tag, 2'b00} +: 4] <= decision_value;
+            decision_adjust[decision_tag] <= decision_value;
         end
     end
 
@@ -218,16 +220,18 @@ module comp_client (
 
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin
-            entry_tag <= 8'd0;
             entry_poison <= 4'd0;
-            entry_word <= 28'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                entry_tag[i] <= 2'd0;
+                entry_word[i] <= 7'd0;
+            end
         end else begin
             if (response_binds) begin
-                entry_tag[{response_slot, 1'b0} +: 2] <= response_tag;
+                entry_tag[response_slot] <= response_tag;
             end
             if (push) begin
                 entry_poison[push_slot] <= push_poison;
-                entry_word[push_slot * 7 +: 7] <= push_word;
+                entry_word[push_slot] <= push_word;
             end
         end
     end
@@ -238,13 +242,13 @@ module comp_client (
     assign first_valid = count != 3'd0;
     assign first_poison = entry_poison[head];
     assign first_ready = entry_ready[head];
-    assign first_word = entry_word[head * 7 +: 7];
-    assign first_adjust = entry_apply[head] ? decision_adjust[{entry_tag[{head, 1'b0} +: 2], 2'b00} +: 4] : 4'd0;
+    assign first_word = entry_word[head];
+    assign first_adjust = entry_apply[head] ? decision_adjust[entry_tag[head]] : 4'd0;
 
     assign second_valid = count[2] || count[1];
     assign second_poison = entry_poison[second_slot];
     assign second_ready = entry_ready[second_slot];
-    assign second_word = entry_word[second_slot * 7 +: 7];
-    assign second_adjust = entry_apply[second_slot] ? decision_adjust[{entry_tag[{second_slot, 1'b0} +: 2], 2'b00} +: 4] : 4'd0;
+    assign second_word = entry_word[second_slot];
+    assign second_adjust = entry_apply[second_slot] ? decision_adjust[entry_tag[second_slot]] : 4'd0;
 
 endmodule
