@@ -32,3 +32,61 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the two chains stitched after placement"
+
+# port budgets of the slice, from the worst of its eight placed contexts
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rx_data*"
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "tx_data*"
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "tx_rst_n"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "reg_req_*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "comp_dec_*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "comp_rsp_*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "reg_rsp_*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "comp_req_*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "comp_err*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "comp_active"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.50]

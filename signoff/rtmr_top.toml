@@ -38,3 +38,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the twelve chains stitched after placement"
+
+# budgets the specification leaves to the design: status, scan, and the PHY and configuration ports in shift
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "a_rx_data_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "b_rx_data_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "a_tx_data_*"
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "b_tx_data_*"
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]

@@ -1,0 +1,35 @@
+set design rtmr_slice
+set rtl_dirs {rtl/common rtl/slice}
+set blackboxes {fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R}
+set sdc constraints/rtmr_slice_func.sdc
+set block_lefs {}
+set block_libs {}
+
+# synthesis
+set abc_flavors {RVT LVT}
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_delay_target 800
+
+# floorplan
+set utilization 0.54
+set min_height 31.0
+set macro_halo 1.0
+set hold_room 3.0
+set hold_room_density 40
+set bank_gap 24.0
+set receive_pin_pitch 0.048
+set transmit_pin_pitch 0.096
+set pair_pin_pitch 0.192
+
+# power grid
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set strap_offset 1.0
+
+# routing
+set min_layer M2
+set max_layer M5
+
+# scan
+set sync_first_stage {*.stage1*}

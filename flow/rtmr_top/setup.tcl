@@ -1,0 +1,36 @@
+set design rtmr_top
+set rtl_dirs {rtl/common rtl/slice rtl/top}
+set blackboxes {fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R rtmr_slice}
+set sdc constraints/rtmr_top_func.sdc
+set block_lefs [list $build_dir/rtmr_slice/views/rtmr_slice.lef]
+set block_libs [dict create SS $build_dir/rtmr_slice/views/rtmr_slice_slow.lib \
+    FF $build_dir/rtmr_slice/views/rtmr_slice_fast.lib TT $build_dir/rtmr_slice/views/rtmr_slice_typical.lib]
+
+# synthesis
+set abc_flavors {RVT LVT}
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_delay_target 800
+
+# floorplan
+set slice_halo 1.0
+set phy_pin_layer M4
+
+# power grid
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set strap_offset 1.0
+
+# placement from the floorplan's seeds
+set place_options {-skip_initial_place}
+
+# The global placer leaves some register path cells over the slices, a slice height or
+# more from the nearest free row, so legalization may move cells that far.
+set legalize_options {-max_displacement {2000 400}}
+
+# routing
+set min_layer M2
+set max_layer M7
+
+# scan
+set sync_first_stage {*.stage1*}

@@ -1,0 +1,75 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir $platform_dir/lib/NLDM
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set lib_dir $build_dir/lib
+
+# cell libraries by corner, RVT first
+set threshold_flavors {RVT LVT SLVT}
+foreach process_corner {SS FF TT} {
+    set cell_libs($process_corner) {}
+    foreach vt $threshold_flavors {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend cell_libs($process_corner) $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${process_corner}_nldm_$date.lib.gz
+        }
+        lappend cell_libs($process_corner) $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${process_corner}_nldm_220123.lib
+    }
+}
+set macro_libs [list $lib_dir/fakeregfile_32x46.lib $lib_dir/fakeregfile_64x64.lib]
+
+# physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeregfile_32x46.lef $platform_dir/lef/fakeregfile_64x64.lef]
+
+# synthesis
+set synth_libs {}
+foreach lib $cell_libs(SS) {
+    lappend synth_libs $lib_dir/asap7/[file tail [string map {.gz {}} $lib]]
+}
+set flop_lib $lib_dir/asap7/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set buffer_cell BUFx2_ASAP7_75t_R
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set place_options {}
+set legalize_options {}
+
+# die stack from north to south: band, eight slice rows with a channel inside each pair
+# and a gap between pairs, margin; a buffer strip on each side edge
+set north_band 12.0
+set pair_channel 6.0
+set pair_gap 2.0
+set south_margin 2.0
+set side_strip 5.0
+set die_aspect 1.5
+
+proc read_timing_views {corner} {
+    global platform_dir cell_libs macro_libs block_libs
+    source $platform_dir/liberty_suppressions.tcl
+    foreach lib [concat $cell_libs($corner) $macro_libs] {
+        read_liberty $lib
+    }
+    if {[dict exists $block_libs $corner]} {
+        read_liberty [dict get $block_libs $corner]
+    }
+}
+
+# Scan enable and test mode stay free in the flow, so that shift paths get hold repair.
+# Sign-off holds them by case analysis in each mode.
+proc read_constraints {sdc} {
+    read_sdc $sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
