@@ -911,6 +911,10 @@ module rtmr_slice_tb;
                 apply = 0;
                 adj = 0;
                 b_settled = b_settled + 1;
+            end else if (restart_pending && (q_fill == 0 || q_epoch[q_head] != b_epoch)) begin
+                // the run ended before this mark was scanned, so its byte lies past the cut
+                apply = 0;
+                adj = 0;
             end else begin
                 pop_decision(kind, apply, adj);
             end
@@ -1613,6 +1617,11 @@ module rtmr_slice_tb;
     reg [31:0] data;
     integer status_sum;
     real occupancy_mean;
+    real gap;
+    real gap_min;
+    real gap_max;
+    integer sweep_base;
+    reg [31:0] gap_seen;
 
     initial begin
         #2;
@@ -1772,10 +1781,10 @@ module rtmr_slice_tb;
             wait_data(6);
             expect_count(R_CNT_SKP_INSERTED, total_inserted);
             expect_count(R_CNT_SKP_DELETED, total_deleted);
-            expect_count(R_CNT_UNCORRECTABLE, 10);
+            expect_count(R_CNT_UNCORRECTABLE, 12);
             $display("poison cases 0x%03h, %0d inserted, %0d deleted", tag_seen[9:1], total_inserted, total_deleted);
             require(tag_seen[9:1] == 9'h1FF, "a poison case was not reached");
-            require(event_count[1] == 10, "uncorrectable events");
+            require(event_count[1] == 12, "uncorrectable events");
             require(restarts_seen == 0, "lane restarted");
             finish_pass;
         end
@@ -1866,9 +1875,11 @@ module rtmr_slice_tb;
                 $display("BENCH FAIL EB_TARGET read 0x%08h in the first cycle after the receive reset", data);
                 finish_fail;
             end
+            // the release passes the synchronizer's two stages and two more flip-flops, so no
+            // access cycle before the 4th edge may see it
             for (n = 1; n < 12; n = n + 1) begin
                 reg_wait(ids[n], data);
-                if (n + 2 >= 5 && data[0] !== 1'b0) begin
+                if (n + 2 >= 5 && data[0] !== 1'b0 || n + 2 < 4 && data[0] !== 1'b1) begin
                     $display("BENCH FAIL STATUS 0x%08h in access cycle %0d after the receive reset rose", data, n + 2);
                     finish_fail;
                 end
@@ -2158,6 +2169,30 @@ module rtmr_slice_tb;
             reg_read(R_CNT_RESTARTS, data);
             require(data >= 3 && data <= 14, "restarts counted for a train of restart writes");
             require(restarts_seen == 3, "one fall of comp_active for a train of restart writes");
+
+            // restart writes at every phase of the received codeword
+            gap_min = 1.0e9;
+            gap_max = -1.0e9;
+            gap_seen = 32'd0;
+            sweep_base = tx_cycle;
+            for (n = 0; n < 32; n = n + 1) begin
+                prior = syncs;
+                cycle = next_phase(sweep_base + n, 6);
+                write_at(cycle, R_CTRL, CTRL_RESET | 32'h2);
+                wait_resync(prior);
+                gap = (rx_time[((cw_start(b_first_cw) + 47) / 40) % RX_RING] - (1.0 + (cycle - 0.5) * tx_period)) / tx_period;
+                if (gap < gap_min) gap_min = gap;
+                if (gap > gap_max) gap_max = gap;
+                if (gap < 0.0) gap_seen[$rtoi(-gap) % 32] = 1'b1;
+            end
+            $display("restart to resumed payload %0.2f to %0.2f cycles", gap_min, gap_max);
+
+            // With equal clocks the handshake and the receive pipeline, which holds a codeword
+            // before writing it, resume at the earliest with a codeword whose first payload word
+            // was at the pins 33 cycles before the restart write. Anything earlier was written
+            // while the acknowledge was still raised.
+            require(gap_min >= -33.0, "codeword resumed before the restart handshake completed");
+            require(gap_seen == 32'hFFFF_FFFF, "restart writes missed a phase of the codeword");
             finish_pass;
         end
 

@@ -354,6 +354,9 @@ def poison(line):
     tail = line.run(138, 14, errors=double(), script=-2)
     line.tail(tail, tag=TAG_CONDITIONAL_SKIPPED)
     line.quiet(3)
+    for amount in (1, 2):
+        line.add(errors=double(), script=amount, tag=TAG_FIXED_INSERT)
+        line.quiet(3)
     line.traffic(10, spacing=(3, 3), first_gap=1)
 
 
