@@ -1,0 +1,65 @@
+CHECKS := tests/checks
+CHECK_STAGE = $(if $(and $(wildcard $(BUILD)/rtmr_top/6_final.odb),$(wildcard $(BUILD)/rtmr_slice/6_final.odb)),6_final,3_place)
+
+# runs a check that must fail, with $(1) naming the bad input
+define expect_failure
+	if $(2); then \
+	    echo "check passed $(1)"; exit 1; \
+	else \
+	    echo "check failed $(1), as it must"; \
+	fi
+endef
+
+.PHONY: check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
+	check-comp-latency check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
+	check-channels-fault check-comp-latency-fault
+
+check-scan:
+	python3 $(CHECKS)/scan_shift.py
+
+check-four-state:
+	$(CHECKS)/four_state.sh
+
+check-flat:
+	$(CHECKS)/flat_timing.sh
+
+check-slvt:
+	$(OPENROAD) $(CHECKS)/slvt_share.tcl
+
+check-channels:
+	$(OPENROAD) $(CHECKS)/channel_width.tcl
+
+check-comp-latency:
+	python3 $(CHECKS)/comp_latency.py
+
+# every check runs even when an earlier one fails
+check-all:
+	@failed=""; \
+	for check in scan four-state flat slvt channels comp-latency; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# each check on a bad input, which it must fail
+check-scan-fault:
+	STAGE=$(CHECK_STAGE) $(OPENROAD) $(CHECKS)/bypass_flop.tcl
+	$(call expect_failure,a bypassed scan flop,python3 $(CHECKS)/scan_shift.py --stage $(CHECK_STAGE) \
+	    --levels rtmr_slice --slice-netlist $(BUILD)/checks/fault/bypassed_flop.v --work $(BUILD)/checks/scan_shift_fault)
+
+check-four-state-fault:
+	$(call expect_failure,a framing counter without reset,$(CHECKS)/four_state.sh --fault)
+
+check-flat-fault:
+	$(call expect_failure,a 20 ns gate in u_slice_5,FLAT_MODES=func FLAT_CORNERS=slow $(CHECKS)/flat_timing.sh --fault)
+
+check-slvt-fault:
+	$(call expect_failure,an all-SLVT slice,FAULT=1 $(OPENROAD) $(CHECKS)/slvt_share.tcl)
+
+check-channels-fault:
+	$(call expect_failure,pairs 2 and 3 moved 12 um south,FAULT=1 $(OPENROAD) $(CHECKS)/channel_width.tcl)
+
+check-comp-latency-fault:
+	$(call expect_failure,an arbiter with three more input stages,python3 $(CHECKS)/comp_latency.py --fault --skews 3)
+
+check-faults: check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
+	check-channels-fault check-comp-latency-fault
