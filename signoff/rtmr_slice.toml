@@ -90,3 +90,41 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.50]
+
+# no slice register has fields in bits 6, 7 or 11 to 31 of a write
+[[allow]]
+what = "unread_input"
+names = ["reg_req_wdata[6]", "reg_req_wdata[7]", "reg_req_wdata[11]", "reg_req_wdata[12]", "reg_req_wdata[13]", "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]", "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "the slice registers use bits 5:0, 9:8 and 10 of a write; the port is 32 bits wide like the register path"
+
+# crossings between the receive and transmit clocks
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+reason = "the PHY receive reset, combined with rst_n at the top, reaches only the reset synchronizers on both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_ctrl.write_gray", "u_eb_ctrl.write_binary[6]", "u_eb_ctrl.released_gray", "u_eb_ctrl.released[6]"]
+reason = "Gray-coded write and released pointers, each stepping one word at a time; the top bit of a Gray count equals the binary one, so synthesis shares the flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_ctrl.restart_request", "u_eb_ctrl.acknowledge_rx", "u_eb_ctrl.blocked", "u_rx_align.align_process", "u_corr_log.rx_request", "u_corr_log.tx_acknowledge", "u_slice_regs.ctl_correct_en"]
+reason = "levels: the restart request and acknowledge, the full buffer, the lock state, the log handshake's request and acknowledge, and the correction enable"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_regs.confirm_count", "u_slice_regs.loss_limit"]
+reason = "receive-side lock controls, which the specification allows to change only while the lane is disabled; they pass two flops before use"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_corr_log.rx_record"]
+reason = "the codeword record is held on the receive side from its request until the acknowledge returns, and is loaded on the transmit side by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_ctrl.mark_valid", "u_eb_ctrl.mark_kind"]
+reason = "marks are written with their buffer entry and read only at entries below the synchronized write pointer, where they no longer change"
