@@ -136,11 +136,21 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/top_known.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=skp_range",
+      "+test=offsets",
+      "+test=pair_skew",
+      "+test=poison",
+      "+test=rx_reset",
+      "+test=reset",
+      "+test=framing",
+      "+test=registers",
+      "+test=buffer_limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,3 +77,18 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
+
+# resets into the clock domains
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_tx_reset_sync.stage1", "u_tx_reset_sync.stage2"]
+reason = "rst_n is released into the transmit clock through one reset synchronizer at the top"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "a_rx_rst_n_*", "b_rx_rst_n_*"]
+to = ["u_slice_*.rx_rst_n"]
+reason = "rst_n AND the PHY receive reset, combined asynchronously, is each slice's receive reset pin; inside the hardened slice it reaches only reset synchronizers on both clocks, which the slice's own crossings check proves"
