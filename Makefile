@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean
+.PHONY: all ci signoff views clean feed-points
 
 all: views
 
@@ -16,3 +16,8 @@ views: slice-abstract
 
 clean:
 	rm -rf build/rtmr_slice build/rtmr_top build/lib build/ci
+
+# IR feed points from the top's floorplan; the outputs are committed with the sign-off configuration
+feed-points: build/rtmr_top/2_floorplan.odb
+	TOP_ODB=build/rtmr_top/2_floorplan.odb openroad -no_init -exit flow/rtmr_slice/feed_points.tcl
+	TOP_ODB=build/rtmr_top/2_floorplan.odb openroad -no_init -exit flow/rtmr_top/bump_points.tcl

@@ -1,4 +1,4 @@
-include = "signoff/rtmr_slice.limits.toml"
+include = ["signoff/rtmr_slice.limits.toml", "signoff/rtmr_slice.feed.toml"]
 design = "designs/rtmr_slice.json"
 
 [files]

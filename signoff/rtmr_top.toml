@@ -1,4 +1,4 @@
-include = "signoff/rtmr_top.limits.toml"
+include = ["signoff/rtmr_top.limits.toml", "signoff/rtmr_top.bumps.toml"]
 design = "design.json"
 
 [files]
