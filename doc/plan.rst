@@ -1009,15 +1009,19 @@ Power grid and IR drop
 
 A slice has M1 and M2 rails on its rows and M5 straps over its whole area,
 joined to the macros' M4 supply pins. The M5 straps are the slice's supply
-pins. The top has M6 and M7 straps over the channels and the north band for
-its own cells, M6 straps across every slice row that land on the slices' M5
-straps, and M8 and M9 straps over the whole die.
+pins. The top has M1 and M2 rails and M5 and M6 straps in the channels, the
+north band and the side strips for its own cells, and an M8 and M9 mesh over
+the whole die at a pitch of 10.8 um. Via stacks join the M8 straps to the
+slices' M5 straps wherever they cross, so M6 and M7 stay free over the slices
+for the signals that cross them.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 because their drops add. A slice may drop 0.8% (5.6 mV at the typical 0.70 V)
 and the top 1.7% (11.9 mV) from its supply to the slice pins. The slice's own
-analysis is fed at the points where the top's M6 straps land on its M5 straps,
-so the drop along the M5 straps is counted at the slice level.
+analysis is fed at the points where the top's M8 straps land on its M5 straps
+(three rows of 45 points a rail in the context of ``u_slice_0``), so the drop
+along the M5 straps is counted at the slice level. The top's analysis is fed
+from bumps about 50 um apart on each rail's M9 straps.
 
 SRAM power is taken from estimates at full rate, 1.5 mW per
 ``fakeregfile_32x46`` and 2.5 mW per ``fakeregfile_64x64``, which is 5.5 mW
@@ -1236,7 +1240,7 @@ selected with ``+test=NAME``.
      - R9
    * - trial placement and early global route, with the congestion map
      - R10
-   * - IR drop of the slice fed at the M6 landing points, and of the top
+   * - IR drop of the slice fed at the M8 landing points, and of the top
      - R11
    * - slice power, which must show 5.5 mW of macro power
      - R12
