@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points
+.PHONY: all ci signoff views clean feed-points pin-order
 
 all: views
 
@@ -21,3 +21,7 @@ clean:
 feed-points: build/rtmr_top/2_floorplan.odb
 	TOP_ODB=build/rtmr_top/2_floorplan.odb openroad -no_init -exit flow/rtmr_slice/feed_points.tcl
 	TOP_ODB=build/rtmr_top/2_floorplan.odb openroad -no_init -exit flow/rtmr_top/bump_points.tcl
+
+# PHY-side pin order for the integration notes, from the placed top
+pin-order: build/rtmr_top/3_place.odb
+	TOP_ODB=build/rtmr_top/3_place.odb openroad -no_init -exit flow/rtmr_top/pin_order.tcl

@@ -39,8 +39,12 @@ carries its supply on M8 and M9.
 PHY-side pin order
 ==================
 
-The order of the PHY pins along the west and east edges is written from the
-placed pins of the block in a later run and given here then.
+The PHY pins lie on M4 along the west (side A) and east (side B) edges, each
+lane's group level with the slice row that serves it. The tables are written
+from the placed top by ``make pin-order`` and list every pin from north to
+south with its centre.
+
+.. include:: pin_order.rst
 
 Clocks and resets
 =================
