@@ -14,6 +14,10 @@ ci:
 
 views: slice-abstract
 
+# every level from a clean checkout to GDS, the sign-off command at both levels, and the project's checks
+signoff:
+	THREADS=$(THREADS) tests/signoff.sh
+
 clean:
 	rm -rf build/rtmr_slice build/rtmr_top build/lib build/ci
 
