@@ -22,8 +22,9 @@ define openroad_stage
 	    || (tail -40 $(dir $@)logs/$(notdir $@).log; exit 1)
 endef
 
-.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-abstract \
-	top-synth top-floorplan top-gpl top-place ci-slice-gpl flow-check
+.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-route slice-final \
+	slice-gds slice-abstract top-synth top-floorplan top-gpl top-place top-cts top-route top-final \
+	top-gds ci-slice-gpl flow-check
 
 # run-time library copies
 $(LIB)/fakeregfile_64x64.lib: flow/libraries.tcl
@@ -57,25 +58,62 @@ $(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/global_place.tcl flow/%/
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_gpl.odb flow/place.tcl
 	$(call openroad_stage,flow/place.tcl)
 
-# slice abstract: LEF with the M5 supply straps, and one timing view a session and corner
-$(SLICE)/views/rtmr_slice.lef: $(SLICE)/3_place.odb flow/abstract.tcl constraints/rtmr_slice_func.sdc
+# clock tree and repair at both corners
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/%/clock.tcl
+	$(call openroad_stage,flow/cts.tcl)
+
+# global route with repair, detailed route
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
+	$(call openroad_stage,flow/route.tcl)
+
+# fill, DEF, netlist and extracted timing
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl
+	$(call openroad_stage,flow/final.tcl)
+
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
+.SECONDARY: $(SLICE)/6_final.def $(TOP)/6_final.def
+
+# The kit's fakeregfiles have no layout, so they stay empty cells in the stream.
+GDS_INPUTS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$* -rd in_def=$< \
+	    -rd in_files="$(GDS_INPUTS) $(GDS_BLOCKS)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(dir $@)klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)logs/6_final.gds.log 2>&1 \
+	    || (tail -20 $(dir $@)logs/6_final.gds.log; rm -f $@; exit 1)
+
+$(TOP)/6_final.gds: GDS_BLOCKS = $(SLICE)/6_final.gds
+$(TOP)/6_final.gds: $(SLICE)/6_final.gds
+
+# slice views for the top from the routed slice: LEF with the M5 supply straps, the
+# netlist, and one timing view a session and corner
+$(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb flow/abstract.tcl constraints/rtmr_slice_func.sdc
 	@mkdir -p $(SLICE)/views
 	for corner in slow fast typical; do \
 	    CORNER=$$corner LEVEL=rtmr_slice $(OPENROAD) flow/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
 	        || (tail -40 $(SLICE)/logs/abstract_$$corner.log; exit 1) || exit 1; \
 	done
 
-$(SLICE)/views/rtmr_slice_slow.lib: $(SLICE)/views/rtmr_slice.lef
+$(SLICE)/views/rtmr_slice_slow.lib $(SLICE)/views/rtmr_slice_fast.lib $(SLICE)/views/rtmr_slice_typical.lib \
+$(SLICE)/views/rtmr_slice.v: $(SLICE)/views/rtmr_slice.lef
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-gpl: $(SLICE)/3_1_gpl.odb
 slice-place: $(SLICE)/3_place.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-route: $(SLICE)/5_route.odb
+slice-final: $(SLICE)/6_final.odb
+slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/rtmr_slice.lef
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gpl: $(TOP)/3_1_gpl.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # Continuous integration stops at the slice's global placement and fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or a

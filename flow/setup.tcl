@@ -47,6 +47,16 @@ set place_density 0.62
 set place_options {}
 set legalize_options {}
 
+# clock tree and timing repair, in ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 15
+
+# routing
+set route_end_iteration 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # die stack from north to south: band, eight slice rows with a channel inside each pair
 # and a gap between pairs, margin; a buffer strip on each side edge
 set north_band 12.0
@@ -67,9 +77,56 @@ proc read_timing_views {corner} {
     }
 }
 
+# From the clock tree on, both corners are loaded together. The fast views name some
+# XOR and XNOR arcs differently (STA-1111), and those arcs keep the slow tables.
+proc read_corner_views {} {
+    global platform_dir cell_libs macro_libs block_libs
+    source $platform_dir/liberty_suppressions.tcl
+    suppress_message STA 1111
+    suppress_message STA 1140
+    define_corners slow fast
+    foreach {corner process_corner} {slow SS fast FF} {
+        foreach lib [concat $cell_libs($process_corner) $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+        if {[dict exists $block_libs $process_corner]} {
+            read_liberty -corner $corner [dict get $block_libs $process_corner]
+        }
+    }
+}
+
 # Scan enable and test mode stay free in the flow, so that shift paths get hold repair.
 # Sign-off holds them by case analysis in each mode.
 proc read_constraints {sdc} {
     read_sdc $sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Writes the stage's figures beside its database: setup at the slow corner, hold at
+# the fast one, cells without taps, fill and macros.
+proc report_stage {stage} {
+    global out_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set report [open $out_dir/$stage.rpt w]
+    puts $report [format "setup WNS %.1f ps, TNS %.1f ps (slow)" \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+    puts $report [format "hold WNS %.1f ps, TNS %.1f ps (fast)" \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+    puts $report [format "hold WNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
+    puts $report [format "cells %d, %.1f um2 (taps, fill and macros not counted)" $cells $area]
+    close $report
+    puts [exec cat $out_dir/$stage.rpt]
 }

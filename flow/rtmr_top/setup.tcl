@@ -28,9 +28,19 @@ set place_options {-skip_initial_place}
 # more from the nearest free row, so legalization may move cells that far.
 set legalize_options {-max_displacement {2000 400}}
 
+# clock tree, the spine on M7 down the middle
+set clock_layer M7
+set clock_min_layer M4
+set clock_edge_buffer BUFx4_ASAP7_75t_L
+
 # routing
 set min_layer M2
 set max_layer M7
+
+# The global route uses 4% of the top's capacity, most of it on M2 and M4 in the
+# channels and on M7 across the slices. M2 to M5 are cut back to spread the channel
+# nets over more layers, which still routes without overflow.
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.0 M7 0.0}
 
 # scan
 set sync_first_stage {*.stage1*}
