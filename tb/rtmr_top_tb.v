@@ -1520,7 +1520,8 @@ module rtmr_top_tb;
         integer j;
         begin
             progress = 1;
-            tail = (cm_i[k] == 0);
+            // a part at byte 0 is a tail unless the far end started a fresh run there
+            tail = (cm_i[k] == 0 && sc_head[(k / 2) * CR + cm_c[k] % CR] != 0);
             c0 = cm_c[k];
             d = 0;
             b = exp_at(k, cm_c[k], cm_i[k], 0, 0);
@@ -1542,7 +1543,7 @@ module rtmr_top_tb;
             end else if (full) begin
                 adj = m - d;
                 ok = (after == SKP_END && adj >= -4 && adj <= 4);
-                // a part at byte 0 after a poisoned codeword has no mark
+                // a tail after a poisoned codeword is never adjusted on its own
                 if (tail && cm_prevpz[k] && !cm_first[k] && adj != 0) begin
                     ok = 0;
                 end
@@ -1599,8 +1600,15 @@ module rtmr_top_tb;
         integer b;
         integer e;
         integer result;
+        integer span;
         begin
             result = 1;
+
+            // a fresh run at byte 0 of the next codeword is adjusted on its own, so the bytes are compared up to it
+            span = 24;
+            if (sc_head[(k / 2) * CR + (cm_c[k] + 1) % CR] == 0) begin
+                span = 145 - cm_i[k] - ((r < 0) ? -r : 0);
+            end
             for (j = 0; j < r && result == 1; j = j + 1) begin
                 b = out_at(k, cm_oc[k], cm_oi[k], j);
                 if (b == -1) begin
@@ -1609,7 +1617,7 @@ module rtmr_top_tb;
                     result = 0;
                 end
             end
-            for (j = 0; j < 24 && result == 1; j = j + 1) begin
+            for (j = 0; j < span && result == 1; j = j + 1) begin
                 b = out_at(k, cm_oc[k], cm_oi[k], ((r > 0) ? r : 0) + j);
                 e = exp_at(k, cm_c[k], cm_i[k], ((r < 0) ? -r : 0) + j, 0);
                 if (b == -1 || e == -1) begin
@@ -2824,9 +2832,108 @@ module rtmr_top_tb;
         end
     endtask
 
+    // first codeword that no pair's schedule has reached, plus a margin
+    function integer future_all;
+        input integer margin;
+        integer q;
+        integer x;
+        begin
+            x = 0;
+            for (q = 0; q < NP; q = q + 1) begin
+                if (future_cw(q, margin) > x) begin
+                    x = future_cw(q, margin);
+                end
+            end
+            future_all = x;
+        end
+    endfunction
+
+    // case of the pair protocol model check taken by pair p in round r
+    function integer model_case;
+        input integer p;
+        input integer r;
+        begin
+            if (r == 0) begin
+                model_case = (p == 0) ? 1 : (p == 1) ? 3 : 2;
+            end else begin
+                model_case = (p == 0) ? 2 : (p == 1) ? 1 : 3;
+            end
+        end
+    endfunction
+
+    function integer model_case_done;
+        input integer p;
+        input integer kind;
+        input integer c;
+        begin
+            if (kind == 1) begin
+                model_case_done = adj_of(2 * p, c) != -99 && adj_of(2 * p, c + 1) != -99 && adj_of(2 * p + 1, c) != -99;
+            end else if (kind == 2) begin
+                model_case_done = adj_of(2 * p + 1, c) != -99 && adj_of(2 * p, c + 1) != -99 && adj_of(2 * p + 1, c + 1) != -99;
+            end else begin
+                model_case_done = adj_of(2 * p, c) != -99 && adj_of(2 * p + 1, c) != -99;
+            end
+        end
+    endfunction
+
+    task expect_fixed_zero;
+        input integer k;
+        input integer c;
+        begin
+            if (adj_of(k, c) != 0 || ad_kind[k * CR + c % CR] != A_FIXED) begin
+                $display("ERROR lane %0d: poisoned codeword %0d adjusted by %0d (kind %0d), expected nothing at its fixed place",
+                         k, c, adj_of(k, c), ad_kind[k * CR + c % CR]);
+                note_error;
+            end
+        end
+    endtask
+
+    // the poison request leaves the slice 46 cycles after the codeword's first payload word is at the receive
+    // pin, and a one-word write with no gaps reaches the slice 9 cycles after it is started here, so the
+    // restart's access cycle falls in the cycle after the request.
+    localparam integer C4_DELAY = 37;
+
+    task c4_restart;
+        input integer delay;
+        integer target;
+        integer slot;
+        integer waited;
+        integer restarts;
+        begin
+            rok[7] = 1'b1;
+            restarts = cm_restarts[7];
+            target = future_cw(3, 3);
+            force_quiet(3, target);
+            force_err(7, target, E_DOUBLE);
+            slot = 7 * CR + target % CR;
+            waited = 0;
+            while (waited < 800 && !(ex_cwn[slot] == target && ex_t1[slot] > 0.0)) begin
+                cycles(1);
+                waited = waited + 1;
+            end
+            while ($realtime < ex_t1[slot] + delay * period_ns) begin
+                cycles(1);
+            end
+            cfg_gap_pct = 0;
+            reg_write(7, CTRL, 32'h427);
+            cfg_gap_pct = 25;
+            waited = 0;
+            while (waited < 400 && cm_restarts[7] == restarts) begin
+                cycles(1);
+                waited = waited + 1;
+            end
+            wait_running(8'h80, 1500);
+            rok[7] = 1'b0;
+        end
+    endtask
+
     task run_poison;
         integer j;
         integer waited;
+        integer round;
+        integer head;
+        integer kind;
+        integer done;
         begin
             setup_done = 1'b1;
             bring_up;
@@ -2953,9 +3060,110 @@ module rtmr_top_tb;
                 $display("ERROR pair 3: only %0d deletes finished at a fixed place", cm_remainders[6] + cm_remainders[7]);
                 note_error;
             end
+
+            // deletes of 4 from byte 144 that end at the fixed place of a codeword poisoned on lane 1, each
+            // followed at once by the mark word of the next run; the shortened last word then takes that mark
+            // word along. A lone poisoned codeword shifts the request queue by one slot halfway.
+            reg_write(T_ALL, EB_TARGET, 16);
+            n = future_all(3);
+            for (j = 0; j < 5; j = j + 1) begin
+                head = n + 2 * j + ((j >= 3) ? 1 : 0);
+                for (p = 0; p < NP; p = p + 1) begin
+                    force_os(p, head, 144, 12);
+                    force_err(2 * p + 1, head + 1, E_DOUBLE);
+                end
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                force_err(2 * p + 1, n + 6, E_DOUBLE);
+            end
+            waited = 0;
+            done = 0;
+            while (waited < 1500 && !done) begin
+                cycles(1);
+                waited = waited + 1;
+                done = 1;
+                for (k = 0; k < NL; k = k + 1) begin
+                    if (adj_of(k, n + 9) == -99) begin
+                        done = 0;
+                    end
+                end
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                for (j = 0; j < 5; j = j + 1) begin
+                    expect_pair_adj(p, n + 2 * j + ((j >= 3) ? 1 : 0), A_REMAINDER, -1);
+                end
+                expect_fixed_zero(2 * p + 1, n + 6);
+            end
+
+            // the pair protocol model check's cases C1 to C3, two rounds with the pairs swapping cases and directions
+            for (round = 0; round < 2; round = round + 1) begin
+                for (p = 0; p < NP; p = p + 1) begin
+                    reg_write(2 * p, EB_TARGET, ((p + round) % 2 == 0) ? 44 : 16);
+                    reg_write(2 * p + 1, EB_TARGET, ((p + round) % 2 == 0) ? 44 : 16);
+                end
+                n = future_all(3);
+                for (p = 0; p < NP; p = p + 1) begin
+                    kind = model_case(p, round);
+                    if (kind == 1) begin
+                        force_os(p, n, 140, 12);
+                        force_err(2 * p, n + 1, E_DOUBLE);
+                    end else if (kind == 2) begin
+                        force_quiet(p, n);
+                        force_err(2 * p + 1, n, E_DOUBLE);
+                        force_os(p, n + 1, 0, 12);
+                    end else begin
+                        force_os(p, n, 140, 12);
+                        force_err(2 * p + 1, n, E_DOUBLE);
+                    end
+                end
+                waited = 0;
+                done = 0;
+                while (waited < 1200 && !done) begin
+                    cycles(1);
+                    waited = waited + 1;
+                    done = 1;
+                    for (p = 0; p < NP; p = p + 1) begin
+                        if (!model_case_done(p, model_case(p, round), n)) begin
+                            done = 0;
+                        end
+                    end
+                end
+                for (p = 0; p < NP; p = p + 1) begin
+                    kind = model_case(p, round);
+                    if (kind == 1) begin
+                        expect_pair_adj(p, n, A_OS, ((p + round) % 2 == 0) ? 1 : -1);
+                        expect_fixed_zero(2 * p, n + 1);
+                    end else if (kind == 2) begin
+                        expect_fixed_zero(2 * p + 1, n);
+                        expect_pair_adj(p, n + 1, A_OS, ((p + round) % 2 == 0) ? 1 : -1);
+                    end else begin
+                        expect_pair_adj(p, n, A_FIXED, ((p + round) % 2 == 0) ? 1 : -1);
+                    end
+                end
+            end
+            reg_write(T_ALL, EB_TARGET, 32);
+            check_unpaired(4'b0000);
+
+            // C4: lane 7 restarts by register just after its poison request; the response must find the
+            // queue cleared, and the first request after FILL must get its own response
+            c4_restart(C4_DELAY);
+            n = future_cw(3, 3);
+            force_os(3, n, 60, 12);
+            force_os(3, n + 3, 70, 12);
+            waited = 0;
+            while (waited < 1200 && (adj_of(6, n + 3) == -99 || adj_of(7, n + 3) == -99)) begin
+                cycles(1);
+                waited = waited + 1;
+            end
+            if (adj_of(7, n) == -99 || adj_of(7, n + 3) == -99 || cm_restarts[7] == 0) begin
+                $display("ERROR lane 7: after its restart, ordered sets of codewords %0d and %0d adjusted by %0d and %0d, %0d restarts seen",
+                         n, n + 3, adj_of(7, n), adj_of(7, n + 3), cm_restarts[7]);
+                note_error;
+            end
+
             cycles(320);
             for (j = 0; j < NL; j = j + 1) begin
-                check_counters(j, 0);
+                check_counters(j, (j == 7) ? 1 : 0);
             end
             for (j = 0; j < NL; j = j + 1) begin
                 if (sent_uncorrectable[j] > 0) begin
@@ -3174,6 +3382,13 @@ module rtmr_top_tb;
                     force_align(6, c + j);
                 end
             end
+
+            // lane 7: four misses in a row while its partner misses below the limit
+            rok[7] = 1'b1;
+            c = gen_cw[7] + 2;
+            for (j = 0; j < 4; j = j + 1) begin
+                force_align(7, c + j);
+            end
             cycles(10 * 32);
             wait_running(8'hFF, 2000);
             rok = 8'd0;
@@ -3185,24 +3400,24 @@ module rtmr_top_tb;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
                 reg_read(j, EVENTS, value);
-                if (value[0] != (j == 1 || j == 4)) begin
+                if (value[0] != (j == 1 || j == 4 || j == 7) || value[3:2] != 2'b00) begin
                     $display("ERROR lane %0d: EVENTS %h after framing case", j, value);
                     note_error;
                 end
                 reg_read(T_TOP, EVENT_BASE + j, value);
-                if (value[0] != (j == 1 || j == 4)) begin
+                if (value[0] != (j == 1 || j == 4 || j == 7)) begin
                     $display("ERROR lane %0d: EVENT_%0d %h after framing case", j, j, value);
                     note_error;
                 end
                 reg_read(j, CNT_RESTARTS, value);
-                if ((value != 0) != (j == 1 || j == 4) || (cm_restarts[j] != 0) != (j == 1 || j == 4)) begin
+                if ((value != 0) != (j == 1 || j == 4 || j == 7) || (cm_restarts[j] != 0) != (j == 1 || j == 4 || j == 7)) begin
                     $display("ERROR lane %0d: CNT_RESTARTS %0d, %0d restarts seen at the port", j, value, cm_restarts[j]);
                     note_error;
                 end
             end
-            if (pair_checked[0] < checked[0] + 2 || pair_checked[2] < checked[2] + 2) begin
-                $display("ERROR pairs 0 and 2 compared %0d and %0d ordered sets after rejoining",
-                         pair_checked[0] - checked[0], pair_checked[2] - checked[2]);
+            if (pair_checked[0] < checked[0] + 2 || pair_checked[2] < checked[2] + 2 || pair_checked[3] < checked[3] + 2) begin
+                $display("ERROR pairs 0, 2 and 3 compared %0d, %0d and %0d ordered sets after rejoining",
+                         pair_checked[0] - checked[0], pair_checked[2] - checked[2], pair_checked[3] - checked[3]);
                 note_error;
             end
             check_unpaired(4'b0100);
