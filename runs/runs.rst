@@ -53,5 +53,39 @@ tree exists. Cell counts leave out taps and macros.
      - not run
      - 63,039 die
 
+   * - route-1
+     - 6290794
+     - ``rtmr_slice``
+     - clock tree
+     - 21,577
+     - +16.5
+     - 0
+     - +13.5 (FF)
+     - not run
+     - not run
+     - 3,064 cells
+   * - route-1
+     - 6290794
+     - ``rtmr_slice``
+     - global route
+     - 21,870
+     - +10.5
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not run
+     - 3,085 cells
+   * - route-1
+     - 6290794
+     - ``rtmr_slice``
+     - detailed route, stopped
+     - 21,870
+     - not run
+     - not run
+     - not run
+     - 0
+     - 25 router markers after 9 passes
+     - 3,085 cells
+
 The records of the runs that decided something are in this folder:
-``trial_placement.rst``.
+``trial_placement.rst``, ``bench_and_mutants.rst`` and ``first_route.rst``.
