@@ -35,3 +35,7 @@ min = 40
 [[goal]]
 figure = "bench_latency_cycles"
 max = 60
+
+[[goal]]
+figure = "die_area_um2"
+max = 6430

@@ -63,3 +63,13 @@ min = 320
 [[goal]]
 figure = "bench_latency_cycles"
 max = 60
+
+[[goal]]
+figure = "die_area_um2"
+max = 63100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.49
+max = 1.51
