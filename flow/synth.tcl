@@ -56,6 +56,14 @@ splitnets
 opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $buffer_cell A Y
+
+# area by module for the floorplan, which places the macros after the units that feed them
+set stat_args {}
+foreach lib [concat $synth_libs $macro_libs] {
+    lappend stat_args -liberty $lib
+}
+tee -q -o $out_dir/1_synth.modules.stat stat -top $design {*}$stat_args
+
 flatten
 opt_clean -purge
 check -assert -mapped
@@ -70,9 +78,5 @@ foreach module $blackboxes {
     }
 }
 
-set stat_args {}
-foreach lib [concat $synth_libs $macro_libs] {
-    lappend stat_args -liberty $lib
-}
 tee -o $out_dir/1_synth.stat stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

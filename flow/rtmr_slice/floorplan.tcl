@@ -48,9 +48,30 @@ if {[llength $correction_buffers] != 1 || [llength $banks] != 2} {
 }
 set banks [lsort $banks]
 
-# Macro pins all lie on the LEF's left edge, so MY turns them east.
+# The correction buffer stands east of the alignment and syndrome units, which take
+# the full core height at the receive pins. Their width comes from their synthesized
+# area at the planned utilization.
+set front_end_area 0.0
+set stat [open $out_dir/1_synth.modules.stat]
+foreach line [split [read $stat] "\n"] {
+    if {[regexp {Chip area for module '[^$']*\$rtmr_slice\.([^.']+)[^']*': ([0-9.]+)} $line -> unit area]
+        && $unit in $front_end_units} {
+        set front_end_area [expr {$front_end_area + $area}]
+    }
+}
+close $stat
+if {$front_end_area == 0.0} {
+    error "no area for the front end units $front_end_units in 1_synth.modules.stat"
+}
+set core_height [expr {$height - 2 * $inset}]
+set front_end_width [expr {$front_end_area / $utilization / $core_height}]
+set buffer_x [expr {round(($front_end_width + $macro_halo) / $site_width) * $site_width}]
+puts [format "front end %.1f um2, %.2f um wide, correction buffer at x = %.3f um" \
+    $front_end_area $front_end_width $buffer_x]
+
+# Macro pins all lie on the LEF's left edge, so MY turns them east, toward the corrector.
 set correction_buffer [lindex $correction_buffers 0]
-place_macro -macro_name $correction_buffer -location "0 $inset" -orientation MY
+place_macro -macro_name $correction_buffer -location "$buffer_x $inset" -orientation MY
 set buffer_box [[$block findInst $correction_buffer] getBBox]
 set buffer_east [expr {[$buffer_box xMax] / double($dbu)}]
 set buffer_north [expr {[$buffer_box yMax] / double($dbu)}]
@@ -83,15 +104,13 @@ create_blockage -region "[expr {$room_east - $hold_room}] [expr {$bank_y - $macr
 # pins
 source flow/pins.tcl
 
-# Receive pins fill the band north of the correction buffer, one on every M4 track,
-# with the clock in the middle.
+# Receive pins spread over the receive edge on M4, the clock in the middle, at the
+# widest whole-track pitch that fits the core height.
 set receive_pins [linsert [lreverse [bus_order {rx_data[*]}]] 20 rx_clk rx_rst_n]
-set band_middle [expr {($buffer_north + $height) / 2}]
-set run [expr {([llength $receive_pins] - 1) * $receive_pin_pitch}]
-if {$band_middle - $run / 2 < $buffer_north} {
-    error [format "the %.2f um band north of the correction buffer can't hold the receive pins" [expr {$height - $buffer_north}]]
-}
-place_pin_run $receive_pins west [expr {$band_middle + $run / 2}] -$receive_pin_pitch
+set receive_pitch [expr {floor($core_height / [llength $receive_pins] / $m4_pitch) * $m4_pitch}]
+set run [expr {([llength $receive_pins] - 1) * $receive_pitch}]
+puts [format "receive pins every %.3f um, %d M4 tracks" $receive_pitch [expr {round($receive_pitch / $m4_pitch)}]]
+place_pin_run $receive_pins west [expr {$height / 2 + $run / 2}] -$receive_pitch
 
 # transmit data at mid height of the east edge
 set transmit_pins [lreverse [bus_order {tx_data[*]}]]

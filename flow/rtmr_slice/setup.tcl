@@ -16,8 +16,9 @@ set min_height 31.0
 set macro_halo 1.0
 set hold_room 3.0
 set hold_room_density 40
+set front_end_units {u_rx_align u_rx_check}
 set bank_gap 24.0
-set receive_pin_pitch 0.048
+set m4_pitch 0.048
 set transmit_pin_pitch 0.096
 set pair_pin_pitch 0.192
 

@@ -32,7 +32,7 @@ if {$placed_utilization > $utilization_bound} {
     lappend failures [format "utilization %.1f%% is over %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $utilization_bound}]]
 }
 
-# macros: correction buffer flush west with its pins east, banks facing each other
+# macros: correction buffer east of the front end with its pins east, banks facing each other
 set correction_buffer {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -48,8 +48,20 @@ if {[llength $correction_buffer] != 1 || [llength $banks] != 2} {
     if {[$correction_buffer getOrient] ne "MY"} {
         lappend failures "correction buffer is [$correction_buffer getOrient], pins must face east (MY)"
     }
-    if {[$buffer_box xMin] != [$die xMin]} {
-        lappend failures "correction buffer is not flush with the west edge"
+    set front_end 0
+    set west_of_buffer 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_rx_(align|check)\.} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            incr front_end
+            if {[[$inst getBBox] xMax] <= [$buffer_box xMin]} {
+                incr west_of_buffer
+            }
+        }
+    }
+    puts [format "correction buffer at x = %.1f um, %d of %d front end flops west of it" \
+        [um [expr {[$buffer_box xMin] - [$die xMin]}]] $west_of_buffer $front_end]
+    if {$front_end == 0 || $west_of_buffer < 0.9 * $front_end} {
+        lappend failures "the front end's flops are not west of the correction buffer"
     }
     set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
     lassign $banks west_bank east_bank
@@ -89,6 +101,7 @@ foreach macro [concat $correction_buffer $banks] {
 puts "cells in macro keep-outs: $intruders"
 
 # pin sides
+set receive_y {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -108,9 +121,24 @@ foreach bterm [$block getBTerms] {
     if {$sides ne $wanted} {
         lappend failures "pin $name is on '$sides', wanted $wanted"
     }
-    if {$wanted eq "west" && [llength $correction_buffer] == 1 && [$box yMin] < [[$correction_buffer getBBox] yMax]} {
-        lappend failures "pin $name is beside the correction buffer, not in the band north of it"
+    if {$wanted eq "west"} {
+        lappend receive_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+}
+set receive_y [lsort -integer $receive_y]
+set closest [um [$die dy]]
+foreach lower [lrange $receive_y 0 end-1] upper [lrange $receive_y 1 end] {
+    set closest [expr {min($closest, [um [expr {$upper - $lower}]])}]
+}
+puts [format "receive pins at least %.3f um apart" $closest]
+if {$closest < 0.384} {
+    lappend failures [format "receive pins %.3f um apart, closer than eight M4 tracks" $closest]
+}
+set clock_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
+set offset [um [expr {([$clock_box yMin] + [$clock_box yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2}]]
+puts [format "rx_clk %.2f um from the middle of the receive edge" $offset]
+if {abs($offset) > 1.0} {
+    lappend failures "rx_clk is not in the middle of the receive edge"
 }
 set clock_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
 set offset [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
