@@ -14,6 +14,35 @@ TOP := $(BUILD)/rtmr_top
 SLICE_RTL := $(wildcard rtl/common/*.v rtl/slice/*.v)
 TOP_RTL := $(SLICE_RTL) $(wildcard rtl/top/*.v)
 
+# Stamps are written while make reads this file, not by recipes, because make -n takes
+# every stamp it would remake as changed. A stamp is rewritten only when its content
+# changes, and the products depend on stamps instead of source dates.
+stamp = $(shell BUILD_DIR=$(BUILD) flow/stamp.sh $(1) $(2))$(if $(filter-out 0,$(.SHELLSTATUS)),$(error cannot write $(1)))
+
+KIT := $(sort $(shell find $(FLOW_HOME)/platforms/asap7 -type f)) $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
+	$(FLOW_HOME)/scripts/abc_speed.script $(FLOW_HOME)/util/def2stream.py
+
+# stage inputs by level, each stage also hashing the stamp of the one before it
+level_stamps = \
+	$(call stamp,$(BUILD)/$(1)/1_synth.v.stamp,$(LIB)/libraries.stamp $(2) \
+	    flow/synth.tcl flow/setup.tcl flow/$(1)/setup.tcl) \
+	$(call stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp,$(BUILD)/$(1)/1_synth.v.stamp $(3) \
+	    flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1)_func.sdc) \
+	$(call stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp \
+	    flow/global_place.tcl flow/scan.tcl flow/$(1)/scan_chains.tcl) \
+	$(call stamp,$(BUILD)/$(1)/3_place.odb.stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp flow/place.tcl) \
+	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/$(1)/clock.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/route.tcl) \
+	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/final.tcl) \
+	$(call stamp,$(BUILD)/$(1)/6_final.gds.stamp,$(BUILD)/$(1)/6_final.odb.stamp $(4))
+
+# in flow order, the slice views before the top
+STAMPS := $(call stamp,$(LIB)/libraries.stamp,$(KIT) flow/libraries.tcl flow/setup.tcl)
+STAMPS += $(call level_stamps,rtmr_slice,$(SLICE_RTL))
+STAMPS += $(call stamp,$(SLICE)/views/rtmr_slice.lef.stamp,$(SLICE)/6_final.odb.stamp flow/abstract.tcl \
+	constraints/rtmr_slice_func.sdc)
+STAMPS += $(call level_stamps,rtmr_top,$(TOP_RTL),$(SLICE)/views/rtmr_slice.lef.stamp,$(SLICE)/6_final.gds.stamp)
+
 # runs one openroad stage script for the level in the target's path, log beside it
 define openroad_stage
 	@mkdir -p $(dir $@)logs
@@ -27,47 +56,41 @@ endef
 	top-gds ci-slice-gpl flow-check
 
 # run-time library copies
-$(LIB)/fakeregfile_64x64.lib: flow/libraries.tcl
+$(LIB)/fakeregfile_64x64.lib: $(LIB)/libraries.stamp
 	tclsh flow/libraries.tcl
 
 flow-libs: $(LIB)/fakeregfile_64x64.lib
 
 # synthesis
-$(SLICE)/1_synth.v: $(SLICE_RTL) flow/synth.tcl flow/setup.tcl flow/rtmr_slice/setup.tcl $(LIB)/fakeregfile_64x64.lib
-	@mkdir -p $(SLICE)/logs
-	LEVEL=rtmr_slice /usr/bin/time -f "%e s" -o $(SLICE)/logs/1_synth.v.time \
-	    yosys -q -l $(SLICE)/logs/1_synth.v.log -c flow/synth.tcl
-
-$(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/setup.tcl flow/rtmr_top/setup.tcl $(LIB)/fakeregfile_64x64.lib
-	@mkdir -p $(TOP)/logs
-	LEVEL=rtmr_top /usr/bin/time -f "%e s" -o $(TOP)/logs/1_synth.v.time \
-	    yosys -q -l $(TOP)/logs/1_synth.v.log -c flow/synth.tcl
+$(BUILD)/%/1_synth.v: $(LIB)/fakeregfile_64x64.lib $(BUILD)/%/1_synth.v.stamp
+	@mkdir -p $(dir $@)logs
+	LEVEL=$* /usr/bin/time -f "%e s" -o $(dir $@)logs/1_synth.v.time \
+	    yosys -q -l $(dir $@)logs/1_synth.v.log -c flow/synth.tcl
 
 # floorplan, scan flops, power grid
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl \
-	flow/%/floorplan.tcl flow/%/pdn.tcl constraints/%_func.sdc
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb.stamp
 	$(call openroad_stage,flow/floorplan.tcl)
 
 $(TOP)/2_floorplan.odb: $(SLICE)/views/rtmr_slice.lef $(SLICE)/views/rtmr_slice_slow.lib
 
 # global placement and scan stitching
-$(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/global_place.tcl flow/%/scan_chains.tcl
+$(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb.stamp
 	$(call openroad_stage,flow/global_place.tcl)
 
 # repair and detailed placement
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_gpl.odb flow/place.tcl
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_place.odb.stamp
 	$(call openroad_stage,flow/place.tcl)
 
 # clock tree and repair at both corners
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/%/clock.tcl
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb.stamp
 	$(call openroad_stage,flow/cts.tcl)
 
 # global route with repair, detailed route
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb.stamp
 	$(call openroad_stage,flow/route.tcl)
 
 # fill, DEF, netlist and extracted timing
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.odb.stamp
 	$(call openroad_stage,flow/final.tcl)
 
 $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
@@ -75,7 +98,7 @@ $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
 
 # The kit's fakeregfiles have no layout, so they stay empty cells in the stream.
 GDS_INPUTS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds.stamp
 	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$* -rd in_def=$< \
 	    -rd in_files="$(GDS_INPUTS) $(GDS_BLOCKS)" -rd seal_file= -rd out_file=$@ \
 	    -rd tech_file=$(dir $@)klayout.lyt -rd layer_map= \
@@ -87,7 +110,7 @@ $(TOP)/6_final.gds: $(SLICE)/6_final.gds
 
 # slice views for the top from the routed slice: LEF with the M5 supply straps, the
 # netlist, and one timing view a session and corner
-$(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb flow/abstract.tcl constraints/rtmr_slice_func.sdc
+$(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb $(SLICE)/views/rtmr_slice.lef.stamp
 	@mkdir -p $(SLICE)/views
 	for corner in slow fast typical; do \
 	    CORNER=$$corner LEVEL=rtmr_slice $(OPENROAD) flow/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
