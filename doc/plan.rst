@@ -917,13 +917,18 @@ and hop stages in the channels.
 Inside a slice
 --------------
 
-The data flows west to east. The correction buffer stands flush against the
-receive edge and the outer edge (the edge away from the pair edge), with its
-pins facing east. The receive pins sit in the free band between the macro and
-the pair edge, so only the PHY bus passes the macro and no east-going receive
-net has to squeeze past it. The receive logic follows east of the buffer's pin
-edge. The two elastic buffer banks stand against the outer edge near the middle
-of the slice and face each other across the transmit realign logic, with their
+The data flows west to east. The receive pins spread over the whole receive
+edge on M4, 16 tracks (0.768 um) apart, with ``rx_clk`` at the middle. The
+pitch is the widest whole number of M4 tracks that fits the 42 pins into the
+core height, so every pin leaves room for the routes into the core. The
+alignment and syndrome units sit at the pins. Their synthesized area
+(395 um2) at 54% utilization over the core height sets the width of this
+front end, 22.6 um, and the correction buffer stands east of it, against the
+pair edge, with its pins facing east. The buffer thus lies between the checker
+and the corrector in data-flow order. Only the buffer's write port and the
+checker's results pass it, in the band between the macro and the outer edge.
+The two elastic buffer banks stand against the outer edge near the middle of
+the slice and face each other across the transmit realign logic, with their
 pin edges about 20 um apart. The encoder and the output registers fill the
 east third. The registers, the log and the compensation client sit near the
 pair edge.
@@ -941,7 +946,7 @@ pair edge.
      - correction buffer
      - MY
      - east
-     - flush with the west and outer edges
+     - pair edge, east of the front end
    * - ``fakeregfile_32x46``
      - elastic buffer, even words
      - MY
@@ -967,8 +972,8 @@ Pin sides
    * - Slice edge
      - Pins
    * - west, receive
-     - ``rx_clk`` at the middle of the free band, ``rx_rst_n``,
-       ``rx_data[39:0]``, on M4
+     - ``rx_clk`` and ``rx_rst_n`` at the middle, ``rx_data[39:0]``
+       spread over the edge, on M4
    * - east, transmit
      - ``tx_data[39:0]``, on M4
    * - south, pair

@@ -32,7 +32,8 @@ level_stamps = \
 	    flow/global_place.tcl flow/scan.tcl flow/$(1)/scan_chains.tcl) \
 	$(call stamp,$(BUILD)/$(1)/3_place.odb.stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp flow/place.tcl) \
 	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/$(1)/clock.tcl) \
-	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/route.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/global_route.tcl flow/$(1)/routing.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp flow/route.tcl) \
 	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/final.tcl) \
 	$(call stamp,$(BUILD)/$(1)/6_final.gds.stamp,$(BUILD)/$(1)/6_final.odb.stamp $(4))
 
@@ -51,8 +52,8 @@ define openroad_stage
 	    || (tail -40 $(dir $@)logs/$(notdir $@).log; exit 1)
 endef
 
-.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-route slice-final \
-	slice-gds slice-abstract top-synth top-floorplan top-gpl top-place top-cts top-route top-final \
+.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final \
+	slice-gds slice-abstract top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
 	top-gds ci-slice-gpl flow-check
 
 # run-time library copies
@@ -85,8 +86,12 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_place.odb.stamp
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb.stamp
 	$(call openroad_stage,flow/cts.tcl)
 
-# global route with repair, detailed route
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb.stamp
+# global route with repair
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb.stamp
+	$(call openroad_stage,flow/global_route.tcl)
+
+# detailed route
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb.stamp
 	$(call openroad_stage,flow/route.tcl)
 
 # fill, DEF, netlist and extracted timing
@@ -125,6 +130,7 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-gpl: $(SLICE)/3_1_gpl.odb
 slice-place: $(SLICE)/3_place.odb
 slice-cts: $(SLICE)/4_cts.odb
+slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_route.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
@@ -134,6 +140,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-gpl: $(TOP)/3_1_gpl.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds

@@ -36,9 +36,5 @@ set clock_min_layer M4
 set min_layer M2
 set max_layer M5
 
-# The horizontal layers are full in the receive pin band north of the correction
-# buffer, where the pins take every M4 track. M4 gets no adjustment, and M2 only 0.2.
-set layer_adjustments {M2 0.2 M3 0.1 M4 0.0 M5 0.0}
-
 # scan
 set sync_first_stage {*.stage1*}
