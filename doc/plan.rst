@@ -862,42 +862,62 @@ is
   A = (A_cells + A_macros) / 0.54
 
 The PHY pitch on both side edges sets a die outline of height H = 1.5 W. From
-north to south the die holds a 12 um band for the top's logic, the eight slice
-rows with a 6 um pair channel inside each pair and 2 um between adjacent
+north to south the die holds a band of height N for the top's logic, the eight
+slice rows with a 6 um pair channel inside each pair and 2 um between adjacent
 pairs, and a 2 um margin. A 5 um strip along each side edge holds one buffer
 per PHY pin, with its own taps. With slice height h and width w = A/h,
 
-  H = 12 + 8h + 4 x 6 + 3 x 2 + 2 = 8h + 44
+  H = N + 8h + 4 x 6 + 3 x 2 + 2 = 8h + N + 32
 
   W = w + 2 x 5 = A/h + 10
 
-H = 1.5 W then gives 8h^2 + 29h - 1.5A = 0, and
+H = 1.5 W then gives 8h^2 + (N + 17)h - 1.5A = 0. The floorplan script solves
+the same equation with one empty row at the north and south edges of the
+slice core, rounds h up to whole pairs of 0.27 um rows and takes w from
+H = 1.5 W.
 
-  h = (-29 + sqrt(841 + 48A)) / 16
+The synthesized slice at ``LOG_DEPTH`` 32 has 2,903 um2 of cells after scan
+insertion and 438 um2 of macros (8.36 x 28.0 um for ``fakeregfile_64x64``
+and 6.08 x 16.8 um for each ``fakeregfile_32x46``), 3,341 um2 together. The
+first estimate was 3,940 um2.
 
-The estimate is 3,500 um2 of cells and 440 um2 of macros. The macros are
-8.36 x 28.0 um for ``fakeregfile_64x64`` and 6.08 x 16.8 um for each
-``fakeregfile_32x46``, 438 um2 together.
+=============== ================== ===================== ===================
+Quantity        First estimate     Synthesized slice     On the row grid
+=============== ================== ===================== ===================
+band N          12 um              8 um                  8 um
+slice area A    7,296 um2          6,188 um2             6,336 um2 (53.6%)
+slice height h  35.2 um            32.54 um              32.94 um (122 rows)
+slice width w   207.2 um           190.17 um             192.35 um
+die width W     217.2 um           200.17 um             202.35 um
+die height H    325.8 um           300.32 um             303.52 um
+=============== ================== ===================== ===================
 
-=============== ======================== ====================
-Quantity        Estimate                 On the row grid
-=============== ======================== ====================
-slice area A    3,940 / 0.54 = 7,296 um2 7,356 um2 (53.6%)
-slice height h  35.2 um                  35.37 um (131 rows)
-slice width w   207.2 um                 208.0 um
-die width W     217.2 um                 218.0 um
-die height H    325.8 um                 327.0 um
-=============== ======================== ====================
+The utilization in the last column is that of the slice core, which excludes
+the two empty rows. The die is 61,416 um2 with an aspect of 1.500, and the
+slice 6,336 um2, inside the specification's outline goals of 63,100 um2 and
+6,430 um2.
 
-The height is rounded up to whole rows of 0.27 um and the width then follows
-from H = 1.5 W. The final numbers come from the first synthesis and are
-recorded in the run records. The slice must be at least 31 um tall to hold the
-28 um macro with the free band beside it. If the first synthesis gives a
-shorter slice, the floorplan is revisited before any later stage.
+The slice must hold the 28 um correction buffer and, beside it, a band for the
+nets that pass it. In the trial placement 98 nets run past the buffer, the
+buffer's write port and the checker's results (133 when the decoder also
+stands west of it). M4 gives 20.8 horizontal tracks per um and M2 27.8, and
+with about half of M2 taken by cell pins and rails the band carries about 35
+nets per um. The 98 nets need 2.8 um, so the slice must be at least
+28.0 + 2.8 + 0.27 = 31.1 um tall, counting the empty row at the outer edge,
+which wires may cross. If a later synthesis gives a shorter slice, the
+floorplan is revisited before any later stage.
 
-The top's 13,000 cells need about 1,900 um2, or 3,500 um2 at 54%. The north
-band, the four pair channels and the gaps between pairs offer about
-8,900 um2.
+The band N is sized from the measured top. The configuration decoder, status
+aggregation and the transmit reset synchronizer synthesize to 1,799 cells and
+227 um2. With 15% for buffers and repair, at 54%, they need 484 um2, or
+2.5 um of rows across the die. The band is 8 um, which leaves room for the
+transmit clock root, the north pins' buffers and the hold buffers of the
+register path. It also keeps the slice core at 60 row pairs with 24 um2
+(0.7%) of cell area in hand. The next row pair would take the slice past its
+area goal, and at N = 6 um there would be no cell area in hand. Each pair channel holds an arbiter and a hop
+stage, about 950 cells and 120 um2, which need 1.2 um of rows at 54%. The
+channels stay 6 um wide for the arbiter loop's wires, the transmit clock
+buffers and the hold buffers on the register path.
 
 Top level
 ---------

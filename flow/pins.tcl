@@ -8,9 +8,13 @@ proc bus_order {pattern} {
 
 # Places pins in list order from a start point along one edge, on the tracks of M4 for
 # the side edges and M5 for the north and south edges. M5 pins skip the M5 supply
-# straps, of which pdngen centres the first of each pair on the offset.
+# straps, of which pdngen centres the first of each pair on the offset, and slots that
+# an earlier run took.
 proc place_pin_run {names edge start step} {
-    global width height strap_pitch strap_offset strap_width strap_spacing
+    global width height strap_pitch strap_offset strap_width strap_spacing used_slots
+    if {![info exists used_slots]} {
+        set used_slots {}
+    }
     set track 0.048
     set clearance 0.072
     set position $start
@@ -18,7 +22,8 @@ proc place_pin_run {names edge start step} {
         while 1 {
             set slot [expr {0.012 + round(($position - 0.012) / $track) * $track}]
             set phase [expr {fmod($slot - $strap_offset + $strap_width / 2 + $clearance + 10 * $strap_pitch, $strap_pitch)}]
-            if {$edge in {west east} || $phase > 2 * $strap_width + $strap_spacing + 2 * $clearance} {
+            set free [expr {![dict exists $used_slots $edge,[format %.3f $slot]]}]
+            if {$free && ($edge in {west east} || $phase > 2 * $strap_width + $strap_spacing + 2 * $clearance)} {
                 break
             }
             set position [expr {$position + ($step > 0 ? $track : -$track)}]
@@ -29,6 +34,7 @@ proc place_pin_run {names edge start step} {
             south { place_pin -pin_name $name -layer M5 -location "$slot 0.096" -pin_size {0.024 0.192} }
             north { place_pin -pin_name $name -layer M5 -location "$slot [expr {$height - 0.096}]" -pin_size {0.024 0.192} }
         }
+        dict set used_slots $edge,[format %.3f $slot] $name
         set position [expr {$slot + $step}]
     }
 }

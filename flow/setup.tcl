@@ -59,7 +59,7 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # die stack from north to south: band, eight slice rows with a channel inside each pair
 # and a gap between pairs, margin; a buffer strip on each side edge
-set north_band 12.0
+set north_band 8.0
 set pair_channel 6.0
 set pair_gap 2.0
 set south_margin 2.0

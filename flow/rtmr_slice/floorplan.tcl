@@ -76,6 +76,10 @@ set buffer_box [[$block findInst $correction_buffer] getBBox]
 set buffer_east [expr {[$buffer_box xMax] / double($dbu)}]
 set buffer_north [expr {[$buffer_box yMax] / double($dbu)}]
 
+# Every net that passes the correction buffer runs in the band between it and the outer
+# edge, so the band holds no cells, whose pins would take its M2 tracks.
+create_blockage -region "[expr {$buffer_x - $macro_halo}] $buffer_north [expr {$buffer_east + $macro_halo}] $height"
+
 # elastic buffer banks against the north row, pins facing each other across the realign logic
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]

@@ -18,6 +18,15 @@ set inset $row_height
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $inset $width [expr {$height - $inset}]" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The slices' pins lie on their own M4 and M5 tracks (pitch 0.048 um, offset 0.012),
+# which must meet the top's in every orientation. A mirrored edge puts a pin at
+# origin + size - offset, so the origin is moved by less than a track to suit.
+proc on_track {value flipped size} {
+    set pitch 0.048
+    set residue [expr {$flipped ? fmod(0.024 - $size + 1000 * $pitch, $pitch) : 0.0}]
+    return [format %.3f [expr {$residue + round(($value - $residue) / $pitch) * $pitch}]]
+}
+
 # Slice k goes to row k from the north. Pair p takes rows 2p and 2p + 1, facing each
 # other across its channel: R0 and MX for A to B, MY and R180 for B to A.
 set orientations {R0 MX MY R180}
@@ -37,8 +46,10 @@ foreach name $slices {
     set pair [expr {$row / 2}]
     set north_edge [expr {$height - $north_band - $row * $slice_height \
         - ($pair + $row % 2) * $pair_channel - $pair * $pair_gap}]
-    place_macro -macro_name $name -location "$side_strip [expr {$north_edge - $slice_height}]" \
-        -orientation [lindex $orientations [expr {$row % 4}]]
+    set orientation [lindex $orientations [expr {$row % 4}]]
+    set x [on_track $side_strip [expr {$orientation in {MY R180}}] $slice_width]
+    set y [on_track [expr {$north_edge - $slice_height}] [expr {$orientation in {MX R180}}] $slice_height]
+    place_macro -macro_name $name -location "$x $y" -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
 }
 
