@@ -222,3 +222,72 @@ specified. The changes P1 to P3 are those given in the model check.
      - P3: the slice ignores responses and decisions outside RUN, and FLUSH
        lasts at least 5 transmit cycles.
      - pair protocol model check, top testbench run poison (case C4)
+
+The slice floorplan was revised when the first detailed route did not converge
+in the receive pin band beside the correction buffer. The revised sections of
+the specification (Die and slice sizes, Top level, Inside a slice, Pin sides)
+were reviewed again against the requirements alone.
+
+.. list-table:: Review of the revised slice floorplan
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The outline is sized from the synthesized cells, 3,341 um2 with the
+       macros. At 60 row pairs 54% of the core is 3,365 um2, so the hold
+       buffers, the clock tree and repair (about 15% in the top's own sizing)
+       raise the routed utilization to about 60%.
+     - serious
+     - None in the outline. The specification's outline goals fix the slice
+       at the area that 54% gives for the synthesized netlist at
+       ``LOG_DEPTH`` 32, and the placed utilization is held to 54% by the
+       floorplan check. The routed utilization is recorded in the run records.
+     - ``make flow-check``, runs table
+   * - F2
+     - With the slice height fixed at 60 row pairs, a band of 8 um in place
+       of 12 um only narrows the die and the slice, and cuts the cell area in
+       hand from 71 um2 to 24 um2.
+     - minor
+     - None. The band is sized from the measured top, which needs 2.5 um of
+       rows, and the 1,600 um2 of die that it frees is the gain. The slice
+       still routes without overflow.
+     - run route-2
+   * - F3
+     - The synthesized column of the outline table did not solve its own
+       equation: h = 32.8 um and H = 302.6 um do not give H = 8h + 40.
+     - minor
+     - The column now holds the solution, h = 32.54 um, w = 190.17 um,
+       H = 300.32 um.
+     - none needed
+   * - F4
+     - The band, channels and gaps are not whole rows or M4 pitches, so the
+       mirrored slices' pins do not fall on the top's tracks: the slice
+       bottoms lie 0.08 to 0.92 of an M4 pitch off the grid.
+     - minor
+     - The top's floorplan moves each slice origin by less than one track, by
+       orientation, so that its M4 and M5 pins lie on the top's tracks.
+     - top floorplan, run route-2
+   * - F5
+     - The nets that pass the buffer are more than its write port and the
+       checker's results. The clock, reset and scan nets, the lock controls
+       and the placer's buffers also pass, and the band is the only way.
+     - minor
+     - The count was taken again on the placed slice: 118 nets. The band
+       between the buffer and the outer edge is kept free of cells, so its M2
+       tracks serve only these nets. Without that the global route overflowed
+       by 476, and with it by none.
+     - run route-2 global route
+   * - F6
+     - The slice's IR analysis is fed in the context of ``u_slice_0``. The
+       slices sit at eight different phases of the top's 10.8 um M8 pitch,
+       and the longest M5 run from a feed row is 7.4 um there and 10.5 um in
+       ``u_slice_5``, twice the drop along M5.
+     - minor
+     - The feed points are taken from the slice context with the longest M5
+       run.
+     - ``signoff`` ir at the slice level
