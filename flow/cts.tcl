@@ -17,8 +17,12 @@ set_wire_rc -clock -layer $clock_layer
 
 source flow/$level/clock.tcl
 estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
+
+# Latency is reported one corner at a time. With both corners, the report pairs the fast
+# corner's earliest pin with the slow corner's latest. report_clock_skew is left out
+# because it counts the clock gates' clock pins as registers.
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 
 # budgets from the built tree, then repair at both corners
 set ::clock_tree_built 1
@@ -33,7 +37,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_cts
-report_clock_skew
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 report_checks -path_delay max -scenes slow -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast -group_path_count 1 -format full_clock_expanded
 

@@ -1,7 +1,8 @@
 # The builder would give the register files a macro tree of their own, clocked apart
-# from the flops that feed them. Their clock pins are left off the tree and then hung
-# on the leaf net of the nearest flop of the same clock.
+# from the flops that feed them. Their clock pins are left off the tree and get a
+# branch of their own after it.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set macro_clock_pins {}
 set flop_clock_pins {}
 foreach inst [$block getInsts] {
@@ -28,6 +29,25 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+proc driver_input_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# register file branches
+#
+# Each register file clock pin gets its own chain of buffers from the root of the
+# register tree, shorter than the path to its nearest flop, so that the register file
+# is clocked ahead of the flops that write it and needs no hold buffers at its inputs.
+# A tap on a leaf net or an inner level would load that net and delay its flops.
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -41,7 +61,53 @@ foreach entry $macro_clock_pins {
             set best $distance
         }
     }
-    $iterm connect [$nearest getNet]
-    puts [format "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$nearest getNet] getName], %.1f um from its flop" \
-        [expr {$best / double([$block getDbUnitsPerMicron])}]]
+
+    # buffers from the root of the register tree down to the flop
+    set tap [$nearest getNet]
+    set levels 0
+    while {true} {
+        set driver [$tap getFirstOutput]
+        if {$driver eq "NULL" || [string match clkbuf_regs_* [[$driver getInst] getName]]} {
+            break
+        }
+        set above [driver_input_net $tap]
+        if {$above eq "NULL"} {
+            break
+        }
+        set tap $above
+        incr levels
+    }
+    set count [expr {max(0, $levels - $register_file_lead_levels)}]
+
+    set inst [$iterm getInst]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    $iterm connect $tap
+
+    # The first buffer stands at the tap's driver and is the smallest, so that the
+    # root net, which every flop hangs from, takes little more load. The others are
+    # spaced evenly up to the register file's edge.
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL"} {
+        lassign [[lindex [$tap getBTerms] 0] getFirstPinLocation] found start_x start_y
+    } else {
+        lassign [$driver getAvgXY] found start_x start_y
+    }
+    set box [$inst getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set end_x [expr {[$box xMin] - 1.5 * $dbu}]
+    } else {
+        set end_x [expr {[$box xMax] + 1.5 * $dbu}]
+    }
+    set tag [string map {. _ / _} $pin_name]
+    set net_name [$tap getName]
+    for {set k 1} {$k <= $count} {incr k} {
+        set fraction [expr {$count > 1 ? double($k - 1) / ($count - 1) : 1.0}]
+        set location [list [expr {($start_x + ($end_x - $start_x) * $fraction) / $dbu}] \
+            [expr {($start_y + ($y - $start_y) * $fraction) / $dbu}]]
+        set buffer [expr {$k == 1 && $count > 1 ? [lindex $clock_buffers 0] : [lindex $clock_buffers end]}]
+        insert_buffer -buffer_cell $buffer -net $net_name -load_pins [get_pins $pin_name] \
+            -location $location -buffer_name clkbuf_regfile_${tag}_$k -net_name clknet_regfile_${tag}_$k
+        set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    }
+    puts "$pin_name: $count buffers from [$tap getName], against $levels to its nearest flop"
 }
