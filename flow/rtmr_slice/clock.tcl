@@ -1,3 +1,7 @@
+# Each register file is clocked this many tree levels ahead of its nearest flop, which
+# covers the hold of its inputs.
+set register_file_lead_levels 1
+
 # The builder would give the register files a macro tree of their own, clocked apart
 # from the flops that feed them. Their clock pins are left off the tree and get a
 # branch of their own after it.

@@ -31,9 +31,6 @@ set strap_offset 1.0
 # clock tree
 set clock_layer M5
 set clock_min_layer M4
-set register_file_lead_levels 1
-set clock_skew_limit 30
-set register_file_lead_limit 55
 
 # routing
 set min_layer M2

@@ -2,6 +2,10 @@ set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "rtmr_slice"}]
 source flow/setup.tcl
 source flow/$level/setup.tcl
 
+# flop skew, and the register files' lead on the flops' mean, in ps
+set clock_skew_limit 30
+set register_file_lead_limit 55
+
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/$level/4_cts.odb"}]
 set process_corners {slow SS fast FF typical TT}
