@@ -11,8 +11,8 @@ define expect_failure
 endef
 
 .PHONY: check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
-	check-comp-latency check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
-	check-channels-fault check-comp-latency-fault
+	check-comp-latency check-clock-skew check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
+	check-channels-fault check-comp-latency-fault check-clock-skew-fault
 
 check-scan:
 	python3 $(CHECKS)/scan_shift.py
@@ -32,10 +32,19 @@ check-channels:
 check-comp-latency:
 	python3 $(CHECKS)/comp_latency.py
 
+# the routed slice with its extracted parasitics, else the clock-tree database
+SKEW_ODB = $(if $(wildcard $(BUILD)/rtmr_slice/6_final.odb),$(BUILD)/rtmr_slice/6_final.odb,$(BUILD)/rtmr_slice/4_cts.odb)
+SKEW_SPEF = $(if $(wildcard $(BUILD)/rtmr_slice/6_final.odb),SPEF=$(BUILD)/rtmr_slice/6_final.spef)
+
+check-clock-skew:
+	for corner in slow fast; do \
+	    ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=$$corner $(OPENROAD) $(CHECKS)/clock_skew.tcl || exit 1; \
+	done
+
 # every check runs even when an earlier one fails
 check-all:
 	@failed=""; \
-	for check in scan four-state flat slvt channels comp-latency; do \
+	for check in scan four-state flat slvt channels comp-latency clock-skew; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -62,4 +71,7 @@ check-comp-latency-fault:
 	$(call expect_failure,an arbiter with three more input stages,python3 $(CHECKS)/comp_latency.py --fault --skews 3)
 
 check-faults: check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
-	check-channels-fault check-comp-latency-fault
+	check-channels-fault check-comp-latency-fault check-clock-skew-fault
+
+check-clock-skew-fault:
+	$(call expect_failure,three buffers on one leaf net,ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=slow FAULT=1 $(OPENROAD) $(CHECKS)/clock_skew.tcl)
