@@ -819,6 +819,32 @@ chain. Chain 8+p is the transmit chain of slice 2p followed by that of slice
 2p+1, with the flip-flops of pair channel p and a share of the north band's.
 ``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
 
+Clock trees
+-----------
+
+The skew of a slice clock is the spread of the rising-edge arrivals at its
+flip-flop clock pins, each taken midway between early and late arrival, one
+corner at a time. It must not exceed 30 ps at the slow or the fast corner.
+Setup does not bind, because the logic is synthesized for 800 ps and the
+period leaves 170 ps beyond the 30 ps setup uncertainty. Hold does: at the
+fast corner a direct flop-to-flop hop, as in the scan chains and the
+synchronizers, has 36 ps from clock to output against a 5 ps hold time and the
+8 ps hold uncertainty, so the capturing clock may be 23 ps late before a delay
+cell is needed. Port budgets count from the mean register arrival, and the
+registers on port paths must lie within 30 ps of it, which a spread of 30 ps
+meets.
+
+The register files are clocked ahead of their flip-flops on purpose, to cover
+the 55 ps input hold of their typical-only view with its 10% derate. Each
+register file clock pin gets its own branch from the root of the flop tree,
+one level shorter than the path to its nearest flip-flop, and must arrive
+between 0 and 55 ps ahead of the flip-flops' mean. A larger lead only takes
+setup time from its inputs, which have more than 140 ps to spare. Against
+clocking them with their flip-flops this removed every hold buffer at their
+inputs and 220 hold buffers in all, and gave their read paths 24 to 46 ps more
+slack. The clock gates sit on a tree of their own for large sinks, balanced
+against the flip-flops' tree. ``make check-clock-skew`` prints both figures.
+
 Performance
 ===========
 
