@@ -27,17 +27,20 @@ identically.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells, first estimate
+     - Cells, measured
      - SRAM macros
    * - partition
      - ``rtmr_slice``
      - ``u_slice_0`` to ``u_slice_7``
      - 24,000 each
+     - 21,633 each after global route
      - one ``fakeregfile_64x64``, two ``fakeregfile_32x46``
    * - top
      - ``rtmr_top``
      - one, with arbiters ``u_comp_arb_0`` to ``u_comp_arb_3``
      - 13,000
+     - 6,293 placed
      - none of its own
 
 The ports and registers of both levels are given in the port and register
@@ -49,6 +52,24 @@ nearest 24,000 cells. The placed count includes the hold buffers at the SRAM
 inputs and the clock tree. Throughput does not depend on it. The trial
 placement at a depth of 16 gave 18,295 cells, and each entry adds about 100,
 so even the largest depth stays below 24,000. ``LOG_DEPTH`` is therefore 32.
+
+The design is thus about 179,000 cells (eight slices of 21,633 and a top of
+6,293, runs route-2 and trial-32) against the first estimate of 205,000, with
+every unit at full size. The first estimate was made per unit before any
+synthesis. The alignment and checker units, the registers and the log came
+out smaller than estimated. The frame search and barrel shift map to about
+1,800 cells, the syndrome and CRC updates with precomputed matrices to about
+1,300, the registers have few fields, and a log entry costs about 100 cells
+where the estimate allowed 190. The decoder, the realign logic and the buffer
+control came out somewhat larger. The clock tree, repair and hold buffers add
+4% from synthesis (20,746) to global route. The top's units are smaller
+still: the decoder, status aggregation and the four arbiters and hop stages
+synthesize to 5,622 cells where 13,000 were planned. The table of units in
+section Slice pipeline gives both figures for each unit. No logic is added to
+reach the first estimate.
+
+The RTL is frozen with the sources of commit c6f3a55. A later change names the
+report, review finding or failing test that calls for it.
 
 Lanes
 -----
@@ -280,53 +301,64 @@ Slice pipeline
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 58 16
+   :widths: 16 8 46 14 16
 
    * - Unit
      - Clock
      - Function
      - Cells, estimate
+     - Cells, synthesized
    * - ``rx_align``
      - rx
      - input register, window, frame search, barrel shift, lock
      - 3,000
+     - 1,786
    * - ``rx_check``
      - rx
      - RS syndromes and CRC-32 at 5 bytes a cycle
      - 2,500
+     - 1,337
    * - ``rx_decode``
      - rx
      - error value and location, consistency, CRC fix-up
      - 3,500
+     - 4,184
    * - ``rx_correct``
      - rx
      - correction buffer, readout, correction, flags and marks
      - 1,500
+     - 1,018
    * - ``corr_log``
      - tx
      - log of corrected codewords, fed by one record a codeword from the
        receive side
      - 3,000 at 16
+     - 3,426 at 32
    * - ``eb_ctrl``
      - rx and tx
      - pointers, Gray synchronizers, occupancy, marks, restart
      - 1,000
+     - 1,415
    * - ``tx_realign``
      - tx
      - bank mux, SKP shifter with insert and delete, repack
      - 2,500
+     - 3,149
    * - ``tx_encode``
      - tx
      - descriptor, CRC-32, RS parity, alignment word, poisoning
      - 3,000
+     - 2,380
    * - ``comp_client``
      - tx
      - lookahead, occupancy sample, decision queue
      - 500
+     - 820
    * - ``slice_regs``
      - tx
      - registers, counters, status, receive-side controls
      - 3,000
+     - 1,205
 
 The correction buffer (``fakeregfile_64x64``, both ports on the receive clock)
 holds two codeword halves of 32 entries. One codeword is read out and

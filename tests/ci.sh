@@ -21,8 +21,8 @@ step() {
     fi
 }
 
-step "slice lock, design, bench, mutants" signoff run signoff/rtmr_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/slice_function
-step "top lock, design, bench, mutants" signoff run signoff/rtmr_top.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/top_function
+step "slice lock, design, bench, mutants, coverage" signoff run signoff/rtmr_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/slice_function
+step "top lock, design, bench, mutants, coverage" signoff run signoff/rtmr_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step "slice flow through global placement" make ci-slice-gpl THREADS="$threads"
 step "slice early sign-off" signoff run signoff/rtmr_slice.toml -j "$threads" --early build/rtmr_slice/3_1_gpl.odb --out build/ci/slice_early
 step "top synthesis" make top-synth THREADS="$threads"
