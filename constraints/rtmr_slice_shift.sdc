@@ -37,9 +37,13 @@ source /opt/signoff/sdc.tcl
 set rx_side [at_mean_arrival rx_clk]
 set tx_side [at_mean_arrival tx_clk]
 
+# Inputs keep 40 ps of hold outside the slice: the top's side strip and pair channel
+# have room for the delay cells that the slice's pin fields don't.
+set hold_outside 40
+
 # receive PHY
 set_input_delay {*}$rx_side -max 420 [get_ports {rx_data[*]}]
-set_input_delay {*}$rx_side -min 0 [get_ports {rx_data[*]}]
+set_input_delay {*}$rx_side -min $hold_outside [get_ports {rx_data[*]}]
 
 # transmit PHY
 set_output_delay {*}$tx_side -max 470 [get_ports {tx_data[*]}]
@@ -48,7 +52,7 @@ set_output_delay {*}$tx_side -min 0 [get_ports {tx_data[*]}]
 # pair channel inputs: transmit reset pipeline, register hop, arbiter
 set channel_inputs [get_ports {tx_rst_n reg_req_* comp_dec_* comp_rsp_*}]
 set_input_delay {*}$tx_side -max 400 $channel_inputs
-set_input_delay {*}$tx_side -min 0 $channel_inputs
+set_input_delay {*}$tx_side -min $hold_outside $channel_inputs
 
 # pair channel outputs: register hop, arbiter, status aggregation
 set channel_outputs [get_ports {reg_rsp_* comp_req_* comp_err[*] comp_active stat_*}]
@@ -57,9 +61,9 @@ set_output_delay {*}$tx_side -min 0 $channel_outputs
 
 # scan chains, index 0 on the receive clock and 1 on the transmit clock
 set_input_delay {*}$rx_side -max 400 [get_ports {scan_in[0]}]
-set_input_delay {*}$rx_side -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_side -min $hold_outside [get_ports {scan_in[0]}]
 set_input_delay {*}$tx_side -max 400 [get_ports {scan_in[1]}]
-set_input_delay {*}$tx_side -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$tx_side -min $hold_outside [get_ports {scan_in[1]}]
 set_output_delay {*}$rx_side -max 500 [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_side -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$tx_side -max 500 [get_ports {scan_out[1]}]

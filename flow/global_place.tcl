@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $dont_use
 
-global_placement -timing_driven -density $place_density {*}$place_options
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # Partial blockages only thin out global placement. The detailed placer would take
 # them as hard and leave the cells under them off the rows.

@@ -51,7 +51,7 @@ set legalize_options {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
-set hold_margin 15
+set hold_margin 10
 
 # routing
 set route_end_iteration 64

@@ -33,7 +33,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the two chains stitched after placement"
 
-# port budgets of the slice, from the worst of its eight placed contexts
+# port budgets of the slice, from the worst of its eight placed contexts; every input
+# keeps 40 ps of hold outside the slice
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -41,7 +42,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "rx_data*"
-input_ns = [0.0, 0.42]
+input_ns = [0.04, 0.42]
 
 [[timing.port]]
 name = "tx_data*"
@@ -49,19 +50,19 @@ output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "tx_rst_n"
-input_ns = [0.0, 0.40]
+input_ns = [0.04, 0.40]
 
 [[timing.port]]
 name = "reg_req_*"
-input_ns = [0.0, 0.40]
+input_ns = [0.04, 0.40]
 
 [[timing.port]]
 name = "comp_dec_*"
-input_ns = [0.0, 0.40]
+input_ns = [0.04, 0.40]
 
 [[timing.port]]
 name = "comp_rsp_*"
-input_ns = [0.0, 0.40]
+input_ns = [0.04, 0.40]
 
 [[timing.port]]
 name = "reg_rsp_*"
@@ -85,7 +86,7 @@ output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.40]
+input_ns = [0.04, 0.40]
 
 [[timing.port]]
 name = "scan_out*"
