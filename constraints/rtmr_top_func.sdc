@@ -35,14 +35,56 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set tx_side [at_mean_arrival tx_clk]
 
-# PHY data, each receive bus on its own recovered clock
+# The PHY and receive scan registers sit inside the slices, where at_mean_arrival can't
+# see them once the slices are timing views. Those budgets then count from the slice's
+# clock pin plus the mean late or early register insertion behind it, which abstract.tcl
+# writes beside each view. -max takes the slowest view loaded and -min the fastest, which
+# is exact at the corner where each check binds, and a session with one corner, as in
+# signoff, loads that corner's view alone. On a flat netlist at_mean_arrival finds the
+# registers itself.
+set view_corners {}
+set view_insertion {}
+foreach view_corner {slow typical fast} {
+    set view [get_libs -quiet rtmr_slice_$view_corner]
+    if {![llength $view]} {
+        continue
+    }
+    source [file rootname [get_property $view filename]].latency.tcl
+    dict set view_insertion $view_corner $clock_insertion
+    lappend view_corners $view_corner
+}
+
+# clock words for a budget at the registers behind one clock pin of slice k, and the
+# insertion for -max and -min, which input delays add and output delays take off
+proc slice_registers {clock slice pin} {
+    global view_corners view_insertion
+    if {![llength $view_corners]} {
+        return [list [at_mean_arrival $clock] 0.0 0.0]
+    }
+    set words [list -clock $clock]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lappend words -reference_pin [get_pins u_slice_$slice/$pin]
+    }
+    set late [dict get $view_insertion [lindex $view_corners 0] $pin late]
+    set early [dict get $view_insertion [lindex $view_corners end] $pin early]
+    return [list $words $late $early]
+}
+
+# PHY data. Slice 4 link + 2 direction + lane receives on the side its direction starts
+# from and transmits on the other.
 foreach side {a b} {
     foreach lane $lanes {
-        set rx_side [at_mean_arrival ${side}_rx_clk_$lane]
-        set_input_delay {*}$rx_side -max 350 [get_ports ${side}_rx_data_${lane}[*]]
-        set_input_delay {*}$rx_side -min 0 [get_ports ${side}_rx_data_${lane}[*]]
-        set_output_delay {*}$tx_side -max 400 [get_ports ${side}_tx_data_${lane}[*]]
-        set_output_delay {*}$tx_side -min 0 [get_ports ${side}_tx_data_${lane}[*]]
+        lassign [split $lane ""] link index
+        set receiver [expr {4 * $link + 2 * ($side eq "b") + $index}]
+        set transmitter [expr {4 * $link + 2 * ($side eq "a") + $index}]
+
+        lassign [slice_registers ${side}_rx_clk_$lane $receiver rx_clk] rx_side late early
+        set_input_delay {*}$rx_side -max [expr {350 + $late}] [get_ports ${side}_rx_data_${lane}[*]]
+        set_input_delay {*}$rx_side -min [expr {0 + $early}] [get_ports ${side}_rx_data_${lane}[*]]
+
+        lassign [slice_registers tx_clk $transmitter tx_clk] slice_tx_side late early
+        set_output_delay {*}$slice_tx_side -max [expr {400 - $late}] [get_ports ${side}_tx_data_${lane}[*]]
+        set_output_delay {*}$slice_tx_side -min [expr {0 - $early}] [get_ports ${side}_tx_data_${lane}[*]]
     }
 }
 
@@ -61,11 +103,15 @@ set_output_delay {*}$tx_side -min 0 [get_ports {stat_irq stat_lane_up[*]}]
 # routes from the south edge to the farthest pair.
 set chain_clocks {a_rx_clk_00 a_rx_clk_01 b_rx_clk_00 b_rx_clk_01 a_rx_clk_10 a_rx_clk_11 b_rx_clk_10 b_rx_clk_11 tx_clk tx_clk tx_clk tx_clk}
 foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10 11} {
-    set chain_side [at_mean_arrival $clock]
-    set_input_delay {*}$chain_side -max 200 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$chain_side -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_side -max 200 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$chain_side -min 0 [get_ports "scan_out\[$chain\]"]
+    if {$chain < 8} {
+        lassign [slice_registers $clock $chain rx_clk] chain_side late early
+    } else {
+        lassign [list $tx_side 0.0 0.0] chain_side late early
+    }
+    set_input_delay {*}$chain_side -max [expr {200 + $late}] [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_side -min [expr {0 + $early}] [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_side -max [expr {200 - $late}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -min [expr {0 - $early}] [get_ports "scan_out\[$chain\]"]
 }
 
 # The chip reset and the PHY resets are asserted asynchronously and released through
