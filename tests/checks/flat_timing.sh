@@ -13,23 +13,38 @@ for option in "$@"; do
     esac
 done
 
-# routed databases where both levels have one, else the placed ones with estimated wires
-stage=3_place
-if [ -f $build/rtmr_top/6_final.odb ] && [ -f $build/rtmr_slice/6_final.odb ]; then
-    stage=6_final
+# Each level's latest database: routed with extracted parasitics, else after the clock
+# tree or placement with wires estimated from placement. Clocks propagate once both
+# levels have a tree.
+stage_for() {
+    local candidate
+    for candidate in 6_final 4_cts 3_place; do
+        if [ -f $build/$1/$candidate.odb ]; then
+            echo $candidate
+            return
+        fi
+    done
+    echo 3_place
+}
+declare -A stage
+stage[rtmr_slice]=$(stage_for rtmr_slice)
+stage[rtmr_top]=$(stage_for rtmr_top)
+trees=1
+if [ "${stage[rtmr_slice]}" = 3_place ] || [ "${stage[rtmr_top]}" = 3_place ]; then
+    trees=0
 fi
 
 # Netlists are written from the databases without the physical cells, which have no
 # Liberty view.
 netlist_for() {
-    echo $build/checks/$1/$stage.v
+    echo $build/checks/$1/${stage[$1]}.v
 }
 
 # extracted parasitics, one file per corner where the flow wrote them so
 spef_for() {
     local level=$1 corner=$2 candidate
-    if [ "$stage" = 3_place ]; then
-        echo $build/checks/$level/3_place.spef
+    if [ "${stage[$level]}" != 6_final ]; then
+        echo $build/checks/$level/${stage[$level]}.spef
         return
     fi
     for candidate in $build/$level/6_final_$corner.spef $build/$level/6_final.spef \
@@ -45,13 +60,13 @@ spef_for() {
 for level in rtmr_slice rtmr_top; do
     netlist=$(netlist_for $level)
     estimate=0
-    if [ "$stage" = 3_place ] && [ "$parasitics" = spef ]; then
+    if [ "${stage[$level]}" != 6_final ] && [ "$parasitics" = spef ]; then
         estimate=1
     fi
-    if [ ! -f "$netlist" ] || [ "$build/$level/$stage.odb" -nt "$netlist" ] \
-        || { [ "$estimate" = 1 ] && [ ! -f $build/checks/$level/$stage.spef ]; }; then
+    if [ ! -f "$netlist" ] || [ "$build/$level/${stage[$level]}.odb" -nt "$netlist" ] \
+        || { [ "$estimate" = 1 ] && [ ! -f $build/checks/$level/${stage[$level]}.spef ]; }; then
         mkdir -p $build/checks/$level
-        if ! LEVEL=$level STAGE=$stage ESTIMATE=$estimate openroad -no_init -exit -threads 2 \
+        if ! LEVEL=$level STAGE=${stage[$level]} ESTIMATE=$estimate openroad -no_init -exit -threads 2 \
             tests/checks/write_netlist.tcl > $build/checks/$level/write_netlist.log 2>&1; then
             tail -20 $build/checks/$level/write_netlist.log
             echo "FAIL no netlist for $level"
@@ -60,11 +75,16 @@ for level in rtmr_slice rtmr_top; do
     fi
 done
 
-case "$stage/$parasitics" in
-    3_place/spef) echo "flat timing on the placed databases, wires estimated from placement" ;;
-    6_final/spef) echo "flat timing on the routed databases, extracted parasitics" ;;
-    */none) echo "flat timing on $stage without parasitics" ;;
-esac
+for level in rtmr_slice rtmr_top; do
+    case "${stage[$level]}/$parasitics" in
+        6_final/spef) echo "$level routed, extracted parasitics" ;;
+        */spef) echo "$level at ${stage[$level]}, wires estimated from placement" ;;
+        */none) echo "$level at ${stage[$level]} without parasitics" ;;
+    esac
+done
+if [ "$trees" = 0 ]; then
+    echo "ideal clocks, since a level has no clock tree yet"
+fi
 echo "netlists $(netlist_for rtmr_slice) $(netlist_for rtmr_top)"
 
 out_dir=$build/checks/flat
@@ -87,7 +107,7 @@ for mode in ${FLAT_MODES:-func shift}; do
             done
             echo "$mode $corner: $slice_spef in every slice, $top_spef"
         fi
-        if ! MODE=$mode CORNER=$corner STAGE=$stage PARASITICS=$parasitics FAULT=$fault \
+        if ! MODE=$mode CORNER=$corner TREES=$trees PARASITICS=$parasitics FAULT=$fault \
             SLICE_NETLIST=$(netlist_for rtmr_slice) TOP_NETLIST=$(netlist_for rtmr_top) \
             SLICE_SPEF=$slice_spef TOP_SPEF=$top_spef OUT_DIR=$out_dir \
             sta -no_init -no_splash -threads 2 -exit tests/checks/flat_timing.tcl > "$log" 2>&1; then
@@ -96,6 +116,7 @@ for mode in ${FLAT_MODES:-func shift}; do
             exit 1
         fi
         grep "^fault:" "$log"
+        grep "^interface" "$log"
         figures=$(grep "^FIGURE" "$log")
         if [ "$(echo "$figures" | grep -c .)" -ne 2 ]; then
             tail -20 "$log"

@@ -1,6 +1,5 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set stage $::env(STAGE)
 set parasitics $::env(PARASITICS)
 source flow/setup.tcl
 set out_dir $::env(OUT_DIR)
@@ -29,8 +28,8 @@ if {$parasitics ne "none"} {
     }
 }
 
-# the clock trees exist only in the routed databases
-set ::clock_tree_built [expr {$stage eq "6_final"}]
+# clocks propagate once both levels have a tree
+set ::clock_tree_built $::env(TREES)
 read_sdc constraints/rtmr_top_$mode.sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -81,6 +80,25 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -sort_by_slack -format full_clock_expanded > $report
     report_checks -path_delay $side -group_path_count 3 -format end >> $report
 }
+# PHY and configuration ports, the paths that the top's own analysis times against the
+# slice views
+set interfaces [dict create \
+    rx_data [list -from [get_ports {a_rx_data_* b_rx_data_*}]] \
+    tx_data [list -to [get_ports {a_tx_data_* b_tx_data_*}]] \
+    cfg_in [list -from [get_ports {cfg_in_valid cfg_in_data[*] cfg_out_ready}]] \
+    cfg_out [list -to [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]]]
+set report $out_dir/${mode}_${corner}_ports.rpt
+file delete $report
+foreach {check side} {setup max hold min} {
+    dict for {interface selection} $interfaces {
+        report_checks -path_delay $side {*}$selection -format full_clock_expanded >> $report
+        set path [lindex [find_timing_paths -path_delay $side {*}$selection] 0]
+        puts [format "interface %s %s %s %.1f ps, %s to %s" $interface $check $corner \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 report_check_types -max_slew -max_capacitance -violators > $out_dir/${mode}_${corner}_design_rules.rpt
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
