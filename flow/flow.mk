@@ -114,7 +114,7 @@ $(TOP)/6_final.gds: GDS_BLOCKS = $(SLICE)/6_final.gds
 $(TOP)/6_final.gds: $(SLICE)/6_final.gds
 
 # slice views for the top from the routed slice: LEF with the M5 supply straps, the
-# netlist, and one timing view a session and corner
+# netlist, and one timing view a session and corner with the slice's clock insertion
 $(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb $(SLICE)/views/rtmr_slice.lef.stamp
 	@mkdir -p $(SLICE)/views
 	for corner in slow fast typical; do \
@@ -123,7 +123,8 @@ $(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb $(SLICE)/views/rtmr_slice.le
 	done
 
 $(SLICE)/views/rtmr_slice_slow.lib $(SLICE)/views/rtmr_slice_fast.lib $(SLICE)/views/rtmr_slice_typical.lib \
-$(SLICE)/views/rtmr_slice.v: $(SLICE)/views/rtmr_slice.lef
+$(SLICE)/views/rtmr_slice_slow.latency.tcl $(SLICE)/views/rtmr_slice_fast.latency.tcl \
+$(SLICE)/views/rtmr_slice_typical.latency.tcl $(SLICE)/views/rtmr_slice.v: $(SLICE)/views/rtmr_slice.lef
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
