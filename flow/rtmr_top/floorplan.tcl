@@ -130,20 +130,13 @@ if {[llength $unplaced]} {
 # cells already standing on them and leaves the pieces without vias.
 source flow/rtmr_top/pdn.tcl
 
-# One buffer per PHY data and reset pin, in the strip level with the pin. Receive
-# clocks are left to the clock tree.
-set buffer_master [[ord::get_db] findMaster $buffer_cell]
-set buffer_width [$buffer_master getWidth]
-set strip_buffers {west {} east {}}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^([ab])_(rx_data|rx_rst_n|tx_data)_} $name -> side]} {
-        continue
-    }
-    set tag [string map {[ _ ] {}} $name]
+# Puts a buffer between a port and the logic it meets.
+proc buffer_port {bterm prefix} {
+    global block buffer_master
+    set tag [string map {[ _ ] {}} [$bterm getName]]
     set net [$bterm getNet]
-    set inner [odb::dbNet_create $block phy_$tag]
-    set buffer [odb::dbInst_create $block $buffer_master phy_buffer_$tag]
+    set inner [odb::dbNet_create $block ${prefix}_$tag]
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$tag]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
@@ -155,9 +148,32 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $inner
         [$buffer findITerm Y] connect $net
     }
+    return $buffer
+}
+
+# One buffer per PHY data and reset pin, in the strip level with the pin. Receive
+# clocks are left to the clock tree.
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+set buffer_width [$buffer_master getWidth]
+set strip_buffers {west {} east {}}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^([ab])_(rx_data|rx_rst_n|tx_data)_} $name -> side]} {
+        continue
+    }
+    set buffer [buffer_port $bterm phy]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set row [expr {int((([$pin_box yMin] + [$pin_box yMax]) / 2) / ($row_height * $dbu))}]
     dict lappend strip_buffers [expr {$side eq "a" ? "west" : "east"}] [list $row $buffer]
+}
+
+# Every other port that switches gets a buffer too, placed with the logic. Scan enable
+# and test mode hold one value in each mode, and tx_clk goes to the clock tree.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^([ab]_|tx_clk$|scan_en$|test_mode$)} [$bterm getName]]} {
+        continue
+    }
+    buffer_port $bterm port
 }
 
 # Buffers sit in the row of their pin, side by side from the die edge inwards between
