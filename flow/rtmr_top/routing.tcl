@@ -2,3 +2,5 @@
 # channels and on M7 across the slices. M2 to M5 are cut back to spread the channel
 # nets over more layers, which still routes without overflow.
 set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.0 M7 0.0}
+
+set route_end_iteration 20
