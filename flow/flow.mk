@@ -34,7 +34,8 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/$(1)/clock.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/global_route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp flow/route.tcl flow/$(1)/routing.tcl) \
-	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/final.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/route_repair.tcl) \
+	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp flow/final.tcl) \
 	$(call stamp,$(BUILD)/$(1)/6_final.gds.stamp,$(BUILD)/$(1)/6_final.odb.stamp $(4))
 
 # in flow order, the slice views before the top
@@ -52,8 +53,8 @@ define openroad_stage
 	    || (tail -40 $(dir $@)logs/$(notdir $@).log; exit 1)
 endef
 
-.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final \
-	slice-gds slice-abstract top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
+.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-repair slice-final \
+	slice-gds slice-abstract top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-final \
 	top-gds ci-slice-gpl flow-check
 
 # run-time library copies
@@ -94,8 +95,12 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb.stamp
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb.stamp
 	$(call openroad_stage,flow/route.tcl)
 
+# rerouting the nets of the router's last markers
+$(BUILD)/%/5_2_repair.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_2_repair.odb.stamp
+	$(call openroad_stage,flow/route_repair.tcl)
+
 # fill, DEF, netlist and extracted timing
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.odb.stamp
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_repair.odb $(BUILD)/%/6_final.odb.stamp
 	$(call openroad_stage,flow/final.tcl)
 
 $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
@@ -133,6 +138,7 @@ slice-place: $(SLICE)/3_place.odb
 slice-cts: $(SLICE)/4_cts.odb
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_route.odb
+slice-repair: $(SLICE)/5_2_repair.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/rtmr_slice.lef
@@ -143,6 +149,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-repair: $(TOP)/5_2_repair.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 

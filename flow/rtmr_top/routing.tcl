@@ -4,3 +4,7 @@
 set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.0 M7 0.0}
 
 set route_end_iteration 20
+
+# repair: rounds of rerouting the nets of the last markers, and router passes a round
+set repair_rounds 4
+set repair_iteration 8
