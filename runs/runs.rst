@@ -1,91 +1,39 @@
 Runs
 ====
 
-Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C, 5%
-OCV, 30 ps setup uncertainty). Hold is judged at the fast corner once a clock
-tree exists. Cell counts leave out taps and macros.
+Each row is one run of the flow. Setup is at the slow corner (SS, 0.63 V,
+100 C, 5% OCV, 30 ps setup uncertainty) and hold at the fast corner once a
+clock tree exists, both from the flow's own reports. Cell counts and cell area
+leave out taps, fill and macros. Die and core areas are those of the level.
+DRC is the router's marker count. Runs before route-3 were made with the
+flow of their day; their sources are named by commit.
 
-.. list-table::
-   :header-rows: 1
+.. csv-table::
+   :header: Run, Sources, Level, Stage, Cells, Cell area (um2), Core (um2), Die (um2), WNS (ps), TNS (ps), Hold (ps), Overflow, DRC
 
-   * - Run
-     - Sources
-     - Level
-     - Stage
-     - Cells
-     - WNS (ps)
-     - TNS (ps)
-     - Hold (ps)
-     - Overflow
-     - DRC
-     - Area (um2)
-   * - trial-16
-     - before 05757f0, ``LOG_DEPTH`` 16
-     - ``rtmr_slice``
-     - placement
-     - 18,295
-     - +39.8
-     - 0
-     - not run
-     - not run
-     - not run
-     - 5,736 core
-   * - trial-32
-     - e678834
-     - ``rtmr_slice``
-     - placement
-     - 19,888
-     - +43.5
-     - 0
-     - not run
-     - not run
-     - not run
-     - 6,318 core
-   * - trial-32
-     - e678834
-     - ``rtmr_top``
-     - placement
-     - 6,293
-     - +99.4
-     - 0
-     - not run
-     - not run
-     - not run
-     - 63,039 die
+   trial-16, before 05757f0, slice, placement, "18,295", not kept, "5,736", not kept, +39.8, 0, not run, not run, not run
+   trial-32, e678834, slice, placement, "19,888", not kept, "6,318", "6,423", +43.5, 0, not run, not run, not run
+   trial-32, e678834, top, placement, "6,293", not kept, not kept, "63,039", +99.4, 0, not run, not run, not run
+   route-1, 6290794, slice, clock tree, "21,577", "3,064", "6,318", "6,423", +16.5, 0, +13.5, not run, not run
+   route-1, 6290794, slice, global route, "21,870", "3,085", "6,318", "6,423", +10.5, 0, +15.0, 0, not run
+   route-1, 6290794, slice, "detailed route, stopped", "21,870", "3,085", "6,318", "6,423", not run, not run, not run, 0, 25 after 9 passes
+   fe-22, a1d07b0, slice, placement, "19,861", not kept, "6,318", "6,423", +37.0, 0, not run, not run, not run
+   fe-52, a1d07b0 with the decoder west, slice, placement, "19,906", not kept, "6,318", "6,423", +13.7, 0, not run, not run, not run
+   grt-195, 6fdb0f7, slice, global route, "21,786", "3,080", "6,318", "6,423", +15.7, 0, +3.8, 0, not run
+   grt-192, 6fdb0f7 with an 8 um band, slice, global route, "21,688", not kept, "6,232", "6,336", not run, not run, not run, 476, not run
+   grt-192b, 1c5f720, slice, global route, "22,043", "3,097", "6,232", "6,336", +17.1, 0, +14.3, 0, not run
+   route-2, 88cb0b2, slice, global route, "21,633", "3,069", "6,232", "6,336", +13.0, 0, +14.5, 0, not run
+   route-2, 88cb0b2, slice, "detailed route, stopped", "21,633", "3,069", "6,232", "6,336", not run, not run, not run, 0, 270 after 9 passes
+   route-3, d36c0f6, slice, "detailed route, stopped", "20,663", "2,999", "6,232", "6,336", not run, not run, not run, 0, 246 after 7 passes
+   route-3, 1341825, slice, clock tree, "20,519", "2,988", "6,232", "6,336", +21.5, 0, +8.5, not run, not run
+   route-3, 1341825, slice, global route, "20,663", "2,999", "6,232", "6,336", +10.3, 0, +10.0, 0, not run
+   route-3, 1341825, slice, "detailed route, extracted", "20,663", "2,999", "6,232", "6,336", +17.8, 0, +7.4, 0, 0 after 8 passes
+   route-3, 1341825, top, global route, "7,564", 933, "61,307", "61,416", +110.4, 0, +10.0, 0, not run
+   route-3, 1341825, top, "detailed route, extracted", "7,564", 933, "61,307", "61,416", +124.9, 0, +1.3, 0, 0 after 5 passes
 
-   * - route-1
-     - 6290794
-     - ``rtmr_slice``
-     - clock tree
-     - 21,577
-     - +16.5
-     - 0
-     - +13.5 (FF)
-     - not run
-     - not run
-     - 3,064 cells
-   * - route-1
-     - 6290794
-     - ``rtmr_slice``
-     - global route
-     - 21,870
-     - +10.5
-     - 0
-     - +15.0 (FF)
-     - 0
-     - not run
-     - 3,085 cells
-   * - route-1
-     - 6290794
-     - ``rtmr_slice``
-     - detailed route, stopped
-     - 21,870
-     - not run
-     - not run
-     - not run
-     - 0
-     - 25 router markers after 9 passes
-     - 3,085 cells
-
-The records of the runs that decided something are in this folder:
-``trial_placement.rst``, ``bench_and_mutants.rst`` and ``first_route.rst``.
+Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
+first detailed route (d36c0f6) kept the double-spaced clock roots and was
+stopped; the routed database comes from the second, which drops them. The
+records of the runs that decided something are in this folder:
+``trial_placement.rst``, ``bench_and_mutants.rst``, ``first_route.rst``,
+``receive_end.rst`` and ``first_signoff.rst``.
