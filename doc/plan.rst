@@ -34,13 +34,13 @@ identically.
      - ``rtmr_slice``
      - ``u_slice_0`` to ``u_slice_7``
      - 24,000 each
-     - 21,633 each after global route
+     - 20,663 each, routed
      - one ``fakeregfile_64x64``, two ``fakeregfile_32x46``
    * - top
      - ``rtmr_top``
      - one, with arbiters ``u_comp_arb_0`` to ``u_comp_arb_3``
      - 13,000
-     - 6,293 placed
+     - 7,564, routed
      - none of its own
 
 The ports and registers of both levels are given in the port and register
@@ -53,16 +53,16 @@ inputs and the clock tree. Throughput does not depend on it. The trial
 placement at a depth of 16 gave 18,295 cells, and each entry adds about 100,
 so even the largest depth stays below 24,000. ``LOG_DEPTH`` is therefore 32.
 
-The design is thus about 179,000 cells (eight slices of 21,633 and a top of
-6,293, runs route-2 and trial-32) against the first estimate of 205,000, with
+The design is thus about 173,000 cells (eight slices of 20,663 and a top of
+7,564, run route-3) against the first estimate of 205,000, with
 every unit at full size. The first estimate was made per unit before any
 synthesis. The alignment and checker units, the registers and the log came
 out smaller than estimated. The frame search and barrel shift map to about
 1,800 cells, the syndrome and CRC updates with precomputed matrices to about
 1,300, the registers have few fields, and a log entry costs about 100 cells
 where the estimate allowed 190. The decoder, the realign logic and the buffer
-control came out somewhat larger. The clock tree, repair and hold buffers add
-4% from synthesis (20,746) to global route. The top's units are smaller
+control came out somewhat larger. The clock tree and the hold buffers are offset by
+the buffers that repair removes (20,746 cells synthesized, 20,663 routed). The top's units are smaller
 still: the decoder, status aggregation and the four arbiters and hop stages
 synthesize to 5,622 cells where 13,000 were planned. The table of units in
 section Slice pipeline gives both figures for each unit. No logic is added to
@@ -1003,7 +1003,9 @@ alignment and syndrome units sit at the pins. Their synthesized area
 (395 um2) at 54% utilization over the core height sets the width of this
 front end, 22.6 um, and the correction buffer stands east of it, against the
 pair edge, with its pins facing east. The buffer thus lies between the checker
-and the corrector in data-flow order. Only the buffer's write port and the
+and the corrector in data-flow order. The placer keeps the alignment unit
+west of the buffer and puts the checker's result registers (CRC and
+syndromes) east of it, beside the decoder that reads them. Only the buffer's write port and the
 checker's results pass it, in the band between the macro and the outer edge.
 The two elastic buffer banks stand against the outer edge near the middle of
 the slice and face each other across the transmit realign logic, with their
@@ -1189,6 +1191,19 @@ the insertion delay in the slice's timing model.
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 2.0 ns each way, shift
+
+Every slice input also keeps 40 ps of hold outside the slice (input delay
+-min 40 ps). The delay cells for it sit in the top's side strips and pair
+channels, which have room for them, and not in the slice's pin fields, where
+they crowded the first routes. The top's hold analysis at the slice pins
+enforces it through the slice's timing views.
+
+At the top, the PHY budgets count from the registers inside the slices. Each
+slice view comes with the mean early and late clock insertion of its
+registers, and the top SDC references each PHY bus to its slice's clock pin
+plus that insertion. On the flat netlist the registers are visible and the
+same budgets count from them directly, so the top and the flat analysis time
+the same paths.
 
 The PHY budgets add 50 ps to the die's for the side strip's buffer and wire.
 The pair-facing ports connect to registers in the adjacent channel, and 300 ps

@@ -51,17 +51,17 @@ if {[llength $correction_buffer] != 1 || [llength $banks] != 2} {
     set front_end 0
     set west_of_buffer 0
     foreach inst [$block getInsts] {
-        if {[regexp {^u_rx_(align|check)\.} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        if {[regexp {^u_rx_align\.} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
             incr front_end
             if {[[$inst getBBox] xMax] <= [$buffer_box xMin]} {
                 incr west_of_buffer
             }
         }
     }
-    puts [format "correction buffer at x = %.1f um, %d of %d front end flops west of it" \
+    puts [format "correction buffer at x = %.1f um, %d of %d alignment flops west of it" \
         [um [expr {[$buffer_box xMin] - [$die xMin]}]] $west_of_buffer $front_end]
     if {$front_end == 0 || $west_of_buffer < 0.9 * $front_end} {
-        lappend failures "the front end's flops are not west of the correction buffer"
+        lappend failures "the alignment unit's flops are not west of the correction buffer"
     }
     set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
     lassign $banks west_bank east_bank

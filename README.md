@@ -12,58 +12,65 @@ that keep the two lanes of a link direction adjusting identically, and status
 aggregation. Each slice holds one `fakeregfile_64x64` correction buffer and two
 `fakeregfile_32x46` elastic buffer banks, 24 macros in all.
 
-![rtmr_top placed, eight slices in rows with the pair channels between them](runs/rtmr_top_place.png)
+![rtmr_slice routed: the receive edge at the west, the correction buffer east of the front end, the two elastic buffer banks near the middle](runs/rtmr_slice_final.png)
 
-The picture is the top after placement (run trial-32, commit e678834), with the
-eight slices as abstracts.
+The picture is the routed slice of run route-3 (commit 1341825), 192.35 x
+32.94 um. Both levels are routed to GDS; neither is signed off.
 
 ## Targets and results
 
-Figures name the run (see `runs/runs.rst`) and the commit of the sources that
-made it. Timing at placement uses ideal clocks; no figure comes from a routed
-and extracted database yet.
+Figures are from run route-3 (sources of commit 1341825) and the sign-off runs
+on its databases (`runs/first_signoff.rst`), unless a row names another run.
+Timing is from `signoff` with extracted parasitics, 5% OCV and 10% on the
+typical-only register files.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Slice | Top |
 |---|---|---|---|
-| Clocks | nine 1.0 GHz clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | slice +10.5 ps after global route; top +99.4 ps placed | route-1, 6290794; trial-32, e678834 |
-| Hold | 8 ps uncertainty, also at FF | slice +15.0 ps at FF after global route; top not closed (see open items) | route-1, 6290794 |
-| Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (slice bench), 320.0 (top bench) | bench workload, c6f3a55 |
-| Data latency | at most 60 cycles, elastic buffer fill excluded | 48.9 (slice bench), 46.7 (top bench) | bench workload and latency, c6f3a55 |
-| Compensation decision | both slices of a pair within 5 transmit cycles | 3 cycles (`make check-comp-latency`) | RTL, 74e4c85 |
-| Utilization | 54% in the partition | 52.9% | trial-32, e678834 |
-| Channels | plain channels at most 12 um | 6.02 um widest (`make check-channels`) | trial-32, 74e4c85 |
-| Layers | slice M1 to M5, top to M7, M8 and M9 power | set in the flow; slice global route uses M2 to M5 | route-1, 6290794 |
-| Static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | not run | |
-| SLVT share | at most 28% of cells | 0% (`make check-slvt`) | trial-32, 74e4c85 |
-| Cells | about 24,000 a slice, 13,000 at the top | 21,870 a slice after global route (`LOG_DEPTH` 32), 6,293 at the top placed | route-1, trial-32 |
-| Scan | full scan, chains inside one clock domain | 2 slice and 12 top chains shift in simulation (`make check-scan`) | trial-32, 74e4c85 |
-| Reset | no control output unknown after reset | 0 unknown (`make check-four-state`) | RTL, 74e4c85 |
+| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | met | +15.8 ps | +108.6 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | +4.6 ps (SS), +7.4 ps (FF) | +40.8 ps (SS), +3.8 ps (FF) |
+| Flat timing across both levels, SPEF per slice | clean in both modes | setup +28 ps, hold +19 ps (func, SS); setup +290 ps, hold +4 ps (func, FF); shift see below | |
+| Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (bench) | 320.0 (bench) |
+| Data latency | at most 60 cycles | 48.9 (bench) | 46.7 (bench) |
+| Compensation decision | both slices of a pair within 5 transmit cycles | | 3 cycles, RTL (`make check-comp-latency`) |
+| Utilization | 54% in the partition | 53.7% placed, 55.6% routed | |
+| Outline | slice at most 6,430 um2; die at most 63,100 um2, aspect 1.49 to 1.51 | 6,336 um2 | 61,417 um2, aspect 1.500 |
+| Channels | plain channels at most 12 um | | 6 um pair channels, 8 um north band |
+| Static IR drop | 0.8% slice, 1.7% top | 0.71% (estimate) | 21.3% on VSS, 6.8% on VDD (open) |
+| SLVT share | at most 28% | 0% | 0% |
+| Clock skew in the slice | 30 ps (specification, section Clock trees) | 54.9 ps at SS (open) | |
+| DRC, LVS | no error class beyond a stock block's | 0 and pass | 27,084 grid markers (open), LVS pass |
+| Cells | about 24,000 a slice, 13,000 at the top | 20,663 | 7,564; 172,868 with the eight slices |
 
 ## Status
 
-Not signed off, and no level has a routed database. Closed so far:
+Neither level is signed off. The RTL is frozen with the sources of commit
+c6f3a55. Closed:
 
-- `signoff run --only lock,design,bench,mutants` passes at both levels, and
-  coverage passes at both (slice 96.1% of lines and 93.3% of branches).
-- `signoff run --early` passes at both levels, and crossings and structure
-  pass on the placed slice and top.
-- Both levels are synthesized and placed at full size with scan; the slice is
-  through the clock tree and global route with setup and hold met.
+- Both levels route to GDS with no router marker and no global-route
+  overflow, and meet setup and hold at SS and FF in both modes in `signoff`.
+- `signoff` passes at the slice for bench, coverage (96.1% lines, 93.3%
+  branches), mutants, gatesim, equivalence with the synthesized netlist,
+  crossings, structure, placement, grid, routing, power, IR drop, DRC, LVS,
+  slack, clocks, sdc, constraints and exceptions (26 of 29 checks).
+- At the top, bench, coverage, mutants, gatesim, slack, crossings, routing,
+  LVS and 13 more pass (21 checks).
+- The floorplan's receive end was redesigned after the first route did not
+  converge (`runs/receive_end.rst`), and reviewed again
+  (`doc/design_review.rst`, F1 to F6).
+- `make ci` runs coverage at both levels, and every flow stage is remade by
+  the content of its inputs.
 
-Open:
+Open, each in `signoff/pending` with its figure and cause:
 
-- The slice's detailed route did not converge (25 markers after nine passes,
-  `runs/first_route.rst`), so there is no final database, GDS, extraction or
-  slice view from a routed slice, and the full `signoff run` has not run at
-  either level.
-- The top SDC counts the PHY input budget at the slice pins from the port,
-  not from the slice registers, which shows as a hold miss of up to 101 ps at
-  `rx_data` in a clock-tree trial.
-- Flat timing on the placed databases misses hold by 5 ps before any clock
-  tree (`signoff/pending`).
-- Three mutants survive at each level; each changes no output under traffic
-  the specification allows (`runs/bench_and_mutants.rst`).
-- RTL freeze has not been declared.
+- `rtl` at both levels: synthesis recodes the state machines, so the final
+  netlist's registers are not matched to the RTL's; `equiv` passes.
+- Port buffers at 15 slice ports and 11 top ports.
+- The top's static IR drop (21.3% on VSS) and 27,084 DRC markers in its
+  power grid's M6 and V6 layers.
+- The slice's clock skew of 54.9 ps after routing, against 30 ps, and a clock
+  slew of 71.7 ps at two top flops against 60 ps.
+- The top's port budget items of `sdc`: 'tool:' rows, since the command sees
+  no register inside a hardened slice. Flat timing stands in.
 
 ## Use
 
@@ -75,8 +82,8 @@ KLayout and Python 3, and `rumur` from Debian for `make model`.
 |---|---|
 | `make ci` | the test command: function and bench at both levels, the slice through global placement with its constraint, macro and supply checks, early sign-off at both levels, and the floorplan and scan targets |
 | `make slice-place`, `make top-place` | the flow through placement (`THREADS`, default 4) |
-| `make slice-cts`, `make slice-route` | the slice's clock tree and route |
-| `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency |
+| `make slice-gds`, `make slice-abstract`, `make top-gds` | the slice to GDS and its views for the top, then the top to GDS; each stage is remade only when the content of its inputs changes |
+| `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency, clock skew |
 | `make signoff` | every level to GDS, the sign-off command at both levels, then the project's checks |
 | `make model` | the Murphi models of the pair protocol (outside CI) |
 
