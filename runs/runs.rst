@@ -36,4 +36,4 @@ first detailed route (d36c0f6) kept the double-spaced clock roots and was
 stopped; the routed database comes from the second, which drops them. The
 records of the runs that decided something are in this folder:
 ``trial_placement.rst``, ``bench_and_mutants.rst``, ``first_route.rst``,
-``receive_end.rst`` and ``first_signoff.rst``.
+``receive_end.rst``, ``first_signoff.rst`` and ``content_stamps.rst``.
