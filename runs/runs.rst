@@ -37,3 +37,7 @@ stopped; the routed database comes from the second, which drops them. The
 records of the runs that decided something are in this folder:
 ``trial_placement.rst``, ``bench_and_mutants.rst``, ``first_route.rst``,
 ``receive_end.rst``, ``first_signoff.rst`` and ``content_stamps.rst``.
+
+``signoff.csv`` holds the main figures of the sign-off runs on route-3's
+databases and is written by ``signoff run --record``; its ``record`` check
+compares later runs with it.
