@@ -92,6 +92,35 @@ stitched through each slice pair after synthesis, and the ``levels`` check
 fails because the slice has not passed. Every open item stands in
 ``signoff/pending`` with its figure and cause.
 
+Coverage gaps
+-------------
+
+Coverage passed at both levels in these runs: 96.1% of lines and 93.3% of
+branches in the slice, 98.5% and 98.7% at the top. The points that no bench
+reached are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Not reached
+   * - ``gf_log_rom``, 48 lines
+     - log table entries of field elements that no single-symbol error in the
+       cases produces
+   * - ``rtmr_reset_sync``, line 22
+     - the ``test_mode`` side of the reset bypass, which only scan uses
+   * - ``eb_ctrl``, line 307
+     - a second restart cause in the cycle that the first one is taken
+   * - ``slice_counter``, line 34
+     - a counter held at its full value
+   * - ``tx_realign``, lines 292, 465, 506
+     - the largest removal at a codeword boundary, in the slice bench only
+   * - ``rtmr_cfg_decoder``, line 234
+     - the default arm of the command decode
+   * - ``rtmr_comp_arb``, lines 183 to 283
+     - decisions while one lane of the pair is inactive or its partner's
+       request is poisoned, and a window ended by its own timer
+
 Not run
 -------
 
