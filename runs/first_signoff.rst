@@ -112,14 +112,19 @@ reached are these.
    * - ``eb_ctrl``, line 307
      - a second restart cause in the cycle that the first one is taken
    * - ``slice_counter``, line 34
-     - a counter held at its full value
-   * - ``tx_realign``, lines 292, 465, 506
-     - the largest removal at a codeword boundary, in the slice bench only
+     - the branch taken when the counter is full
+   * - ``tx_realign``, lines 292, 465 and 506
+     - an adjustment armed for the following ordered set, a removal of five
+       bytes, and a delete of a head part that the trim leaves whole; seen in
+       the slice bench, each reached by the top bench but line 506
    * - ``rtmr_cfg_decoder``, line 234
-     - the default arm of the command decode
+     - the default arm of the decoder's state machine, which no state reaches
    * - ``rtmr_comp_arb``, lines 183 to 283
-     - decisions while one lane of the pair is inactive or its partner's
-       request is poisoned, and a window ended by its own timer
+     - a lane leaving the pair while the arbiter waits for its partner, and the
+       branches of a response that follow from it
+
+The cases behind the arbiter lines were read from the RTL but not worked out
+further, and none has a test yet.
 
 Not run
 -------
