@@ -115,8 +115,8 @@ reached are these.
      - the branch taken when the counter is full
    * - ``tx_realign``, lines 292, 465 and 506
      - an adjustment armed for the following ordered set, a removal of five
-       bytes, and a delete of a head part that the trim leaves whole; seen in
-       the slice bench, each reached by the top bench but line 506
+       bytes, and a delete of a head part that the trim leaves whole; the top
+       bench reaches lines 292 and 506, and neither bench line 465
    * - ``rtmr_cfg_decoder``, line 234
      - the default arm of the decoder's state machine, which no state reaches
    * - ``rtmr_comp_arb``, lines 183 to 283
