@@ -48,19 +48,19 @@ if {[llength $correction_buffer] != 1 || [llength $banks] != 2} {
     if {[$correction_buffer getOrient] ne "MY"} {
         lappend failures "correction buffer is [$correction_buffer getOrient], pins must face east (MY)"
     }
-    set front_end 0
+    set alignment_flops 0
     set west_of_buffer 0
     foreach inst [$block getInsts] {
         if {[regexp {^u_rx_align\.} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-            incr front_end
+            incr alignment_flops
             if {[[$inst getBBox] xMax] <= [$buffer_box xMin]} {
                 incr west_of_buffer
             }
         }
     }
     puts [format "correction buffer at x = %.1f um, %d of %d alignment flops west of it" \
-        [um [expr {[$buffer_box xMin] - [$die xMin]}]] $west_of_buffer $front_end]
-    if {$front_end == 0 || $west_of_buffer < 0.9 * $front_end} {
+        [um [expr {[$buffer_box xMin] - [$die xMin]}]] $west_of_buffer $alignment_flops]
+    if {$alignment_flops == 0 || $west_of_buffer < 0.9 * $alignment_flops} {
         lappend failures "the alignment unit's flops are not west of the correction buffer"
     }
     set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
