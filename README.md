@@ -28,7 +28,7 @@ typical-only register files.
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | met | +15.8 ps | +108.6 ps |
 | Hold at SS and FF, 8 ps uncertainty | met | +4.6 ps (SS), +7.4 ps (FF) | +40.8 ps (SS), +3.8 ps (FF) |
-| Flat timing across both levels, SPEF per slice | clean in both modes | setup +28 ps, hold +19 ps (func, SS); setup +290 ps, hold +4 ps (func, FF); shift see below | |
+| Flat timing across both levels, SPEF per slice (`make check-flat`) | clean in both modes | func: setup +28 ps and hold +19 ps at SS, setup +290 ps and hold +4 ps at FF; shift: setup +198 ps and hold +19 ps at SS, setup +498 ps and hold +4 ps at FF | |
 | Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (bench) | 320.0 (bench) |
 | Data latency | at most 60 cycles | 48.9 (bench) | 46.7 (bench) |
 | Compensation decision | both slices of a pair within 5 transmit cycles | | 3 cycles, RTL (`make check-comp-latency`) |
@@ -36,7 +36,7 @@ typical-only register files.
 | Outline | slice at most 6,430 um2; die at most 63,100 um2, aspect 1.49 to 1.51 | 6,336 um2 | 61,417 um2, aspect 1.500 |
 | Channels | plain channels at most 12 um | | 6 um pair channels, 8 um north band |
 | Static IR drop | 0.8% slice, 1.7% top | 0.71% (estimate) | 21.3% on VSS, 6.8% on VDD (open) |
-| SLVT share | at most 28% | 0% | 0% |
+| SLVT share | at most 28% | 0.2% over both levels (`make check-slvt`) | |
 | Clock skew in the slice | 30 ps (specification, section Clock trees) | 54.9 ps at SS (open) | |
 | DRC, LVS | no error class beyond a stock block's | 0 and pass | 27,084 grid markers (open), LVS pass |
 | Cells | about 24,000 a slice, 13,000 at the top | 20,663 | 7,564; 172,868 with the eight slices |
