@@ -23,8 +23,14 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers keep their RTL names and partners: no state machine recoding, and no merging
+# of equal registers, such as the top bits of a binary and a Gray count.
+yosys proc
+opt_clean
+setattr -set keep 1 t:$*dff*
+
 # generic synthesis, each module on its own so that flattening keeps the instance paths
-synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 yosys rename -wire
 

@@ -107,12 +107,12 @@ reason = "the PHY receive reset, combined with rst_n at the top, reaches only th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_eb_ctrl.write_gray", "u_eb_ctrl.write_binary[6]", "u_eb_ctrl.released_gray", "u_eb_ctrl.released[6]"]
-reason = "Gray-coded write and released pointers, each stepping one word at a time; the top bit of a Gray count equals the binary one, so synthesis shares the flop"
+from = ["u_eb_ctrl.write_gray", "u_eb_ctrl.released_gray"]
+reason = "Gray-coded write and released pointers, each stepping one word at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_eb_ctrl.restart_request", "u_eb_ctrl.acknowledge_rx", "u_eb_ctrl.blocked", "u_rx_align.align_process", "u_corr_log.rx_request", "u_corr_log.tx_acknowledge", "u_slice_regs.ctl_correct_en"]
+from = ["u_eb_ctrl.restart_request", "u_eb_ctrl.acknowledge_rx", "u_eb_ctrl.blocked", "u_rx_align.rx_locked", "u_corr_log.rx_request", "u_corr_log.tx_acknowledge", "u_slice_regs.ctl_correct_en"]
 reason = "levels: the restart request and acknowledge, the full buffer, the lock state, the log handshake's request and acknowledge, and the correction enable"
 
 [[crossing]]
