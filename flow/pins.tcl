@@ -38,3 +38,29 @@ proc place_pin_run {names edge start step} {
         set position [expr {$slot + $step}]
     }
 }
+
+# Puts a buffer between a port and the logic it meets.
+proc buffer_port {bterm prefix} {
+    global buffer_cell
+    set block [ord::get_db_block]
+    set tag [string map {[ _ ] {}} [$bterm getName]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    set inner [odb::dbNet_create $block ${prefix}_$tag]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${prefix}_buffer_$tag]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    return $buffer
+}

@@ -65,6 +65,19 @@ proc order_scan_elements {elements first_stage_pattern} {
     return $ordered
 }
 
+# The port buffer that a net meets alone, or NULL. Floorplans name them *_buffer_*.
+proc port_buffer {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return NULL
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match *_buffer_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
 # Links the elements in the order given from a scan-in port to a scan-out port, and
 # writes one line a link to the chain file.
 proc stitch_scan_chain {chain scan_in scan_out elements chain_file} {
@@ -75,6 +88,10 @@ proc stitch_scan_chain {chain scan_in scan_out elements chain_file} {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $scan_in]
         $in_term connect $net
+    }
+    set buffer [port_buffer $net]
+    if {$buffer ne "NULL"} {
+        set net [[$buffer findITerm Y] getNet]
     }
     set position 0
     puts $chain_file "$chain $position $scan_in"
@@ -95,12 +112,16 @@ proc stitch_scan_chain {chain scan_in scan_out elements chain_file} {
         puts $chain_file "$chain [incr position] $name"
     }
 
-    # the RTL ties the port low until the chain is stitched
-    set out_term [$block findBTerm $scan_out]
-    set old_net [$out_term getNet]
+    # the RTL ties the port low until the chain is stitched, behind its buffer if it has one
+    set sink [$block findBTerm $scan_out]
+    set old_net [$sink getNet]
+    if {$old_net ne "NULL" && [port_buffer $old_net] ne "NULL"} {
+        set sink [[port_buffer $old_net] findITerm A]
+        set old_net [$sink getNet]
+    }
     if {$old_net ne $net} {
-        $out_term disconnect
-        $out_term connect $net
+        $sink disconnect
+        $sink connect $net
         if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
             set loads 0
             set ties {}

@@ -141,6 +141,21 @@ if {[llength $unplaced]} {
     error "pins without a place: $unplaced"
 }
 
+# Every port that switches gets a buffer, placed with the logic. The clocks go to the
+# tree, scan enable and test mode hold one value in each mode, and unread inputs stay
+# unbuffered. The scan ports get theirs now, and the chains are stitched behind them.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in {rx_clk tx_clk scan_en test_mode}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ![string match scan_in* $name] && ($net eq "NULL" || ![llength [$net getITerms]])} {
+        continue
+    }
+    buffer_port $bterm port
+}
+
 # taps, rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

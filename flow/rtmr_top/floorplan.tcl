@@ -130,27 +130,6 @@ if {[llength $unplaced]} {
 # cells already standing on them and leaves the pieces without vias.
 source flow/rtmr_top/pdn.tcl
 
-# Puts a buffer between a port and the logic it meets.
-proc buffer_port {bterm prefix} {
-    global block buffer_master
-    set tag [string map {[ _ ] {}} [$bterm getName]]
-    set net [$bterm getNet]
-    set inner [odb::dbNet_create $block ${prefix}_$tag]
-    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$tag]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    }
-    return $buffer
-}
-
 # One buffer per PHY data and reset pin, in the strip level with the pin. Receive
 # clocks are left to the clock tree.
 set buffer_master [[ord::get_db] findMaster $buffer_cell]
