@@ -7,14 +7,6 @@ set_thread_count $::env(THREADS)
 read_db $out_dir/5_1_grt.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# The middle of the slice under the elastic buffer banks has no room for the tree's
-# double-spaced roots, where the first routes stalled. The clock slew holds without them.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
 # detailed route, up to the level's pass limit; the repair stage takes the last markers
 source flow/$level/routing.tcl
 detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_end_iteration -verbose 1

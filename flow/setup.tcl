@@ -53,8 +53,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 
-# routing
-set route_end_iteration 64
+# fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # die stack from north to south: band, eight slice rows with a channel inside each pair

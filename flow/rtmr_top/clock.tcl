@@ -17,8 +17,41 @@ foreach bterm [$block getBTerms] {
 # The transmit tree reaches the top's flops and the eight slices. The builder balances
 # each slice by the clock tree path arcs of its timing view without being asked, and
 # -no_insertion_delay clocks the slices' registers 134 ps late at SS.
-clock_tree_synthesis -clk_nets tx_clk -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets tx_clk -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The builder leaves a few flops on inner nets of the tree, whose edges are slow at
+# their far ends (72 ps at TT against 60). Each such group gets a leaf buffer of its own.
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set flops {}
+    set buffers 0
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            incr buffers
+        } elseif {[$inst isCore] && [[$inst getMaster] isSequential]} {
+            lappend flops [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+    }
+    if {$buffers && [llength $flops]} {
+        set count [llength $flops]
+        insert_buffer -load_pins $flops -buffer_cell [lindex $clock_buffers 0] \
+            -location "[expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]" \
+            -buffer_name [$net getName]_leaf -net_name [$net getName]_leaf
+        puts "[$net getName]: $count flops moved to a leaf buffer"
+    }
+}
 
 # The builder hangs the slices on its branch buffers two pairs at a time, so the far
 # pair sees a long wire and a slow edge (250 ps against 110 ps at SS), which also slows
