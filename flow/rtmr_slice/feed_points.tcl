@@ -1,6 +1,6 @@
-# Writes the slice's IR feed points for signoff: the places where the top's M8 straps
-# cross the slice's M5 supply straps, in the slice's own frame. The slices sit at
-# different phases of the M8 pitch, so the context with the longest M5 run from a feed
+# Writes the slice's IR feed points for signoff: the places where the top's M6 straps
+# cross the slice's M5 supply straps, in the slice's own frame. Mirrored slices see the
+# rows of each net at other heights, so the context with the longest M5 run from a feed
 # row is taken.
 
 set top_odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/rtmr_top/3_place.odb"}]
@@ -9,7 +9,7 @@ read_db $top_odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# M8 crossings of one net in a slice's frame, mirrored slices counted from their top
+# M6 crossings of one net in a slice's frame, mirrored slices counted from their top
 proc crossings_in {slice net} {
     global block dbu
     set frame [$slice getBBox]
@@ -18,7 +18,7 @@ proc crossings_in {slice net} {
     set found {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire getTechLayer] == "NULL" || [[$wire getTechLayer] getName] ne "M8"} continue
+            if {[$wire getTechLayer] == "NULL" || [[$wire getTechLayer] getName] ne "M6"} continue
             set y [expr {(([$wire yMin] + [$wire yMax]) / 2.0 - [$frame yMin]) / $dbu}]
             if {$y < 0 || $y > $height} continue
             lappend found [expr {$flipped ? $height - $y : $y}]

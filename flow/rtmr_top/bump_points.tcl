@@ -1,9 +1,11 @@
-# Writes the top's IR sources for signoff: one bump a rail every 50 um or so, each
-# taken as a point on the nearest M9 strap of its net.
+# Writes the top's IR sources for signoff: one bump a rail every 50 um or so. A bump's
+# 16 um pad lands on every M9 strap of its net beneath it, so each strap under the pad
+# gets a point at the pad's middle and at both of its edges.
 
 set top_odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/rtmr_top/3_place.odb"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "signoff/rtmr_top.bumps.toml"}]
 set bump_pitch 50.0
+set pad_size 16.0
 read_db $top_odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -29,18 +31,25 @@ foreach net {VDD VSS} offset {0.0 0.5} {
 
     # bumps of the two rails sit half a pitch apart in both directions
     set points {}
+    set half [expr {$pad_size / 2}]
     for {set bump_x [expr {$bump_pitch * (0.5 + $offset)}]} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-        set best {}
+        set under {}
         foreach strap $straps {
-            set distance [expr {abs([lindex $strap 0] - $bump_x)}]
-            if {$best eq {} || $distance < [lindex $best 0]} {
-                set best [list $distance {*}$strap]
+            if {abs([lindex $strap 0] - $bump_x) <= $half} {
+                lappend under $strap
             }
         }
-        lassign $best distance x y_low y_high
+        if {![llength $under]} {
+            error "no $net strap under the bump at x = $bump_x"
+        }
         for {set bump_y [expr {$bump_pitch * (0.5 + $offset)}]} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-            if {$bump_y < $y_low || $bump_y > $y_high} continue
-            lappend points [format {["M9", %.3f, %.3f]} $x $bump_y]
+            foreach strap $under {
+                lassign $strap x y_low y_high
+                foreach y [list [expr {$bump_y - $half}] $bump_y [expr {$bump_y + $half}]] {
+                    set y [expr {min(max($y, $y_low), $y_high)}]
+                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                }
+            }
         }
     }
     puts $channel "sources.$net = \[[join $points {, }]\]"
