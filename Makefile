@@ -12,7 +12,8 @@ include tests/checks/checks.mk
 ci:
 	THREADS=$(THREADS) tests/ci.sh
 
-views: slice-abstract
+# hand-off views of both levels
+views: slice-views top-views
 
 # every level from a clean checkout to GDS, the sign-off command at both levels, and the project's checks
 signoff:
@@ -26,6 +27,6 @@ feed-points: build/rtmr_top/2_floorplan.odb
 	TOP_ODB=build/rtmr_top/2_floorplan.odb openroad -no_init -exit flow/rtmr_slice/feed_points.tcl
 	TOP_ODB=build/rtmr_top/2_floorplan.odb openroad -no_init -exit flow/rtmr_top/bump_points.tcl
 
-# PHY-side pin order for the integration notes, from the placed top
-pin-order: build/rtmr_top/3_place.odb
-	TOP_ODB=build/rtmr_top/3_place.odb openroad -no_init -exit flow/rtmr_top/pin_order.tcl
+# pin order and slice placements for the integration notes, from the routed top
+pin-order: build/rtmr_top/6_final.odb
+	TOP_ODB=build/rtmr_top/6_final.odb openroad -no_init -exit flow/rtmr_top/pin_order.tcl

@@ -44,6 +44,10 @@ STAMPS += $(call level_stamps,rtmr_slice,$(SLICE_RTL))
 STAMPS += $(call stamp,$(SLICE)/views/rtmr_slice.lef.stamp,$(SLICE)/6_final.odb.stamp flow/abstract.tcl \
 	constraints/rtmr_slice_func.sdc)
 STAMPS += $(call level_stamps,rtmr_top,$(TOP_RTL),$(SLICE)/views/rtmr_slice.lef.stamp,$(SLICE)/6_final.gds.stamp)
+STAMPS += $(call stamp,$(TOP)/views/rtmr_top.lef.stamp,$(TOP)/6_final.odb.stamp flow/abstract.tcl \
+	constraints/rtmr_top_func.sdc)
+STAMPS += $(foreach level,rtmr_slice rtmr_top,$(call stamp,$(BUILD)/$(level)/views/sdc.done.stamp, \
+	$(BUILD)/$(level)/6_final.odb.stamp flow/mode_sdc.tcl constraints/$(level)_func.sdc constraints/$(level)_shift.sdc))
 
 # runs one openroad stage script for the level in the target's path, log beside it
 define openroad_stage
@@ -54,8 +58,8 @@ define openroad_stage
 endef
 
 .PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-repair slice-final \
-	slice-gds slice-abstract top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-final \
-	top-gds ci-slice-gpl flow-check
+	slice-gds slice-abstract slice-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-final \
+	top-gds top-abstract top-views ci-slice-gpl flow-check
 
 # run-time library copies
 $(LIB)/fakeregfile_64x64.lib: $(LIB)/libraries.stamp
@@ -118,14 +122,31 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds.stamp
 $(TOP)/6_final.gds: GDS_BLOCKS = $(SLICE)/6_final.gds
 $(TOP)/6_final.gds: $(SLICE)/6_final.gds
 
-# slice views for the top from the routed slice: LEF with the M5 supply straps, the
-# netlist, and one timing view a session and corner with the slice's clock insertion
-$(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb $(SLICE)/views/rtmr_slice.lef.stamp
-	@mkdir -p $(SLICE)/views
+# Views of each level from its routed database: LEF with the supply straps, the netlist,
+# and one timing view a session and corner with the clock insertion beside it. The
+# slice's views are also the top's input.
+define abstract_views
+	@mkdir -p $(dir $@)
 	for corner in slow fast typical; do \
-	    CORNER=$$corner LEVEL=rtmr_slice $(OPENROAD) flow/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
-	        || (tail -40 $(SLICE)/logs/abstract_$$corner.log; exit 1) || exit 1; \
+	    CORNER=$$$$corner LEVEL=$(1) $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
+	        || (tail -40 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1) || exit 1; \
 	done
+endef
+
+$(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb $(SLICE)/views/rtmr_slice.lef.stamp
+	$(call abstract_views,rtmr_slice)
+
+$(TOP)/views/rtmr_top.lef: $(TOP)/6_final.odb $(TOP)/views/rtmr_top.lef.stamp
+	$(call abstract_views,rtmr_top)
+
+# the constraints of each mode, resolved on the routed database
+$(BUILD)/%/views/sdc.done: $(BUILD)/%/6_final.odb $(BUILD)/%/views/sdc.done.stamp
+	@mkdir -p $(dir $@)
+	for mode in func shift; do \
+	    MODE=$$mode LEVEL=$* $(OPENROAD) flow/mode_sdc.tcl > $(BUILD)/$*/logs/mode_sdc_$$mode.log 2>&1 \
+	        || (tail -40 $(BUILD)/$*/logs/mode_sdc_$$mode.log; exit 1) || exit 1; \
+	done
+	touch $@
 
 $(SLICE)/views/rtmr_slice_slow.lib $(SLICE)/views/rtmr_slice_fast.lib $(SLICE)/views/rtmr_slice_typical.lib \
 $(SLICE)/views/rtmr_slice_slow.latency.tcl $(SLICE)/views/rtmr_slice_fast.latency.tcl \
@@ -142,6 +163,7 @@ slice-repair: $(SLICE)/5_2_repair.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/rtmr_slice.lef
+slice-views: slice-abstract $(SLICE)/views/sdc.done
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gpl: $(TOP)/3_1_gpl.odb
@@ -152,6 +174,8 @@ top-route: $(TOP)/5_route.odb
 top-repair: $(TOP)/5_2_repair.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
+top-abstract: $(TOP)/views/rtmr_top.lef
+top-views: top-gds top-abstract $(TOP)/views/sdc.done
 
 # Continuous integration stops at the slice's global placement and fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
