@@ -34,10 +34,10 @@ lib = { typical = "build/lib/fakeregfile_32x46.lib" }
 model = ["rtl/models/fakeregfile_32x46.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rtmr_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the twelve chains stitched after placement"
+reason = "scan flip-flops are swapped in and the twelve chains stitched after placement; the transmit chains then reach each slice's scan_in[1] through the top's flops, and a slice reads scan_in only while scan_en is high"
 
 # budgets the specification leaves to the design: status, scan, and the PHY and configuration ports in shift
 [[timing.port]]
