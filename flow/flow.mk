@@ -185,7 +185,8 @@ ci-slice-gpl: $(SLICE)/3_1_gpl.odb
 	    LEVEL=rtmr_slice MODE=$$mode STAGE=3_1_gpl $(OPENROAD) flow/ci_check.tcl || exit 1; \
 	done
 
-# floorplan and scan targets on the placed slice, then once on a copy with a turned macro
+# floorplan and scan targets on the placed slice, then on copies with a turned macro and
+# with the alignment unit moved east, which must fail
 flow-check: $(SLICE)/3_place.odb
 	LEVEL=rtmr_slice ODB=$(SLICE)/3_place.odb $(OPENROAD) tests/flow_check/check.tcl
 	LEVEL=rtmr_slice $(OPENROAD) tests/flow_check/turn_macro.tcl
@@ -193,4 +194,12 @@ flow-check: $(SLICE)/3_place.odb
 	    echo "flow check passed a turned macro"; exit 1; \
 	else \
 	    echo "flow check failed the turned macro, as it must"; \
+	fi
+	LEVEL=rtmr_slice $(OPENROAD) tests/flow_check/move_alignment.tcl
+	LEVEL=rtmr_slice ODB=$(SLICE)/flow_check/moved_alignment.odb $(OPENROAD) tests/flow_check/check.tcl \
+	    > $(SLICE)/flow_check/moved_alignment.log 2>&1 || true
+	if grep -q "FAIL the alignment unit's flops are not west" $(SLICE)/flow_check/moved_alignment.log; then \
+	    echo "flow check failed the moved alignment unit, as it must"; \
+	else \
+	    echo "flow check passed the moved alignment unit"; exit 1; \
 	fi
