@@ -877,6 +877,13 @@ inputs and 220 hold buffers in all, and gave their read paths 24 to 46 ps more
 slack. The clock gates sit on a tree of their own for large sinks, balanced
 against the flip-flops' tree. ``make check-clock-skew`` prints both figures.
 
+The trees are built for the wire they are routed on. A slice leaf spans at
+most 25 um, so that no leaf wire runs round the correction buffer, and the
+top's transmit tree is built for M7 and routed on M6 and M7 only. Both levels
+route their clocks without a non-default rule, which the middle of the slice
+has no room for. A top flip-flop that the builder leaves on an inner net of the
+tree gets a leaf buffer of its own.
+
 Performance
 ===========
 
@@ -1094,19 +1101,56 @@ Power grid and IR drop
 
 A slice has M1 and M2 rails on its rows and M5 straps over its whole area,
 joined to the macros' M4 supply pins. The M5 straps are the slice's supply
-pins. The top has M1 and M2 rails and M5 and M6 straps in the channels, the
-north band and the side strips for its own cells, and an M8 and M9 mesh over
-the whole die at a pitch of 10.8 um. Via stacks join the M8 straps to the
-slices' M5 straps wherever they cross, so M6 and M7 stay free over the slices
-for the signals that cross them.
+pins.
+
+The top has M1 and M2 rails in the channels, the north band, the south margin
+and the side strips, lifted by M5 straps that stop at the slices' 1 um halo.
+One pair of M6 straps (VDD and VSS) runs in the middle of the rows of each
+channel, the band and the margin, and three pairs run over each slice at a
+sixth, a half and five sixths of its height, where they meet the slice's M5
+straps. The gaps between pairs lie wholly in the halos and get no pair. M7
+straps run over the whole die and join every M6 pair to the M8 and M9 mesh. A
+6 um channel holds at most one net's M8 strap, which is why the channels need
+the M7 straps. Above M5 each layer is joined only to its neighbours, so no via
+stack leaves a wide M6 landing, and the M6 to M7 arrays are spaced for the V6
+rules. The M5 straps end at the halo, so a rail on the very edge of a channel
+can get no via from them. Rows on such a rail take no cells between the
+strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Layer
+     - Width (um)
+     - Spacing in a pair (um)
+     - Pitch of the pairs (um)
+   * - M5
+     - 0.12
+     - 0.072
+     - 4.32, both levels
+   * - M6
+     - 0.288
+     - 0.096
+     - as placed above
+   * - M7
+     - 0.544
+     - 0.096
+     - 10.8
+   * - M8, M9
+     - 1.6
+     - 0.4
+     - 10.8
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
-because their drops add. A slice may drop 0.8% (5.6 mV at the typical 0.70 V)
-and the top 1.7% (11.9 mV) from its supply to the slice pins. The slice's own
-analysis is fed at the points where the top's M8 straps land on its M5 straps
-(three rows of 45 points a rail in the context of ``u_slice_0``), so the drop
-along the M5 straps is counted at the slice level. The top's analysis is fed
-from bumps about 50 um apart on each rail's M9 straps.
+because their drops add. The percentages are of the typical 0.70 V, as
+sign-off reads them. A slice may drop 0.8% (5.6 mV) and the top 1.7%
+(11.9 mV) from its supply to the slice pins. The slice's own
+analysis is fed at the points where the top's M6 pairs cross its M5 straps
+(three rows of 45 points a rail), so the drop along the M5 straps is counted at
+the slice level. The top's analysis is fed from bumps about 50 um apart on
+each rail, each a 16 um pad that lands on every M9 strap of its net beneath
+it.
 
 SRAM power is taken from estimates at full rate, 1.5 mW per
 ``fakeregfile_32x46`` and 2.5 mW per ``fakeregfile_64x64``, which is 5.5 mW
@@ -1338,7 +1382,7 @@ selected with ``+test=NAME``.
      - R9
    * - trial placement and early global route, with the congestion map
      - R10
-   * - IR drop of the slice fed at the M8 landing points, and of the top
+   * - IR drop of the slice fed where the top's M6 pairs cross its M5 straps, and of the top
      - R11
    * - slice power, which must show 5.5 mW of macro power
      - R12

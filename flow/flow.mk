@@ -128,8 +128,8 @@ $(TOP)/6_final.gds: $(SLICE)/6_final.gds
 define abstract_views
 	@mkdir -p $(dir $@)
 	for corner in slow fast typical; do \
-	    CORNER=$$$$corner LEVEL=$(1) $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
-	        || (tail -40 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1) || exit 1; \
+	    CORNER=$$corner LEVEL=$(1) $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$corner.log 2>&1 \
+	        || (tail -40 $(BUILD)/$(1)/logs/abstract_$$corner.log; exit 1) || exit 1; \
 	done
 endef
 

@@ -18,13 +18,20 @@ foreach inst [$block getInsts] {
 }
 set frames [lsort -real -index 0 $frames]
 
-# M6 pair centres: the south margin, each channel and gap, the north band, and three
-# rows over each slice, which feed the slice's M5 supply straps
-set pair_centres [list [expr {($core_floor + [lindex $frames 0 0]) / 2}]]
-foreach lower [lrange $frames 0 end-1] upper [lrange $frames 1 end] {
-    lappend pair_centres [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+# M6 pair centres: the middle of each span of rows between the slices' halos and the
+# core's edges, where the pair fits, and three rows over each slice, which feed the
+# slice's M5 supply straps
+set pair_height 0.672
+set pair_centres {}
+set floor $core_floor
+foreach frame [concat $frames [list [list $core_ceiling $core_ceiling]]] {
+    lassign $frame bottom top
+    set ceiling [expr {$bottom < $core_ceiling ? $bottom - $slice_halo : $core_ceiling}]
+    if {$ceiling - $floor >= $pair_height} {
+        lappend pair_centres [expr {($floor + $ceiling) / 2}]
+    }
+    set floor [expr {$top + $slice_halo}]
 }
-lappend pair_centres [expr {([lindex $frames end 1] + $core_ceiling) / 2}]
 foreach frame $frames {
     lassign $frame bottom top
     foreach fraction {0.1667 0.5 0.8333} {
@@ -66,3 +73,39 @@ define_pdn_grid -name slices -macro -cells rtmr_slice -halo "$slice_halo $slice_
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
+
+# The M5 straps stop at the slices' halo, so the rail on the edge of the last row under
+# a slice gets no via from them. Fed only from the strips along 190 um of rail, it gave
+# 83 mV of VSS drop. Rows on such a rail take no cells between the strips.
+set rail_vias {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [string match VIA23* [[$wire getBlockVia] getName]]} {
+                dict incr rail_vias [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            } elseif {[$wire isVia] && [$wire getTechVia] ne "NULL" && [string match VIA23* [[$wire getTechVia] getName]]} {
+                dict incr rail_vias [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            }
+        }
+    }
+}
+set strip_east [expr {[[$block getDieArea] xMax] - $side_strip * $dbu}]
+set blocked 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $side_strip * $dbu || [$box xMin] >= $strip_east} {
+        continue
+    }
+    set fed 1
+    foreach rail [list [$box yMin] [$box yMax]] {
+        if {![dict exists $rail_vias $rail] || [dict get $rail_vias $rail] < 4} {
+            set fed 0
+        }
+    }
+    if {!$fed} {
+        create_blockage -region [list $side_strip [expr {double([$box yMin]) / $dbu}] \
+            [expr {double($strip_east) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        incr blocked
+    }
+}
+puts "$blocked row segments without rail vias blocked"

@@ -28,9 +28,10 @@ set place_options {-skip_initial_place}
 # more from the nearest free row, so legalization may move cells that far.
 set legalize_options {-max_displacement {2000 400}}
 
-# clock tree, the spine on M7 down the middle
+# clock tree, the spine on M7 down the middle. The tree is built for M7 wires, so it is
+# routed on M6 and M7 alone: on M4, where most of it went, one leaf came 61 ps late.
 set clock_layer M7
-set clock_min_layer M4
+set clock_min_layer M6
 set clock_edge_buffer BUFx4_ASAP7_75t_L
 
 # routing
