@@ -31,7 +31,7 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp \
 	    flow/global_place.tcl flow/scan.tcl flow/$(1)/scan_chains.tcl) \
 	$(call stamp,$(BUILD)/$(1)/3_place.odb.stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp flow/place.tcl) \
-	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/$(1)/clock.tcl) \
+	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/clock_leaves.tcl flow/$(1)/clock.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/global_route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp flow/route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/route_repair.tcl) \

@@ -52,6 +52,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
+set leaf_reach 20
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

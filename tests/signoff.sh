@@ -34,6 +34,7 @@ step "rtmr_slice to GDS and views" make slice-gds slice-abstract THREADS="$threa
 step "rtmr_slice sign-off" verdict signoff/rtmr_slice.toml build/signoff/rtmr_slice
 step "rtmr_top to GDS" make top-gds THREADS="$threads"
 step "rtmr_top sign-off" verdict signoff/rtmr_top.toml build/signoff/rtmr_top
+step "hand-off views" make views THREADS="$threads"
 step "project checks" make check-all THREADS="$threads"
 
 for name in "${failures[@]}"; do

@@ -30,12 +30,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The builder's own leaf clusters reach 50 um, and a leaf that spans the correction
-# buffer is routed around it through the band, with a slow edge at its far flop.
-set leaf_diameter 25
-
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
-    -sink_clustering_max_diameter $leaf_diameter \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 proc driver_input_net {net} {

@@ -54,9 +54,11 @@ foreach name $slices {
 }
 
 # Taps go in before any cell is placed, since a row that holds a placed cell is not cut
-# around the slices.
+# around the slices. Rows stop a row short of the halo at which the grid's M5 straps
+# stop, so that every row's outer rail meets the straps. A row whose rail lay on the
+# halo's edge got no via and read 83 mV of VSS drop.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $slice_halo -halo_width_y $slice_halo
+    -halo_width_x $slice_halo -halo_width_y [expr {$slice_halo + $row_height}]
 
 # Each PHY port sits on its side edge level with the slice pin that it serves, found
 # through the port's net and at most one gate (the receive reset's AND).
@@ -147,12 +149,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # Every other port that switches gets a buffer too, placed with the logic. Scan enable
-# and test mode hold one value in each mode, and tx_clk goes to the clock tree.
+# and test mode hold one value in each mode, and tx_clk goes to the clock tree. The
+# buffers are kept from repair, which took one off the end of a scan chain.
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [regexp {^([ab]_|tx_clk$|scan_en$|test_mode$)} [$bterm getName]]} {
         continue
     }
-    buffer_port $bterm port
+    [buffer_port $bterm port] setDoNotTouch 1
 }
 
 # Buffers sit in the row of their pin, side by side from the die edge inwards between

@@ -74,38 +74,3 @@ add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
 
-# The M5 straps stop at the slices' halo, so the rail on the edge of the last row under
-# a slice gets no via from them. Fed only from the strips along 190 um of rail, it gave
-# 83 mV of VSS drop. Rows on such a rail take no cells between the strips.
-set rail_vias {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [string match VIA23* [[$wire getBlockVia] getName]]} {
-                dict incr rail_vias [expr {([$wire yMin] + [$wire yMax]) / 2}]
-            } elseif {[$wire isVia] && [$wire getTechVia] ne "NULL" && [string match VIA23* [[$wire getTechVia] getName]]} {
-                dict incr rail_vias [expr {([$wire yMin] + [$wire yMax]) / 2}]
-            }
-        }
-    }
-}
-set strip_east [expr {[[$block getDieArea] xMax] - $side_strip * $dbu}]
-set blocked 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= $side_strip * $dbu || [$box xMin] >= $strip_east} {
-        continue
-    }
-    set fed 1
-    foreach rail [list [$box yMin] [$box yMax]] {
-        if {![dict exists $rail_vias $rail] || [dict get $rail_vias $rail] < 4} {
-            set fed 0
-        }
-    }
-    if {!$fed} {
-        create_blockage -region [list $side_strip [expr {double([$box yMin]) / $dbu}] \
-            [expr {double($strip_east) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-        incr blocked
-    }
-}
-puts "$blocked row segments without rail vias blocked"
