@@ -10,7 +10,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
+.PHONY: slice-budgets check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
 	check-comp-latency check-clock-skew check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
 	check-channels-fault check-comp-latency-fault check-clock-skew-fault
 
@@ -31,6 +31,10 @@ check-channels:
 
 check-comp-latency:
 	python3 $(CHECKS)/comp_latency.py
+
+# the slice port budget tables of the integration notes, from the last flat timing run
+slice-budgets:
+	python3 $(CHECKS)/slice_budgets.py
 
 # the routed slice with its extracted parasitics, else the clock-tree database
 SKEW_ODB = $(if $(wildcard $(BUILD)/rtmr_slice/6_final.odb),$(BUILD)/rtmr_slice/6_final.odb,$(BUILD)/rtmr_slice/4_cts.odb)

@@ -87,6 +87,7 @@ if [ "$trees" = 0 ]; then
 fi
 echo "netlists $(netlist_for rtmr_slice) $(netlist_for rtmr_top)"
 
+run="$(date -u '+%Y-%m-%d %H:%M UTC'), rtmr_slice ${stage[rtmr_slice]}, rtmr_top ${stage[rtmr_top]}, parasitics $parasitics"
 out_dir=$build/checks/flat
 if [ "$fault" = 1 ]; then
     out_dir=$build/checks/flat_fault
@@ -109,14 +110,26 @@ for mode in ${FLAT_MODES:-func shift}; do
         fi
         if ! MODE=$mode CORNER=$corner TREES=$trees PARASITICS=$parasitics FAULT=$fault \
             SLICE_NETLIST=$(netlist_for rtmr_slice) TOP_NETLIST=$(netlist_for rtmr_top) \
-            SLICE_SPEF=$slice_spef TOP_SPEF=$top_spef OUT_DIR=$out_dir \
-            sta -no_init -no_splash -threads 2 -exit tests/checks/flat_timing.tcl > "$log" 2>&1; then
+            SLICE_SPEF=$slice_spef TOP_SPEF=$top_spef OUT_DIR=$out_dir FLAT_RUN="$run" \
+            sta -no_init -no_splash -threads 3 -exit tests/checks/flat_timing.tcl > "$log" 2>&1; then
             tail -20 "$log"
             echo "FAIL sta stopped in $mode at the $corner corner, see $log"
             exit 1
         fi
         grep "^fault:" "$log"
         grep "^interface" "$log"
+
+        # slice instances, compensation pairs and slice ports
+        for section in "8 instance" "8 pair" "1 slice ports:"; do
+            read -r count prefix <<< "$section"
+            lines=$(grep "^$prefix" "$log")
+            if [ "$(echo "$lines" | grep -c .)" -ne "$count" ]; then
+                tail -20 "$log"
+                echo "FAIL no complete $prefix report from $mode at the $corner corner, see $log"
+                exit 1
+            fi
+            echo "$lines"
+        done
         figures=$(grep "^FIGURE" "$log")
         if [ "$(echo "$figures" | grep -c .)" -ne 2 ]; then
             tail -20 "$log"
