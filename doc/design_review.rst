@@ -291,3 +291,78 @@ were reviewed again against the requirements alone.
      - The feed points are taken from the slice context with the longest M5
        run.
      - ``signoff`` ir at the slice level
+
+The top's power grid and both levels' clock routing were revised after the
+first sign-off read 21.3% of VSS drop and 27,084 grid markers at the top. The
+revised sections of the specification (Power grid and IR drop, Clock trees)
+were reviewed again against the requirements alone.
+
+.. list-table:: Review of the revised power grid and clock trees
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A leaf of 25 um can still hold receive flops on both sides of the
+       correction buffer, 10.9 um apart. Its wire must run round the buffer's
+       north end, about 65 um against 11 um estimated, which adds about 21 ps
+       of skew inside one leaf.
+     - serious
+     - None in the tree yet. The routed skew is measured, and it stays open
+       in the pending list while it is over 30 ps.
+     - ``make check-clock-skew`` on the routed slice
+   * - G2
+     - The register files' current enters a slice at its own M5 straps, so
+       their share of the drop along the top's M6 pairs and M7 straps is
+       counted at neither level if the top spreads each slice's current evenly
+       over its pins. A model of the mesh puts a macro column midway between
+       M7 straps at 11.9 mV against 7.2 mV for an even load.
+     - serious
+     - None. The top's sign-off analysis is kept as it is, and the
+       integration notes state the weakness.
+     - integration notes, section Power
+   * - G3
+     - The section gives no strap widths, so the split of 0.8% and 1.7%
+       cannot be checked from it.
+     - minor
+     - The widths, spacings and pitches are now given in a table.
+     - none needed
+   * - G4
+     - The percentages were turned into millivolts at 0.70 V with no word on
+       why, while the timing targets are at 0.63 V.
+     - minor
+     - The section states that the percentages are of the typical 0.70 V, as
+       sign-off reads them.
+     - none needed
+   * - G5
+     - The south margin's M6 pair was centred in the margin, so its upper
+       strap reached no M5 strap, which ends at the halo. The gaps between
+       pairs lie wholly in the halos and their pairs fed nothing.
+     - minor
+     - Each pair is centred in the rows between the halos and the core's
+       edge, and a span too narrow for a pair gets none.
+     - top floorplan, ``signoff`` ir at the top
+   * - G6
+     - The 10.8 um pitch is 168.75 M7 tracks, off the M7 track grid.
+     - minor
+     - None. The straps are special wires, and sign-off DRC at the top (131
+       of the die's 651 windows in run route-4) finds no M7 marker with them.
+     - ``signoff`` drc at the top
+   * - G7
+     - The order of VDD and VSS in a pair is fixed in die coordinates, so it
+       swaps in the MX and R180 slices, and a feed row moves by 0.36 um.
+     - minor
+     - None. The slice's feed points are taken from the context with the
+       longest M5 run from a feed row.
+     - ``make feed-points``
+   * - G8
+     - The section said that layers join only their neighbours, which the M5
+       straps over the rails cannot do, and the test plan still fed the slice
+       at the M8 landing points.
+     - minor
+     - Both were reworded.
+     - none needed

@@ -1,10 +1,31 @@
-# Moves the sinks of a leaf net that lie farther than reach (um) from its buffer to
-# copies of that buffer, placed among them and driven from the same net as the
-# original, so that they stay at the leaf's level of the tree. Far sinks are taken in
-# runs along x of at most twice the reach. Nets that also drive buffers are left alone.
+# Moves the sinks of a leaf net that lie farther than reach (um) from its buffer, or
+# behind a macro from it, to copies of that buffer, placed among them and driven from
+# the same net as the original, so that they stay at the leaf's level of the tree. A
+# macro is behind when it stands between the two in x at the height of either, where
+# the horizontal layers can't cross it. Far sinks are taken in runs along x of at most
+# twice the reach. Macro clock pins stay, and nets that also drive buffers are left
+# alone.
+proc behind_macro {macros x1 y1 x2 y2} {
+    foreach box $macros {
+        lassign $box left bottom right top
+        if {$left < max($x1, $x2) && $right > min($x1, $x2) && \
+            (($y1 >= $bottom && $y1 <= $top) || ($y2 >= $bottom && $y2 <= $top))} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc split_far_leaves {reach} {
     set block [ord::get_db_block]
     set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set copies 0
     set moved 0
     foreach net [$block getNets] {
@@ -30,12 +51,16 @@ proc split_far_leaves {reach} {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
                 set inner 1
                 break
             }
+            if {[$master isBlock]} {
+                continue
+            }
             lassign [$iterm getAvgXY] found x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit || [behind_macro $macros $driver_x $driver_y $x $y]} {
                 lappend far [list $x $y $iterm]
             }
         }

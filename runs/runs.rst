@@ -30,6 +30,14 @@ flow of their day; their sources are named by commit.
    route-3, 1341825, slice, "detailed route, extracted", "20,663", "2,999", "6,232", "6,336", +17.8, 0, +7.4, 0, 0 after 8 passes
    route-3, 1341825, top, global route, "7,564", 933, "61,307", "61,416", +110.4, 0, +10.0, 0, not run
    route-3, 1341825, top, "detailed route, extracted", "7,564", 933, "61,307", "61,416", +124.9, 0, +1.3, 0, 0 after 5 passes
+   route-4, a892dff, slice, clock tree, "20,689", "2,996", "6,232", "6,336", +8.5, 0, +9.1, not run, not run
+   route-4, a892dff, slice, global route, "20,830", "3,007", "6,232", "6,336", +10.4, 0, +10.0, 0, not run
+   route-4, a892dff, slice, "detailed route, extracted", "20,830", "3,007", "6,232", "6,336", +21.8, 0, +5.7, 0, 0 after 7 passes
+   route-4, a892dff, top, global route, "7,399", 940, "61,307", "61,416", +128.4, 0, +10.1, 0, not run
+   route-4, a892dff, top, "detailed route, extracted", "7,399", 940, "61,307", "61,416", +144.3, 0, +2.1, 0, 0 after 4 passes
+   route-5, 08d6fe9, slice, clock tree, "20,577", "2,974", "6,232", "6,336", +15.1, 0, +8.5, not run, not run
+   route-5, 08d6fe9, slice, global route, "20,767", "2,988", "6,232", "6,336", +9.9, 0, +10.1, 0, not run
+   route-5, 08d6fe9, slice, "detailed route, extracted", "20,767", "2,988", "6,232", "6,336", +31.7, 0, +6.6, 0, 0 after 10 passes
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was

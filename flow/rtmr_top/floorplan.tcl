@@ -149,13 +149,56 @@ foreach bterm [$block getBTerms] {
 }
 
 # Every other port that switches gets a buffer too, placed with the logic. Scan enable
-# and test mode hold one value in each mode, and tx_clk goes to the clock tree. The
-# buffers are kept from repair, which took one off the end of a scan chain.
+# and test mode hold one value in each mode, and tx_clk goes to the clock tree.
+set scan_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [regexp {^([ab]_|tx_clk$|scan_en$|test_mode$)} [$bterm getName]]} {
         continue
     }
-    [buffer_port $bterm port] setDoNotTouch 1
+    set buffer [buffer_port $bterm port]
+    if {[string match scan_* [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend scan_buffers [list [expr {([$box xMin] + [$box xMax]) / 2}] $buffer]
+    }
+}
+
+# The flow times the chains at the functional clock, where repair took the buffer off
+# scan_out[8], and a scan buffer placed far from its pin left a long port net. The scan
+# buffers stand side by side in the south row under their pins, fixed and kept from
+# repair, clear of the taps.
+set south_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [[$block getCoreArea] yMin] && [$box xMin] <= [lindex [lsort -integer -index 0 $scan_buffers] 0 0]} {
+        set south_row $row
+    }
+}
+if {$south_row eq ""} {
+    error "no south row under the scan pins"
+}
+set row_floor [[$south_row getBBox] yMin]
+set site_dbu [expr {round($site_width * $dbu)}]
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] == $row_floor} {
+        lappend taken [list [$box xMin] [$box xMax]]
+    }
+}
+set cursor 0
+foreach entry [lsort -integer -index 0 $scan_buffers] {
+    lassign $entry pin_x buffer
+    set x [expr {max($cursor, ($pin_x - $buffer_width / 2) / $site_dbu * $site_dbu)}]
+    foreach span [lsort -integer -index 0 $taken] {
+        if {$x < [lindex $span 1] && $x + $buffer_width > [lindex $span 0]} {
+            set x [lindex $span 1]
+        }
+    }
+    $buffer setOrient [$south_row getOrient]
+    $buffer setLocation $x $row_floor
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    set cursor [expr {$x + $buffer_width}]
 }
 
 # Buffers sit in the row of their pin, side by side from the die edge inwards between
