@@ -704,6 +704,125 @@ Two register accesses never meet, because the path carries one at a time.
    * - Write to a read-only register or unmapped address
      - Ignored, status 0.
 
+The cases above and the resets below are each checked by a run of the slice
+testbench or the top testbench (``+test=NAME``). A case that lies inside one
+slice is placed there to the cycle. A case at the top is placed by latencies
+that the run measures at the ports first through ``stat_irq``, or by pairs of
+lanes whose requests come in known cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Case
+     - Run
+     - Checked
+   * - Counter write and increment in one cycle
+     - slice ``registers``, top ``registers``
+     - ``CNT_CORRECTED`` and ``CNT_CODEWORDS`` cleared in the cycle of an
+       increment read 0. ``UNPAIRED_1`` cleared one cycle before, in and one
+       cycle after its increment reads 1, 0 and 0.
+   * - W1C of a bit and its hardware set in one cycle
+     - slice ``registers``, top ``registers``
+     - ``EVENTS`` written with 0x3F in the cycle that sets ``corrected``
+       keeps that bit and clears ``log_overflow``. ``EVENT_4`` bit 1 written
+       one cycle before, in and one cycle after its set reads 1, 1 and 0.
+   * - Read of a register that hardware updates in the same cycle
+     - slice ``registers``, slice ``resets``
+     - A ``LOG_DATA`` read in the cycle an entry reaches the empty log
+       returns 0. ``STATUS`` read in every cycle around a receive reset.
+   * - ``LOG_DATA`` read and a new entry in one cycle
+     - slice ``registers``
+     - A read of the empty log in the cycle an entry arrives returns 0 and
+       the entry is kept.
+   * - New entry to a full log
+     - slice ``registers``, slice ``errors``
+     - A pop in the cycle of the new entry keeps it without
+       ``log_overflow``. Without a pop the entry is dropped and
+       ``log_overflow`` is set.
+   * - ``CTRL.restart`` write and a hardware restart cause in one cycle
+     - slice ``registers``
+     - A restart write in the cycle that a receive reset reaches the
+       transmit side gives one restart, counted once.
+   * - ``CTRL.restart`` write during a restart
+     - slice ``registers``, top ``registers``
+     - A second restart write 1 to 20 cycles after the first leaves RUN
+       once and is counted only from FILL on, never within the 5 cycles of
+       FLUSH. A second restart while the first fills.
+   * - ``CTRL`` or ``EB_TARGET`` write, also during a decision
+     - slice ``registers``
+     - ``EB_TARGET`` written from 2 cycles before to 4 cycles after a
+       request moves ``comp_err`` from the second cycle after the access
+       cycle, and the decision in flight is applied. ``CTRL`` rewritten with
+       its own value around a request changes nothing. A target written in
+       the cycle before the FILL check at word 31 sets the start level of
+       that check, one written in the cycle of the check does not.
+   * - Change of a receive-side field of ``CTRL``
+     - slice ``errors``
+     - ``correct_en`` is changed only while ``lane_enable`` is 0.
+   * - ``COMP_CTRL`` write while a window is open, also during a decision
+     - top ``registers``
+     - Window 8 with compensation on is changed to window 1 with
+       compensation off at 24 phases around the windows of pairs 0 and 1,
+       whose second lanes request 2 and 6 cycles after the first. Both
+       pairs have the same outcome at every phase, both lanes of a pair
+       adjust alike, and the early phases give an unpaired event without
+       adjustment, the late ones none.
+   * - Requests of both lanes in one arbiter cycle
+     - top ``registers``
+     - Out of pair, two OS requests in one cycle join the pair and are
+       decided solo (targets 16 and 48 give a delete and an insert). The
+       next ordered set is decided for the pair. Poison from both gives no
+       adjustment, OS and poison give the same one.
+   * - ``IRQ_MASK`` write and an event in one cycle
+     - top ``registers``
+     - ``stat_irq`` rises two cycles after the cycle of both.
+   * - Restart during a decision
+     - slice ``registers``, slice ``restart_request``, top ``poison``
+     - A restart written from 2 cycles before to 4 cycles after a request,
+       and a receive reset seen in the request cycle or up to 2 cycles
+       later, give one restart each. A restart cause in the cycle that
+       queues a request must not let the request reach the pins after
+       ``comp_active`` falls. Case C4 of the pair protocol model check.
+   * - Broadcast write
+     - top ``registers``, top ``rx_reset``
+     - A broadcast restart drops every bit of ``stat_lane_up`` in the same
+       cycle. Broadcast ``EB_TARGET`` and ``CTRL`` writes, also during a
+       receive reset.
+   * - Any access to a slice whose receive side is in reset
+     - slice ``resets``, top ``rx_reset``
+     - ``STATUS`` reads, ``CTRL`` writes and reads, and a ``correct_en``
+       write that takes effect when the receive side leaves reset.
+   * - Write to a read-only register or unmapped address
+     - slice ``registers``, top ``registers``
+     - Read-only registers and unused addresses are written and read back.
+   * - ``rst_n`` asserted in mid-traffic
+     - top ``reset``
+     - Outputs 0 from the 3rd edge, a write packet cut after two data words
+       gets no response.
+   * - ``rst_n`` released
+     - every top run but ``registers``
+     - ``cfg_in_ready`` first rises in cycle 5 or 6 after ``rst_n``, every
+       lane sends its first alignment word two cycles later, and a packet
+       presented from the first cycle completes with reset values.
+   * - PHY reset of one lane asserted in mid-traffic
+     - slice ``resets``, top ``rx_reset``
+     - ``STATUS.rx_in_reset`` from the 3rd edge. Every lane at a different
+       phase, one with its recovered clock stopped. An idle codeword within
+       38 cycles, the partner keeps running.
+   * - PHY reset released
+     - slice ``resets``, top ``rx_reset``
+     - ``STATUS.rx_in_reset`` reads 0 from the 5th edge, ``EB_TARGET`` read
+       in the first cycle, a ``STATUS`` packet sent in the first cycle.
+   * - ``tx_rst_n`` of a slice asserted in mid-traffic
+     - slice ``resets``
+     - Register, decision and response inputs offered during it are
+       ignored and every transmit-domain output is 0.
+   * - ``tx_rst_n`` of a slice released
+     - slice ``resets``, slice ``registers``
+     - A read in the first cycle is answered 2 cycles later with reset
+       values, and the first alignment word is sent in cycle 3.
+
 Resets at the ports
 ===================
 

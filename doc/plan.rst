@@ -1307,8 +1307,16 @@ selected with ``+test=NAME``.
    * - registers
      - Reset values, every access type, and every case where requests meet in
        a slice, including the full log, a restart by register and a lane held
-       disabled.
+       disabled, with target and control writes and restarts placed to the
+       cycle around compensation requests and decisions.
      - R6, R8
+   * - restart_request
+     - A restart cause (``CTRL.restart``, ``lane_enable`` cleared, receive
+       reset) in the cycle that queues a compensation request. No request may
+       reach the pins once ``comp_active`` is 0. The run fails on the frozen
+       RTL and is kept out of the sign-off bench until the RTL is mended
+       (``make check-restart-request``).
+     -
 
 .. list-table:: Top testbench
    :header-rows: 1

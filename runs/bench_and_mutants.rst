@@ -2,29 +2,129 @@ Benches, mutants and coverage
 =============================
 
 Both testbenches run in the sign-off command's bench check. The slice bench
-has ten runs and the top bench eleven, and every run passes on the RTL.
+has eleven runs and the top bench eleven. Every run passes on the RTL except
+the slice run ``restart_request``, which shows the RTL disagreeing with the
+port and register interface (below). With that run in the bench check, the
+slice's coverage and mutant checks stop before they start. The run is
+therefore kept out of the sign-off configuration, stays in the testbench, and
+runs as ``make check-restart-request``, which fails, and as the listed miss
+``restart_request`` in the pending list. The slice's coverage and mutant
+figures below come from the ten runs that the sign-off configuration holds.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``rtmr_slice``
-     - ``rtmr_top``
+     - ``rtmr_slice`` before
+     - ``rtmr_slice`` now
+     - ``rtmr_top`` before
+     - ``rtmr_top`` now
    * - bench
-     - 14 of 14 items, 21 s
-     - 22 of 22 items, 36 s
-   * - throughput
-     - 40 Gb/s
-     - 320 Gb/s
-   * - latency, fill excluded
-     - 48.9 cycles
-     - 46.7 cycles
-   * - coverage
-     - 96.1% lines, 93.3% branches
-     - pass (3 of 3 items)
-   * - mutants
-     - pass (2 of 2 items), 3 survivors
-     - see below
+     - 14 of 14 items
+     - 14 of 15 items, ``restart_request`` fails
+     - 22 of 22 items
+     - 22 of 22 items
+   * - coverage, lines and branches
+     - 96.1%, 93.3%
+     - 96.1%, 93.4% (ten runs)
+     - 98.5%, 98.7%
+     - 98.5%, 98.7%
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (ten runs)
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - survivors
+     - 3, argued
+     - 3, two proved equivalent, one proved under the response rule
+     - 3, not examined
+     - 3, two proved equivalent, one argued with its arbiter half proved
+   * - throughput, latency with fill excluded
+     - 40 Gb/s, 48.9 cycles
+     - 40 Gb/s, 48.9 cycles
+     - 320 Gb/s, 46.7 cycles
+     - 320 Gb/s, 46.7 cycles
+
+The verdict lines of the last runs (``--only design,bench,mutants,coverage``,
+three threads) were::
+
+    rtmr_slice, eleven runs:
+    FAIL  bench        14 of 15 items passed, 45 s
+    ERROR coverage     1 of 2 items passed, 45 s
+    ERROR mutants      0 of 1 items passed, 46 s
+    rtmr_slice, without restart_request:
+    PASS  bench        14 of 14 items passed, 36 s
+    PASS  coverage     3 of 3 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 124 s
+    rtmr_top:
+    PASS  bench        22 of 22 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 86 s
+    PASS  mutants      2 of 2 items passed, 573 s
+
+Where requests meet
+-------------------
+
+The port and register interface, section Where requests meet, names the run
+that checks each case and each reset. The slice cases went into the slice
+``registers`` run, which places them against a request to the cycle. The
+marks of its case come every 4 codewords, so with equal clocks the requests
+keep a grid of 128 cycles. The run writes ``EB_TARGET`` and ``CTRL``,
+restarts the lane and resets its receive side from two cycles before a
+request to four after it. It also places two restart writes 1 to 20 cycles
+apart, and a target write in and one cycle before the FILL check at word 31.
+Where the occupancy at that check falls outside the two start levels, the
+receive stream is held back and the lane restarted.
+
+The top cases went into the top ``registers`` run. Lanes 0, 2 and 4 share one
+clock phase and bit offset, lanes 1 and 3 lag them by 2 and 6 words, and lane
+5 matches lane 4, so the arbiters see requests in known cycles. Latencies that
+the interface leaves open are measured at the ports first, from the rise and
+fall of ``stat_irq``, and each is measured twice::
+
+    EVENT_4 set 45 and 45 cycles after the arrival, writes take effect 6, 6 and 6 cycles after the header
+    UNPAIRED_1 counts 53 and 53 cycles after the arrival, its clear takes effect 6 cycles after the header
+    COMP_CTRL phases: 10 with the window kept, 14 with an unpaired event
+
+The slice run gives ``a second restart write is counted from 11 cycles after
+the first``. The top ``reset`` run, and every top run that brings the lanes
+up, now checks the release of ``rst_n`` to the cycle (``cfg_in_ready`` in
+cycle 5 or 6, the first alignment words two cycles later). The top
+``rx_reset`` run bounds the first idle codeword at 38 cycles after a PHY
+reset, where 37.5 were seen. The slice ``poison`` run now holds a target of 44 words and three
+poisoned codewords in a row, so that a third response arrives while the first
+two requests wait answered in the queue.
+
+The new checks were seen to fail on edited copies of the RTL, with the clear
+winning over the set in ``EVENT_k``, the increment winning over the clear in
+``UNPAIRED_p``, an open window shortened by a new window length, and a start
+level taken from a target one cycle old.
+
+The RTL against the interface
+-----------------------------
+
+The interface allows a compensation request only while ``comp_active`` is 1
+(section Compensation port, and the specification, section Pair
+compensation). The slice registers ``comp_req_valid`` from a request queued in
+RUN, while ``comp_active`` follows the restart state machine at once. A
+restart cause in the cycle that queues a request therefore puts the request
+on the pins in the first cycle with ``comp_active`` at 0. The run
+``restart_request`` shows it for a restart write, a ``lane_enable`` write and
+a receive reset::
+
+    ERROR compensation request in cycle 365 while comp_active is 0
+    ERROR compensation request in cycle 621 while comp_active is 0
+    ERROR compensation request in cycle 1005 while comp_active is 0
+    BENCH FAIL 3 of 3 restart causes let a request reach the pins after comp_active fell
+
+At the top the arbiter decides such a request solo, because its registered
+``comp_active`` is already 0, and the slice drops the response in FLUSH, so no
+top port shows it. The RTL and the interface are unchanged, and the run is
+kept. Mending the RTL means gating the registered request with
+``comp_active``, which needs a new synthesis and layout of both levels.
+
+One statement was read rather than found exact. ``EB_TARGET`` written in
+access cycle A is used from cycle A+1, and ``comp_err``, a registered output,
+shows it from cycle A+2. The run checks A+2.
 
 Findings of the slice bench
 ---------------------------
@@ -57,22 +157,100 @@ Mutant survivors
 
 Six mutants survived the first full run at the slice. Three got new tests:
 the receive reset's release timing at ``STATUS.rx_in_reset``, fixed-place
-inserts of one and two bytes, and restarts at all 32 codeword phases. Three
-remain, and each changes no output under traffic the specification allows.
+inserts of one and two bytes, and restarts at all 32 codeword phases. The
+three left at each level are answered below, each by an argument and a proof
+in ``tb/mutants``. There ``prove.sh OUTPUT_DIR`` builds each mutant by a
+one-line edit of a copy of its module and runs SymbiYosys (k-induction with
+yices, depth 3, from a start of zeros, with lemmas that make each proof
+inductive). Every harness was also run on a changed mutant or a tighter
+claim, and none of those passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Why no port shows it
-   * - ``tx_encode`` ``byte_base`` reset lost
-     - the codeword boundary clears it one cycle before the first payload
-       word can use it
-   * - even bank ``ren_in`` held at 1
-     - the bank is also read during FLUSH and CLEAR, at address 0, and the
-       data is unused until RUN
-   * - ``comp_client`` response bind forced for slot 3
-     - it only matters for a response that finds no entry waiting, which the
-       protocol never sends in RUN
+   * - Level, mutant
+     - Proof
+     - Result
+   * - slice 13, ``tx_encode.v:123``, ``byte_base`` reset lost
+     - ``byte_base``
+     - equivalent, 185 s
+   * - slice 21, even bank ``ren_in`` held at 1
+     - ``even_bank``
+     - equivalent, 20 s
+   * - slice 91, ``comp_client.v:163`` bind condition stuck at 1
+     - ``response_bind``
+     - equivalent while every response finds a request waiting, 1 s
+   * - top 4, ``rtmr_comp_arb.v:205`` join window taken as an offer
+     - ``join_response``
+     - arbiter half proved, 1 s
+   * - top 30, correction buffer ``ren_in`` held at 1
+     - ``correction_read``
+     - equivalent at the elastic buffer, 97 s
+   * - top 101, ``tx_realign.v:572`` missing response or starve ignored
+     - ``response_latency``
+     - arbiter half proved, 1 s
+
+``byte_base``. In a transmit reset the mutant keeps ``byte_base``, and may add
+5 in the first reset cycle, where the design clears it. The reset also clears
+``encode_payload``, and the first codeword boundary after the reset clears
+``byte_base`` in both one cycle before the first payload word uses it. The
+proof compares ``tx_encode`` with the mutant under any inputs and resets.
+
+``even_bank``. The mutant also reads the even bank in FLUSH and CLEAR. Its
+read register then differs only in the cycle after one outside FILL and RUN.
+That cycle is outside RUN, the request queue is empty because it clears while
+the lane does not scan, and no delete is carried, so ``tx_realign`` does not
+use the word. The proof runs two ``tx_realign`` and ``comp_client`` pairs, one
+on each read register, under any moves of the restart state machine and any
+buffer contents, and every signal they drive is equal.
+
+``response_bind``. The expression is unrolled once per queue slot. Read as
+the slot 3 condition, which the earlier version of this record names, or as
+the bind alone, the mutant binds a response to slot 3 or to the head entry
+when every queued entry already has its response. Each response answers a
+request, so it finds an entry waiting. The proof compares ``comp_client``
+with both readings under that rule, and without the rule it finds a
+difference within three cycles. The slot 0 reading fails the ``errors`` and
+``poison`` runs, and the new ``poison`` case kills the slot 1 reading, which a
+queue of three answered requests reaches, so the survivor is not one of
+them. The slot 2 reading would need four queued requests with the first three
+answered, which needs an occupancy above 60 words, and is not proved. The
+rule itself is not proved either. It would break only if an entry reached
+the shifter before its response and the response came in the two cycles
+before the underflow restart, which the response times of the protocol
+exclude.
+
+``join_response``. In a join window the mutant also answers the window's
+owner in every cycle. The proof shows, for requests of a lane at least 29
+cycles apart, that every arbiter output except ``comp_rsp_valid`` is equal,
+and that ``comp_rsp_valid`` differs only 3 to 17 cycles after the owner's
+request, when all of that lane's requests are answered. A slice binds a
+response only to an entry without one, and its next request is at least 12
+cycles further on, so the extra responses bind nothing. The spacing holds
+because requests come only from marks on the first payload word of a
+codeword, 29 buffer words apart, and the scan steps one word a cycle. The
+slice half is argued, not proved. With the spacing cut to 5 cycles the proof
+fails.
+
+``correction_read``. The mutant also reads the correction buffer when no
+codeword is read out. The read data reach only ``eb_wr_data``, and
+``eb_ctrl`` writes that into a bank only with ``eb_wr_valid``, which is set two
+cycles after a cycle in which both read the same entry. The proof compares
+``rx_correct`` with the mutant, with the 64x64 model, and every output is
+equal except ``eb_wr_data`` while ``eb_wr_valid`` is 0. Asking for
+``eb_wr_data`` to be equal in every cycle fails, as it must.
+
+``response_latency``. At the slice the ``limits`` run kills this mutant by
+withholding a response. At the top no test can, because the arbiter answers
+every request. The proof shows each request answered within 17 cycles
+(window 15) for requests of a lane at least 29 cycles apart, and a bound of
+16 fails induction. A missing response at the shifter would need an OS
+entry's mark word to reach the shifter within 4 cycles of its request, where
+the specification, section Elastic buffer, places a mark at least 6 words
+ahead of the shifter while the occupancy stays above 9 words, or a poison
+entry's fixed place within 17 cycles, which lies 28 words behind its mark.
+A starve needs a short word just before a fixed place or a carried delete,
+and both lie in the last word of a poisoned codeword, whose word before is
+never shortened. This slice half is argued, not proved.
 
 Not run here: gate-level simulation, which needs the final netlists.

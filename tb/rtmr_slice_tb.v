@@ -101,6 +101,7 @@ module rtmr_slice_tb;
     // run selection
 
     reg [8*16-1:0] test_name;
+    reg [8*16-1:0] case_name;
     reg [8*64-1:0] file_name;
     real period_ns;
     real tx_period;
@@ -660,7 +661,12 @@ module rtmr_slice_tb;
     integer    script_adj;
     reg [95:0] script_info;
 
+    reg        count_late;
+    integer    late_requests;
+
     initial begin
+        count_late = 1'b0;
+        late_requests = 0;
         inject_comp = 1'b0;
         force_enable = 1'b0;
         force_adj = 0;
@@ -751,8 +757,10 @@ module rtmr_slice_tb;
             arb2_epoch = arb1_epoch;
 
             if (comp_req_valid === 1'b1 && comp_active !== 1'b1) begin
-                $display("BENCH FAIL compensation request while comp_active is 0");
-                finish_fail;
+                $display("%0s compensation request in cycle %0d while comp_active is 0",
+                         count_late ? "ERROR" : "BENCH FAIL", tx_cycle);
+                if (!count_late) finish_fail;
+                late_requests = late_requests + 1;
             end
             if (comp_req_valid === 1'b1 && epoch_first_request < 0) begin
                 epoch_first_request = tx_cycle;
@@ -763,6 +771,21 @@ module rtmr_slice_tb;
             arb1_err = comp_err;
             arb1_epoch = epoch;
         end
+    end
+
+    // compensation pins of the last 64 cycles, for checks placed against a request
+    reg [7:0] err_ring [0:63];
+    reg       request_ring [0:63];
+    reg       active_ring [0:63];
+    integer   request_last;
+
+    initial request_last = -1;
+
+    always @(negedge tx_clk) begin
+        err_ring[tx_cycle % 64] = comp_err;
+        request_ring[tx_cycle % 64] = comp_req_valid === 1'b1;
+        active_ring[tx_cycle % 64] = comp_active === 1'b1;
+        if (comp_req_valid === 1'b1) request_last = tx_cycle;
     end
 
     // lane state seen at the pins
@@ -1503,15 +1526,72 @@ module rtmr_slice_tb;
         end
     endtask
 
+    // the marks of the registers case come every 4 codewords, so with equal clocks the
+    // requests keep a 128-cycle grid across restarts
+    function integer predict_request;
+        input integer margin;
+        begin
+            predict_request = request_last;
+            while (predict_request < tx_cycle + margin) predict_request = predict_request + 128;
+        end
+    endfunction
+
+    function integer err_at;
+        input integer cycle;
+        begin
+            err_at = $signed(err_ring[cycle % 64]);
+        end
+    endfunction
+
+    // comp_err shows a target written in access cycle a from cycle a + 2, since it is
+    // computed with the new target from cycle a + 1 and registered
+    task automatic check_target_step;
+        input integer a;
+        input integer old_target;
+        input integer new_target;
+        integer steps [0:2];
+        integer k;
+        begin
+            for (k = 0; k < 3; k = k + 1) steps[k] = err_at(a + k + 1) - err_at(a + k);
+            if (steps[0] < -2 || steps[0] > 2 || steps[2] < -2 || steps[2] > 2
+                || steps[1] + new_target - old_target < -2 || steps[1] + new_target - old_target > 2) begin
+                $display("BENCH FAIL comp_err %0d %0d %0d %0d from access cycle %0d of a target write %0d to %0d",
+                         err_at(a), err_at(a + 1), err_at(a + 2), err_at(a + 3), a, old_target, new_target);
+                finish_fail;
+            end
+        end
+    endtask
+
+    task expect_request;
+        input integer cycle;
+        begin
+            if (!request_ring[cycle % 64] || cycle < tx_cycle - 60) begin
+                $display("BENCH FAIL no compensation request in predicted cycle %0d", cycle);
+                finish_fail;
+            end
+        end
+    endtask
+
+    // the receive reset falls inside cycle c, so the transmit side sees it in cycle c + 2
+    task drop_rx_at;
+        input integer c;
+        begin
+            while (tx_cycle < c) @(negedge tx_clk);
+            #(0.3 * tx_period);
+            rx_rst_n = 1'b0;
+        end
+    endtask
+
     // load and start
 
     task load_case;
         begin
-            $sformat(file_name, "tests/cases/%0s_rx.hex", test_name);
+            case_name = test_name == "restart_request" ? "registers" : test_name;
+            $sformat(file_name, "tests/cases/%0s_rx.hex", case_name);
             $readmemh(file_name, rx_words);
-            $sformat(file_name, "tests/cases/%0s_cw.hex", test_name);
+            $sformat(file_name, "tests/cases/%0s_cw.hex", case_name);
             $readmemh(file_name, cw_info);
-            $sformat(file_name, "tests/cases/%0s_cfg.hex", test_name);
+            $sformat(file_name, "tests/cases/%0s_cfg.hex", case_name);
             $readmemh(file_name, cfg);
             if (^cfg[5] === 1'bx || cfg[0] < 64 || cfg[0] > 8192 || cfg[2] < 4 || cfg[2] > 256) begin
                 $display("BENCH FAIL case files of run %0s missing or malformed", test_name);
@@ -1614,6 +1694,9 @@ module rtmr_slice_tb;
     integer step;
     integer prior;
     integer depth;
+    integer counted;
+    integer occupancy_seen;
+    integer tries;
     reg [31:0] data;
     integer status_sum;
     real occupancy_mean;
@@ -1775,16 +1858,21 @@ module rtmr_slice_tb;
         end
 
         else if (test_name == "poison") begin
-            start_lane;
+            // a high target keeps up to three requests of consecutive codewords in the queue
+            wait_tx(8);
+            release_tx(R_ID, data);
+            reg_write(R_EB_TARGET, 44);
+            target_words = 44;
+            release_rx;
             wait_line(cw_count - 2);
             arb_enable = 1'b0;
             wait_data(6);
             expect_count(R_CNT_SKP_INSERTED, total_inserted);
             expect_count(R_CNT_SKP_DELETED, total_deleted);
-            expect_count(R_CNT_UNCORRECTABLE, 12);
+            expect_count(R_CNT_UNCORRECTABLE, 15);
             $display("poison cases 0x%03h, %0d inserted, %0d deleted", tag_seen[9:1], total_inserted, total_deleted);
             require(tag_seen[9:1] == 9'h1FF, "a poison case was not reached");
-            require(event_count[1] == 12, "uncorrectable events");
+            require(event_count[1] == 15, "uncorrectable events");
             require(restarts_seen == 0, "lane restarted");
             finish_pass;
         end
@@ -2193,6 +2281,184 @@ module rtmr_slice_tb;
             // while the acknowledge was still raised.
             require(gap_min >= -33.0, "codeword resumed before the restart handshake completed");
             require(gap_seen == 32'hFFFF_FFFF, "restart writes missed a phase of the codeword");
+
+            // target writes placed from two cycles before a request to four after it
+            wait_data(4);
+            while (request_last < tx_cycle - 130) @(negedge tx_clk);
+            for (n = 0; n < 7; n = n + 1) begin
+                cycle = predict_request(12);
+                prior = target_words;
+                step = (prior == 32) ? 44 : 32;
+                write_at(cycle + n - 2, R_EB_TARGET, step);
+                target_words = step;
+                wait_tx(4);
+                expect_request(cycle);
+                check_target_step(cycle + n - 2, prior, step);
+            end
+            if (target_words != 32) begin
+                reg_write(R_EB_TARGET, 32);
+                target_words = 32;
+            end
+
+            // CTRL rewritten with its own value around a request changes nothing
+            prior = restarts_seen;
+            for (n = 0; n < 7; n = n + 1) begin
+                cycle = predict_request(12);
+                write_at(cycle + n - 2, R_CTRL, CTRL_RESET);
+                wait_tx(2);
+                expect_request(cycle);
+            end
+            wait_data(4);
+            require(restarts_seen == prior, "restart after CTRL writes that set no restart");
+
+            // A restart written from two cycles before a request to four after it. The cycle just
+            // before the request is left to the restart_request run.
+            reg_read(R_CNT_RESTARTS, data);
+            counted = data;
+            for (n = 0; n < 7; n = n + 1) if (n != 1) begin
+                prior = syncs;
+                step = restarts_seen;
+                cycle = predict_request(12);
+                write_at(cycle + n - 2, R_CTRL, CTRL_RESET | 32'h2);
+                wait_tx(2);
+                if (n >= 2) expect_request(cycle);
+                wait_resync(prior);
+                wait_data(3);
+                require(restarts_seen == step + 1, "one restart for a restart write against a request");
+            end
+            expect_count(R_CNT_RESTARTS, counted + 6);
+
+            // a receive reset whose restart cause meets a request, then one that meets a restart write
+            for (n = 0; n < 3; n = n + 1) begin
+                prior = syncs;
+                step = restarts_seen;
+                reg_read(R_CNT_RESTARTS, data);
+                counted = data;
+                cycle = predict_request(12);
+                if (n == 2) reg_queue(cycle + 1, 1'b1, R_CTRL, CTRL_RESET | 32'h2, ids[0]);
+                drop_rx_at(cycle + n - 2);
+                wait_tx(60);
+                expect_request(cycle);
+                rx_rst_n = 1'b1;
+                wait_resync(prior);
+                wait_data(3);
+                require(restarts_seen == step + 1, "one restart for a receive reset against a request");
+                expect_count(R_CNT_RESTARTS, counted + 1);
+            end
+            reg_expect(R_EVENTS, 32'h1, 32'h0);
+
+            // A second restart write 1 to 20 cycles after the first meets the lane in FLUSH, CLEAR
+            // or FILL. FLUSH lasts at least 5 cycles and joins the restart in progress, CLEAR finishes
+            // its handshake and flushes again, and only from FILL on is a new restart counted, so the
+            // count rises by 2 only from some distance on. The lane leaves RUN once each time.
+            tries = -1;
+            for (n = 1; n <= 20; n = n + 1) begin
+                prior = syncs;
+                step = restarts_seen;
+                reg_read(R_CNT_RESTARTS, data);
+                counted = data;
+                cycle = tx_cycle + 6;
+                reg_queue(cycle, 1'b1, R_CTRL, CTRL_RESET | 32'h2, ids[0]);
+                reg_queue(cycle + n, 1'b1, R_CTRL, CTRL_RESET | 32'h2, ids[1]);
+                reg_wait(ids[1], data);
+                wait_resync(prior);
+                wait_data(2);
+                require(restarts_seen == step + 1, "lane left RUN more than once for two restart writes");
+                reg_read(R_CNT_RESTARTS, data);
+                if (data - counted != 1 && data - counted != 2 || data - counted == 2 && n <= 5
+                    || data - counted == 1 && tries > 0) begin
+                    $display("BENCH FAIL CNT_RESTARTS rose by %0d for restart writes %0d cycles apart", data - counted, n);
+                    finish_fail;
+                end
+                if (data - counted == 2 && tries < 0) tries = n;
+            end
+            require(tries > 0, "no second restart write reached FILL");
+            $display("a second restart write is counted from %0d cycles after the first", tries);
+
+            // A target written in the cycle before the FILL check at word 31 sets the start level of
+            // that check, one written in the cycle of the check does not. Targets 26 and 41 give start
+            // levels 12 and 27, and the check must find an occupancy between them. Where it does not,
+            // the receive stream is held back while the lane flushes, which moves the occupancy at the checks.
+            reg_write(R_EB_TARGET, 26);
+            target_words = 26;
+            n = 0;
+            tries = 0;
+            occupancy_seen = 19;
+            while (n < 2 && tries < 8) begin
+                prior = syncs;
+                tries = tries + 1;
+                write_at(next_phase(reset_cycle, 6), R_CTRL, CTRL_RESET | 32'h2);
+                if (occupancy_seen < 12 || occupancy_seen > 25) begin
+                    rx_clk_enable = 1'b0;
+                    wait_tx((occupancy_seen + 10) % 29);
+                    rx_clk_enable = 1'b1;
+                end
+                cycle = reset_cycle + 31;
+                data = 0;
+                while (data[14:8] == 0) begin
+                    cycle = next_phase(cycle, 8);
+                    read_at(cycle - 4, R_STATUS, data);
+                end
+                if (n == 0) begin
+                    target_words = 41;
+                    reg_queue(cycle - 2, 1'b1, R_EB_TARGET, 32'd41, ids[0]);
+                    reg_queue(cycle - 1, 1'b0, R_STATUS, 32'd0, ids[1]);
+                end else begin
+                    reg_queue(cycle - 2, 1'b0, R_STATUS, 32'd0, ids[1]);
+                    reg_queue(cycle - 1, 1'b1, R_EB_TARGET, 32'd41, ids[0]);
+                end
+                reg_wait(ids[0], data);
+                reg_wait(ids[1], data);
+                while (tx_cycle < cycle + 2) @(negedge tx_clk);
+                target_words = 41;
+                occupancy_seen = data[14:8];
+                if (occupancy_seen >= 12 && occupancy_seen <= 25) begin
+                    if (active_ring[(cycle + 1) % 64] != (n == 1)) begin
+                        $display("BENCH FAIL lane %0s RUN with occupancy %0d after a target write %0s the check at word 31",
+                                 n == 1 ? "did not enter" : "entered", occupancy_seen, n == 1 ? "in the cycle of" : "one cycle before");
+                        finish_fail;
+                    end
+                    n = n + 1;
+                end
+                wait_resync(prior);
+                wait_data(2);
+                reg_write(R_EB_TARGET, 26);
+                target_words = 26;
+            end
+            require(n == 2, "the FILL check never found the occupancy between the two start levels");
+            reg_write(R_EB_TARGET, 32);
+            target_words = 32;
+            finish_pass;
+        end
+
+        else if (test_name == "restart_request") begin
+            // Each restart cause lands in the cycle that queues a request, whose pulse would then
+            // reach the pins in the first cycle with comp_active at 0. The restart bit acts in its
+            // access cycle, lane_enable and the receive reset one and two cycles later.
+            count_late = 1'b1;
+            start_lane;
+            wait_resync(0);
+            wait_data(4);
+            while (request_last < tx_cycle - 130) @(negedge tx_clk);
+            for (n = 0; n < 3; n = n + 1) begin
+                prior = syncs;
+                cycle = predict_request(12);
+                if (n == 0) write_at(cycle - 1, R_CTRL, CTRL_RESET | 32'h2);
+                if (n == 1) write_at(cycle - 2, R_CTRL, CTRL_RESET & ~32'h1);
+                if (n == 2) drop_rx_at(cycle - 3);
+                wait_tx(60);
+                require(comp_active === 1'b0, "lane still in RUN after a restart cause");
+                if (n == 1) reg_write(R_CTRL, CTRL_RESET);
+                rx_rst_n = 1'b1;
+                wait_resync(prior);
+                wait_data(3);
+            end
+            require(restarts_seen == 3, "three restarts");
+            if (late_requests != 0) begin
+                $display("BENCH FAIL %0d of 3 restart causes let a request reach the pins after comp_active fell",
+                         late_requests);
+                finish_fail;
+            end
             finish_pass;
         end
 

@@ -165,6 +165,7 @@ module rtmr_top_tb;
     reg [7:0] ex_count [0:NL*CR-1];
     integer ex_cwn [0:NL*CR-1];
     real ex_t1 [0:NL*CR-1];
+    integer ex_t1_edge [0:NL*CR-1];
 
     // counts of what was sent while tracking
     reg track_on [0:NL-1];
@@ -187,6 +188,9 @@ module rtmr_top_tb;
     integer low_edges;
     integer rise_edge;
     reg [7:0] rok;
+    reg irq_at [0:511];
+    reg ready_at [0:511];
+    reg [7:0] lane_up_at [0:511];
     reg idle_seen [0:NL-1];
     real idle_time [0:NL-1];
 
@@ -294,6 +298,7 @@ module rtmr_top_tb;
                     #(edge_time - $realtime);
                     if (t1_pending[gl] && line_words[gl] == t1_at[gl]) begin
                         ex_t1[t1_slot[gl]] = $realtime;
+                        ex_t1_edge[t1_slot[gl]] = tx_edges;
                         t1_pending[gl] = 1'b0;
                     end
                     if (!skipped) begin
@@ -901,6 +906,7 @@ module rtmr_top_tb;
             ex_count[ks] = sym[146];
             ex_cwn[ks] = c;
             ex_t1[ks] = 0.0;
+            ex_t1_edge[ks] = -1;
 
             if (track_on[k]) begin
                 if (status == CORRECTED) begin
@@ -988,6 +994,13 @@ module rtmr_top_tb;
         for (mon_lane = 0; mon_lane < lane_count; mon_lane = mon_lane + 1) begin
             mon_step(mon_lane, tx_bus[mon_lane*40 +: 40]);
         end
+    end
+
+    // status pins by cycle, where cycle n is the one that follows edge n
+    always @(negedge tx_clk) begin
+        irq_at[tx_edges % 512] = stat_irq;
+        lane_up_at[tx_edges % 512] = stat_lane_up;
+        ready_at[tx_edges % 512] = cfg_in_ready;
     end
 
     task mon_step;
@@ -2177,15 +2190,28 @@ module rtmr_top_tb;
         end
     endtask
 
-    // every lane sends its first alignment word in one cycle, soon after reset
+    // The top leaves reset at the 4th or 5th edge after rst_n rises, so cfg_in_ready first rises in
+    // cycle 5 or 6 after it, and every lane sends its first alignment word in cycle 7 or 8.
+    // Cycle n is the one that follows edge n, and the monitor takes a word at the edge ending its cycle.
     task check_first_alignment;
         integer j;
+        integer ready;
         begin
             cycles(20);
+            ready = -1;
+            for (j = rise_edge + 20; j > rise_edge; j = j - 1) begin
+                if (ready_at[j % 512]) begin
+                    ready = j;
+                end
+            end
+            if (ready - rise_edge != 5 && ready - rise_edge != 6) begin
+                $display("ERROR %0t: cfg_in_ready first high in cycle %0d after rst_n rose", $time, ready - rise_edge);
+                note_error;
+            end
             for (j = 0; j < NL; j = j + 1) begin
-                if (mon_first[j] != mon_first[0] || mon_first[j] < 0 || mon_first[j] - rise_edge > 16) begin
-                    $display("ERROR %0t lane %0d: first alignment word at edge %0d, lane 0 at %0d, reset released at %0d",
-                             $time, j, mon_first[j], mon_first[0], rise_edge);
+                if (mon_first[j] != mon_first[0] || mon_first[j] - 1 != ready + 2) begin
+                    $display("ERROR %0t lane %0d: first alignment word in cycle %0d after rst_n rose, lane 0 in cycle %0d, cfg_in_ready in cycle %0d",
+                             $time, j, mon_first[j] - 1 - rise_edge, mon_first[0] - 1 - rise_edge, ready - rise_edge);
                     note_error;
                 end
             end
@@ -2437,6 +2463,11 @@ module rtmr_top_tb;
                 tp_good[i] = 0;
                 lat_fill[i] = 0.0;
             end
+            for (i = 0; i < 512; i = i + 1) begin
+                irq_at[i] = 1'b0;
+                ready_at[i] = 1'b0;
+                lane_up_at[i] = 8'd0;
+            end
             for (i = 0; i < NL * 32; i = i + 1) begin
                 cw_words[i] = 40'd0;
                 mon_buf[i] = 40'd0;
@@ -2449,6 +2480,7 @@ module rtmr_top_tb;
                 ex_count[i] = 8'd0;
                 ex_cwn[i] = -1;
                 ex_t1[i] = 0.0;
+                ex_t1_edge[i] = -1;
                 ad_cw[i] = -1;
                 ad_val[i] = 0;
                 ad_kind[i] = 0;
@@ -3213,8 +3245,10 @@ module rtmr_top_tb;
             while ($realtime - t_assert < 100.0 * period_ns) begin
                 cycles(1);
             end
-            if (!idle_seen[k] || idle_time[k] - t_assert > 72.0 * period_ns) begin
-                $display("ERROR %0t lane %0d: no idle codeword within 72 cycles of its PHY reset", $time, k);
+            // seen at the 3rd edge, the lane restarts at once and the next output codeword is idle, its
+            // alignment word at the pins 3 cycles after the word counter wraps
+            if (!idle_seen[k] || idle_time[k] - t_assert > 38.0 * period_ns) begin
+                $display("ERROR %0t lane %0d: no idle codeword within 38 cycles of its PHY reset", $time, k);
                 note_error;
             end
             reg_expect(k, STATUS, 32'h1, 32'h7);
@@ -3502,6 +3536,451 @@ module rtmr_top_tb;
         end
     endtask
 
+    // cases where requests meet, placed by cycle
+
+    // a one-word write whose header is on cfg_in from cycle start, with the decoder idle
+    task timed_write;
+        input [3:0] target;
+        input [7:0] address;
+        input [31:0] data;
+        input integer start;
+        reg [31:0] header;
+        begin
+            if (tx_edges >= start - 1) begin
+                $display("ERROR %0t: write for cycle %0d set up in cycle %0d", $time, start, tx_edges);
+                note_error;
+            end
+            @(negedge tx_clk);
+            while (tx_edges < start - 1) begin
+                @(negedge tx_clk);
+            end
+            cfg_put_word({OP_WRITE, target, address, 8'd1, seq});
+            cfg_put_word(data);
+            cfg_get_word(header);
+            if (header != {OP_WRITE, 4'd0, address, 8'd1, seq}) begin
+                $display("ERROR %0t: response header %h to a timed write", $time, header);
+                note_error;
+            end
+            last_seq = seq;
+            seq = seq + 8'd1;
+        end
+    endtask
+
+    // first cycle from first_cycle to last_cycle at which stat_irq has the given level, -1 if none
+    function integer irq_first;
+        input integer first_cycle;
+        input integer last_cycle;
+        input level;
+        integer n;
+        begin
+            irq_first = -1;
+            for (n = last_cycle; n >= first_cycle; n = n - 1) begin
+                if (irq_at[n % 512] == level) begin
+                    irq_first = n;
+                end
+            end
+        end
+    endfunction
+
+    // cycle at which the first payload word of codeword c reached lane k's receive pins
+    task wait_arrival;
+        input integer k;
+        input integer c;
+        output integer edge_seen;
+        integer slot;
+        integer waited;
+        begin
+            slot = k * CR + c % CR;
+            waited = 0;
+            while (waited < 1000 && !(ex_cwn[slot] == c && ex_t1_edge[slot] >= 0)) begin
+                cycles(1);
+                waited = waited + 1;
+            end
+            edge_seen = ex_t1_edge[slot];
+            if (edge_seen < 0) begin
+                $display("ERROR %0t lane %0d: codeword %0d never reached the receive pins", $time, k, c);
+                note_error;
+            end
+        end
+    endtask
+
+    task wait_adjusted;
+        input [7:0] lanes;
+        input integer c;
+        integer waited;
+        integer done;
+        integer j;
+        begin
+            waited = 0;
+            done = 0;
+            while (waited < 1200 && !done) begin
+                cycles(1);
+                waited = waited + 1;
+                done = 1;
+                for (j = 0; j < NL; j = j + 1) begin
+                    if (lanes[j] && adj_of(j, c) == -99) begin
+                        done = 0;
+                    end
+                end
+            end
+            if (!done) begin
+                $display("ERROR %0t: lanes %b did not all reach codeword %0d", $time, lanes, c);
+                note_error;
+            end
+        end
+    endtask
+
+    // a broadcast restart reaches every slice in the same cycle, so every lane_up bit falls together
+    task meet_broadcast;
+        integer j;
+        integer start;
+        integer fall;
+        integer counted [0:NL-1];
+        integer seen [0:NL-1];
+        reg restarted;
+        begin
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_read(j, CNT_RESTARTS, value);
+                counted[j] = value;
+                seen[j] = cm_restarts[j];
+            end
+            rok = 8'hFF;
+            start = tx_edges;
+            reg_write(T_ALL, CTRL, 32'h427);
+            cycles(4);
+            fall = -1;
+            for (n = tx_edges; n >= start; n = n - 1) begin
+                if (lane_up_at[n % 512] != 8'hFF) begin
+                    fall = n;
+                end
+            end
+            if (fall < 0 || lane_up_at[fall % 512] != 8'h00) begin
+                $display("ERROR %0t: stat_lane_up %b in the first cycle after a broadcast restart",
+                         $time, (fall < 0) ? 8'hFF : lane_up_at[fall % 512]);
+                note_error;
+            end
+            restarted = 1'b0;
+            n = 0;
+            while (n < 400 && !restarted) begin
+                cycles(1);
+                n = n + 1;
+                restarted = 1'b1;
+                for (j = 0; j < NL; j = j + 1) begin
+                    if (cm_restarts[j] == seen[j]) begin
+                        restarted = 1'b0;
+                    end
+                end
+            end
+            wait_running(8'hFF, 2000);
+            rok = 8'h00;
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, CNT_RESTARTS, counted[j] + 1, 32'hFFFF);
+            end
+        end
+    endtask
+
+    // Lanes 4 and 5 request in the same cycle. Out of pair, the two requests join the pair and
+    // are decided solo, so targets far apart give opposite adjustments, and the next ordered set
+    // is decided for the pair. Poison from both gives nothing, OS with poison the same adjustment.
+    task meet_same_cycle;
+        begin
+            pair_base[2] = FAR;
+            reg_write(T_TOP, COMP_CTRL, 32'h108);
+            reg_write(4, EB_TARGET, 16);
+            reg_write(5, EB_TARGET, 48);
+            c = future_cw(2, 3);
+            force_os(2, c, 60, 12);
+            force_os(2, c + 3, 60, 12);
+            wait_adjusted(8'h30, c + 3);
+            if (adj_of(4, c) >= 0 || adj_of(5, c) <= 0) begin
+                $display("ERROR pair 2: joining requests in one cycle adjusted by %0d and %0d, expected solo deletes and inserts",
+                         adj_of(4, c), adj_of(5, c));
+                note_error;
+            end
+            if (adj_of(4, c + 3) != adj_of(5, c + 3)) begin
+                $display("ERROR pair 2: requests in one cycle adjusted by %0d and %0d once paired",
+                         adj_of(4, c + 3), adj_of(5, c + 3));
+                note_error;
+            end
+
+            reg_write(4, EB_TARGET, 20);
+            reg_write(5, EB_TARGET, 20);
+            reg_write(T_TOP, COMP_CTRL, 32'h118);
+            track_on[4] = 1'b1;
+            track_on[5] = 1'b1;
+            c = future_cw(2, 3);
+            force_os(2, c, 60, 12);
+            force_err(4, c, E_DOUBLE);
+            force_err(5, c, E_DOUBLE);
+            force_os(2, c + 3, 60, 12);
+            force_err(5, c + 3, E_DOUBLE);
+            wait_adjusted(8'h30, c + 3);
+            expect_fixed_zero(4, c);
+            expect_fixed_zero(5, c);
+            expect_pair_adj(2, c + 3, A_FIXED, -1);
+            reg_write(4, EB_TARGET, 32);
+            reg_write(5, EB_TARGET, 32);
+        end
+    endtask
+
+    // COMP_CTRL goes from window 8 with compensation on to window 1 with compensation off,
+    // written at stepped phases around the window that an ordered set opens on pairs 0 and 1.
+    // Their first lanes request in the same cycle and the second lanes 2 and 6 cycles later, so
+    // a window that keeps its length gives both pairs the same outcome at every phase, either
+    // paired with the first lane's decision or an unpaired event with no adjustment.
+    task meet_window;
+        integer trial;
+        integer arrival;
+        integer unpaired [0:1];
+        integer events;
+        integer kept;
+        integer q;
+        integer sign;
+        begin
+            pair_base[0] = FAR;
+            pair_base[1] = FAR;
+            cfg_ready_pct = 100;
+            events = 0;
+            kept = 0;
+            for (trial = 0; trial < 24; trial = trial + 1) begin
+                sign = (trial % 2 == 0) ? -1 : 1;
+                for (k = 0; k < 4; k = k + 1) begin
+                    reg_write(k, EB_TARGET, (sign < 0) ? 24 : 40);
+                end
+                reg_write(T_TOP, COMP_CTRL, 32'h118);
+                c = (future_cw(0, 3) > future_cw(1, 3)) ? future_cw(0, 3) : future_cw(1, 3);
+                force_os(0, c, 60, 12);
+                force_os(1, c, 60, 12);
+                force_os(0, c + 3, 60, 12);
+                force_os(1, c + 3, 60, 12);
+                wait_arrival(0, c + 3, arrival);
+                cfg_gap_pct = 0;
+                timed_write(T_TOP, COMP_CTRL, 32'h011, arrival + 26 + trial);
+                cfg_gap_pct = 25;
+                wait_adjusted(8'h0F, c + 3);
+                for (q = 0; q < 2; q = q + 1) begin
+                    reg_read(T_TOP, UNPAIRED_BASE + q, value);
+                    unpaired[q] = value;
+                    reg_write(T_TOP, UNPAIRED_BASE + q, 32'h0);
+                    if (adj_of(2 * q, c + 3) != adj_of(2 * q + 1, c + 3)
+                        || (unpaired[q] != 0) != (adj_of(2 * q, c + 3) == 0)
+                        || (unpaired[q] == 0 && adj_of(2 * q, c + 3) * sign < 2)) begin
+                        $display("ERROR pair %0d: COMP_CTRL written at phase %0d gave adjustments %0d and %0d with %0d unpaired events",
+                                 q, 26 + trial, adj_of(2 * q, c + 3), adj_of(2 * q + 1, c + 3), unpaired[q]);
+                        note_error;
+                    end
+                end
+                if (unpaired[0] != unpaired[1]) begin
+                    $display("ERROR COMP_CTRL written at phase %0d: %0d unpaired events on pair 0, %0d on pair 1",
+                             26 + trial, unpaired[0], unpaired[1]);
+                    note_error;
+                end
+                if (unpaired[0] != 0 && kept != 0) begin
+                    $display("ERROR COMP_CTRL written at phase %0d gave an unpaired event after an earlier phase kept the window",
+                             26 + trial);
+                    note_error;
+                end
+                if (unpaired[0] != 0) begin
+                    events = events + 1;
+                end else begin
+                    kept = kept + 1;
+                end
+            end
+            $display("COMP_CTRL phases: %0d with the window kept, %0d with an unpaired event", kept, events);
+            if (events == 0 || kept == 0) begin
+                $display("ERROR COMP_CTRL phases never crossed the opening of a window");
+                note_error;
+            end
+            reg_write(T_TOP, COMP_CTRL, 32'h118);
+            reg_write(T_ALL, EB_TARGET, 32);
+            cfg_ready_pct = 50;
+        end
+    endtask
+
+    // cycle whose end sets EVENT_4 bit 1 for an uncorrectable codeword on lane 4, from the rise
+    // of stat_irq two cycles later
+    task event_set_cycle;
+        input integer c;
+        input integer first_cycle;
+        output integer set_cycle;
+        integer waited;
+        begin
+            waited = 0;
+            set_cycle = -1;
+            while (waited < 400 && set_cycle < 0) begin
+                cycles(1);
+                waited = waited + 1;
+                n = irq_first(first_cycle, tx_edges - 1, 1'b1);
+                if (n >= 0) begin
+                    set_cycle = n - 2;
+                end
+            end
+            if (set_cycle < 0) begin
+                $display("ERROR %0t: stat_irq never rose for the uncorrectable codeword %0d on lane 4", $time, c);
+                note_error;
+            end
+        end
+    endtask
+
+    // EVENT_4 written with 1 to clear bit 1 in the cycle before, the cycle of, and the cycle after the
+    // hardware set, and IRQ_MASK written in the cycle of the set. The latencies from the receive pins to
+    // the set and from a packet to its access cycle are measured first, each twice, from stat_irq.
+    task meet_event_clear;
+        integer trial;
+        integer arrival;
+        integer start;
+        integer set_cycle;
+        integer latency [0:1];
+        integer offset [0:1];
+        integer mask_offset;
+        integer rise;
+        integer fall;
+        begin
+            cfg_ready_pct = 100;
+            track_on[4] = 1'b1;
+            reg_write(T_TOP, EVENT_BASE + 4, 32'h7);
+            reg_write(T_TOP, IRQ_MASK, 32'h010);
+            for (trial = 0; trial < 2; trial = trial + 1) begin
+                c = future_cw(2, 3);
+                force_err(4, c, E_DOUBLE);
+                wait_arrival(4, c, arrival);
+                event_set_cycle(c, arrival, set_cycle);
+                latency[trial] = set_cycle - arrival;
+                cycles(6);
+                cfg_gap_pct = 0;
+                start = tx_edges + 4;
+                timed_write(T_TOP, EVENT_BASE + 4, 32'h2, start);
+                cycles(4);
+                fall = irq_first(start, tx_edges, 1'b0);
+                offset[trial] = fall - 2 - start;
+            end
+            reg_write(T_TOP, IRQ_MASK, 32'h0);
+            c = future_cw(2, 3);
+            force_err(4, c, E_DOUBLE);
+            wait_arrival(4, c, arrival);
+            cycles(latency[0] + 6);
+            start = tx_edges + 4;
+            timed_write(T_TOP, IRQ_MASK, 32'h010, start);
+            cycles(4);
+            mask_offset = irq_first(start, tx_edges, 1'b1) - 2 - start;
+            $display("EVENT_4 set %0d and %0d cycles after the arrival, writes take effect %0d, %0d and %0d cycles after the header",
+                     latency[0], latency[1], offset[0], offset[1], mask_offset);
+            if (latency[0] != latency[1] || offset[0] != offset[1] || offset[0] < 2 || mask_offset < 2) begin
+                $display("ERROR latencies from the receive pins to EVENT_4 or from a packet to its access cycle are not fixed");
+                note_error;
+            end
+            reg_write(T_TOP, EVENT_BASE + 4, 32'h7);
+
+            // clear one cycle early, in the cycle of the set, one cycle late
+            for (trial = 0; trial < 3; trial = trial + 1) begin
+                c = future_cw(2, 3);
+                force_err(4, c, E_DOUBLE);
+                wait_arrival(4, c, arrival);
+                timed_write(T_TOP, EVENT_BASE + 4, 32'h2, arrival + latency[0] + trial - 1 - offset[0]);
+                cycles(4);
+                rise = irq_first(arrival, tx_edges, 1'b1);
+                fall = (rise < 0) ? -1 : irq_first(rise, tx_edges, 1'b0);
+                reg_read(T_TOP, EVENT_BASE + 4, value);
+                if (rise != arrival + latency[0] + 2 || (trial < 2) != (fall < 0) || (trial == 2 && fall != rise + 1)
+                    || value[1] != (trial < 2)) begin
+                    $display("ERROR EVENT_4 cleared %0d cycles from its set: stat_irq rose at %0d and fell at %0d against the set at %0d, EVENT_4 reads %h",
+                             trial - 1, rise, fall, arrival + latency[0], value);
+                    note_error;
+                end
+                reg_write(T_TOP, EVENT_BASE + 4, 32'h7);
+            end
+
+            // IRQ_MASK and the set in one cycle: stat_irq follows both one cycle later
+            reg_write(T_TOP, IRQ_MASK, 32'h0);
+            c = future_cw(2, 3);
+            force_err(4, c, E_DOUBLE);
+            wait_arrival(4, c, arrival);
+            timed_write(T_TOP, IRQ_MASK, 32'h010, arrival + latency[0] - mask_offset);
+            cycles(4);
+            rise = irq_first(arrival, tx_edges, 1'b1);
+            if (rise != arrival + latency[0] + 2) begin
+                $display("ERROR stat_irq rose at %0d for an IRQ_MASK write and an event both in cycle %0d", rise, arrival + latency[0]);
+                note_error;
+            end
+            reg_write(T_TOP, IRQ_MASK, 32'h0);
+            reg_write(T_TOP, EVENT_BASE + 4, 32'h7);
+            cfg_gap_pct = 25;
+            cfg_ready_pct = 50;
+        end
+    endtask
+
+    // One ordered set on pair 1 with window 4 gives an unpaired event, because lane 3 requests 6
+    // cycles after lane 2. An ordered set with window 8 first puts the pair back together.
+    task unpaired_round;
+        output integer arrival;
+        begin
+            reg_write(T_TOP, COMP_CTRL, 32'h118);
+            c = future_cw(1, 3);
+            force_os(1, c, 60, 12);
+            force_os(1, c + 3, 60, 12);
+            wait_arrival(2, c + 3, arrival);
+            reg_write(T_TOP, COMP_CTRL, 32'h114);
+        end
+    endtask
+
+    // UNPAIRED_1 cleared in the cycle before, the cycle of, and the cycle after its increment, which
+    // stat_irq shows through EVENT_SUMMARY bit 9
+    task meet_unpaired_clear;
+        integer trial;
+        integer arrival;
+        integer start;
+        integer latency [0:1];
+        integer offset;
+        integer rise;
+        integer fall;
+        begin
+            cfg_ready_pct = 100;
+            pair_base[1] = FAR;
+            reg_write(T_TOP, UNPAIRED_BASE + 1, 32'h0);
+            reg_write(T_TOP, IRQ_MASK, 32'h200);
+            for (trial = 0; trial < 2; trial = trial + 1) begin
+                unpaired_round(arrival);
+                event_set_cycle(c + 3, arrival, rise);
+                latency[trial] = rise - arrival;
+                cycles(6);
+                cfg_gap_pct = 0;
+                start = tx_edges + 4;
+                timed_write(T_TOP, UNPAIRED_BASE + 1, 32'h0, start);
+                cfg_gap_pct = 25;
+                cycles(4);
+                offset = irq_first(start, tx_edges, 1'b0) - 2 - start;
+            end
+            $display("UNPAIRED_1 counts %0d and %0d cycles after the arrival, its clear takes effect %0d cycles after the header",
+                     latency[0], latency[1], offset);
+            if (latency[0] != latency[1] || offset < 2) begin
+                $display("ERROR latency from the receive pins to UNPAIRED_1 is not fixed");
+                note_error;
+            end
+
+            for (trial = 0; trial < 3; trial = trial + 1) begin
+                unpaired_round(arrival);
+                cfg_gap_pct = 0;
+                timed_write(T_TOP, UNPAIRED_BASE + 1, 32'h0, arrival + latency[0] + trial - 1 - offset);
+                cfg_gap_pct = 25;
+                cycles(4);
+                wait_adjusted(8'h0C, c + 3);
+                rise = irq_first(arrival, tx_edges, 1'b1);
+                fall = (rise < 0) ? -1 : irq_first(rise, tx_edges, 1'b0);
+                reg_read(T_TOP, UNPAIRED_BASE + 1, value);
+                if ((trial == 0) != (value == 1) || (trial == 1) != (rise < 0)
+                    || (rise >= 0 && rise != arrival + latency[0] + 2) || (trial == 2 && fall != rise + 1)) begin
+                    $display("ERROR UNPAIRED_1 cleared %0d cycles from its increment: stat_irq rose at %0d and fell at %0d against the increment at %0d, UNPAIRED_1 reads %0d",
+                             trial - 1, rise, fall, arrival + latency[0], value);
+                    note_error;
+                end
+                reg_write(T_TOP, UNPAIRED_BASE + 1, 32'h0);
+            end
+            reg_write(T_TOP, IRQ_MASK, 32'h0);
+            reg_write(T_TOP, COMP_CTRL, 32'h118);
+            cfg_ready_pct = 50;
+        end
+    endtask
+
     task run_registers;
         integer j;
         integer i;
@@ -3512,6 +3991,18 @@ module rtmr_top_tb;
         begin
             cfg_ready_pct = 50;
             cfg_gap_pct = 30;
+
+            // lanes 0, 2 and 4 on one clock phase and bit offset, lanes 1 and 3 two and six words
+            // behind them, and lane 5 with lane 4, so that requests meet in known cycles
+            for (j = 0; j < 6; j = j + 1) begin
+                rx_ppm[j] = 0.0;
+                rx_phase[j] = 0.37 * period_ns;
+                line_bits[j] = 11;
+                line_buf[j] = {rnd(R_LINE), rnd(R_LINE)} & ((128'd1 << 11) - 1);
+                pre_words[j] = 0;
+            end
+            pre_words[1] = 2;
+            pre_words[3] = 6;
             setup_done = 1'b1;
             apply_reset(15.3);
 
@@ -3812,6 +4303,14 @@ module rtmr_top_tb;
                     check_counters(j, 0);
                 end
             end
+            check_unpaired(4'b0000);
+            check_lanes_up;
+
+            meet_broadcast;
+            meet_same_cycle;
+            meet_window;
+            meet_event_clear;
+            meet_unpaired_clear;
             check_unpaired(4'b0000);
             check_lanes_up;
             report_lanes;

@@ -357,6 +357,12 @@ def poison(line):
     for amount in (1, 2):
         line.add(errors=double(), script=amount, tag=TAG_FIXED_INSERT)
         line.quiet(3)
+
+    # three in a row, so that at the bench's target of 44 words the third request is answered
+    # while the first two wait answered in the queue
+    for _ in range(3):
+        line.add(errors=double())
+    line.quiet(3)
     line.traffic(10, spacing=(3, 3), first_gap=1)
 
 
