@@ -38,6 +38,13 @@ flow of their day; their sources are named by commit.
    route-5, 08d6fe9, slice, clock tree, "20,577", "2,974", "6,232", "6,336", +15.1, 0, +8.5, not run, not run
    route-5, 08d6fe9, slice, global route, "20,767", "2,988", "6,232", "6,336", +9.9, 0, +10.1, 0, not run
    route-5, 08d6fe9, slice, "detailed route, extracted", "20,767", "2,988", "6,232", "6,336", +31.7, 0, +6.6, 0, 0 after 10 passes
+   route-5, 08d6fe9, top, "detailed route, extracted", "6,961", 892, "61,307", "61,416", +132.1, 0, +3.2, 0, 0
+   route-6, af9ef08, slice, clock tree, "20,729", "3,001", "6,232", "6,336", +8.1, 0, +8.5, not run, not run
+   route-6, af9ef08, slice, global route, "20,898", "3,015", "6,232", "6,336", +5.3, 0, +10.0, 0, not run
+   route-6, af9ef08, slice, "detailed route, extracted", "20,898", "3,015", "6,232", "6,336", +14.1, 0, +5.6, 0, 0 after the repair stage
+   route-7, fd1c2fb, slice, clock tree, "20,778", "3,008", "6,232", "6,336", +6.8, 0, +8.4, not run, not run
+   route-7, fd1c2fb, slice, global route, "20,925", "3,020", "6,232", "6,336", -8.7, -16.6, +9.8, 0, not run
+   route-7, fd1c2fb, slice, "detailed route, extracted", "20,925", "3,020", "6,232", "6,336", +11.6, 0, +5.7, 0, 0 after the repair stage
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -45,6 +52,16 @@ stopped; the routed database comes from the second, which drops them. The
 records of the runs that decided something are in this folder:
 ``trial_placement.rst``, ``bench_and_mutants.rst``, ``first_route.rst``,
 ``receive_end.rst``, ``first_signoff.rst`` and ``content_stamps.rst``.
+
+Route-4 to route-7 were made in one session on the way to closure. Route-4
+brought the synthesis that keeps every register, the slices' port buffers and
+the top's new power grid. Route-5 tried 25 um clock leaves in the slice and
+routed the top's clock on M6 and M7. Route-6 moved far leaf sinks to copies of
+their buffers and cut the top's rows short of the grid's halo; its top run
+stopped in global placement. Route-7 also moves sinks behind a macro and fixes
+the top's scan buffers under their pins. Its slice and top databases are the
+ones signed off in the records ``register_matching.rst``, ``top_grid.rst``
+and ``clocks_and_ports.rst``.
 
 ``signoff.csv`` holds the main figures of the sign-off runs on route-3's
 databases and is written by ``signoff run --record``; its ``record`` check

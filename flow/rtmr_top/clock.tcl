@@ -20,6 +20,13 @@ foreach bterm [$block getBTerms] {
 clock_tree_synthesis -clk_nets tx_clk -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# scan-out port buffers, kept from repair now that placement has buffered their inputs
+foreach inst [$block getInsts] {
+    if {[string match port_buffer_scan_out* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The builder leaves a few flops on inner nets of the tree, whose edges are slow at
 # their far ends (72 ps at TT against 60). Each such group gets a leaf buffer of its own.
 foreach net [$block getNets] {

@@ -164,8 +164,9 @@ foreach bterm [$block getBTerms] {
 
 # The flow times the chains at the functional clock, where repair took the buffer off
 # scan_out[8], and a scan buffer placed far from its pin left a long port net. The scan
-# buffers stand side by side in the south row under their pins, fixed and kept from
-# repair, clear of the taps.
+# buffers stand side by side in the south row under their pins, fixed, clear of the
+# taps. The scan-in buffers are kept from repair from here on, the scan-out buffers
+# once placement has buffered the long chain ends that they take.
 set south_row ""
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -197,7 +198,9 @@ foreach entry [lsort -integer -index 0 $scan_buffers] {
     $buffer setOrient [$south_row getOrient]
     $buffer setLocation $x $row_floor
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
+    if {[string match *scan_in* [$buffer getName]]} {
+        $buffer setDoNotTouch 1
+    }
     set cursor [expr {$x + $buffer_width}]
 }
 
