@@ -165,8 +165,9 @@ foreach bterm [$block getBTerms] {
 # The flow times the chains at the functional clock, where repair took the buffer off
 # scan_out[8], and a scan buffer placed far from its pin left a long port net. The scan
 # buffers stand side by side in the south row under their pins, fixed, clear of the
-# taps. The scan-in buffers are kept from repair from here on, the scan-out buffers
-# once placement has buffered the long chain ends that they take.
+# taps, each with room beside it to be sized up to twice its width. The scan-out
+# buffers are kept from repair once placement has buffered the long chain ends that
+# they take. Hold repair needs the scan-in buffers' port nets.
 set south_row ""
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -191,17 +192,14 @@ foreach entry [lsort -integer -index 0 $scan_buffers] {
     lassign $entry pin_x buffer
     set x [expr {max($cursor, ($pin_x - $buffer_width / 2) / $site_dbu * $site_dbu)}]
     foreach span [lsort -integer -index 0 $taken] {
-        if {$x < [lindex $span 1] && $x + $buffer_width > [lindex $span 0]} {
+        if {$x < [lindex $span 1] && $x + 2 * $buffer_width > [lindex $span 0]} {
             set x [lindex $span 1]
         }
     }
     $buffer setOrient [$south_row getOrient]
     $buffer setLocation $x $row_floor
     $buffer setPlacementStatus FIRM
-    if {[string match *scan_in* [$buffer getName]]} {
-        $buffer setDoNotTouch 1
-    }
-    set cursor [expr {$x + $buffer_width}]
+    set cursor [expr {$x + 2 * $buffer_width}]
 }
 
 # Buffers sit in the row of their pin, side by side from the die edge inwards between
