@@ -55,7 +55,7 @@ foreach net [$block getNets] {
         set count [llength $flops]
         insert_buffer -load_pins $flops -buffer_cell [lindex $clock_buffers 0] \
             -location "[expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]" \
-            -buffer_name [$net getName]_leaf -net_name [$net getName]_leaf
+            -buffer_name [$net getName]_leaf_buffer -net_name [$net getName]_leaf
         puts "[$net getName]: $count flops moved to a leaf buffer"
     }
 }
@@ -129,5 +129,5 @@ for {set step 0} {$step < 4} {incr step} {
         break
     }
     insert_buffer -load_pins $branch_input -buffer_cell $clock_root_buffer \
-        -buffer_name tx_clock_slice_delay_$step -net_name tx_clock_slice_delay_$step
+        -buffer_name tx_clock_slice_delay_buffer_$step -net_name tx_clock_slice_delay_$step
 }
