@@ -5,18 +5,25 @@ garua-rtmr Integration Notes
 The engine is one hard block, ``rtmr_top``, placed between the retimer's side
 A PHYs on its west edge and side B PHYs on its east edge, with the PHYs
 abutting. It holds eight lane slices of ``rtmr_slice``, each hardened once and
-placed eight times inside it. The hand-off views are the GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels, built by make from the repository.
+placed eight times inside it. The hand-off views are the database, GDS, LEF,
+Liberty at the slow, fast and typical corners, netlist, SPEF and the SDC of
+each mode, for both levels, built by ``make views`` from the repository.
 
 Placement
 =========
 
-The block is placed in R0, or in MX where the configuration source lies south
-of it, so that side A stays on the west. Its outline is about 218 x 327 um, 1.5
-times as tall as it is wide. The final size is the one in the block's LEF.
-Inside, the eight slices stand in rows from north to south with the
-orientations given in the specification, section Lanes, and each slice's PHY
-pins stand within its own row.
+The block is 202.348 x 303.520 um (61,417 um2), 1.5 times as tall as it is
+wide, and the block's LEF is the reference. It is placed in R0, or in MX where
+the configuration source lies south of it, so that side A stays on the west.
+Inside, the eight slices (192.348 x 32.940 um each) stand in rows from north
+to south with the orientations given in the specification, section Lanes, and
+each slice's PHY pins stand within its own row. The slice placements are
+listed with the pin order below.
+
+The block uses every routing layer from M1 to M9 over its whole area: signals
+on M1 to M7 and the supply mesh on M8 and M9. The chip must not route over
+the block, and needs no keep-out around it beyond its own outline, since
+every pin lies on the outline and the PHYs abut.
 
 Pin sides
 =========
@@ -32,17 +39,16 @@ south       scan ports
 =========== ==========================================================================
 
 A receive lane's pins are its clock, its reset and 40 data bits. A transmit
-lane has 40 data bits on ``tx_clk``. The pin layers are given in the
-specification, section Pin sides. The block routes signals up to M7 and
-carries its supply on M8 and M9.
+lane has 40 data bits on ``tx_clk``. The PHY pins lie on M4, the north and
+south pins on M5.
 
-PHY-side pin order
-==================
+Pin order and slice placements
+==============================
 
 The PHY pins lie on M4 along the west (side A) and east (side B) edges, each
 lane's group level with the slice row that serves it. The tables are written
-from the placed top by ``make pin-order`` and list every pin from north to
-south with its centre.
+from the routed top by ``make pin-order`` and list every pin from north to
+south, or west to east on the north edge, with its centre.
 
 .. include:: pin_order.rst
 
@@ -72,12 +78,34 @@ phase relation is needed between them.
 ``rst_n`` resets the whole block. It is asynchronous and active low, and must
 be held for at least 8 ``tx_clk`` cycles. Each PHY reset (``a_rx_rst_n_LN``,
 ``b_rx_rst_n_LN``) is asynchronous and active low and resets that lane's
-receive side alone. No sequencing between the resets is needed. The block
+receive side alone. No order between the resets is needed, and the block
 synchronizes every reset release itself.
 
+Scan and test pins
+==================
+
 In functional mode ``scan_en`` and ``test_mode`` must be tied to 0. In scan
-shift both are 1. The block has 12 scan chains, described in the port and
-register interface, section Top ports.
+shift both are 1, and every clock runs at 100 MHz. The block has 12 scan
+chains on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Contents
+   * - 0 to 7
+     - the receive clock of slice 0 to 7
+     - that slice's receive chain (``scan_in[k]`` to ``scan_out[k]``)
+   * - 8 to 11
+     - ``tx_clk``
+     - the top's flip-flops of pair channel p and a quarter of the north
+       band, then the transmit chains of slices 2p and 2p+1, for chain 8+p
+
+The scan flip-flops have only an inverted output, so a chain inverts at every
+stage. The chain order is written to ``build/rtmr_top/scan_chains.txt`` and
+``build/rtmr_slice/scan_chains.txt`` by the flow.
 
 Port budgets
 ============
@@ -105,11 +133,51 @@ chip's share of each cycle is what remains of the 1.0 ns period.
 Every input is expected to be driven as if by ``BUFx2_ASAP7_75t_R``, and every
 output may see 4 fF.
 
+Inside the block, one set of slice port budgets serves all eight placed
+contexts. The table gives each slice port with its budget, the clock it is
+timed against, and the worst slack over the eight slices from flat timing
+(``make check-flat``, both netlists with the extracted parasitics of each
+slice, the route-7 slice in the route-8 top). It is written by the generator
+named in its first line. The one flat miss is a hold of -2 ps at FF in
+functional mode from ``scan_in[11]`` into the top's chain 11, listed in the
+sign-off configuration's pending list.
+
+.. include:: slice_budgets.rst
+
 Power
 =====
 
-VDD and VSS are taken from the block's M8 and M9 straps, which cover the whole
-die. The block's static IR-drop budget, given in the specification, section
-Power grid and IR drop, is counted from those straps, so the chip's own drop
-to them comes on top. The block's power figures rest on estimates for the
-SRAM macros and are marked as such.
+VDD and VSS are taken from the block's M9 straps (1.6 um wide, 10.8 um pitch),
+which cover the whole die. The block's analysis assumes one bump a rail about
+every 50 um, each a 16 um pad on every M9 strap of its net beneath it, VDD
+and VSS bumps half a pitch apart in both directions. The chip's bump map must
+give at least that.
+
+The static IR-drop limit of 2.5% a rail is shared: 0.8% for a slice from its
+M5 straps and 1.7% for the top from the bumps to the slice pins. The chip's
+own drop to the bumps comes on top. Sign-off reads these figures against the
+typical 0.70 V.
+
+The register files' power is an estimate (1.5 mW per ``fakeregfile_32x46`` and
+2.5 mW per ``fakeregfile_64x64`` at full rate), so the power and IR figures are
+estimates. Each slice draws its current where the top's M6 straps cross its
+M5 straps. The top's analysis sees each slice only through its supply pins, not the
+register files inside it, so a register file's local share of the drop in
+the top's M6 and M7 straps is not counted at either level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slice of run route-7, top of run route-8)
+     - Slice
+     - Top
+   * - Power, at the typical corner with the workload's activity
+     - 13.25 mW (5.61 mW of it in the register files)
+     - 109.1 mW with the eight slices
+   * - Static IR drop, VDD
+     - 0.57%
+     - 0.72%
+   * - Static IR drop, VSS
+     - 0.65%
+     - 1.22%

@@ -35,15 +35,19 @@ slice. The builder then formed fewer, larger leaves, one of them 85 um long,
 and 22 clock pins read up to 123 ps. Route-6 keeps the builder's own
 clustering and moves every sink more than 20 um from its leaf buffer to a copy
 of that buffer placed among the sinks and driven from the same net, so that
-the sinks stay at the leaf's level (18 sinks, 10 copies in the slice). Top
-flops on inner nets get a leaf buffer of their own.
+the sinks stay at the leaf's level. Route-6 still read 69.5 ps on five
+gated-clock flops 17 um east of their leaf buffer, across an elastic buffer
+bank, so route-7 also moves the sinks that a macro separates from their
+buffer (146 sinks to 33 copies in the slice). Top flops on inner nets get a
+leaf buffer of their own.
 
 The top's transmit tree was built for M7 wires but routed mostly on M4 and M2
 (834 and 525 um of its 2,638 um), and in route-4 one leaf of two flops came
 61 ps after the port registers' mean, against 50 ps. The top's clocks are now
 routed on M6 and M7 only. One decoder address net of 84 loads also reached
 333 ps of slew at FF once routed, against 320 ps, so repair at global route
-keeps 20% of margin on slew and capacitance.
+keeps 20% of margin on slew and capacitance, and at the top aims at 250 ps
+of slew, after route-7 read 356 ps at SS on a register hop across a slice.
 
 Results
 -------
@@ -55,42 +59,42 @@ Results
      - route-3
      - route-4
      - route-5
-     - route-6
+     - route-7 slice, route-8 top
    * - slice ports without a buffer
      - 15
      - 0
      - 0
-     - SLICE_PB
+     - 0
    * - top ports without a buffer
      - 11
      - 0
      - 1
-     - TOP_PB
+     - 0
    * - slice clock slew at TT (worst, pins over 60 ps)
      - pass
      - 65.1 ps, 1
      - 123.0 ps, 22
-     - SLICE_SLEW
+     - 29.9 ps, pass
    * - top clock slew at TT
      - 71.7 ps, 2
      - pass
      - pass
-     - TOP_SLEW
+     - 19.2 ps, pass
    * - top port register skew at SS
      - pass
      - 61.2 ps
      - pass
-     - TOP_SKEW
+     - 34.7 ps, pass
    * - top data slew at FF
      - pass
      - 333 ps, 18 pins
      - pass
-     - TOP_DSLEW
+     - 236 ps at SS, pass
    * - slice rx_clk skew at SS (``make check-clock-skew``)
      - 54.9 ps
      - 60.9 ps
      - 64.8 ps
-     - 53.4 ps
+     - 46.8 ps
 
 The slice's own skew bound of 30 ps, from the specification, section Clock
 trees, is still missed after these attempts. The latest flops sit beside the

@@ -45,6 +45,10 @@ flow of their day; their sources are named by commit.
    route-7, fd1c2fb, slice, clock tree, "20,778", "3,008", "6,232", "6,336", +6.8, 0, +8.4, not run, not run
    route-7, fd1c2fb, slice, global route, "20,925", "3,020", "6,232", "6,336", -8.7, -16.6, +9.8, 0, not run
    route-7, fd1c2fb, slice, "detailed route, extracted", "20,925", "3,020", "6,232", "6,336", +11.6, 0, +5.7, 0, 0 after the repair stage
+   route-7, 097c3ca, top, "detailed route, extracted", "7,413", 927, "61,307", "61,416", +84.6, 0, -0.2, 0, 0
+   route-8, 6121022, top, clock tree, "7,334", 921, "61,307", "61,416", +17.7, 0, +10.7, not run, not run
+   route-8, 6121022, top, global route, "7,834", 965, "61,307", "61,416", +90.0, 0, +20.1, 0, not run
+   route-8, 6121022, top, "detailed route, extracted", "7,834", 965, "61,307", "61,416", +109.4, 0, +9.8, 0, 0 after 4 passes
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -59,9 +63,12 @@ the top's new power grid. Route-5 tried 25 um clock leaves in the slice and
 routed the top's clock on M6 and M7. Route-6 moved far leaf sinks to copies of
 their buffers and cut the top's rows short of the grid's halo; its top run
 stopped in global placement. Route-7 also moves sinks behind a macro and fixes
-the top's scan buffers under their pins. Its slice and top databases are the
-ones signed off in the records ``register_matching.rst``, ``top_grid.rst``
-and ``clocks_and_ports.rst``.
+the top's scan buffers under their pins; its top stopped twice in repair and
+was routed from 097c3ca. Route-8 rebuilt the top from the clock tree on with
+more repair margin and clock buffers named apart from their nets. The
+route-7 slice and the route-8 top are the databases of the sign-off runs in
+``signoff_route8.rst`` and ``flat_timing_route8.rst``, and of the records ``register_matching.rst``,
+``top_grid.rst`` and ``clocks_and_ports.rst``.
 
 ``signoff.csv`` holds the main figures of the sign-off runs on route-3's
 databases and is written by ``signoff run --record``; its ``record`` check

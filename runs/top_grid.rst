@@ -43,7 +43,7 @@ row under slice 2 still held 47 cells and read 12.8%, because the global
 placement stage destroys every blockage with a density limit under 100%, and
 a hard one has a limit of 0. Keeping hard blockages there instead left the
 slice's taps inside its own band blockage, which detailed placement refused.
-Route-6 cuts the rows around the slices one row deeper than the grid's halo,
+Route-6 and later cut the rows around the slices one row deeper than the grid's halo,
 so that no row's outer rail lies where the M5 straps end. The floorplan then
 has no rail with fewer than 47 vias between the strips.
 
@@ -57,22 +57,29 @@ Results
      - route-3
      - route-4
      - route-5
+     - route-8
    * - VDD drop
      - 6.84%
      - 0.86%
      - 0.86%
+     - 0.72%
    * - VSS drop
      - 21.3%
      - 11.9%
      - 12.8%
+     - 1.22%
    * - DRC markers in judged rules
      - 27,084
      - 0
-     - not run yet
-   * - cells in the unfed rows
+     - 0
+     - 0
+   * - rails between the strips with fewer than 47 vias
      - not counted
-     - not counted
-     - 47
+     - 2
+     - 2
+     - 0
 
+Route-8's worst points lie in the slices' rows of M6 feed points (5.01 mV on
+VDD at ``u_slice_2``, 8.56 mV on VSS at ``u_slice_7``), no longer in a channel.
 The IR figures rest on the register files' estimated power and are estimates.
 DRC ran on 131 of the die's 651 windows, as the check's note says.
