@@ -67,9 +67,10 @@ the top's scan buffers under their pins; its top stopped twice in repair and
 was routed from 097c3ca. Route-8 rebuilt the top from the clock tree on with
 more repair margin and clock buffers named apart from their nets. The
 route-7 slice and the route-8 top are the databases of the sign-off runs in
-``signoff_route8.rst`` and ``flat_timing_route8.rst``, and of the records ``register_matching.rst``,
-``top_grid.rst`` and ``clocks_and_ports.rst``.
+``signoff_route8.rst`` and ``flat_timing_route8.rst``, and of the records
+``register_matching.rst``, ``top_grid.rst`` and ``clocks_and_ports.rst``.
 
-``signoff.csv`` holds the main figures of the sign-off runs on route-3's
-databases and is written by ``signoff run --record``; its ``record`` check
-compares later runs with it.
+``signoff.csv`` holds the main figures of the sign-off runs and is written by
+``signoff run --record``; its ``record`` check compares later runs with it.
+The slice's rows come from route-3, which the route-7 slice matched within
+2%, and the top's from route-8.
