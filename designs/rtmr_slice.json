@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=framing",
       "+test=poison",
-      "+test=registers"
+      "+test=registers",
+      "+test=restart_request"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,6 +8,9 @@ read_db $out_dir/4_cts.odb
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc
+if {$route_max_transition ne ""} {
+    set_max_transition $route_max_transition [current_design]
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -32,7 +35,7 @@ global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_timing.rpt

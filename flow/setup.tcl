@@ -54,6 +54,10 @@ set setup_margin 10
 set hold_margin 10
 set leaf_reach 20
 
+# repair at global route: an empty slew limit keeps the library's
+set route_max_transition {}
+set route_hold_margin 10
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

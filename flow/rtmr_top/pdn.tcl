@@ -73,4 +73,3 @@ define_pdn_grid -name slices -macro -cells rtmr_slice -halo "$slice_halo $slice_
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
-

@@ -8,13 +8,3 @@ set route_end_iteration 20
 # repair: rounds of rerouting the nets of the last markers, and router passes a round
 set repair_rounds 4
 set repair_iteration 8
-
-# Routed, a flop driving a register hop across a slice and a scan hop in a channel came
-# out at 356 ps of slew at SS and -0.2 ps of hold at FF. Repair at global route aims at
-# 250 ps of slew in this session and keeps 20 ps of hold margin.
-# The repair stage reads this file ahead of its database, where there is nothing to
-# constrain.
-if {![catch {current_design}]} {
-    set_max_transition 250 [current_design]
-}
-set hold_margin 20

@@ -12,8 +12,8 @@ module comp_client (
     input             lookahead_mark,
     input             lookahead_kind,
 
-    output reg        comp_req_valid,
-    output reg        comp_req_poison,
+    output            comp_req_valid,
+    output            comp_req_poison,
     output reg [7:0]  comp_err,
     output            comp_active,
     input             comp_dec_valid,
@@ -52,6 +52,8 @@ module comp_client (
 
     reg  [3:0]  decision_adjust [0:3];
 
+    reg         request_valid;
+    reg         request_poison;
     reg         decision_valid;
     reg  [3:0]  decision_value;
     reg  [1:0]  decision_tag;
@@ -134,15 +136,20 @@ module comp_client (
     // requests only from RUN, and every entry found before RUN is settled here without one
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin
-            comp_req_valid <= 1'b0;
-            comp_req_poison <= 1'b0;
+            request_valid <= 1'b0;
+            request_poison <= 1'b0;
             queue_error <= 1'b0;
         end else begin
-            comp_req_valid <= push && running;
-            comp_req_poison <= push && running && push_poison;
+            request_valid <= push && running;
+            request_poison <= push && running && push_poison;
             queue_error <= running && scan_pending && scan_lead < 7'd4;
         end
     end
+
+    // A restart cause in the push cycle leaves RUN at the same edge that registers the
+    // request, so the pins take it only while the lane still runs.
+    assign comp_req_valid = request_valid && running;
+    assign comp_req_poison = request_poison && running;
 
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin

@@ -11,7 +11,7 @@ define expect_failure
 endef
 
 .PHONY: slice-budgets check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
-	check-comp-latency check-clock-skew check-restart-request check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
+	check-comp-latency check-clock-skew check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
 	check-channels-fault check-comp-latency-fault check-clock-skew-fault
 
 check-scan:
@@ -32,10 +32,6 @@ check-channels:
 check-comp-latency:
 	python3 $(CHECKS)/comp_latency.py
 
-# a slice testbench run that the sign-off bench leaves out while it fails
-check-restart-request:
-	$(CHECKS)/bench_run.sh restart_request
-
 # the slice port budget tables of the integration notes, from the last flat timing run
 slice-budgets:
 	python3 $(CHECKS)/slice_budgets.py
@@ -52,7 +48,7 @@ check-clock-skew:
 # every check runs even when an earlier one fails
 check-all:
 	@failed=""; \
-	for check in scan four-state flat slvt channels comp-latency clock-skew restart-request; do \
+	for check in scan four-state flat slvt channels comp-latency clock-skew; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
