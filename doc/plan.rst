@@ -1253,6 +1253,14 @@ The PHY budgets add 50 ps to the die's for the side strip's buffer and wire.
 The pair-facing ports connect to registers in the adjacent channel, and 300 ps
 outside leaves the slice 670 ps inside.
 
+The flow repairs hold at global route with a margin of 10 ps in the slice and
+35 ps at the top. The top needs the larger margin because on the flat netlist
+its transmit budgets count from the slices' registers as well, which read a
+scan input 12 ps worse than the top alone did. A last stage on the routed
+database patches every setup miss, and every endpoint whose hold slack is
+below 6 ps in the slice or 15 ps at the top, with buffers that are placed and
+routed incrementally.
+
 Test plan
 =========
 

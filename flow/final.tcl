@@ -4,7 +4,7 @@ source flow/$level/setup.tcl
 set out_dir $build_dir/$level
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/5_2_repair.odb
+read_db $out_dir/5_3_eco.odb
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc

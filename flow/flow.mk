@@ -35,7 +35,8 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/global_route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp flow/route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/route_repair.tcl) \
-	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp flow/final.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp flow/extract.tcl flow/eco.tcl) \
+	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp flow/final.tcl) \
 	$(call stamp,$(BUILD)/$(1)/6_final.gds.stamp,$(BUILD)/$(1)/6_final.odb.stamp $(4))
 
 # in flow order, the slice views before the top
@@ -57,8 +58,8 @@ define openroad_stage
 	    || (tail -40 $(dir $@)logs/$(notdir $@).log; exit 1)
 endef
 
-.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-repair slice-final \
-	slice-gds slice-abstract slice-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-final \
+.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-repair slice-eco slice-final \
+	slice-gds slice-abstract slice-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-eco top-final \
 	top-gds top-abstract top-views ci-slice-gpl flow-check
 
 # run-time library copies
@@ -103,8 +104,15 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb.stamp
 $(BUILD)/%/5_2_repair.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_2_repair.odb.stamp
 	$(call openroad_stage,flow/route_repair.tcl)
 
+# timing ECO on the routed database, with the parasitics extracted in a session of their own
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_repair.odb $(BUILD)/%/5_3_eco.odb.stamp
+	@mkdir -p $(dir $@)logs
+	LEVEL=$* STAGE=5_2_repair $(OPENROAD) flow/extract.tcl > $(dir $@)logs/5_2_repair.spef.log 2>&1 \
+	    || (tail -20 $(dir $@)logs/5_2_repair.spef.log; exit 1)
+	$(call openroad_stage,flow/eco.tcl)
+
 # fill, DEF, netlist and extracted timing
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_repair.odb $(BUILD)/%/6_final.odb.stamp
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/6_final.odb.stamp
 	$(call openroad_stage,flow/final.tcl)
 
 $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
@@ -160,6 +168,7 @@ slice-cts: $(SLICE)/4_cts.odb
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_route.odb
 slice-repair: $(SLICE)/5_2_repair.odb
+slice-eco: $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/rtmr_slice.lef
@@ -172,6 +181,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-repair: $(TOP)/5_2_repair.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-abstract: $(TOP)/views/rtmr_top.lef

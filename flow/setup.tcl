@@ -58,6 +58,10 @@ set leaf_reach 20
 set route_max_transition {}
 set route_hold_margin 10
 
+# ECO on the routed database, which patches when setup misses or hold falls below the
+# margin. Hold inside a block reads up to 6 ps worse on the flat netlist than alone.
+set eco_hold_margin 6
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

@@ -1,0 +1,140 @@
+set level $::env(LEVEL)
+source flow/setup.tcl
+source flow/$level/setup.tcl
+source flow/$level/routing.tcl
+set out_dir $build_dir/$level
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/5_2_repair.odb
+read_corner_views
+set ::clock_tree_built 1
+read_constraints $sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Extraction drops the router's patches, which the detailed router then takes for broken
+# nets, so the parasitics come from a session of their own.
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_2_repair.spef
+}
+
+proc worst {side} {
+    set slack 1e30
+    foreach corner {slow fast} {
+        set slack [expr {min($slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
+    }
+    return $slack
+}
+
+set setup_before [worst max]
+set hold_before [worst min]
+puts [format "eco: setup %.1f ps, hold %.1f ps before, hold target %.1f ps" $setup_before $hold_before $eco_hold_margin]
+
+# placement of every cell, and the pins of every signal net
+proc cell_states {} {
+    global block
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    global block
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach term [$net getITerms] {
+            lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+    set before [cell_states]
+    set pins_before [net_pins]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    global_route -start_incremental
+    if {$setup_before < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Only the new and resized cells move. The unchanged ones are freed again afterwards.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement {*}$legalize_options
+    check_placement -verbose
+
+    # Every net whose pins changed, or that touches a resized or moved cell, loses its
+    # wires and is routed again.
+    set touched {}
+    set pins_after [net_pins]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $pins_after $name] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name])} {
+            dict set touched $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets rerouted"
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    check_antennas -report_file $out_dir/5_3_eco_antennas.rpt
+
+    write_db $out_dir/5_3_eco.odb
+
+    # figures after the patch, from a fresh extraction
+    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/5_3_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/5_3_eco.spef
+    }
+    puts [format "eco: setup %.1f ps, hold %.1f ps after" [worst max] [worst min]]
+} else {
+    puts "eco: nothing to patch"
+    write_db $out_dir/5_3_eco.odb
+}
+
+report_stage 5_3_eco
