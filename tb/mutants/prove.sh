@@ -38,7 +38,7 @@ prove() {
         echo "smtbmc yices"
         echo
         echo "[script]"
-        echo "read_slang --top $top $(for file in "$@"; do basename "$file"; done | tr '\n' ' ')"
+        echo "read_slang --top $top $(for file in "$@"; do [[ $file == *.svh ]] || basename "$file"; done | tr '\n' ' ')"
         echo "prep -top $top"
         echo "memory_map"
         echo "opt_clean"
@@ -71,7 +71,7 @@ for name in $wanted; do
         even_bank)
             # rtmr_sram_32x46.v:12 even bank ren_in held at 1, modelled in the harness's read registers
             prove $name even_bank_proof "$root/rtl/slice/comp_client.v" "$root/rtl/slice/tx_realign.v" \
-                "$here/even_bank.sv"
+                "$here/client_registers.svh" "$here/even_bank.sv"
             ;;
         response_bind)
             # comp_client.v:163 'i < count && !entry_ready[slot]' stuck at 1, in the slot 3 iteration or
@@ -85,7 +85,7 @@ for name in $wanted; do
                 "        response_binds = running && response_valid;" \
                 "$out/$name/bind.v" || { failed=1; continue; }
             prove $name response_bind_proof "$root/rtl/slice/comp_client.v" "$out/$name/slot3.v" \
-                "$out/$name/bind.v" "$here/response_bind.sv"
+                "$out/$name/bind.v" "$here/client_registers.svh" "$here/response_bind.sv"
             ;;
         join_response)
             # rtmr_comp_arb.v:205 window[0] stuck at 0 in the WINDOW_OFFER compare, for rsp_valid_next
