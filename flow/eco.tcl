@@ -31,7 +31,9 @@ proc worst {side} {
 
 set setup_before [worst max]
 set hold_before [worst min]
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps before, hold target %.1f ps" $setup_before $hold_before $eco_hold_margin]
+puts "eco: $limits_before slew and capacitance violations before"
 
 # placement of every cell, and the pins of every signal net
 proc cell_states {} {
@@ -59,7 +61,59 @@ proc net_pins {} {
     return $pins
 }
 
-if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+# Data nets whose loads exceed the slew or capacitance limit with extracted parasitics.
+# The resizer judges slew at the driver with its own wire estimate, which put a routed
+# net of 86 loads at 241 ps where extraction read 363.
+proc limit_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && ![get_property $pin is_clock]} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Splits the loads of a net into groups of neighbours, each behind a buffer of its own.
+proc split_loads {net_name group_size} {
+    global dbu
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $x $y [get_full_name $pin]]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $group_size))}]
+    set per_group [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set tag [string map {. _ / _ [ _ ] _} $net_name]
+    for {set k 0} {$k < $groups} {incr k} {
+        set group [lrange $loads [expr {$k * $per_group}] [expr {($k + 1) * $per_group - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach load $group {
+            lassign $load x y name
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins $name
+        }
+        set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell $::eco_split_buffer -net $net_name -load_pins [get_pins $pins] -location $location \
+            -buffer_name eco_split_${tag}_$k -net_name eco_split_net_${tag}_$k
+    }
+    puts "eco: [llength $loads] loads of $net_name in $groups groups"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set eco_split_buffer BUFx4_ASAP7_75t_R
+
+if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} {
     set before [cell_states]
     set pins_before [net_pins]
     foreach inst [$block getInsts] {
@@ -69,6 +123,12 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     }
 
     global_route -start_incremental
+    if {$limits_before > 0} {
+        foreach net [limit_nets] {
+            split_loads $net 24
+        }
+        repair_design -slew_margin 10 -cap_margin 10
+    }
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0
     }
@@ -132,6 +192,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
         read_spef -corner $corner $out_dir/5_3_eco.spef
     }
     puts [format "eco: setup %.1f ps, hold %.1f ps after" [worst max] [worst min]]
+    puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations after"
 } else {
     puts "eco: nothing to patch"
     write_db $out_dir/5_3_eco.odb

@@ -74,7 +74,7 @@ for name in $wanted; do
                 "$here/client_registers.svh" "$here/even_bank.sv"
             ;;
         response_bind)
-            # comp_client.v:163 'i < count && !entry_ready[slot]' stuck at 1, in the slot 3 iteration or
+            # comp_client.v:170 'i < count && !entry_ready[slot]' stuck at 1, in the slot 3 iteration or
             # for the bind alone
             mutate "$root/rtl/slice/comp_client.v" comp_client comp_client_slot3 \
                 "            if (i < count && !entry_ready[slot]) begin" \
