@@ -2,14 +2,12 @@ Benches, mutants and coverage
 =============================
 
 Both testbenches run in the sign-off command's bench check. The slice bench
-has eleven runs and the top bench eleven. Every run passes on the RTL except
-the slice run ``restart_request``, which shows the RTL disagreeing with the
-port and register interface (below). With that run in the bench check, the
-slice's coverage and mutant checks stop before they start. The run is
-therefore kept out of the sign-off configuration, stays in the testbench, and
-runs as ``make check-restart-request``, which fails, and as the listed miss
-``restart_request`` in the pending list. The slice's coverage and mutant
-figures below come from the ten runs that the sign-off configuration holds.
+has eleven runs and the top bench eleven, and every run passes on the RTL. The
+slice run ``restart_request`` failed on the RTL until ``comp_client`` was
+mended (below), and was kept out of the sign-off configuration meanwhile,
+because a failing run stops the slice's coverage and mutant checks. The
+"before" figures come from the ten runs that the configuration then held, and
+the "now" figures from the sign-off runs of route-9 and route-10, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -21,45 +19,41 @@ figures below come from the ten runs that the sign-off configuration holds.
      - ``rtmr_top`` now
    * - bench
      - 14 of 14 items
-     - 14 of 15 items, ``restart_request`` fails
+     - 15 of 15 items, ``restart_request`` included
      - 22 of 22 items
      - 22 of 22 items
    * - coverage, lines and branches
-     - 96.1%, 93.3%
      - 96.1%, 93.4% (ten runs)
+     - 96.1%, 93.4%
      - 98.5%, 98.7%
      - 98.5%, 98.7%
    * - mutants caught, all and control
      - 28 of 30, 19 of 20
-     - 28 of 30, 19 of 20 (ten runs)
+     - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
    * - survivors
-     - 3, argued
      - 3, two proved equivalent, one proved under the response rule
-     - 3, not examined
+     - the same 3, proofs run again
      - 3, two proved equivalent, one argued with its arbiter half proved
+     - the same 3
    * - throughput, latency with fill excluded
      - 40 Gb/s, 48.9 cycles
      - 40 Gb/s, 48.9 cycles
      - 320 Gb/s, 46.7 cycles
      - 320 Gb/s, 46.7 cycles
 
-The verdict lines of the last runs (``--only design,bench,mutants,coverage``,
-three threads) were::
+The verdict lines of the slice runs that decided the change (``--only
+design,bench,mutants,coverage``, three threads, then route-9) were::
 
-    rtmr_slice, eleven runs:
+    rtmr_slice, eleven runs, before the fix:
     FAIL  bench        14 of 15 items passed, 45 s
     ERROR coverage     1 of 2 items passed, 45 s
     ERROR mutants      0 of 1 items passed, 46 s
-    rtmr_slice, without restart_request:
-    PASS  bench        14 of 14 items passed, 36 s
-    PASS  coverage     3 of 3 items passed, 37 s
-    PASS  mutants      2 of 2 items passed, 124 s
-    rtmr_top:
-    PASS  bench        22 of 22 items passed, 83 s
-    PASS  coverage     3 of 3 items passed, 86 s
-    PASS  mutants      2 of 2 items passed, 573 s
+    rtmr_slice, eleven runs, route-9:
+    PASS  coverage     3 of 3 items passed, 167 s
+    PASS  bench        15 of 15 items passed, 180 s
+    PASS  mutants      2 of 2 items passed, 390 s
 
 Where requests meet
 -------------------
@@ -104,23 +98,28 @@ The RTL against the interface
 
 The interface allows a compensation request only while ``comp_active`` is 1
 (section Compensation port, and the specification, section Pair
-compensation). The slice registers ``comp_req_valid`` from a request queued in
-RUN, while ``comp_active`` follows the restart state machine at once. A
-restart cause in the cycle that queues a request therefore puts the request
-on the pins in the first cycle with ``comp_active`` at 0. The run
-``restart_request`` shows it for a restart write, a ``lane_enable`` write and
-a receive reset::
+compensation). The slice registered ``comp_req_valid`` from a request queued
+in RUN, while ``comp_active`` follows the restart state machine at once. A
+restart cause in the cycle that queued a request therefore put the request on
+the pins in the first cycle with ``comp_active`` at 0. The run
+``restart_request`` showed it for a restart write, a ``lane_enable`` write
+and a receive reset::
 
     ERROR compensation request in cycle 365 while comp_active is 0
     ERROR compensation request in cycle 621 while comp_active is 0
     ERROR compensation request in cycle 1005 while comp_active is 0
     BENCH FAIL 3 of 3 restart causes let a request reach the pins after comp_active fell
 
-At the top the arbiter decides such a request solo, because its registered
-``comp_active`` is already 0, and the slice drops the response in FLUSH, so no
-top port shows it. The RTL and the interface are unchanged, and the run is
-kept. Mending the RTL means gating the registered request with
-``comp_active``, which needs a new synthesis and layout of both levels.
+At the top the arbiter decided such a request solo, because its registered
+``comp_active`` was already 0, and the slice dropped the response in FLUSH,
+so no top port showed it. ``comp_client`` now keeps the request and its
+poison flag in registers of their own (``request_valid``,
+``request_poison``) and drives the pins with them gated by the run state. The
+queue entry that the request left is cleared with the rest of the queue when
+the lane leaves RUN. The run passes and is part of the slice bench, and the
+pair protocol model, which already cleared the request pins on a restart,
+needed no change. The mutant proofs that list the client's registers as
+lemmas now name the two new ones, and all six proofs pass again.
 
 One statement was read rather than found exact. ``EB_TARGET`` written in
 access cycle A is used from cycle A+1, and ``comp_err``, a registered output,
@@ -159,7 +158,11 @@ Six mutants survived the first full run at the slice. Three got new tests:
 the receive reset's release timing at ``STATUS.rx_in_reset``, fixed-place
 inserts of one and two bytes, and restarts at all 32 codeword phases. The
 three left at each level are answered below, each by an argument and a proof
-in ``tb/mutants``. There ``prove.sh OUTPUT_DIR`` builds each mutant by a
+in ``tb/mutants``. The mutants are drawn from the design, so the mended
+``comp_client`` changed the top's draw. In route-9 and route-10 the top's
+survivors are 1, 4 and 100. Survivor 100 is the former 101, survivor 1 is
+new, and the correction buffer mutant (former 30) is no longer drawn. Its
+proof stays in the set. There ``prove.sh OUTPUT_DIR`` builds each mutant by a
 one-line edit of a copy of its module and runs SymbiYosys (k-induction with
 yices, depth 3, from a start of zeros, with lemmas that make each proof
 inductive). Every harness was also run on a changed mutant or a tighter
@@ -177,7 +180,7 @@ claim, and none of those passed.
    * - slice 21, even bank ``ren_in`` held at 1
      - ``even_bank``
      - equivalent, 20 s
-   * - slice 91, ``comp_client.v:163`` bind condition stuck at 1
+   * - slice 91, ``comp_client.v:170`` bind condition stuck at 1
      - ``response_bind``
      - equivalent while every response finds a request waiting, 1 s
    * - top 4, ``rtmr_comp_arb.v:205`` join window taken as an offer
@@ -186,9 +189,13 @@ claim, and none of those passed.
    * - top 30, correction buffer ``ren_in`` held at 1
      - ``correction_read``
      - equivalent at the elastic buffer, 97 s
-   * - top 101, ``tx_realign.v:572`` missing response or starve ignored
+   * - top 100 (former 101), ``tx_realign.v:572`` missing response or starve ignored
      - ``response_latency``
      - arbiter half proved, 1 s
+   * - top 1, ``tx_realign.v:499`` bit 2 of the follow delete stuck at 0
+     - ``follow_delete``, ``decision_range``
+     - equivalent while every decision lies in -4 to +4, 20 s; the range
+       proved at the arbiter, 1 s
 
 ``byte_base``. In a transmit reset the mutant keeps ``byte_base``, and may add
 5 in the first reset cycle, where the design clears it. The reset also clears
@@ -252,5 +259,23 @@ entry's fixed place within 17 cycles, which lies 28 words behind its mark.
 A starve needs a short word just before a fixed place or a carried delete,
 and both lie in the last word of a poisoned codeword, whose word before is
 never shortened. This slice half is argued, not proved.
+
+``follow_delete``. Signoff's mutated netlist places the stuck bit on the path
+that ``head_found`` does not take, which ends in the follow branch, where
+``deleted_next`` takes ``follow_amount``. That amount only ever holds the
+remainder of a head delete, the wanted bytes less those that fit in the
+head's word. The arbiter clamps every adjustment to -4 to +4, so a delete
+wants at most 4 bytes, at least 1 fits, and the remainder never reaches 4.
+The proof feeds two ``tx_realign`` copies, the design and the mutant, from one
+``comp_client`` under any inputs, assuming only that each decision entering
+the client lies in -4 to +4, and every output of the two copies is equal.
+``decision_range`` proves that assumption on ``rtmr_comp_arb`` from reset. The
+mutant was applied in its RTL form, one line in the follow branch, and not as
+the netlist edit. With the mutant moved to the head delete, or the range
+widened to -5 to +5, the proof fails, and a 24-step bounded run then shows
+``skp_deleted`` differing. The arbiter proof fails with its clamp set to -5
+or its claim cut to -3 to +3. An extended ``offsets`` run of the top bench,
+which checks every slice's counters after heads in byte 0 and 1, passed on
+this mutant in its RTL form, as the proof says, and was not kept.
 
 Not run here: gate-level simulation, which needs the final netlists.

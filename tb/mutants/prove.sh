@@ -7,7 +7,7 @@ here=$root/tb/mutants
 mkdir -p "$1"
 out=$(cd "$1" && pwd)
 shift
-wanted=${*:-"byte_base even_bank response_bind join_response correction_read response_latency"}
+wanted=${*:-"byte_base even_bank response_bind join_response correction_read response_latency follow_delete decision_range"}
 failed=0
 
 # copy MODULE from FILE as module NAME into TARGET, with exactly one occurrence of OLD replaced by NEW
@@ -120,6 +120,20 @@ for name in $wanted; do
         response_latency)
             # the arbiter answers every request within 17 cycles, for the argument on tx_realign.v:572
             prove $name response_latency_proof "$root/rtl/top/rtmr_comp_arb.v" "$here/response_latency.sv"
+            ;;
+        follow_delete)
+            # tx_realign.v:499 bit 2 of deleted_next stuck at 0 past head_found, which reaches only the
+            # follow branch's delete, at most 3 while every decision lies in -4..+4
+            mutate "$root/rtl/slice/tx_realign.v" tx_realign tx_realign_mutant \
+                "                deleted_next = follow_amount_next;" \
+                "                deleted_next = {1'b0, follow_amount_next[1:0]};" \
+                "$out/$name/mutant.v" || { failed=1; continue; }
+            prove $name follow_delete_proof "$root/rtl/slice/comp_client.v" "$root/rtl/slice/tx_realign.v" \
+                "$out/$name/mutant.v" "$here/follow_delete.sv"
+            ;;
+        decision_range)
+            # every adjustment the arbiter drives lies in -4..+4, for the argument on tx_realign.v:499
+            prove $name decision_range_proof "$root/rtl/top/rtmr_comp_arb.v" "$here/decision_range.sv"
             ;;
         *)
             echo "$name: unknown proof"
