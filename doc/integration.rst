@@ -137,10 +137,8 @@ Inside the block, one set of slice port budgets serves all eight placed
 contexts. The table gives each slice port with its budget, the clock it is
 timed against, and the worst slack over the eight slices from flat timing
 (``make check-flat``, both netlists with the extracted parasitics of each
-slice, the route-7 slice in the route-8 top). It is written by the generator
-named in its first line. The one flat miss is a hold of -2 ps at FF in
-functional mode from ``scan_in[11]`` into the top's chain 11, listed in the
-sign-off configuration's pending list.
+slice, run route-10). It is written by the generator named in its first
+line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
 
@@ -169,15 +167,15 @@ the top's M6 and M7 straps is not counted at either level.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, slice of run route-7, top of run route-8)
+   * - Figure (sign-off, run route-10)
      - Slice
      - Top
    * - Power, at the typical corner with the workload's activity
-     - 13.25 mW (5.61 mW of it in the register files)
-     - 109.1 mW with the eight slices
+     - 13.33 mW (5.61 mW of it in the register files)
+     - 109.9 mW with the eight slices
    * - Static IR drop, VDD
-     - 0.57%
+     - 0.64%
      - 0.72%
    * - Static IR drop, VSS
-     - 0.65%
-     - 1.22%
+     - 0.67%
+     - 1.23%

@@ -49,6 +49,14 @@ flow of their day; their sources are named by commit.
    route-8, 6121022, top, clock tree, "7,334", 921, "61,307", "61,416", +17.7, 0, +10.7, not run, not run
    route-8, 6121022, top, global route, "7,834", 965, "61,307", "61,416", +90.0, 0, +20.1, 0, not run
    route-8, 6121022, top, "detailed route, extracted", "7,834", 965, "61,307", "61,416", +109.4, 0, +9.8, 0, 0 after 4 passes
+   route-9, f7d6bfb, slice, global route, "20,689", "2,959", "6,232", "6,336", +15.9, 0, +8.8, 0, not run
+   route-9, f7d6bfb, slice, "ECO, extracted", "20,689", "2,959", "6,232", "6,336", +28.3, 0, +7.3, 0, 0 after the repair stage
+   route-9, f7d6bfb, top, global route, "9,098", "1,061", "61,307", "61,416", +70.2, 0, +34.1, 0, not run
+   route-9, f7d6bfb, top, "ECO, extracted", "9,098", "1,061", "61,307", "61,416", +85.4, 0, +22.4, 0, 0 after the repair stage
+   route-10, ee95dcd, slice, global route, "20,689", "2,959", "6,232", "6,336", +15.9, 0, +8.8, 0, not run
+   route-10, ee95dcd, slice, "ECO, extracted", "20,693", "2,959", "6,232", "6,336", +27.6, 0, +7.2, 0, 0 after the ECO's route
+   route-10, ee95dcd, top, global route, "8,939", "1,049", "61,307", "61,416", +104.4, 0, +34.0, 0, not run
+   route-10, ee95dcd, top, "ECO, extracted", "8,939", "1,049", "61,307", "61,416", +119.9, 0, +22.2, 0, 0 after the repair stage
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -70,7 +78,14 @@ route-7 slice and the route-8 top are the databases of the sign-off runs in
 ``signoff_route8.rst`` and ``flat_timing_route8.rst``, and of the records
 ``register_matching.rst``, ``top_grid.rst`` and ``clocks_and_ports.rst``.
 
+Route-9 and route-10 are whole ``make signoff`` runs from fresh clones, with
+the mended ``comp_client``, more hold margin at the top and the ECO stage
+(``eco_and_release.rst``). Route-9's slice failed sign-off on the slew of one
+net, which the ECO stage of route-10 splits. The route-10 databases are the
+ones the README's figures come from.
+
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
-The slice's rows come from route-3, which the route-7 slice matched within
-2%, and the top's from route-8.
+The slice's rows come from route-3, which the route-10 slice matches within
+the command's tolerances, and the top's from route-10, recorded by a second
+sign-off run on its databases.

@@ -17,17 +17,17 @@ rtmr_slice,wire_length_um,115460
 rtmr_top,bench_cycles,4606
 rtmr_top,bench_latency_cycles,46.7
 rtmr_top,bench_throughput_gbps,320
-rtmr_top,cell_area_um2,965.415
+rtmr_top,cell_area_um2,1048.77
 rtmr_top,core_area_um2,61296.3
 rtmr_top,die_area_um2,61416.7
 rtmr_top,die_aspect,1.49999
 rtmr_top,excepted_endpoints,44
 rtmr_top,exceptions,8
-rtmr_top,hold_slack_ns,0.009809
+rtmr_top,hold_slack_ns,0.022204
 rtmr_top,max_delays_ns,1
 rtmr_top,period_ns,1
-rtmr_top,power_mw,109.144
-rtmr_top,setup_slack_ns,0.10224
+rtmr_top,power_mw,109.927
+rtmr_top,setup_slack_ns,0.127264
 rtmr_top,synth_cells,5507
 rtmr_top,timed_endpoints,5437
-rtmr_top,wire_length_um,97259.6
+rtmr_top,wire_length_um,97332.9

@@ -14,71 +14,69 @@ aggregation. Each slice holds one `fakeregfile_64x64` correction buffer and two
 
 ![rtmr_top routed: eight slices in rows, side A PHY pins on the west edge, side B on the east, configuration at mid-north](runs/rtmr_top_final.png)
 
-The picture is the routed top of run route-8 (flow of commit 6121022),
-202.35 x 303.52 um, scaled down from the flow's `6_final.png`. Both levels
-are routed to GDS. Neither level is signed off: the open items are listed
-below and in `signoff/pending`.
+The picture is the routed top of run route-10 (commit ee95dcd), 202.35 x
+303.52 um, scaled down from the flow's `6_final.png`. Both levels are routed
+to GDS. The slice is signed off. The top is not: its only open items are the
+port budget items of `signoff`'s `sdc` check, listed below and in
+`signoff/pending` as tool rows.
 
 ## Targets and results
 
-Figures are from the route-7 slice and the route-8 top (flow of commit
-6121022, the slice's flow unchanged since fd1c2fb) and the `signoff` runs on
-those databases with the configurations of commit ff25b41
-(`runs/signoff_route8.rst`), unless a row names another run. Timing is from
-`signoff` with extracted parasitics, 5% OCV and 10% on the typical-only
-register files. IR and power figures rest on the register files' estimated
-power and are estimates.
+Figures are from run route-10, a `make signoff THREADS=8` from a clean
+checkout of commit ee95dcd with an empty HOME (`runs/eco_and_release.rst`),
+unless a row names another run. Timing is from `signoff` with extracted
+parasitics, 5% OCV and 10% on the typical-only register files. IR and power
+figures rest on the register files' estimated power and are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
 | `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 passed, `sdc` open (tool rows) |
-| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | met | +11.6 ps | +102.2 ps |
-| Hold at SS and FF, 8 ps uncertainty | met | +8.9 ps (SS), +5.7 ps (FF) | +47.9 ps (SS), +9.8 ps (FF) |
-| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +18 ps and hold +36 ps at SS, setup +306 ps and hold -2 ps at FF (open); shift: setup +103 ps and hold +36 ps at SS, setup +474 ps and hold +3 ps at FF | |
+| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | met | +30.9 ps | +127.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | +0.6 ps (SS), +6.3 ps (FF) | +62.8 ps (SS), +22.2 ps (FF) |
+| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +41 ps and hold +35 ps at SS, setup +298 ps and hold +7 ps at FF; shift: setup +154 ps and hold +35 ps at SS, setup +483 ps and hold +7 ps at FF | |
 | Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (bench) | 320.0 (bench) |
 | Data latency | at most 60 cycles | 48.9 (bench) | 46.7 (bench) |
 | Compensation decision | both slices of a pair within 5 transmit cycles | | 3 cycles (`make check-comp-latency`); flat timing shows every pair's `comp_*` paths |
-| Utilization | 54% in the partition | 56.0% routed | |
+| Utilization | 54% in the partition | 55.0% routed | |
 | Outline | slice at most 6,430 um2; die at most 63,100 um2, aspect 1.49 to 1.51 | 6,336 um2 | 61,417 um2, aspect 1.500 |
 | Channels | plain channels at most 12 um | | 6.02 um (`make check-channels`) |
-| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.57% VDD, 0.65% VSS | 0.72% VDD, 1.22% VSS |
-| Power at TT, workload activity (estimate) | | 13.25 mW | 109.1 mW |
-| SLVT share | at most 28% | 0.7% over both levels (`make check-slvt`) | |
-| Clock skew in the slice | 30 ps (specification, section Clock trees) | 46.8 ps rx, 35.9 ps tx at SS (open) | |
+| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.64% VDD, 0.67% VSS | 0.72% VDD, 1.23% VSS |
+| Power at TT, workload activity (estimate) | | 13.33 mW | 109.9 mW |
+| SLVT share | at most 28% | 0.4% over both levels, 0.5% at the top (`make check-slvt`) | |
+| Clock skew in the slice | 30 ps (specification, section Clock trees) | 44.2 ps rx, 35.4 ps tx at SS (open) | |
 | DRC, LVS | no error class beyond a stock block's | 0, pass | 0, pass |
-| Cells | about 24,000 a slice, 13,000 at the top | 20,925 | 7,834; 175,234 with the eight slices |
+| Cells | about 24,000 a slice, 13,000 at the top | 20,693 | 8,939; 174,483 with the eight slices |
 | Coverage, mutants | | 96.1% lines, 93.4% branches; 28 of 30 | 98.5%, 98.7%; 28 of 30 |
 
 ## Status
 
-The slice is signed off: `signoff` gives SIGNOFF PASS on the route-7 slice.
+The slice is signed off: `signoff` gives SIGNOFF PASS on the route-10 slice.
 The top is not: its `signoff` run gives SIGNOFF OPEN, with every check
 passing except the port budget items of `sdc`. Closed in this round, each
 with a run record in `runs/`:
 
-- Register matching against the RTL at both levels (`register_matching.rst`).
-- The top's power grid: IR drop and DRC (`top_grid.rst`).
-- Port buffers, clock slew and the top's port register skew
-  (`clocks_and_ports.rst`).
-- Tests for every settled case and reset of the interface, and proofs for the
-  surviving mutants (`bench_and_mutants.rst`).
+- The slice run `restart_request`, which showed a compensation request on the
+  pins after `comp_active` fell on a restart. `comp_client` gates the request
+  with the run state, and the run is part of the sign-off bench
+  (`bench_and_mutants.rst`).
+- Flat timing, which now passes in both modes at SS and FF. The top repairs
+  hold with 35 ps of margin at global route, so the transmit budgets also hold
+  when they count from the slices' registers (`eco_and_release.rst`).
+- A timing and slew ECO stage on the routed database of both levels, run by
+  make. In route-10 it split the loads of one slice net that extraction put
+  over the slew limit, and found nothing to patch at the top.
+- Proofs for the top's new mutant survivor (`bench_and_mutants.rst`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - `rtmr_top:sdc:input_delay/*` and `output_delay/*`: 'tool:' rows. The
   command counts the PHY budgets from the slices' clock pins, since it sees no
   register inside a hardened slice. Flat timing stands in.
-- `flat_timing`: hold of -2 ps at FF in functional mode from `scan_in[11]`
-  into the top's chain 11. The other seven runs pass.
 - `clock_skew`: the slice's own skew bound of 30 ps, missed after four
-  attempts (46.8 ps at SS).
-- `restart_request`: a slice testbench run that fails on the frozen RTL. A
-  compensation request reaches the pins in the cycle after `comp_active`
-  falls on a restart. It runs as `make check-restart-request`, outside the
-  sign-off bench, because the RTL is frozen until it is mended.
+  attempts (44.2 ps at SS).
 
-`make ci` passed on a fresh clone of commit ff25b41 with an empty HOME (7 of
-7 steps, 14.5 minutes).
+`make ci` passed on a fresh clone of commit e65aed4 with an empty HOME (7 of
+7 steps).
 
 ## Use
 
@@ -90,10 +88,10 @@ Debian for `make model`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function, bench, mutants and coverage at both levels, the slice through global placement with its constraint, macro and supply checks, early sign-off at both levels, and the floorplan and scan targets |
-| `make slice-gds`, `make top-gds` | each level to GDS (`THREADS`, default 4); each stage is remade only when the content of its inputs changes |
+| `make slice-gds`, `make top-gds` | each level to GDS (`THREADS`, default 4), the last stage before fill being the timing and slew ECO on the routed database (`slice-eco`, `top-eco`); each stage is remade only when the content of its inputs changes |
 | `make views` | the hand-off views of both levels (below) |
 | `make signoff` | both levels to GDS, the sign-off command at both levels, the views, then the project's checks |
-| `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency, clock skew, and the slice run `restart_request` |
+| `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency and clock skew |
 | `make pin-order`, `make slice-budgets`, `make feed-points` | the generated tables of the integration notes, and the IR feed points of both sign-off configurations |
 | `make model` | the Murphi models of the pair protocol (outside CI) |
 
@@ -119,10 +117,12 @@ chains, power grid, IR share, slice budgets, pin order and slice placements.
 
 ## Release
 
-Release 1.0 has not been made. It follows a `make signoff` run from a clean
-checkout of the release commit, which has not been run yet: the figures above
-come from runs made stage by stage in a development build. The design is not
-signed off while the rows above stay open.
+Release 1.0 follows a `make signoff THREADS=8` from a clean checkout of the
+release commit, with an empty HOME. This commit is the release candidate, and
+its release run had not finished when it was made. The figures above come
+from route-10, a run of the same kind on commit ee95dcd, whose flow and
+constraints this commit keeps unchanged. The design is not signed off while
+the rows above stay open.
 
 ## Layout of the repository
 
