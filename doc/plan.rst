@@ -1321,9 +1321,7 @@ selected with ``+test=NAME``.
    * - restart_request
      - A restart cause (``CTRL.restart``, ``lane_enable`` cleared, receive
        reset) in the cycle that queues a compensation request. No request may
-       reach the pins once ``comp_active`` is 0. The run fails on the frozen
-       RTL and is kept out of the sign-off bench until the RTL is mended
-       (``make check-restart-request``).
+       reach the pins once ``comp_active`` is 0.
      -
 
 .. list-table:: Top testbench
