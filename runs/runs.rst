@@ -82,8 +82,9 @@ Route-9 and route-10 are whole ``make signoff`` runs from fresh clones, with
 the mended ``comp_client``, more hold margin at the top and the ECO stage
 (``eco_and_release.rst``). Route-9's slice failed sign-off on the slew of one
 net, which the ECO stage of route-10 splits. The route-10 databases are the
-ones the README's figures come from, and ``flat_timing_route10.rst`` holds
-excerpts of their flat timing reports.
+ones the README's figures come from. ``signoff_route10.rst`` and
+``flat_timing_route10.rst`` hold excerpts of their sign-off and flat timing
+reports.
 
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
