@@ -7,7 +7,7 @@ both netlists, the extracted parasitics of each level, 5% OCV, one corner a
 session, run at 05:40 UTC on 2026-12-23. The tables are the script's
 per-instance reports, slack in ps of the paths that end in each slice. Then
 come the interface paths, the compensation pairs, the worst slice port and
-the worst path of each kind. The lines are copied from the reports, which
+the worst setup and hold path of each clock group. The lines are copied from the reports, which
 stay in ``build/checks/flat``.
 
 func, SS corner
@@ -44,14 +44,26 @@ func, SS corner
     FIGURE flat_setup_slack_ns_func_slow 0.041
     FIGURE flat_hold_slack_ns_func_slow 0.035
 
-    worst hold path:
-    Startpoint: u_slice_5/u_slice_regs.loss_limit[0]$_SDFFE_PN0P_
-    Endpoint: u_slice_5/u_slice_regs.u_count_codewords.value[21]$_SDFF_PP0_
-    35.04   slack (MET)
-    worst setup path:
-    Startpoint: u_slice_2/u_rx_align.align_word[3]$_SDFF_PN0_
-    Endpoint: u_slice_2/u_rx_check.check_crc[7]$_DFFE_PP_
-    40.58   slack (MET)
+    worst path of each clock group, slack in ps:
+    setup b_rx_clk_00     40.6  u_slice_2/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_2/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_01     40.6  u_slice_3/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_3/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_10     40.6  u_slice_4/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_4/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_11     40.6  u_slice_5/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_5/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_11     40.6  u_slice_7/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_7/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_00     40.6  u_slice_0/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_0/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_01     40.6  u_slice_1/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_1/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_10     40.6  u_slice_6/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_6/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup tx_clk          44.0  u_slice_0/u_comp_client.head[0]$_SDFF_PP0_ to u_slice_0/u_tx_realign.delete_wide[0]$_SDFF_PN0_
+    setup path delay     218.3  u_slice_0/u_eb_ctrl.mark_kind[1]$_DFFE_PP_ to u_slice_0/u_comp_client.entry_word[2][0]$_SDFFCE_PN0P_
+    hold  tx_clk          35.0  u_slice_5/u_slice_regs.loss_limit[0]$_SDFFE_PN0P_ to u_slice_5/u_slice_regs.u_count_codewords.value[21]$_SDFF_PP0_
+    hold  a_rx_clk_00     43.4  u_slice_0/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_0/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_01     43.4  u_slice_1/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_1/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_10     43.4  u_slice_4/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_4/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_11     43.4  u_slice_5/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_5/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_11     43.4  u_slice_7/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_7/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_00     43.4  u_slice_2/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_2/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_01     43.4  u_slice_3/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_3/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_10     43.4  u_slice_6/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_6/u_rx_decode.locate_value[6]$_DFF_P_
 
 func, FF corner
 ---------------
@@ -87,14 +99,26 @@ func, FF corner
     FIGURE flat_setup_slack_ns_func_fast 0.298
     FIGURE flat_hold_slack_ns_func_fast 0.007
 
-    worst hold path:
-    Startpoint: u_slice_3/u_rx_decode.locate_value[5]$_DFF_P_
-    Endpoint: u_slice_3/u_rx_decode.locate_value[6]$_DFF_P_
-    7.23   slack (MET)
-    worst setup path:
-    Startpoint: cfg_in_valid (input port clocked by tx_clk)
-    Endpoint: u_cfg_decoder.cfg_in_ready$_SDFF_PN0_
-    297.59   slack (MET)
+    worst path of each clock group, slack in ps:
+    setup tx_clk         297.6  cfg_in_valid (input port clocked by tx_clk) to u_cfg_decoder.cfg_in_ready$_SDFF_PN0_
+    setup a_rx_clk_00    408.0  u_slice_0/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_0/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup a_rx_clk_01    408.0  u_slice_1/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_1/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_00    408.0  u_slice_2/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_2/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_01    408.0  u_slice_3/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_3/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup a_rx_clk_10    408.0  u_slice_4/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_4/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup a_rx_clk_11    408.0  u_slice_5/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_5/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_10    408.0  u_slice_6/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_6/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_11    408.0  u_slice_7/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_7/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup path delay     602.7  u_slice_0/u_eb_ctrl.mark_kind[11]$_DFFE_PP_ to u_slice_0/u_comp_client.entry_word[1][1]$_SDFFCE_PN0P_
+    hold  b_rx_clk_01      7.2  u_slice_3/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_3/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_00      7.2  u_slice_2/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_2/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_10      7.2  u_slice_4/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_4/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_10      7.2  u_slice_6/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_6/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_00      7.2  u_slice_0/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_0/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_11      7.2  u_slice_7/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_7/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_01      7.2  u_slice_1/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_1/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_11      7.2  u_slice_5/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_5/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  tx_clk           7.9  u_slice_1/u_corr_log.entries[631]$_DFF_P_ to u_slice_1/u_corr_log.entries[941]$_DFF_P_
 
 shift, SS corner
 ----------------
@@ -130,14 +154,26 @@ shift, SS corner
     FIGURE flat_setup_slack_ns_shift_slow 0.154
     FIGURE flat_hold_slack_ns_shift_slow 0.035
 
-    worst hold path:
-    Startpoint: u_slice_5/u_slice_regs.loss_limit[0]$_SDFFE_PN0P_
-    Endpoint: u_slice_5/u_slice_regs.u_count_codewords.value[21]$_SDFF_PP0_
-    35.04   slack (MET)
-    worst setup path:
-    Startpoint: rst_n (input port clocked by tx_clk)
-    Endpoint: u_slice_7/u_rx_align.miss_count[0]$_SDFFE_PN0P_
-    153.76   slack (MET)
+    worst path of each clock group, slack in ps:
+    setup path delay     153.8  rst_n (input port clocked by tx_clk) to u_slice_7/u_rx_align.miss_count[0]$_SDFFE_PN0P_
+    setup a_rx_clk_00   9040.6  u_slice_0/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_0/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_01   9040.6  u_slice_1/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_1/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_00   9040.6  u_slice_2/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_2/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_01   9040.6  u_slice_3/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_3/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_10   9040.6  u_slice_4/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_4/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup a_rx_clk_11   9040.6  u_slice_5/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_5/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_10   9040.6  u_slice_6/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_6/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup b_rx_clk_11   9040.6  u_slice_7/u_rx_align.align_word[3]$_SDFF_PN0_ to u_slice_7/u_rx_check.check_crc[7]$_DFFE_PP_
+    setup tx_clk        9044.0  u_slice_0/u_comp_client.head[0]$_SDFF_PP0_ to u_slice_0/u_tx_realign.delete_wide[0]$_SDFF_PN0_
+    hold  tx_clk          35.0  u_slice_5/u_slice_regs.loss_limit[0]$_SDFFE_PN0P_ to u_slice_5/u_slice_regs.u_count_codewords.value[21]$_SDFF_PP0_
+    hold  a_rx_clk_00     43.4  u_slice_0/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_0/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_01     43.4  u_slice_1/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_1/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_10     43.4  u_slice_4/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_4/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_11     43.4  u_slice_5/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_5/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_11     43.4  u_slice_7/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_7/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_00     43.4  u_slice_2/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_2/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_01     43.4  u_slice_3/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_3/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_10     43.4  u_slice_6/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_6/u_rx_decode.locate_value[6]$_DFF_P_
 
 shift, FF corner
 ----------------
@@ -173,11 +209,23 @@ shift, FF corner
     FIGURE flat_setup_slack_ns_shift_fast 0.483
     FIGURE flat_hold_slack_ns_shift_fast 0.007
 
-    worst hold path:
-    Startpoint: u_slice_3/u_rx_decode.locate_value[5]$_DFF_P_
-    Endpoint: u_slice_3/u_rx_decode.locate_value[6]$_DFF_P_
-    7.23   slack (MET)
-    worst setup path:
-    Startpoint: rst_n (input port clocked by tx_clk)
-    Endpoint: u_slice_7/u_rx_align.miss_count[1]$_SDFFE_PN0P_
-    482.52   slack (MET)
+    worst path of each clock group, slack in ps:
+    setup path delay     482.5  rst_n (input port clocked by tx_clk) to u_slice_7/u_rx_align.miss_count[1]$_SDFFE_PN0P_
+    setup tx_clk        9294.0  cfg_in_valid (input port clocked by tx_clk) to u_cfg_decoder.cfg_in_ready$_SDFF_PN0_
+    setup a_rx_clk_00   9408.0  u_slice_0/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_0/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup a_rx_clk_01   9408.0  u_slice_1/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_1/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_00   9408.0  u_slice_2/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_2/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_01   9408.0  u_slice_3/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_3/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup a_rx_clk_10   9408.0  u_slice_4/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_4/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup a_rx_clk_11   9408.0  u_slice_5/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_5/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_10   9408.0  u_slice_6/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_6/u_rx_decode.locate_symbol[7]$_DFF_P_
+    setup b_rx_clk_11   9408.0  u_slice_7/u_rx_check.check_valid$_SDFF_PN0_ to u_slice_7/u_rx_decode.locate_symbol[7]$_DFF_P_
+    hold  b_rx_clk_01      7.2  u_slice_3/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_3/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_00      7.2  u_slice_2/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_2/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_10      7.2  u_slice_4/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_4/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_10      7.2  u_slice_6/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_6/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_00      7.2  u_slice_0/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_0/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  b_rx_clk_11      7.2  u_slice_7/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_7/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_01      7.2  u_slice_1/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_1/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  a_rx_clk_11      7.2  u_slice_5/u_rx_decode.locate_value[5]$_DFF_P_ to u_slice_5/u_rx_decode.locate_value[6]$_DFF_P_
+    hold  tx_clk           7.9  u_slice_1/u_corr_log.entries[631]$_DFF_P_ to u_slice_1/u_corr_log.entries[941]$_DFF_P_
