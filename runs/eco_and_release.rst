@@ -82,9 +82,46 @@ sign-off's reference. The path meets
 its budget, and flat timing of route-10, where the top's budget and side
 strip come in front of it, reads 24.6 ps at FF on the same bus.
 
+Slice clock skew after routing
+------------------------------
+
+The slice's clock trees meet the 30 ps bound where they are built and miss it
+once routed. ``make check-clock-skew`` on route-10 reads, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``rx_clk`` skew
+     - ``tx_clk`` skew
+   * - clock tree stage, placement parasitics
+     - 23.7 ps
+     - 18.3 ps
+   * - routed, extracted
+     - 44.2 ps
+     - 35.4 ps
+
+Routed, the latest ``rx_clk`` leaves are those at the slice's west end (x
+below 9 um, 284 to 286 ps), and the earliest are the gated leaves of the
+correction log's record registers near x = 74 um (241 to 242 ps). The
+builder's wire estimate is short for the far leaves, so the spread comes from
+routing, not from the tree's structure.
+
+A scratch session, outside the flow, tried a fifth remedy on the route-10
+slice: after routing, every leaf whose earliest sink arrived more than 22 ps
+before the latest of its clock got a delay buffer in front of its sinks, and
+only the changed nets were rerouted. It delayed 193 leaves and rerouted 386
+nets, with no router marker left. Extracted, at SS: ``rx_clk`` 27.3 ps and
+``tx_clk`` 30.7 ps of skew, at FF 25.5 and 24.0 ps. It also raised the flops'
+mean by about 8 ps, which pushed the banks' write clock lead to 60.5 and
+56.4 ps against 55, and it took the slice's setup at SS from +27.6 to
++6.3 ps. A stage built on it would need a second pass on ``tx_clk``, the same
+delay on the register file branches, and a timing repair after it. It is not
+in the flow, and the row stays in the pending list.
+
 Not done
 --------
 
 The ECO stage judges hold with both corners in one session, so it does not
 see the receive input paths as sign-off does. The slice's clock skew is
-unchanged, and its own check still fails (``signoff/pending``).
+unchanged in the flow, and its own check still fails (``signoff/pending``).
