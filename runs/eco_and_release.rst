@@ -114,8 +114,8 @@ only the changed nets were rerouted. It delayed 193 leaves and rerouted 386
 nets, with no router marker left. Extracted, at SS: ``rx_clk`` 27.3 ps and
 ``tx_clk`` 30.7 ps of skew, at FF 25.5 and 24.0 ps. It also raised the flops'
 mean by about 8 ps, which pushed the banks' write clock lead to 60.5 and
-56.4 ps against 55, and it took the slice's setup at SS from +27.6 to
-+6.3 ps. A stage built on it would need a second pass on ``tx_clk``, the same
+56.4 ps against 55, and the session read the slice's setup at SS as
++6.3 ps, where the flow had read +27.6 ps before the change. A stage built on it would need a second pass on ``tx_clk``, the same
 delay on the register file branches, and a timing repair after it. It is not
 in the flow, and the row stays in the pending list.
 
