@@ -127,7 +127,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds.stamp
 	    -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)logs/6_final.gds.log 2>&1 \
 	    || (tail -20 $(dir $@)logs/6_final.gds.log; rm -f $@; exit 1)
 
-$(TOP)/6_final.gds: GDS_BLOCKS = $(SLICE)/6_final.gds
+# private, or the slice's own stream, made as a prerequisite here, would read itself
+$(TOP)/6_final.gds: private GDS_BLOCKS = $(SLICE)/6_final.gds
 $(TOP)/6_final.gds: $(SLICE)/6_final.gds
 
 # Views of each level from its routed database: LEF with the supply straps, the netlist,
@@ -172,7 +173,7 @@ slice-eco: $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/rtmr_slice.lef
-slice-views: slice-abstract $(SLICE)/views/sdc.done
+slice-views: slice-gds slice-abstract $(SLICE)/views/sdc.done
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gpl: $(TOP)/3_1_gpl.odb
