@@ -82,7 +82,9 @@ Route-9 and route-10 are whole ``make signoff`` runs from fresh clones, with
 the mended ``comp_client``, more hold margin at the top and the ECO stage
 (``eco_and_release.rst``). Route-9's slice failed sign-off on the slew of one
 net, which the ECO stage of route-10 splits. The route-10 databases are the
-ones the README's figures come from. ``signoff_route10.rst`` and
+ones the README's figures come from. Route-11, the release run, repeated
+route-10 on commit 8b99101 with the same thread count, and the sign-off
+command's figures of both levels came out the same. ``signoff_route10.rst`` and
 ``flat_timing_route10.rst`` hold excerpts of their sign-off and flat timing
 reports.
 

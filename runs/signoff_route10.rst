@@ -1,5 +1,5 @@
-Sign-off of route-10
-====================
+Sign-off of route-10 and route-11
+=================================
 
 Route-10 ran ``make signoff THREADS=8`` from a clean checkout of commit ee95dcd,
 so each level was judged with the configuration of that commit, 8 threads.
@@ -105,3 +105,20 @@ rtmr_top, second run with --record
 
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN rtmr_top (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+
+Route-11, the release run
+-------------------------
+
+Route-11 ran the same command on commit 8b99101, which holds the recorded
+route-10 figures. Its check lines match route-10's apart from their times
+and the top's ``record`` check, and its figures lines are the same at both
+levels. The record and verdict lines, and the end of ``make signoff``, were::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rtmr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    === rtmr_slice sign-off: passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN rtmr_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    === rtmr_top sign-off: FAILED
+    === project checks: FAILED
+    4 passed, 2 failed

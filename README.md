@@ -75,8 +75,9 @@ Open, each in `signoff/pending` with its figure and cause:
 - `clock_skew`: the slice's own skew bound of 30 ps, missed after four
   attempts (44.2 ps at SS).
 
-`make ci` passed on a fresh clone of commit e65aed4 with an empty HOME (7 of
-7 steps).
+`make ci` passed on a fresh clone of commit 8b99101 with an empty HOME (7 of
+7 steps, 15.6 minutes). The later commits change documents, run records and
+the make rule of the top's stream, which CI does not build.
 
 ## Use
 
@@ -117,12 +118,36 @@ chains, power grid, IR share, slice budgets, pin order and slice placements.
 
 ## Release
 
-Release 1.0 follows a `make signoff THREADS=8` from a clean checkout of the
-release commit, with an empty HOME. This commit is the release candidate, and
-its release run had not finished when it was made. The figures above come
-from route-10, a run of the same kind on commit ee95dcd, whose flow and
-constraints this commit keeps unchanged. The design is not signed off while
-the rows above stay open.
+Release 1.0 is commit 8b99101 (tag `v1.0`). Its release run was `make signoff
+THREADS=8` from a clean checkout of that commit with an empty HOME, run
+route-11 (1 h 45 min). It is not signed off, because the top's verdict is
+OPEN and the project's clock skew check fails.
+
+| Step of the release run | Result |
+|---|---|
+| `rtmr_slice` to GDS and views | passed |
+| `rtmr_slice` sign-off | SIGNOFF PASS, 29 checks |
+| `rtmr_top` to GDS | passed |
+| `rtmr_top` sign-off | SIGNOFF OPEN, 29 passed, `sdc` open |
+| hand-off views | passed |
+| project checks | all pass except `check-clock-skew` |
+
+The command's figures of both levels are the same as route-10's, so the
+figures above hold for the release. The open rows of `signoff/pending`:
+
+| Row | Figure |
+|---|---|
+| `rtmr_top:sdc:input_delay/*` (tool) | the command reads the PHY input budgets as [0.175, 0.555] ns from the slices' clock pins; flat timing, which counts from the slice registers, passes |
+| `rtmr_top:sdc:output_delay/*` (tool) | the command reads the PHY output budgets as [0.023, 0.395] ns from the top's own flops; flat timing passes |
+| `clock_skew` | 44.2 ps (`rx_clk`) and 35.4 ps (`tx_clk`) at SS against 30 ps, and the even bank's read clock 4.6 ps behind the flops' mean |
+
+At the release commit, `make views` alone from a clean checkout stops at the
+slice's stream, because the slice's GDS inherited the top's block list (`make
+signoff` streams the slice first and is not affected). Commit 6082e30 mends
+the make rule, and `make views THREADS=8` from a clean checkout of it built
+every view listed above. Commits after the release change only that rule,
+documents, run records and mutant proofs, none of which a stage of the flow
+reads.
 
 ## Layout of the repository
 
