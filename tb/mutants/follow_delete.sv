@@ -166,35 +166,9 @@ module follow_delete_proof (
 
     // every register, as lemmas for the induction
     always @(*) begin
-        `SAME(held)
-        `SAME(level)
-        `SAME(armed)
-        `SAME(armed_adjust)
-        `SAME(armed_left)
-        `SAME(carry_valid)
-        `SAME(carry_amount)
-        `SAME(carry_word)
-        `SAME(follow_valid)
-        `SAME(follow_amount)
-        `SAME(word_length)
-        `SAME(word_front_insert)
-        `SAME(word_front_delete)
-        `SAME(word_inserted)
-        `SAME(word_deleted)
-        `SAME(word_remainder)
-        `SAME(word_carry_amount)
-        `SAME(word_arm_adjust)
-        `SAME(word_pop)
-        `SAME(word_arm)
-        `SAME(word_disarm)
-        `SAME(word_tick)
-        `SAME(word_carry_set)
-        `SAME(word_carry_clear)
-        `SAME(word_error)
-        `SAME(word_following_blocked)
-        `SAME(word_following_arm)
-        `SAME(word_unknown)
-        `SAME(word_searching)
+`define REALIGN(name) `SAME(name)
+`include "realign_registers.svh"
+`undef REALIGN
     end
 
 endmodule

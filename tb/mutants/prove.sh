@@ -71,7 +71,7 @@ for name in $wanted; do
         even_bank)
             # rtmr_sram_32x46.v:12 even bank ren_in held at 1, modelled in the harness's read registers
             prove $name even_bank_proof "$root/rtl/slice/comp_client.v" "$root/rtl/slice/tx_realign.v" \
-                "$here/client_registers.svh" "$here/even_bank.sv"
+                "$here/client_registers.svh" "$here/realign_registers.svh" "$here/even_bank.sv"
             ;;
         response_bind)
             # comp_client.v:170 'i < count && !entry_ready[slot]' stuck at 1, in the slot 3 iteration or
@@ -129,7 +129,7 @@ for name in $wanted; do
                 "                deleted_next = {1'b0, follow_amount_next[1:0]};" \
                 "$out/$name/mutant.v" || { failed=1; continue; }
             prove $name follow_delete_proof "$root/rtl/slice/comp_client.v" "$root/rtl/slice/tx_realign.v" \
-                "$out/$name/mutant.v" "$here/follow_delete.sv"
+                "$out/$name/mutant.v" "$here/realign_registers.svh" "$here/follow_delete.sv"
             ;;
         decision_range)
             # every adjustment the arbiter drives lies in -4..+4, for the argument on tx_realign.v:499
