@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points pin-order
+.PHONY: all ci signoff views clean feed-points pin-order spare-table
 
 all: views
 
@@ -30,3 +30,7 @@ feed-points: build/rtmr_top/2_floorplan.odb
 # pin order and slice placements for the integration notes, from the routed top
 pin-order: build/rtmr_top/6_final.odb
 	TOP_ODB=build/rtmr_top/6_final.odb openroad -no_init -exit flow/rtmr_top/pin_order.tcl
+
+# spare cells by cluster and kind for the integration notes, from both routed levels
+spare-table: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
+	openroad -no_init -exit flow/spare_table.tcl

@@ -179,3 +179,19 @@ the top's M6 and M7 straps is not counted at either level.
    * - Static IR drop, VSS
      - 0.67%
      - 1.23%
+
+Spare cells
+===========
+
+Both levels hold spare cells for fixes in the metal layers alone, in clusters
+among the logic of each unit, as given in the specification, section Spare
+cells. Every spare is placed and fixed. Its inputs are tied through its
+cluster's own ``TIEHIx1`` and ``TIELOx1`` cells and its outputs are open, so a
+fix takes the inputs that it needs off the tie nets. The gates and ties are
+dont_touch. The flip-flops are on a leaf of their clock's tree and on no scan
+chain. The tables are written from both levels' routed databases by ``make
+spare-table``. They count each cell kind by cluster, with each flip-flop under
+the clock port that its leaf comes from, and give a cluster's position as the
+mean of its cells' centres in the level's own frame.
+
+.. include:: spares.rst

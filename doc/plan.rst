@@ -1096,6 +1096,128 @@ edge.
 The die's pins are on M4 on the west and east edges and on M5 on the north and
 south edges.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes made in the metal layers alone. A fix
+of that kind can only use cells that are already placed, so the spares stand
+in clusters inside the logic that such a fix would change, on the clocks of
+that logic, and each patched net stays about as short as its neighbours. The
+spares make about 1% of each level's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Level
+     - Region
+     - Units
+     - Clusters
+   * - slice
+     - receive front end
+     - ``u_rx_align``, ``u_rx_check``
+     - 3
+   * - slice
+     - corrector
+     - ``u_rx_decode``, ``u_rx_correct``
+     - 4
+   * - slice
+     - correction log
+     - ``u_corr_log``
+     - 4
+   * - slice
+     - elastic buffer, write side
+     - ``u_eb_ctrl`` on ``rx_clk``
+     - 2
+   * - slice
+     - elastic buffer, read side
+     - ``u_eb_ctrl`` on ``tx_clk``, ``u_comp_client``
+     - 2
+   * - slice
+     - realignment and encoder
+     - ``u_tx_realign``, ``u_tx_encode``
+     - 5
+   * - slice
+     - register path
+     - ``u_slice_regs``
+     - 2
+   * - top
+     - configuration decoder
+     - ``u_cfg_decoder``
+     - 1
+   * - top
+     - register path
+     - ``u_reg_hop_0`` to ``u_reg_hop_3``
+     - 4
+   * - top
+     - compensation arbiter p
+     - ``u_comp_arb_p``, one region each
+     - 1
+   * - top
+     - status
+     - ``u_status``
+     - 1
+
+The number of clusters in a region follows the synthesized size of its units.
+Every cluster holds the same mix, with its own tie cells. The flip-flops are of
+the two kinds that carry the registers, one of each for every clock whose
+registers lie in the region, so the correction log's clusters have both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Kind
+     - Cell
+     - Inputs
+   * - two-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - tied low
+   * - two-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - tied low
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - tied low
+   * - AOI
+     - ``AOI21x1_ASAP7_75t_R``
+     - tied low
+   * - OAI
+     - ``OAI21x1_ASAP7_75t_R``
+     - tied low
+   * - 2:1 mux
+     - ``AO22x1_ASAP7_75t_R``
+     - tied low
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - tied low
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``D``, ``SI`` and ``SE`` tied low, clock on the region's clock
+   * - reset flip-flop
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - ``D`` tied low, ``SETN`` and ``RESETN`` tied high, clock on the
+       region's clock
+
+The kit has no 2:1 multiplexer, so ``AO22x1`` serves as one, with the
+cluster's inverter driving the select's complement. The slice has 22 clusters
+with 206 spares, and the top 10 clusters with 90, each level with two tie
+cells a cluster besides.
+
+The regions are found on the globally placed database from the flip-flops of
+each region's units. A region's flip-flops are grouped around as many centres
+as it has clusters, and each cluster is placed on the free sites nearest the
+flip-flop closest to its centre, so a cluster never lands between two groups of
+logic. Spares keep 4 um from every register file in the slice, which covers the
+halo and the hold room, and stay out of the slices' halos at the top. They are
+added after the chains are stitched, so no chain holds them. Their clock pins
+are on their clock before the tree is built, so each spare flip-flop gets a
+leaf like any register. Every spare is placed FIRM, which no repair or
+legalization moves. The gates and ties are dont_touch. The flip-flops are not,
+because the tree builder must reconnect their clock pins. ``make
+check-spares`` holds every database after global placement to the placement
+and cells recorded when the spares were added (``build/LEVEL/spares.txt``).
+
 Power grid and IR drop
 ======================
 

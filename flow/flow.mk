@@ -29,7 +29,7 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp,$(BUILD)/$(1)/1_synth.v.stamp $(3) \
 	    flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1)_func.sdc) \
 	$(call stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp \
-	    flow/global_place.tcl flow/scan.tcl flow/$(1)/scan_chains.tcl) \
+	    flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/$(1)/scan_chains.tcl) \
 	$(call stamp,$(BUILD)/$(1)/3_place.odb.stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp flow/place.tcl) \
 	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/clock_leaves.tcl flow/$(1)/clock.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/global_route.tcl flow/$(1)/routing.tcl) \

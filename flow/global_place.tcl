@@ -23,6 +23,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 source flow/scan.tcl
 source flow/$level/scan_chains.tcl
+source flow/spares.tcl
 global_connect
 
 write_db $out_dir/3_1_gpl.odb

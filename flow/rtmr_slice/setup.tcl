@@ -38,3 +38,15 @@ set max_layer M5
 
 # scan
 set sync_first_stage {*.stage1*}
+
+# spares: region, unit prefixes, clocks of its flops, clusters
+set spare_regions {
+    front_end {u_rx_align u_rx_check} rx_clk 3
+    corrector {u_rx_decode u_rx_correct} rx_clk 4
+    log u_corr_log {rx_clk tx_clk} 4
+    buffer_write u_eb_ctrl rx_clk 2
+    buffer_read {u_eb_ctrl u_comp_client} tx_clk 2
+    realign_encode {u_tx_realign u_tx_encode} tx_clk 5
+    registers u_slice_regs tx_clk 2
+}
+set spare_keepout [expr {$macro_halo + $hold_room}]

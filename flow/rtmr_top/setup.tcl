@@ -49,3 +49,15 @@ set eco_hold_margin 15
 
 # scan
 set sync_first_stage {*.stage1*}
+
+# spares: region, unit prefixes, clocks of its flops, clusters
+set spare_regions {
+    decoder u_cfg_decoder tx_clk 1
+    registers u_reg_hop_ tx_clk 4
+    arbiter_0 u_comp_arb_0 tx_clk 1
+    arbiter_1 u_comp_arb_1 tx_clk 1
+    arbiter_2 u_comp_arb_2 tx_clk 1
+    arbiter_3 u_comp_arb_3 tx_clk 1
+    status u_status tx_clk 1
+}
+set spare_keepout $slice_halo

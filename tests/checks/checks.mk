@@ -11,8 +11,8 @@ define expect_failure
 endef
 
 .PHONY: slice-budgets check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
-	check-comp-latency check-clock-skew check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
-	check-channels-fault check-comp-latency-fault check-clock-skew-fault
+	check-comp-latency check-clock-skew check-spares check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
+	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault
 
 check-scan:
 	python3 $(CHECKS)/scan_shift.py
@@ -32,6 +32,10 @@ check-channels:
 check-comp-latency:
 	python3 $(CHECKS)/comp_latency.py
 
+# spares unmoved, unsized and tied at every stage after global placement
+check-spares:
+	$(OPENROAD) $(CHECKS)/spares.tcl
+
 # the slice port budget tables of the integration notes, from the last flat timing run
 slice-budgets:
 	python3 $(CHECKS)/slice_budgets.py
@@ -48,7 +52,7 @@ check-clock-skew:
 # every check runs even when an earlier one fails
 check-all:
 	@failed=""; \
-	for check in scan four-state flat slvt channels comp-latency clock-skew; do \
+	for check in scan four-state flat slvt channels comp-latency clock-skew spares; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -71,11 +75,14 @@ check-slvt-fault:
 check-channels-fault:
 	$(call expect_failure,pairs 2 and 3 moved 12 um south,FAULT=1 $(OPENROAD) $(CHECKS)/channel_width.tcl)
 
+check-spares-fault:
+	$(call expect_failure,a spare gate moved by a site and a spare flop resized,FAULT=1 $(OPENROAD) $(CHECKS)/spares.tcl)
+
 check-comp-latency-fault:
 	$(call expect_failure,an arbiter with three more input stages,python3 $(CHECKS)/comp_latency.py --fault --skews 3)
 
 check-faults: check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
-	check-channels-fault check-comp-latency-fault check-clock-skew-fault
+	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault
 
 check-clock-skew-fault:
 	$(call expect_failure,three buffers on one leaf net,ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=slow FAULT=1 $(OPENROAD) $(CHECKS)/clock_skew.tcl)

@@ -261,16 +261,27 @@ dict for {chain links} $chains {
         lappend failures "chain $chain spans clocks [dict keys $clocks]"
     }
 }
+
+# spare flops stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
-        if {![dict exists $seen [$inst getName]]} {
-            lappend failures "[$inst getName] is in no chain"
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $seen [$inst getName]]} {
+            lappend failures "spare [$inst getName] is in chain [dict get $seen [$inst getName]]"
         }
+        continue
+    }
+    incr scan_flops
+    if {![dict exists $seen [$inst getName]]} {
+        lappend failures "[$inst getName] is in no chain"
     }
 }
-puts "scan flops $scan_flops, chained [dict size $seen]"
+puts "scan flops $scan_flops, chained [dict size $seen], spare flops $spare_flops"
 
 if {[llength $failures]} {
     foreach failure [lrange $failures 0 39] {

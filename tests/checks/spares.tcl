@@ -1,0 +1,113 @@
+source flow/setup.tcl
+set failures {}
+set checked 0
+
+# every stage after global placement that exists
+foreach level {rtmr_slice rtmr_top} {
+    set record_file $build_dir/$level/spares.txt
+    foreach stage {3_place 4_cts 5_1_grt 6_final} {
+        set odb_file $build_dir/$level/$stage.odb
+        if {![file exists $odb_file]} {
+            continue
+        }
+        if {![file exists $record_file]} {
+            lappend failures "$level: $stage.odb but no spares.txt"
+            continue
+        }
+        set db [odb::dbDatabase_create]
+        odb::read_db $db $odb_file
+        set block [[$db getChip] getBlock]
+
+        # one gate moved by a site and one flop resized, which must fail
+        if {[info exists ::env(FAULT)] && $::env(FAULT)} {
+            foreach inst [$block getInsts] {
+                if {[string match spare_*_nand2 [$inst getName]]} {
+                    lassign [$inst getLocation] x y
+                    $inst setPlacementStatus PLACED
+                    $inst setLocation [expr {$x + 54}] $y
+                    $inst setPlacementStatus FIRM
+                    break
+                }
+            }
+            foreach inst [$block getInsts] {
+                if {[string match spare_*_flop_* [$inst getName]] && [string match SDFHx1* [[$inst getMaster] getName]]} {
+                    $inst swapMaster [$db findMaster SDFHx2_ASAP7_75t_R]
+                    break
+                }
+            }
+        }
+
+        set recorded {}
+        set handle [open $record_file]
+        while {[gets $handle line] >= 0} {
+            lassign $line name master x y orient
+            dict set recorded $name [list $master $x $y $orient]
+        }
+        close $handle
+        if {![dict size $recorded]} {
+            lappend failures "$level: no spares recorded"
+        }
+
+        set found 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match spare_* $name]} {
+                continue
+            }
+            incr found
+            if {![dict exists $recorded $name]} {
+                lappend failures "$level $stage: $name is not in the record"
+                continue
+            }
+            lassign [dict get $recorded $name] master x y orient
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            if {$now ne [list $master $x $y $orient]} {
+                lappend failures "$level $stage: $name is $now, placed as $master $x $y $orient"
+            }
+            if {[$inst getPlacementStatus] ne "FIRM"} {
+                lappend failures "$level $stage: $name is [$inst getPlacementStatus]"
+            }
+            set flop [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+            if {[$inst isDoNotTouch] == $flop} {
+                lappend failures "$level $stage: $name is [expr {$flop ? "a dont_touch flop" : "a gate without dont_touch"}]"
+            }
+
+            # inputs on the cluster's ties or a clock, outputs open
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                set net [$iterm getNet]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$mterm getIoType] eq "INPUT"} {
+                    if {$net eq "NULL"} {
+                        lappend failures "$level $stage: $name/[$mterm getName] is open"
+                    } elseif {[$mterm getSigType] ne "CLOCK" && ![string match spare_*_low [$net getName]] \
+                        && ![string match spare_*_high [$net getName]]} {
+                        lappend failures "$level $stage: $name/[$mterm getName] is on [$net getName]"
+                    }
+                } elseif {$net ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]} {
+                    lappend failures "$level $stage: $name/[$mterm getName] drives [$net getName]"
+                }
+            }
+        }
+        if {$found != [dict size $recorded]} {
+            lappend failures "$level $stage: $found spares, [dict size $recorded] recorded"
+        }
+        puts "$level $stage: $found spares checked against the record"
+        incr checked
+        odb::dbDatabase_destroy $db
+    }
+}
+
+if {!$checked} {
+    lappend failures "no database after global placement to check"
+}
+if {[llength $failures]} {
+    foreach failure [lrange $failures 0 39] {
+        puts "FAIL $failure"
+    }
+    puts "spares: [llength $failures] failures"
+    exit 1
+}
+puts "spares: every spare where it was placed, with its master and ties"

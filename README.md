@@ -92,8 +92,8 @@ Debian for `make model`.
 | `make slice-gds`, `make top-gds` | each level to GDS (`THREADS`, default 4), the last stage before fill being the timing and slew ECO on the routed database (`slice-eco`, `top-eco`); each stage is remade only when the content of its inputs changes |
 | `make views` | the hand-off views of both levels (below) |
 | `make signoff` | both levels to GDS, the sign-off command at both levels, the views, then the project's checks |
-| `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency and clock skew |
-| `make pin-order`, `make slice-budgets`, `make feed-points` | the generated tables of the integration notes, and the IR feed points of both sign-off configurations |
+| `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency, clock skew and spare cells |
+| `make pin-order`, `make slice-budgets`, `make spare-table`, `make feed-points` | the generated tables of the integration notes, and the IR feed points of both sign-off configurations |
 | `make model` | the Murphi models of the pair protocol (outside CI) |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
@@ -114,7 +114,8 @@ Debian for `make model`.
 | SDC of each mode | `slice-views`, `top-views` | `build/LEVEL/views/LEVEL_func.sdc`, `LEVEL_shift.sdc` |
 
 The integration notes (`doc/integration.rst`) give the clocks, resets, scan
-chains, power grid, IR share, slice budgets, pin order and slice placements.
+chains, power grid, IR share, slice budgets, pin order, slice placements and
+spare cells.
 
 ## Release
 
