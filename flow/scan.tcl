@@ -42,16 +42,18 @@ proc order_scan_elements {elements first_stage_pattern} {
     set block [ord::get_db_block]
     set strip [expr {10 * [$block getDbUnitsPerMicron]}]
 
+    # one sort key: the strip, then the height up or down it
+    set height [[$block getDieArea] yMax]
     set keyed {}
     foreach element $elements {
         set box [[$block findInst [lindex $element 0]] getBBox]
         set column [expr {([$box xMin] + [$box xMax]) / 2 / $strip}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $element]
+        lappend keyed [list [expr {$column * ($height + 1) + ($column % 2 ? $height - $y : $y)}] $element]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend ordered [lindex $item 1]
     }
 
     set last [expr {[llength $ordered] - 1}]
