@@ -17,10 +17,9 @@ set_wire_rc -clock -layer $clock_layer
 
 source flow/$level/clock.tcl
 
-# The builder leaves a few sinks 25 to 65 um from their leaf buffer, where the routed
-# edge came out slow (65 ps at TT against 60).
+# flops on inner nets, far leaf sinks
 source flow/clock_leaves.tcl
-split_far_leaves $leaf_reach
+split_clock_leaves $leaf_reach
 estimate_parasitics -placement
 
 # Latency is reported one corner at a time. With both corners, the report pairs the fast
