@@ -21,6 +21,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/5_2_repair.spef
 }
 
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 proc worst {side} {
     set slack 1e30
     foreach corner {slow fast} {
@@ -31,7 +35,7 @@ proc worst {side} {
 
 set setup_before [worst max]
 set hold_before [worst min]
-set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set limits_before [limit_violations]
 puts [format "eco: setup %.1f ps, hold %.1f ps before, hold target %.1f ps" $setup_before $hold_before $eco_hold_margin]
 puts "eco: $limits_before slew and capacitance violations before"
 
@@ -69,13 +73,20 @@ proc limit_nets {} {
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set nets {}
+    set read 0
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            incr read
             set pin [get_pins -quiet $name]
             if {[llength $pin] && ![get_property $pin is_clock]} {
                 dict set nets [get_full_name [get_nets -of_objects $pin]] 1
             }
         }
+    }
+
+    # a report in another layout would otherwise pass as clean
+    if {!$read && [limit_violations] > 0} {
+        error "eco: [limit_violations] slew and capacitance violations counted, no line of report_check_types read"
     }
     return [dict keys $nets]
 }
@@ -127,7 +138,6 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
         foreach net [limit_nets] {
             split_loads $net 24
         }
-        repair_design -slew_margin 10 -cap_margin 10
     }
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0
@@ -192,7 +202,7 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
         read_spef -corner $corner $out_dir/5_3_eco.spef
     }
     puts [format "eco: setup %.1f ps, hold %.1f ps after" [worst max] [worst min]]
-    puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations after"
+    puts "eco: [limit_violations] slew and capacitance violations after"
 } else {
     puts "eco: nothing to patch"
     write_db $out_dir/5_3_eco.odb
