@@ -13,12 +13,12 @@ set_dont_use $dont_use
 
 global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
-# Partial blockages only thin out global placement. The detailed placer would take
-# them as hard and leave the cells under them off the rows.
+# Blockages steer global placement only, and every one goes here. The detailed placer
+# would take a partial one as hard and leave the cells under it off the rows. A hard
+# one reads a density of 0, and the slice's band blockage north of the correction
+# buffer covers taps, which check_placement then rejects (DPL-0004).
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] < 100} {
-        odb::dbBlockage_destroy $blockage
-    }
+    odb::dbBlockage_destroy $blockage
 }
 
 source flow/scan.tcl
