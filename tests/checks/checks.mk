@@ -40,10 +40,13 @@ slice-budgets:
 SKEW_ODB = $(if $(wildcard $(BUILD)/rtmr_slice/6_final.odb),$(BUILD)/rtmr_slice/6_final.odb,$(BUILD)/rtmr_slice/4_cts.odb)
 SKEW_SPEF = $(if $(wildcard $(BUILD)/rtmr_slice/6_final.odb),SPEF=$(BUILD)/rtmr_slice/6_final.spef)
 
+# both corners report before the check fails
 check-clock-skew:
+	failed=0; \
 	for corner in slow fast; do \
-	    ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=$$corner $(OPENROAD) $(CHECKS)/clock_skew.tcl || exit 1; \
-	done
+	    ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=$$corner $(OPENROAD) $(CHECKS)/clock_skew.tcl || failed=1; \
+	done; \
+	exit $$failed
 
 # every check runs even when an earlier one fails
 check-all:
