@@ -9,15 +9,8 @@ read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc
 
-# Fill every free site, the taps stay. The placer matches each filler's implant to the
-# cells beside it, so the fillers come in every threshold flavor.
-set fillers {}
-foreach flavor {R L SL} {
-    foreach cell $fill_cells {
-        lappend fillers [regsub {_R$} $cell _$flavor]
-    }
-}
-filler_placement $fillers
+# fill every free site, the taps stay
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 

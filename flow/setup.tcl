@@ -62,8 +62,13 @@ set route_hold_margin 10
 # margin. Hold inside a block reads up to 6 ps worse on the flat netlist than alone.
 set eco_hold_margin 6
 
-# fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill in every threshold flavor, because the placer matches each filler's implant to
+# the cells beside it.
+set fill_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # die stack from north to south: band, eight slice rows with a channel inside each pair
 # and a gap between pairs, margin; a buffer strip on each side edge
