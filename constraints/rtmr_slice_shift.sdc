@@ -6,79 +6,9 @@ create_clock -name rx_clk -period 10000 [get_ports rx_clk]
 # transmit clock, shift at 100 MHz
 create_clock -name tx_clk -period 10000 [get_ports tx_clk]
 
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-
-# on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# The register files have a typical view only, so they get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
-
 # Shift mode holds the scan enable high and takes the receive reset straight from its port.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 4 [all_outputs]
-
-# The slice's timing model is written without a clock driver, which would otherwise add
-# its delay to every arc of the model.
-if {![info exists ::timing_model]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx_clk tx_clk}]
-}
-
-source /opt/signoff/sdc.tcl
-set rx_side [at_mean_arrival rx_clk]
-set tx_side [at_mean_arrival tx_clk]
-
-# Inputs keep 40 ps of hold outside the slice: the top's side strip and pair channel
-# have room for the delay cells that the slice's pin fields don't.
-set hold_outside 40
-
-# receive PHY
-set_input_delay {*}$rx_side -max 420 [get_ports {rx_data[*]}]
-set_input_delay {*}$rx_side -min $hold_outside [get_ports {rx_data[*]}]
-
-# transmit PHY
-set_output_delay {*}$tx_side -max 470 [get_ports {tx_data[*]}]
-set_output_delay {*}$tx_side -min 0 [get_ports {tx_data[*]}]
-
-# pair channel inputs: transmit reset pipeline, register hop, arbiter
-set channel_inputs [get_ports {tx_rst_n reg_req_* comp_dec_* comp_rsp_*}]
-set_input_delay {*}$tx_side -max 400 $channel_inputs
-set_input_delay {*}$tx_side -min $hold_outside $channel_inputs
-
-# pair channel outputs: register hop, arbiter, status aggregation
-set channel_outputs [get_ports {reg_rsp_* comp_req_* comp_err[*] comp_active stat_*}]
-set_output_delay {*}$tx_side -max 500 $channel_outputs
-set_output_delay {*}$tx_side -min 0 $channel_outputs
-
-# scan chains, index 0 on the receive clock and 1 on the transmit clock
-set_input_delay {*}$rx_side -max 400 [get_ports {scan_in[0]}]
-set_input_delay {*}$rx_side -min $hold_outside [get_ports {scan_in[0]}]
-set_input_delay {*}$tx_side -max 400 [get_ports {scan_in[1]}]
-set_input_delay {*}$tx_side -min $hold_outside [get_ports {scan_in[1]}]
-set_output_delay {*}$rx_side -max 500 [get_ports {scan_out[0]}]
-set_output_delay {*}$rx_side -min 0 [get_ports {scan_out[0]}]
-set_output_delay {*}$tx_side -max 500 [get_ports {scan_out[1]}]
-set_output_delay {*}$tx_side -min 0 [get_ports {scan_out[1]}]
-
-# The receive reset is asserted asynchronously and released through the synchronizers
-# on both clocks, so only the delay to them is bounded. Its input delay is nominal.
-set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n]
-set_false_path -hold -from [get_ports rx_rst_n]
-
-# The receive and transmit clocks are asynchronous. Every crossing goes through a
-# two-stage synchronizer, a Gray-coded pointer or a handshake with held data, so the
-# bound is one period of datapath delay and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks rx_clk]
+# uncertainty, derates, port budgets and crossings, shared by both modes
+source [file join [file dirname [info script]] rtmr_slice_budgets.sdc]

@@ -1253,13 +1253,19 @@ The PHY budgets add 50 ps to the die's for the side strip's buffer and wire.
 The pair-facing ports connect to registers in the adjacent channel, and 300 ps
 outside leaves the slice 670 ps inside.
 
-The flow repairs hold at global route with a margin of 10 ps in the slice and
-35 ps at the top. The top needs the larger margin because on the flat netlist
-its transmit budgets count from the slices' registers as well, which read a
-scan input 12 ps worse than the top alone did. A last stage on the routed
-database patches every setup miss, and every endpoint whose hold slack is
-below 6 ps in the slice or 15 ps at the top, with buffers that are placed and
-routed incrementally.
+Port budgets count from the register nearest the mean clock arrival, which
+sign-off finds at each corner in a session of its own. The flow loads both
+corners in one session, where that rule would give one register for both, so
+the flow counts each budget from sign-off's register of one corner and moves
+it by that register's offset from the other corner's, in whichever direction
+tightens the check. At the top the transmit clock's budgets also keep to the
+reference of flat timing, the mean over the top's and the slices' registers,
+which the slice views' insertion and flop counts give. The flow then repairs
+hold at global route with a margin of 10 ps at both levels. A last stage on the
+routed database patches every setup miss, and every endpoint whose hold slack
+is below 8 ps in the slice or 10 ps at the top, with buffers that are placed
+and routed incrementally. The slice keeps 5 ps of hold in sign-off because
+flat timing reads hold inside a slice up to 6 ps worse than the slice alone.
 
 Test plan
 =========

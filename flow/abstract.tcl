@@ -17,8 +17,9 @@ read_spef $out_dir/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
 # The model can't carry the insertion behind a clock pin as a figure, so the mean early
-# and late arrival of each clock at the slice's flops go beside it, in ps. The top counts
-# its port budgets from there, as at_mean_arrival does from a flop on a flat netlist.
+# and late arrival of each clock at the slice's flops go beside it, in ps, with the number
+# of flops. The top counts its port budgets from there, as at_mean_arrival does from a flop
+# on a flat netlist.
 proc mean_arrival {clock side} {
     set total 0.0
     set count 0
@@ -35,7 +36,8 @@ proc mean_arrival {clock side} {
 worst_slack -max
 set insertion {}
 foreach clock [all_clocks] {
-    dict set insertion [get_name $clock] [list early [mean_arrival $clock min] late [mean_arrival $clock max]]
+    dict set insertion [get_name $clock] [list early [mean_arrival $clock min] late [mean_arrival $clock max] \
+        registers [llength [all_registers -rise_clock $clock -edge_triggered -clock_pins]]]
 }
 set handle [open $out_dir/views/${design}_$corner.latency.tcl w]
 puts $handle "set clock_insertion {$insertion}"

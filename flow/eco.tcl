@@ -7,6 +7,13 @@ set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_2_repair.odb
 read_corner_views
+
+# Extraction drops the router's patches, which the detailed router then takes for broken
+# nets, so the parasitics come from a session of their own. They are read ahead of the
+# SDC, as in sign-off, so that the budgets count from the register that sign-off takes.
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_2_repair.spef
+}
 set ::clock_tree_built 1
 read_constraints $sdc
 source $platform_dir/setRC.tcl
@@ -14,12 +21,6 @@ set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
-
-# Extraction drops the router's patches, which the detailed router then takes for broken
-# nets, so the parasitics come from a session of their own.
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_2_repair.spef
-}
 
 proc worst {side} {
     set slack 1e30

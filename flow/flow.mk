@@ -27,7 +27,8 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/1_synth.v.stamp,$(LIB)/libraries.stamp $(2) \
 	    flow/synth.tcl flow/setup.tcl flow/$(1)/setup.tcl) \
 	$(call stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp,$(BUILD)/$(1)/1_synth.v.stamp $(3) \
-	    flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1)_func.sdc) \
+	    flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1)_func.sdc \
+	    constraints/$(1)_budgets.sdc) \
 	$(call stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp,$(BUILD)/$(1)/2_floorplan.odb.stamp \
 	    flow/global_place.tcl flow/scan.tcl flow/$(1)/scan_chains.tcl) \
 	$(call stamp,$(BUILD)/$(1)/3_place.odb.stamp,$(BUILD)/$(1)/3_1_gpl.odb.stamp flow/place.tcl) \
@@ -43,12 +44,13 @@ level_stamps = \
 STAMPS := $(call stamp,$(LIB)/libraries.stamp,$(KIT) flow/libraries.tcl flow/setup.tcl)
 STAMPS += $(call level_stamps,rtmr_slice,$(SLICE_RTL))
 STAMPS += $(call stamp,$(SLICE)/views/rtmr_slice.lef.stamp,$(SLICE)/6_final.odb.stamp flow/abstract.tcl \
-	constraints/rtmr_slice_func.sdc)
+	constraints/rtmr_slice_func.sdc constraints/rtmr_slice_budgets.sdc)
 STAMPS += $(call level_stamps,rtmr_top,$(TOP_RTL),$(SLICE)/views/rtmr_slice.lef.stamp,$(SLICE)/6_final.gds.stamp)
 STAMPS += $(call stamp,$(TOP)/views/rtmr_top.lef.stamp,$(TOP)/6_final.odb.stamp flow/abstract.tcl \
-	constraints/rtmr_top_func.sdc)
+	constraints/rtmr_top_func.sdc constraints/rtmr_top_budgets.sdc)
 STAMPS += $(foreach level,rtmr_slice rtmr_top,$(call stamp,$(BUILD)/$(level)/views/sdc.done.stamp, \
-	$(BUILD)/$(level)/6_final.odb.stamp flow/mode_sdc.tcl constraints/$(level)_func.sdc constraints/$(level)_shift.sdc))
+	$(BUILD)/$(level)/6_final.odb.stamp flow/mode_sdc.tcl constraints/$(level)_func.sdc constraints/$(level)_shift.sdc \
+	constraints/$(level)_budgets.sdc))
 
 # runs one openroad stage script for the level in the target's path, log beside it
 define openroad_stage

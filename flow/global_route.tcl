@@ -25,6 +25,10 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_cong
 save_image -width 2400 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} $out_dir/5_1_congestion.png
 
+# budgets again, counted from the registers with the clock nets' global routes
+estimate_parasitics -global_routing
+read_constraints $sdc
+
 # repair on the global routes, with margin, since detailed routes come out longer: the
 # top's address fanout of 84 loads reached 333 ps at FF against 320 once routed
 estimate_parasitics -global_routing

@@ -59,8 +59,10 @@ set route_max_transition {}
 set route_hold_margin 10
 
 # ECO on the routed database, which patches when setup misses or hold falls below the
-# margin. Hold inside a block reads up to 6 ps worse on the flat netlist than alone.
-set eco_hold_margin 6
+# margin. The slice keeps 5 ps of hold in sign-off, since hold inside a block reads up to
+# 6 ps worse on the flat netlist than alone, and the ECO's new wires have given up to 3 ps
+# less hold than the resizer estimated.
+set eco_hold_margin 8
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -106,8 +108,121 @@ proc read_corner_views {} {
 # Scan enable and test mode stay free in the flow, so that shift paths get hold repair.
 # Sign-off holds them by case analysis in each mode.
 proc read_constraints {sdc} {
+    array unset ::corner_reference
     read_sdc $sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Port budgets count from the register nearest the mean clock arrival, which sign-off
+# finds at each corner in a session of its own. With both corners loaded, at_mean_arrival
+# takes one register for both, and the flow read the slice's receive input hold 9 ps better
+# than sign-off did. Here a budget counts from sign-off's register of one corner and moves
+# by its offset from each latency the budget must keep to, in the direction that tightens
+# the check. A session with one corner, or a budget at a slice's clock pin, keeps the SDC's.
+proc budget {direction words side value ports} {
+    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index >= 0} {
+        set pin [lindex $words $index+1]
+        set chosen [info exists ::clock_arrival::chosen($clock,[get_full_name $pin])]
+    }
+    if {$index < 0 || !$chosen} {
+        set_${direction}_delay {*}$words $side $value $ports
+        return
+    }
+    if {![info exists ::corner_reference($clock,$pin)]} {
+        set ::corner_reference($clock,$pin) [corner_reference $clock]
+    }
+    lassign $::corner_reference($clock,$pin) reference offsets
+    if {$reference eq ""} {
+        set_${direction}_delay {*}$words $side $value $ports
+        return
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    set shift [dict get [list input,-min [expr {-$high}] input,-max [expr {-$low}] \
+        output,-min $low output,-max $high] $direction,$side]
+    set_${direction}_delay -clock $clock -reference_pin $reference $side [expr {$value + $shift}] $ports
+}
+
+# The latency that sign-off counts a clock's budgets from at each corner: that of the
+# register nearest the mean, ranked as at_mean_arrival ranks them in a session of one
+# corner. Where the clock also enters hardened slices, flat timing counts from the mean
+# over the slices' registers too, which the views' insertion and flop counts give, so the
+# flow keeps to both. Returns the register, of sign-off's ones, whose offset from these
+# latencies varies least over the corners, with its offsets in ps.
+proc corner_reference {clock} {
+    global block_libs
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] < 2} {
+        return {}
+    }
+    set rising {}
+    dict for {pin corners} $pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times $name]} {
+            dict set rising $pin [dict get $times $name]
+        }
+    }
+    set targets {}
+    set candidates {}
+    dict for {corner mean} $means {
+        set ranked {}
+        dict for {pin times} $rising {
+            lappend ranked [list [expr {abs([dict get $times $corner] - $mean)}] [get_full_name $pin] $pin]
+        }
+        set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+        lappend targets [list $corner [dict get $rising $nearest $corner] "sign-off"]
+        lappend candidates $nearest
+    }
+
+    # flat timing's mean over the top's and the slices' registers
+    set slice_pins {}
+    if {[dict exists $block_libs SS]} {
+        source [file rootname [dict get $block_libs SS]].latency.tcl
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock] || ![string match rtmr_slice [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach port [dict keys $clock_insertion] {
+                set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/$port] vertices] 0] rise 1]
+                if {[dict exists $times $name]} {
+                    lappend slice_pins [list $port [dict get $times $name]]
+                }
+            }
+        }
+    }
+    if {[llength $slice_pins]} {
+        dict for {corner mean} $means {
+            source [file rootname [dict get $block_libs [dict get {slow SS fast FF} $corner]]].latency.tcl
+            set total [expr {$mean * [dict size $pins]}]
+            set count [dict size $pins]
+            foreach entry $slice_pins {
+                lassign $entry port times
+                set view [dict get $clock_insertion $port]
+                set insertion [expr {1e-12 * ([dict get $view early] + [dict get $view late]) / 2}]
+                set total [expr {$total + [dict get $view registers] * ([dict get $times $corner] + $insertion)}]
+                incr count [dict get $view registers]
+            }
+            lappend targets [list $corner [expr {$total / $count}] "flat"]
+        }
+    }
+
+    set best {}
+    foreach candidate [lsort -unique $candidates] {
+        set offsets [lmap target $targets {
+            lassign $target corner latency
+            sta::time_sta_ui [expr {[dict get $rising $candidate $corner] - $latency}]
+        }]
+        set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
+        if {![llength $best] || $spread < [lindex $best 0]} {
+            set best [list $spread $candidate $offsets]
+        }
+    }
+    lassign $best spread reference offsets
+    set report [lmap target $targets offset $offsets {format "%s %s %.1f" [lindex $target 0] [lindex $target 2] $offset}]
+    puts "budget: $name counts from [get_full_name $reference], offsets in ps [join $report {, }]"
+    return [list $reference $offsets]
 }
 
 # Writes the stage's figures beside its database: setup at the slow corner, hold at

@@ -287,9 +287,17 @@ $reader eval {
     proc at_mean_arrival {clock} {
         return [list -clock $clock]
     }
+    # the mode's SDC sources the sign-off helpers, left out here, and the budget block
+    rename source source_file
     proc source {file} {
-        if {[file tail $file] ne "sdc.tcl"} {
-            error "source $file"
+        switch -- [file tail $file] {
+            sdc.tcl {}
+            rtmr_slice_budgets.sdc {
+                uplevel #0 [list source_file constraints/rtmr_slice_budgets.sdc]
+            }
+            default {
+                error "source $file"
+            }
         }
     }
     foreach command {set_units set_clock_uncertainty set_timing_derate set_driving_cell set_load} {
