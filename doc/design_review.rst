@@ -366,3 +366,67 @@ were reviewed again against the requirements alone.
      - minor
      - Both were reworded.
      - none needed
+
+The spare cells added for metal-only fixes (specification, section Spare
+cells) were reviewed against the requirements and the specification alone.
+
+.. list-table:: Review of the spare cells
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix in ``u_comp_arb_1`` that needs two new state bits finds one
+       scan flip-flop in its cluster. The second spare flip-flop has an
+       asynchronous set and reset, which no register of the arbiter uses,
+       and it is outside scan.
+     - serious
+     - None. The second flip-flop is kept for a fix in a reset synchronizer,
+       the only registers of its kind, and the section now says what each
+       kind serves. Two new state bits take the scan flip-flops of two
+       neighbouring clusters.
+     - ``make spare-table``
+   * - S2
+     - The spares add about 35 um2 to the slice, which was sized at 54% with
+       24 um2 to spare, so the sizing would call for another row pair and
+       break the outline goals.
+     - serious
+     - None to the outline, which stays as signed off. The spares raise the
+       slice's placed utilization by 0.6 points, which the runs table gives.
+     - ``signoff`` placement and routing at the slice
+   * - S3
+     - A spare flip-flop used in a fix is on no scan chain, and putting it on
+       one takes four more metal changes.
+     - minor
+     - None. Spares are added after the chains are stitched, so that no
+       chain depends on a cell that a fix may take. A fix that adds a
+       register also restitches its chain.
+     - ``make flow-check``, which fails on a spare in a chain
+   * - S4
+     - The correction log's receive-clock spares are placed around the
+       centre of all the log's flip-flops, most of them on the transmit
+       clock, so they stand among transmit logic, away from the receive
+       side's codeword record.
+     - minor
+     - None in this release. The section names the receive record as what
+       they serve. A fix in it takes a longer route than in other units.
+     - ``make spare-table``
+   * - S5
+     - The section said cluster counts follow the synthesized size, but the
+       corrector, at 5,200 cells, gets four clusters where about 940 cells a
+       cluster would give five or six.
+     - minor
+     - The section now states the rule as one to five clusters, at about one
+       for each 1,000 cells, with the corrector's four.
+     - none needed
+   * - S6
+     - The 4 um keep-out was justified by a hold room that the specification
+       did not define.
+     - minor
+     - The section defines the hold room as the 3 um strip along each
+       register file's pin edge that global placement fills to at most 40%.
+     - none needed

@@ -1158,10 +1158,14 @@ spares make about 1% of each level's cells.
      - ``u_status``
      - 1
 
-The number of clusters in a region follows the synthesized size of its units.
-Every cluster holds the same mix, with its own tie cells. The flip-flops are of
-the two kinds that carry the registers, one of each for every clock whose
-registers lie in the region, so the correction log's clusters have both.
+A region gets one to five clusters, more where its units are larger, at
+about one cluster for each 1,000 synthesized cells. The corrector, at 5,200
+cells, has four. Every cluster holds the same mix, with its own tie cells. The
+flip-flops are of the two kinds in the netlist, one of each for every clock
+whose registers lie in the region, so the correction log's clusters, whose
+unit also holds the receive side's codeword record, have both. The scan
+flip-flop serves a new register. The flip-flop with asynchronous set and reset
+serves a fix in a reset synchronizer, the only registers of that kind.
 
 .. list-table::
    :header-rows: 1
@@ -1209,7 +1213,9 @@ each region's units. A region's flip-flops are grouped around as many centres
 as it has clusters, and each cluster is placed on the free sites nearest the
 flip-flop closest to its centre, so a cluster never lands between two groups of
 logic. Spares keep 4 um from every register file in the slice, which covers the
-halo and the hold room, and stay out of the slices' halos at the top. They are
+1 um halo and the 3 um hold room, a strip along each register file's pin edge
+that global placement fills to at most 40% so that buffers on the register
+file inputs find sites. At the top they stay out of the slices' halos. They are
 added after the chains are stitched, so no chain holds them. Their clock pins
 are on their clock before the tree is built, so each spare flip-flop gets a
 leaf like any register. Every spare is placed FIRM, which no repair or
