@@ -54,6 +54,9 @@ set setup_margin 10
 set hold_margin 10
 set leaf_reach 20
 
+# early derate of the hardened slices' timing views in the flow, empty for the SDC's
+set block_early_derate {}
+
 # repair at global route: an empty slew limit keeps the library's
 set route_max_transition {}
 set route_hold_margin 10
@@ -113,9 +116,13 @@ proc read_corner_views {} {
 # Scan enable and test mode stay free in the flow, so that shift paths get hold repair.
 # Sign-off holds them by case analysis in each mode.
 proc read_constraints {sdc} {
+    global block_early_derate
     array unset ::corner_reference
     read_sdc $sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
+    if {$block_early_derate ne ""} {
+        set_timing_derate -early $block_early_derate -cell_delay [get_lib_cells */rtmr_slice]
+    }
 }
 
 # Port budgets count from the register nearest the mean clock arrival, which sign-off

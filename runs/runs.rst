@@ -57,6 +57,12 @@ flow of their day; their sources are named by commit.
    route-10, ee95dcd, slice, "ECO, extracted", "20,693", "2,959", "6,232", "6,336", +27.6, 0, +7.2, 0, 0 after the ECO's route
    route-10, ee95dcd, top, global route, "8,939", "1,049", "61,307", "61,416", +104.4, 0, +34.0, 0, not run
    route-10, ee95dcd, top, "ECO, extracted", "8,939", "1,049", "61,307", "61,416", +119.9, 0, +22.2, 0, 0 after the repair stage
+   route-12, 5fedcb3, slice, "ECO, extracted", "20,693", "2,959", "6,232", "6,336", +27.6, 0, +7.2, 0, 0 after the ECO's route
+   route-12, 5fedcb3, top, global route, "8,939", "1,049", "61,307", "61,416", +104.4, 0, +34.0, 0, not run
+   route-13, 200039a with the top clock file of the next commit, slice, global route, "20,981", "2,998", "6,232", "6,336", +4.8, 0, +10.0, 0, not run
+   route-13, 200039a with the top clock file of the next commit, slice, "ECO, extracted", "20,986", "2,998", "6,232", "6,336", +27.0, 0, +8.2, 0, 2 after the repair stage
+   route-13, 200039a with the top clock file of the next commit, top, global route, "7,605", 962, "61,307", "61,416", +48.8, 0, +10.2, 0, not run
+   route-13, 200039a with the top clock file of the next commit, top, "ECO, extracted", "7,629", 964, "61,307", "61,416", +57.0, 0, +8.8, 0, not run
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -87,6 +93,12 @@ route-10 on commit 8b99101 with the same thread count, and the sign-off
 command's figures of both levels came out the same. ``signoff_route10.rst`` and
 ``flat_timing_route10.rst`` hold excerpts of their sign-off and flat timing
 reports.
+
+Route-12 rebuilt commit 5fedcb3 on a new machine and matched route-10's slice
+and the top up to global route. Route-13 is the trial build of the spare
+cells, the port budgets counted from sign-off's registers and the flow
+changes left from release 1.0 (``hold_budgets_and_spares.rst``). Its slice
+kept two router markers, and flat timing of its top missed hold by 0.8 ps.
 
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.

@@ -79,6 +79,21 @@ Open, each in `signoff/pending` with its figure and cause:
 7 steps, 15.6 minutes). The later commits change documents, run records and
 the make rule of the top's stream, which CI does not build.
 
+## Work after release 1.0
+
+The sources after release 1.0 add spare cells at both levels (specification,
+section Spare cells), count the flow's port budgets from the register that
+sign-off takes at each corner, and drop the top's 35 ps hold margin. Their
+trial build, run route-13 (`runs/hold_budgets_and_spares.rst`), is not a
+release and none of its figures replace those above. It gave 250 spares in
+the slice and 110 at the top, cut the top's hold buffers from 2,254 to 818
+(7,519 cells besides spares), and raised the slice's sign-off hold to +8.2
+ps. Two faults remain: the slice's sign-off routing check fails on two
+router markers of one net at the odd bank's pin edge, and flat timing misses
+hold by 0.8 ps at FF on `comp_err` into the arbiters, for which the flow now
+times the slice views' arcs 5% early at the top, not yet built. `make ci`
+passed on commit 357f9ba in 21.1 minutes, beside another build.
+
 ## Use
 
 The sign-off is the machine's installed `signoff` command, which the project
