@@ -120,7 +120,7 @@ proc read_constraints {sdc} {
     array unset ::corner_reference
     read_sdc $sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
-    if {$block_early_derate ne ""} {
+    if {$block_early_derate ne "" && ![info exists ::timing_model]} {
         set_timing_derate -early $block_early_derate -cell_delay [get_lib_cells */rtmr_slice]
     }
 }

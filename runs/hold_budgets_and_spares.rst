@@ -6,8 +6,7 @@ design and flow) on a new machine. It gave route-10's slice exactly and the
 top up to global route, where it was stopped. Route-13 is the same build of
 commit 200039a, which adds spare cells, counts the port budgets from
 sign-off's registers, drops the top's 35 ps hold margin and takes the flow
-changes left from release 1.0, together with the top's clock file of commit
-that follows it. Route-13 is a trial before the release run, not the release.
+changes left from release 1.0, with the top's clock file of commit 5c561ad. Route-13 is a trial before the release run, not the release.
 
 Hold at the slice's receive inputs
 ----------------------------------

@@ -49,6 +49,7 @@ set eco_hold_margin 10
 # The slice's timing view gives its outputs 8 to 11 ps more clock-to-output at FF than
 # the flat netlist does (comp_err into the arbiters), so the flow takes the view's arcs
 # 5% early on top of the SDC's derate, and repairs hold on them to flat timing's figure.
+# The top's own timing views are written without it.
 set block_early_derate 0.90
 
 # scan
