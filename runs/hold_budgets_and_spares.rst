@@ -80,8 +80,11 @@ M4) after its passes and after the repair round. Two scratch repair rounds
 on the route-13 database did not clear them: rerouting, besides the marked
 net, the 55 nets whose pins span the markers left 4 markers, and an M4
 obstruction over the markers while the net was routed again also left 4.
-Neither is in the flow. The net joins an AND3 at x = 98.8 um with an OA33 at
-x = 127.7 um, across the odd bank's pin edge.
+An M4 obstruction along the bank's whole east edge left 5, the net's marker
+moving to another row. None of the three is in the flow. M4 runs east and
+west, and the net joins an AND3 at x = 98.8 um, between the banks, with an
+OA33 at x = 127.7 um, east of the odd bank, so it crosses the bank and ends
+an M4 segment just inside the bank's east edge at its supply pins.
 
 The top's clock tree
 --------------------
