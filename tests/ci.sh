@@ -1,36 +1,78 @@
 #!/usr/bin/env bash
+# The test command. Three streams run side by side, since none reads what another
+# writes: the sign-off command's function checks (bench, mutants and coverage) at the
+# slice and at the top, and the slice's flow through global placement with the early
+# checks and the flow check. Each stream's steps run in order; every step's output is
+# printed once all three have ended, stream by stream.
 set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-4}"
-passed=0
-failed=0
-failures=()
+logs=build/ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
 
+# step STREAM NAME COMMAND...: runs one step, its output to the stream's log, its verdict
+# to the stream's list
 step() {
-    local name="$1"
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
+    local stream="$1"
+    local name="$2"
+    shift 2
+    echo "=== $name" >> "$logs/$stream.log"
+    if "$@" >> "$logs/$stream.log" 2>&1; then
+        echo "=== $name: passed" >> "$logs/$stream.log"
+        echo "passed $name" >> "$logs/$stream.verdicts"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED"
+        echo "=== $name: FAILED" >> "$logs/$stream.log"
+        echo "failed $name" >> "$logs/$stream.verdicts"
     fi
 }
 
-step "slice lock, design, bench, mutants, coverage" signoff run signoff/rtmr_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/slice_function
-step "top lock, design, bench, mutants, coverage" signoff run signoff/rtmr_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/top_function
-step "slice flow through global placement" make ci-slice-gpl THREADS="$threads"
-step "slice early sign-off" signoff run signoff/rtmr_slice.toml -j "$threads" --early build/rtmr_slice/3_1_gpl.odb --out build/ci/slice_early
-step "top synthesis" make top-synth THREADS="$threads"
-step "top early sign-off" signoff run signoff/rtmr_top.toml -j "$threads" --early build/rtmr_top/1_synth.v --out build/ci/top_early
-step "floorplan and scan targets" make flow-check
+slice_stream() {
+    step slice "slice lock, design, bench, mutants, coverage" signoff run signoff/rtmr_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/slice_function
+}
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+top_stream() {
+    step top "top lock, design, bench, mutants, coverage" signoff run signoff/rtmr_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/top_function
+}
+
+flow_stream() {
+    step flow "slice flow through global placement" make ci-slice-gpl THREADS="$threads"
+    step flow "slice early sign-off" signoff run signoff/rtmr_slice.toml -j "$threads" --early build/rtmr_slice/3_1_gpl.odb --out build/ci/slice_early
+    step flow "top synthesis" make top-synth THREADS="$threads"
+    step flow "top early sign-off" signoff run signoff/rtmr_top.toml -j "$threads" --early build/rtmr_top/1_synth.v --out build/ci/top_early
+    step flow "floorplan and scan targets" make flow-check
+}
+
+slice_stream &
+slice_pid=$!
+top_stream &
+top_pid=$!
+flow_stream &
+flow_pid=$!
+wait "$slice_pid" "$top_pid" "$flow_pid"
+
+passed=0
+failed=0
+expected=7
+for stream in slice top flow; do
+    cat "$logs/$stream.log" 2>/dev/null || echo "stream $stream left no log"
+done
+for stream in slice top flow; do
+    [ -f "$logs/$stream.verdicts" ] || continue
+    while read -r verdict name; do
+        if [ "$verdict" = passed ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            echo "failed: $name"
+        fi
+    done < "$logs/$stream.verdicts"
 done
 echo "$passed passed, $failed failed"
+# a stream that ended early leaves fewer verdicts than steps: that is a failure too
+if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "ran $((passed + failed)) of $expected steps"
+    exit 1
+fi
 [ "$failed" -eq 0 ]
