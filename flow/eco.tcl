@@ -1,11 +1,11 @@
 set level $::env(LEVEL)
 source flow/setup.tcl
 source flow/$level/setup.tcl
-source flow/$level/routing.tcl
 set out_dir $build_dir/$level
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_2_repair.odb
+source flow/$level/routing.tcl
 read_corner_views
 
 # Extraction drops the router's patches, which the detailed router then takes for broken

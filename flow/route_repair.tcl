@@ -1,11 +1,11 @@
 set level $::env(LEVEL)
 source flow/setup.tcl
 source flow/$level/setup.tcl
-source flow/$level/routing.tcl
 set out_dir $build_dir/$level
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_route.odb
+source flow/$level/routing.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 
