@@ -165,9 +165,15 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
             dict set touched $name $net
         }
     }
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![dict exists $before $name]} {
             continue
         }
         foreach term [$inst getITerms] {
@@ -177,6 +183,35 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
             }
         }
     }
+    # The detailed router found no access point on the pin of an untouched flop beside
+    # the patch (route-14: DRT-1231 on u_corr_log.entries[575]$_DFF_P_/D, which stopped the
+    # stage), so the nets of every cell within 2 um and one row of a new or changed cell
+    # are routed again too.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach_x [expr {2 * $dbu}]
+    set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $changed {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 - $reach_x && [$box xMin] <= $x1 + $reach_x
+                    && [$box yMax] >= $y0 - $reach_y && [$box yMin] <= $y1 + $reach_y} {
+                incr neighbours
+                foreach term [$inst getITerms] {
+                    set net [$term getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set touched [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    puts "eco: [llength $changed] new or changed cells, $neighbours cells beside them"
     puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets rerouted"
     foreach net [dict values $touched] {
         set wire [$net getWire]
