@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points pin-order spare-table
+.PHONY: all ci signoff views clean feed-points pin-order spare-table pictures
 
 all: views
 
@@ -34,3 +34,11 @@ pin-order: build/rtmr_top/6_final.odb
 # spare cells by cluster and kind for the integration notes, from both routed levels
 spare-table: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
 	openroad -no_init -exit flow/spare_table.tcl
+
+# the layout pictures in runs/, scaled from the flow's own with ImageMagick's convert
+pictures: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
+	convert build/rtmr_slice/3_place.png -resize 1200x runs/rtmr_slice_place.png
+	convert build/rtmr_slice/5_1_congestion.png -resize 1600x runs/rtmr_slice_congestion.png
+	convert build/rtmr_slice/6_final.png -resize 1600x runs/rtmr_slice_final.png
+	convert build/rtmr_top/3_place.png -resize 500x runs/rtmr_top_place.png
+	convert build/rtmr_top/6_final.png -resize 480x runs/rtmr_top_final.png
