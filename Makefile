@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points pin-order spare-table pictures
+.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures
 
 all: views
 
@@ -34,6 +34,11 @@ pin-order: build/rtmr_top/6_final.odb
 # spare cells by cluster and kind for the integration notes, from both routed levels
 spare-table: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
 	openroad -no_init -exit flow/spare_table.tcl
+
+# what the spares of each level cost in cells, area and leakage at TT, from the routed databases
+spare-cost: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
+	LEVEL=rtmr_slice openroad -no_init -exit flow/spare_cost.tcl
+	LEVEL=rtmr_top openroad -no_init -exit flow/spare_cost.tcl
 
 # the layout pictures in runs/, scaled from the flow's own with ImageMagick's convert
 pictures: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
