@@ -97,9 +97,14 @@ pair buffers again, as in release 1.0, and the top's tree then built.
 Figures
 -------
 
-Route-12 is release 1.0's flow, route-13 this run. Slack is the flow's own
-report at the ECO stage unless a cell names sign-off or flat timing. Power
-at TT was not measured at the top in either run.
+Route-12 is release 1.0's flow, route-13 this trial, and route-15 the
+release run of release 1.1 (``release_1_1.rst``), which adds the routing and
+ECO mends and the 5% early slice views at the top to route-13's sources.
+Sign-off figures of route-15 are those of its second sign-off run, on the
+same databases. Power at TT was not measured at the top in route-12 or
+route-13. Route-15's slice reads hold at +15.7 ps at SS and +7.5 ps at FF,
+where route-13's read +8.2 ps at the worse of the two; both meet the +5 ps
+that the slice keeps for flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -107,56 +112,93 @@ at TT was not measured at the top in either run.
    * - Figure
      - Slice, route-12
      - Slice, route-13
+     - Slice, route-15
      - Top, route-12
      - Top, route-13
+     - Top, route-15
    * - Cells, spares included
      - 20,693
      - 20,986
+     - 20,974
      - 8,939
      - 7,629
+     - 7,609
+   * - Cells without spares
+     - 20,693
+     - 20,736
+     - 20,724
+     - 8,939
+     - 7,519
+     - 7,499
    * - Spare cells, ties included
      - none
      - 250
+     - 250
      - none
+     - 110
      - 110
    * - Hold buffers
      - 312
      - 353
+     - 342
      - 2,254
      - 818
+     - 798
    * - Hold at SS, sign-off
      - +0.6 ps (route-10)
      - +8.2 ps, worst of both corners
+     - +15.7 ps
      - +62.8 ps (route-10)
      - not run
+     - +53.1 ps
    * - Hold at FF, sign-off
      - +6.3 ps (route-10)
      - see above
+     - +7.5 ps
      - +22.2 ps (route-10)
      - not run
-   * - Hold at FF, flat
+     - +13.7 ps
+   * - Hold at FF, flat, both modes
+     -
      -
      -
      - +7 ps (route-10)
      - -0.8 ps
-   * - Setup at SS, sign-off or flat
+     - +8 ps
+   * - Setup at SS, sign-off
      - +30.9 ps (route-10)
      - +27.0 ps
-     - +41 ps flat (route-10)
-     - +9.9 ps flat
+     - +30.0 ps
+     - +127.3 ps (route-10)
+     - not run
+     - +79.8 ps
+   * - Setup at SS, flat, func
+     -
+     -
+     -
+     - +41 ps (route-10)
+     - +9.9 ps
+     - +30 ps
    * - Total power at TT, sign-off
      - 13.33 mW (route-10)
      - 13.44 mW
+     - 13.44 mW
      - 109.9 mW (route-10)
      - not run
+     - 110.8 mW
    * - Clock skew in the slice at SS, rx and tx
      - 44.2 and 35.4 ps
      - 47.8 and 33.8 ps
+     - 46.9 and 45.2 ps
+     -
      -
      -
 
 Not done
 --------
+
+The paragraph below is of route-13; what route-15 did not run is in
+``release_1_1.rst``.
 
 Sign-off of route-13's top, its views and the project's checks other than
 flat timing and clock skew were not run, and sign-off's DRC and LVS of the

@@ -63,6 +63,12 @@ flow of their day; their sources are named by commit.
    route-13, 200039a with the top clock file of the next commit, slice, "ECO, extracted", "20,986", "2,998", "6,232", "6,336", +27.0, 0, +8.2, 0, 2 after the repair stage
    route-13, 200039a with the top clock file of the next commit, top, global route, "7,605", 962, "61,307", "61,416", +48.8, 0, +10.2, 0, not run
    route-13, 200039a with the top clock file of the next commit, top, "ECO, extracted", "7,629", 964, "61,307", "61,416", +57.0, 0, +8.8, 0, not run
+   route-14, a6557e5, slice, global route, "20,966", "2,997", "6,232", "6,336", +9.8, 0, +10.0, 0, not run
+   route-14, a6557e5, slice, "ECO, stopped", "20,966", "2,997", "6,232", "6,336", not run, not run, not run, 0, 0 after 10 passes; the ECO's route stopped (DRT-1231)
+   route-15, cf59007, slice, global route, "20,966", "2,997", "6,232", "6,336", +9.8, 0, +10.0, 0, not run
+   route-15, cf59007, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, 0 after the ECO's route
+   route-15, cf59007, top, global route, "7,608", 962, "61,307", "61,416", +74.2, 0, +10.8, 0, not run
+   route-15, cf59007, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +79.2, 0, +13.7, 0, 0 after the ECO's route
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -99,9 +105,13 @@ and the top up to global route. Route-13 is the trial build of the spare
 cells, the port budgets counted from sign-off's registers and the flow
 changes left from release 1.0 (``hold_budgets_and_spares.rst``). Its slice
 kept two router markers, and flat timing of its top missed hold by 0.8 ps.
+Route-14, a ``make signoff`` from a clean checkout, took the region
+adjustment over the register files' pinless edges and the 5% early slice
+views at the top; its slice routed with no marker, and its ECO then stopped
+on a pin without an access point. Route-15, the release run of release 1.1,
+adds the ECO's rerouting of the nets beside its patch (``release_1_1.rst``).
 
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
-The slice's rows come from route-3, which the route-10 slice matches within
-the command's tolerances, and the top's from route-10, recorded by a second
-sign-off run on its databases.
+Both levels' rows come from route-15, each recorded by a second sign-off
+run on its databases.
