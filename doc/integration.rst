@@ -137,7 +137,7 @@ Inside the block, one set of slice port budgets serves all eight placed
 contexts. The table gives each slice port with its budget, the clock it is
 timed against, and the worst slack over the eight slices from flat timing
 (``make check-flat``, both netlists with the extracted parasitics of each
-slice, run route-10). It is written by the generator named in its first
+slice, run route-16). It is written by the generator named in its first
 line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
@@ -167,18 +167,18 @@ the top's M6 and M7 straps is not counted at either level.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, run route-10)
+   * - Figure (sign-off, run route-16)
      - Slice
      - Top
    * - Power, at the typical corner with the workload's activity
-     - 13.33 mW (5.61 mW of it in the register files)
-     - 109.9 mW with the eight slices
+     - 13.44 mW (5.61 mW of it in the register files)
+     - 110.8 mW with the eight slices
    * - Static IR drop, VDD
-     - 0.64%
-     - 0.72%
+     - 0.66%
+     - 0.75%
    * - Static IR drop, VSS
-     - 0.67%
-     - 1.23%
+     - 0.70%
+     - 1.24%
 
 Spare cells
 ===========

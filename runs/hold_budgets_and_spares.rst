@@ -97,11 +97,12 @@ pair buffers again, as in release 1.0, and the top's tree then built.
 Figures
 -------
 
-Route-12 is release 1.0's flow, route-13 this trial, and route-15 the
-release run of release 1.1 (``release_1_1.rst``), which adds the routing and
-ECO mends and the 5% early slice views at the top to route-13's sources.
-Sign-off figures of route-15 are those of its second sign-off run, on the
-same databases. Power at TT was not measured at the top in route-12 or
+Route-12 is release 1.0's flow, route-13 this trial, and route-15 a
+clean build of release 1.1's flow (``release_1_1.rst``), which adds the
+routing and ECO mends and the 5% early slice views at the top to route-13's
+sources. Sign-off figures of route-15 are those of its second sign-off run,
+on the same databases. Route-16, release 1.1's release run, gave every
+figure of the route-15 columns again. Power at TT was not measured at the top in route-12 or
 route-13. Route-15's slice reads hold at +15.7 ps at SS and +7.5 ps at FF,
 where route-13's read +8.2 ps at the worse of the two; both meet the +5 ps
 that the slice keeps for flat timing.
@@ -197,8 +198,8 @@ that the slice keeps for flat timing.
 Not done
 --------
 
-The paragraph below is of route-13; what route-15 did not run is in
-``release_1_1.rst``.
+The paragraph below is of route-13; what route-15 and route-16 did not
+run is in ``release_1_1.rst``.
 
 Sign-off of route-13's top, its views and the project's checks other than
 flat timing and clock skew were not run, and sign-off's DRC and LVS of the

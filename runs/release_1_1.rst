@@ -1,10 +1,14 @@
-Release 1.1, runs route-14 and route-15
-=======================================
+Release 1.1, runs route-14 to route-16
+======================================
 
 Route-14 was ``make signoff THREADS=8`` from a clean checkout of commit
 a6557e5 with an empty HOME. It stopped in the slice's ECO stage, and nothing
-after it was built. Route-15 is the same command on commit cf59007, the
-release run of release 1.1. Both take the sources of route-13
+after it was built. Route-15 is the same command on commit cf59007. Its
+databases were lost with the machine it ran on, so route-16, the same
+command on commit 551c11d on another machine, is the release run of release
+1.1 (section Route-16 below). Commit 551c11d adds only documents, run
+records, the sign-off record and a make target for the spare cost to
+cf59007, none of which a stage of the flow reads. Both take the sources of route-13
 (``hold_budgets_and_spares.rst``) with three changes: the slice's routing keeps
 the global router off each register file's pinless edge strip, the ECO routes
 the nets beside its patch again, and the top's flow times the slice views'
@@ -75,10 +79,10 @@ top's budget reference and repair moved, and flat timing of route-15 reads
 hold on ``comp_err`` at FF at +14.2 ps (``u_slice_2``, func mode), and the
 worst hold at FF at +8 ps, inside the slices, in both modes.
 
-Sign-off
---------
+Sign-off of route-15
+--------------------
 
-The release run's sign-off of each level failed ``record``, since the
+Route-15's sign-off of each level failed ``record``, since the
 figures of ``signoff.csv`` were route-3's (slice) and route-10's (top); the
 top also failed ``levels``, which reads the slice's verdict. The release
 checkout had no lock beside it, so ``lock`` was N/A there::
@@ -111,3 +115,102 @@ reads the PHY input budgets as [0.166, 0.544] ns and the output budgets as
 [0.019, 0.397] ns, counted from the slices' clock pins and the top's own
 flops.
 
+
+Route-16, the release run
+-------------------------
+
+``make signoff THREADS=8`` from a clean checkout of commit 551c11d with an
+empty HOME, on a machine with 15 cores and nothing else running but one
+``make ci``. The checkout stood beside the lock, so ``lock`` ran at both
+levels. It took 1 h 44 min (``real 103m44.751s``): the slice to GDS and
+views 22 min, its sign-off 6 min, the top to GDS 14 min, its sign-off 18 min
+(drc 1,091 s and mutants 1,050 s, side by side), the views 1 min and the
+project's checks 45 min, of which the scan shift of both levels took 21
+(the top's Icarus run 20) and flat timing 20, going by the times of their
+output files. Its step lines::
+
+    === rtmr_slice to GDS and views: passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rtmr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    === rtmr_top to GDS: passed
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN rtmr_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    === rtmr_top sign-off: FAILED
+    === hand-off views: passed
+    checks failed: clock-skew
+    === project checks: FAILED
+    4 passed, 2 failed
+
+The make target counts the top's OPEN as a failed step, since only SIGNOFF
+PASS is signed off. The top's open items are the two tool rows of
+``signoff/pending``, read as in route-15: the PHY input budgets at [0.1664,
+0.5444] ns and the output budgets at [0.01916, 0.3965] ns. Every figure of
+``signoff.csv``, which holds route-15's, is equal to the digits kept there
+at both levels, and the flow's own reports, the spare table
+(``make spare-table`` wrote ``doc/spares.rst`` unchanged), the spare cost,
+the hold cells (342 in the slice and 798 at the top) and the layout
+pictures (``make pictures``; ImageMagick's ``compare`` counted 0 differing
+pixels against route-15's) came out the same. The project's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan``
+     - passed: 14 chains (the slice's two alone and the top's twelve) shift
+       as traced
+   * - ``check-four-state``
+     - passed: 0 unknown outputs after reset at both levels
+   * - ``check-flat``
+     - passed: func setup +30 ps and hold +33 ps at SS, setup +283 ps and
+       hold +8 ps at FF; shift setup +117 ps and hold +33 ps at SS, setup
+       +465 ps and hold +8 ps at FF
+   * - ``check-slvt``
+     - passed: 0.6% at each level and over the engine
+   * - ``check-channels``
+     - passed: 6.02 um at most
+   * - ``check-comp-latency``
+     - passed: 3 cycles at most
+   * - ``check-clock-skew``
+     - failed: 46.9 ps (``rx_clk``) and 45.2 ps (``tx_clk``) at SS, 42.3
+       and 35.8 ps at FF, the even bank's read clock 2.4 ps (SS) and 4.3 ps
+       (FF) behind the flops' mean; the open ``clock_skew`` row
+   * - ``check-spares``
+     - passed: 250 spares in the slice and 110 at the top where they were
+       placed, at placement, clock tree, global route and the final database
+
+Clock skew in the slice
+-----------------------
+
+The arrivals of every flop clock pin of route-16's routed slice were listed
+at SS and FF with its extracted parasitics, each with its leaf buffer and
+place, in scratch OpenROAD sessions (not committed) that take the arrival
+as ``make check-clock-skew`` does, midway between early and late. At SS:
+
+- ``tx_clk``: 1,865 flops. The earliest, at 200.9 ps, are the event counters
+  of the register path behind their own clock gates
+  (``u_slice_regs.u_count_*``). The 19 latest, 224.5 to 246.1 ps, hang on
+  three far-sink copies of the correction log's highest gated entry clocks
+  (``clkbuf_2_1__f_u_corr_log.g_entry[29].entry_clk_far_0``, 236.3 to 246.1
+  ps; ``clkbuf_2_1__f_u_corr_log.g_entry[31].entry_clk_far_0``, 225.2 to
+  238.7 ps; ``clkbuf_2_0__f_u_corr_log.g_entry[31].entry_clk_far_0``, 224.5
+  to 233.2 ps). Each copy's six or seven flops lie 15 to 20 um apart along
+  the row, so the copy adds a buffer and a long leaf wire. The other 1,846
+  flops, 45 of them on 13 other far-sink copies, arrive between 200.9 and
+  223.6 ps, a skew of 22.7 ps, under the 30 ps bound. At FF the same three
+  copies are the latest (136.4 to 145.8 ps for the first), and the flops
+  outside the far-sink copies spread by 16.1 ps.
+- ``rx_clk``: 1,111 flops. The earliest, 228.1 to 233 ps, are the 39 flops
+  of the correction log's receive record behind their own gate
+  (``u_corr_log.rx_record_clk``). The flops outside the far-sink copies
+  spread from 228.1 to 271.3 ps (43.2 ps), the latest at the south edge
+  below the correction buffer (leaves ``clkbuf_leaf_85``, ``94``, ``95``
+  and ``96`` of ``rx_clk_regs``, feeding ``u_rx_correct``); one
+  synchronizer stage on a far-sink copy is last at 275.1 ps. The receive
+  skew is the main tree's own spread, not one group's.
+
+So the transmit miss has a narrow cause, three far-sink copies whose sinks
+are spread, and the receive miss does not. No change was tried, since any
+change to the tree rebuilds both levels and the release run had been made.

@@ -69,6 +69,10 @@ flow of their day; their sources are named by commit.
    route-15, cf59007, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, 0 after the ECO's route
    route-15, cf59007, top, global route, "7,608", 962, "61,307", "61,416", +74.2, 0, +10.8, 0, not run
    route-15, cf59007, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +79.2, 0, +13.7, 0, 0 after the ECO's route
+   route-16, 551c11d, slice, global route, "20,966", "2,997", "6,232", "6,336", +9.8, 0, +10.0, 0, not run
+   route-16, 551c11d, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, 0 after the ECO's route
+   route-16, 551c11d, top, global route, "7,608", 962, "61,307", "61,416", +74.2, 0, +10.8, 0, not run
+   route-16, 551c11d, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +78.9, 0, +13.7, 0, 0 after the ECO's route
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -110,8 +114,15 @@ adjustment over the register files' pinless edges and the 5% early slice
 views at the top; its slice routed with no marker, and its ECO then stopped
 on a pin without an access point. Route-15, the release run of release 1.1,
 adds the ECO's rerouting of the nets beside its patch (``release_1_1.rst``).
+Its databases were lost with its machine; route-16, the same command on
+commit 551c11d on another machine, is the release run. Its sign-off
+figures equal every figure of ``signoff.csv`` (route-15's) to the digits
+kept there, wire length included. Of the flow's own figures, only the top's
+setup after the ECO differs: +78.9 ps, where route-15's row reads +79.2 ps;
+route-15's log is lost, so whether the row or the run differs is not known.
 
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
 Both levels' rows come from route-15, each recorded by a second sign-off
-run on its databases.
+run on its databases; route-16's sign-off runs passed ``record`` against
+them.

@@ -14,85 +14,81 @@ aggregation. Each slice holds one `fakeregfile_64x64` correction buffer and two
 
 ![rtmr_top routed: eight slices in rows, side A PHY pins on the west edge, side B on the east, configuration at mid-north](runs/rtmr_top_final.png)
 
-The picture is the routed top of run route-10 (commit ee95dcd), 202.35 x
-303.52 um, scaled down from the flow's `6_final.png`. Both levels are routed
-to GDS. The slice is signed off. The top is not: its only open items are the
-port budget items of `signoff`'s `sdc` check, listed below and in
-`signoff/pending` as tool rows.
+The picture is the routed top of run route-15 (commit cf59007), 202.35 x
+303.52 um, scaled down from the flow's `6_final.png` by `make pictures`;
+route-16, the release run, gave the same picture pixel for pixel. Both
+levels are routed to GDS. The slice is signed off. The top is not: its only
+open items are the port budget items of `signoff`'s `sdc` check, listed below
+and in `signoff/pending` as tool rows.
 
 ## Targets and results
 
-Figures are from run route-10, a `make signoff THREADS=8` from a clean
-checkout of commit ee95dcd with an empty HOME (`runs/eco_and_release.rst`),
-unless a row names another run. Timing is from `signoff` with extracted
-parasitics, 5% OCV and 10% on the typical-only register files. IR and power
-figures rest on the register files' estimated power and are estimates.
+Figures are from run route-16, release 1.1's release run: `make signoff
+THREADS=8` from a clean checkout of commit 551c11d with an empty HOME
+(`runs/release_1_1.rst`, and Release below). Timing
+is from `signoff` with extracted parasitics, 5% OCV and 10% on the
+typical-only register files. IR and power figures rest on the register
+files' estimated power and are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 passed, `sdc` open (tool rows) |
-| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | met | +30.9 ps | +127.3 ps |
-| Hold at SS and FF, 8 ps uncertainty | met | +0.6 ps (SS), +6.3 ps (FF) | +62.8 ps (SS), +22.2 ps (FF) |
-| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +41 ps and hold +35 ps at SS, setup +298 ps and hold +7 ps at FF; shift: setup +154 ps and hold +35 ps at SS, setup +483 ps and hold +7 ps at FF | |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 passed, `sdc` open (tool rows) |
+| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | met | +30.0 ps | +79.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | +15.7 ps (SS), +7.5 ps (FF) | +53.1 ps (SS), +13.7 ps (FF) |
+| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +30 ps and hold +33 ps at SS, setup +283 ps and hold +8 ps at FF; shift: setup +117 ps and hold +33 ps at SS, setup +465 ps and hold +8 ps at FF | |
 | Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (bench) | 320.0 (bench) |
 | Data latency | at most 60 cycles | 48.9 (bench) | 46.7 (bench) |
 | Compensation decision | both slices of a pair within 5 transmit cycles | | 3 cycles (`make check-comp-latency`); flat timing shows every pair's `comp_*` paths |
-| Utilization | 54% in the partition | 55.0% routed | |
+| Utilization | 54% in the partition | 55.6% routed | |
 | Outline | slice at most 6,430 um2; die at most 63,100 um2, aspect 1.49 to 1.51 | 6,336 um2 | 61,417 um2, aspect 1.500 |
 | Channels | plain channels at most 12 um | | 6.02 um (`make check-channels`) |
-| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.64% VDD, 0.67% VSS | 0.72% VDD, 1.23% VSS |
-| Power at TT, workload activity (estimate) | | 13.33 mW | 109.9 mW |
-| SLVT share | at most 28% | 0.4% over both levels, 0.5% at the top (`make check-slvt`) | |
-| Clock skew in the slice | 30 ps (specification, section Clock trees) | 44.2 ps rx, 35.4 ps tx at SS (open) | |
+| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.66% VDD, 0.70% VSS | 0.75% VDD, 1.24% VSS |
+| Power at TT, workload activity (estimate) | | 13.44 mW | 110.8 mW |
+| SLVT share | at most 28% | 0.6% over both levels, 0.6% at the top (`make check-slvt`) | |
+| Clock skew in the slice | 30 ps (specification, section Clock trees) | 46.9 ps rx, 45.2 ps tx at SS (open) | |
 | DRC, LVS | no error class beyond a stock block's | 0, pass | 0, pass |
-| Cells | about 24,000 a slice, 13,000 at the top | 20,693 | 8,939; 174,483 with the eight slices |
+| Cells | about 24,000 a slice, 13,000 at the top | 20,974 (20,724 without spares) | 7,609 (7,499 without spares); 156,430 logic cells with the eight slices |
+| Spare cells, ties included (`make spare-cost`) | about 1% of each level's logic cells | 250: 1.2% of cells and of area, 0.2% of leakage at TT | 110: 1.5% of cells and of area, 0.3% of leakage at TT |
+| Hold buffers | | 342 | 798 |
 | Coverage, mutants | | 96.1% lines, 93.4% branches; 28 of 30 | 98.5%, 98.7%; 28 of 30 |
 
 ## Status
 
-The slice is signed off: `signoff` gives SIGNOFF PASS on the route-10 slice.
-The top is not: its `signoff` run gives SIGNOFF OPEN, with every check
-passing except the port budget items of `sdc`. Closed in this round, each
-with a run record in `runs/`:
+Release 1.1 (below) adds spare cells at both levels (specification, section
+Spare cells), counts the flow's port budgets from the register that sign-off
+takes at each corner, and drops the top's 35 ps hold margin at global route
+(`runs/hold_budgets_and_spares.rst`). Against release 1.0 the slice's
+sign-off hold rose from +0.6 to +15.7 ps at SS and from +6.3 to +7.5 ps at FF,
+and the top's hold buffers fell from 2,254 to 798 (cells besides spares from
+8,939 to 7,499), with flat hold at +8 ps at FF in both modes. Closed in this
+round, each with a run record in `runs/`:
 
-- The slice run `restart_request`, which showed a compensation request on the
-  pins after `comp_active` fell on a restart. `comp_client` gates the request
-  with the run state, and the run is part of the sign-off bench
-  (`bench_and_mutants.rst`).
-- Flat timing, which now passes in both modes at SS and FF. The top repairs
-  hold with 35 ps of margin at global route, so the transmit budgets also hold
-  when they count from the slices' registers (`eco_and_release.rst`).
-- A timing and slew ECO stage on the routed database of both levels, run by
-  make. In route-10 it split the loads of one slice net that extraction put
-  over the slew limit, and found nothing to patch at the top.
-- Proofs for the top's new mutant survivor (`bench_and_mutants.rst`).
+- The slice's routing markers at the odd bank's pinless edge: the global
+  router gets no M4 or M5 capacity over each register file's pinless edge
+  strip (`release_1_1.rst`).
+- A stop of the ECO stage on a pin without an access point beside its patch:
+  the ECO routes the nets of the cells beside the patch again
+  (`release_1_1.rst`).
+- Flat hold on `comp_err` into the arbiters (-0.8 ps at FF in trial route-13):
+  the top's flow times the slice views' arcs 5% early.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - `rtmr_top:sdc:input_delay/*` and `output_delay/*`: 'tool:' rows. The
   command counts the PHY budgets from the slices' clock pins, since it sees no
-  register inside a hardened slice. Flat timing stands in.
-- `clock_skew`: the slice's own skew bound of 30 ps, missed after four
-  attempts (44.2 ps at SS).
+  register inside a hardened slice. Flat timing stands in. Both were tried
+  again with signoff 1.6d on route-13, route-15 and route-16 and fail as
+  before.
+- `clock_skew`: the slice's own skew bound of 30 ps, missed (46.9 ps rx and
+  45.2 ps tx at SS in route-16). The transmit skew comes from three
+  far-sink copies of gated correction log clocks, whose 19 flops arrive last;
+  the other transmit flops are within 22.7 ps. The receive skew is the main
+  tree's own spread (`release_1_1.rst`, section Clock skew in the slice).
 
-`make ci` passed on a fresh clone of commit 8b99101 with an empty HOME (7 of
-7 steps, 15.6 minutes). The later commits change documents, run records and
-the make rule of the top's stream, which CI does not build.
-
-## Work after release 1.0
-
-The sources after release 1.0 add spare cells at both levels (specification,
-section Spare cells), count the flow's port budgets from the register that
-sign-off takes at each corner, and drop the top's 35 ps hold margin. Their
-trial build, run route-13 (`runs/hold_budgets_and_spares.rst`), is not a
-release and none of its figures replace those above. It gave 250 spares in
-the slice and 110 at the top, cut the top's hold buffers from 2,254 to 818
-(7,519 cells besides spares), and raised the slice's sign-off hold to +8.2
-ps. Two faults remain: the slice's sign-off routing check fails on two
-router markers of one net at the odd bank's pin edge, and flat timing misses
-hold by 0.8 ps at FF on `comp_err` into the arbiters, for which the flow now
-times the slice views' arcs 5% early at the top, not yet built. `make ci`
-passed on commit 357f9ba in 21.1 minutes, beside another build.
+`make ci` runs its steps in three streams side by side. It passed 7 of 7
+steps on a fresh clone of commit 551c11d with an empty HOME in 9 min 22 s,
+alone on a 15-core machine (`.ci/run`, `real 9m22.147s`), and in 8 min 48 s
+beside the release run's slice stream.
 
 ## Use
 
@@ -134,36 +130,33 @@ spare cells.
 
 ## Release
 
-Release 1.0 is commit 8b99101 (tag `v1.0`). Its release run was `make signoff
-THREADS=8` from a clean checkout of that commit with an empty HOME, run
-route-11 (1 h 45 min). It is not signed off, because the top's verdict is
-OPEN and the project's clock skew check fails.
+Release 1.1 is commit 551c11d. Its release run was `make signoff THREADS=8`
+from a clean checkout of that commit with an empty HOME, run route-16 (1 h
+44 min, `runs/release_1_1.rst`). It is not signed off, because the top's
+verdict is OPEN and the project's clock skew check fails. Run route-15, the
+same command on commit cf59007, gave the same figures on another machine;
+its databases were lost with that machine. Commit 551c11d adds only
+documents, run records, the sign-off record and a make target to cf59007.
 
 | Step of the release run | Result |
 |---|---|
 | `rtmr_slice` to GDS and views | passed |
-| `rtmr_slice` sign-off | SIGNOFF PASS, 29 checks |
+| `rtmr_slice` sign-off | SIGNOFF PASS, 29 checks, `lock` and `record` included |
 | `rtmr_top` to GDS | passed |
-| `rtmr_top` sign-off | SIGNOFF OPEN, 29 passed, `sdc` open |
+| `rtmr_top` sign-off | SIGNOFF OPEN, 29 passed, `sdc` open on the tool rows (the make target counts it as a failed step) |
 | hand-off views | passed |
 | project checks | all pass except `check-clock-skew` |
 
-The command's figures of both levels are the same as route-10's, so the
-figures above hold for the release. The open rows of `signoff/pending`:
+The open rows of `signoff/pending`:
 
 | Row | Figure |
 |---|---|
-| `rtmr_top:sdc:input_delay/*` (tool) | the command reads the PHY input budgets as [0.175, 0.555] ns from the slices' clock pins; flat timing, which counts from the slice registers, passes |
-| `rtmr_top:sdc:output_delay/*` (tool) | the command reads the PHY output budgets as [0.023, 0.395] ns from the top's own flops; flat timing passes |
-| `clock_skew` | 44.2 ps (`rx_clk`) and 35.4 ps (`tx_clk`) at SS against 30 ps, and the even bank's read clock 4.6 ps behind the flops' mean |
+| `rtmr_top:sdc:input_delay/*` (tool) | the command reads the PHY input budgets as [0.166, 0.544] ns from the slices' clock pins; flat timing, which counts from the slice registers, passes |
+| `rtmr_top:sdc:output_delay/*` (tool) | the command reads the PHY output budgets as [0.019, 0.397] ns from the top's own flops; flat timing passes |
+| `clock_skew` | 46.9 ps (`rx_clk`) and 45.2 ps (`tx_clk`) at SS against 30 ps, and the even bank's read clock 2.4 ps behind the flops' mean at SS (4.3 ps at FF) |
 
-At the release commit, `make views` alone from a clean checkout stops at the
-slice's stream, because the slice's GDS inherited the top's block list (`make
-signoff` streams the slice first and is not affected). Commit 6082e30 mends
-the make rule, and `make views THREADS=8` from a clean checkout of it built
-every view listed above. Commits after the release change only that rule,
-documents, run records and mutant proofs, none of which a stage of the flow
-reads.
+Release 1.0 is commit 8b99101, run route-11, with the figures of
+route-10 (`runs/eco_and_release.rst`).
 
 ## Layout of the repository
 
