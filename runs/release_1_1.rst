@@ -8,8 +8,8 @@ databases were lost with the machine it ran on, so route-16, the same
 command on commit 551c11d on another machine, is the release run of release
 1.1 (section Route-16 below). Commit 551c11d adds only documents, run
 records, the sign-off record and a make target for the spare cost to
-cf59007, none of which a stage of the flow reads. Both take the sources of route-13
-(``hold_budgets_and_spares.rst``) with three changes: the slice's routing keeps
+cf59007, none of which a stage of the flow reads. All three take the
+sources of route-13 (``hold_budgets_and_spares.rst``) with three changes: the slice's routing keeps
 the global router off each register file's pinless edge strip, the ECO routes
 the nets beside its patch again, and the top's flow times the slice views'
 arcs 5% early (``block_early_derate``).
@@ -84,7 +84,7 @@ Sign-off of route-15
 
 Route-15's sign-off of each level failed ``record``, since the
 figures of ``signoff.csv`` were route-3's (slice) and route-10's (top); the
-top also failed ``levels``, which reads the slice's verdict. The release
+top also failed ``levels``, which reads the slice's verdict. Route-15's
 checkout had no lock beside it, so ``lock`` was N/A there::
 
     FAIL  record       16 of 17 items passed, 0 s
@@ -121,9 +121,9 @@ Route-16, the release run
 
 ``make signoff THREADS=8`` from a clean checkout of commit 551c11d with an
 empty HOME, on a machine with 15 cores and nothing else running but one
-``make ci``. The checkout stood beside the lock, so ``lock`` ran at both
-levels. It took 1 h 44 min (``real 103m44.751s``): the slice to GDS and
-views 22 min, its sign-off 6 min, the top to GDS 14 min, its sign-off 18 min
+``make ci`` and short scratch timing sessions. The checkout stood beside
+the lock, so ``lock`` ran at both levels. It took 1 h 44 min (``real
+103m44.751s``): the slice to GDS and views 22 min, its sign-off 6 min, the top to GDS 14 min, its sign-off 18 min
 (drc 1,091 s and mutants 1,050 s, side by side), the views 1 min and the
 project's checks 45 min, of which the scan shift of both levels took 21
 (the top's Icarus run 20) and flat timing 20, going by the times of their
@@ -214,3 +214,55 @@ as ``make check-clock-skew`` does, midway between early and late. At SS:
 So the transmit miss has a narrow cause, three far-sink copies whose sinks
 are spread, and the receive miss does not. No change was tried, since any
 change to the tree rebuilds both levels and the release run had been made.
+
+The project's checks on bad inputs
+----------------------------------
+
+``make check-faults`` on route-16's databases, after the release run, passed
+all eight of its targets, but the SLVT target passed for the wrong reason:
+the check stopped on the first spare gate before it counted anything::
+
+    [ERROR ODB-0368] Attempt to change master of dont_touch instance spare_front_end_0_tie_high
+    Error: slvt_share.tcl, 49 ODB-0368
+    check failed an all-SLVT slice, as it must
+
+Since the spares came in, the fault (every slice cell swapped to SLVT) met a
+dont_touch gate, and any failure counted. Two changes, none in a stage of
+the flow or in the release run's checks:
+
+- ``expect_failure`` in the checks' make fragment now needs the failure line
+  that each bad input must cause (``FAIL SLVT share``, ``FAIL negative
+  slack`` and so on) and fails the target on any other failure. Run before
+  the next change, it failed the SLVT target with ``check failed an
+  all-SLVT slice, but with no line matching '^FAIL SLVT share'``.
+- The SLVT check's fault lifts dont_touch in its scratch copy before the
+  swap, and then reads ``FAIL SLVT share 100.0% is over 28%``. The four-state
+  check prints ``FAIL 9 unknown outputs after reset`` where it only exited
+  with 1. The clock skew check's fault is judged against 60 ps, since the
+  slice misses 30 ps on its own and would fail with no fault: the three
+  buffers raise ``tx_clk``'s skew to 83.2 ps, over it.
+
+``make check-faults`` then passed all eight targets, each with its line
+(6 min). ``make check-four-state`` and ``make check-slvt`` still pass on the
+route-16 databases.
+
+Sign-off at commit 351def6
+--------------------------
+
+Plain sign-off runs of both levels on route-16's databases from a checkout
+of commit 351def6, which changes documents and the wording of the
+``clock_skew`` row of ``signoff/pending`` only, gave::
+
+    SIGNOFF PASS rtmr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rtmr_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+
+Not run
+-------
+
+``make model`` (the Murphi models of the pair protocol) was not run for
+this release. Route-16 made no ``--record`` run: ``signoff.csv`` keeps
+route-15's figures, which route-16's equal. No change was tried on the
+slice's clock skew (section Clock skew in the slice). The flow's ``make
+lvs`` is not used; sign-off's ``lvs`` check traces the GDS to the cells'
+pins, since the kit has no LVS deck.
+

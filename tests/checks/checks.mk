@@ -1,12 +1,19 @@
 CHECKS := tests/checks
 CHECK_STAGE = $(if $(and $(wildcard $(BUILD)/rtmr_top/6_final.odb),$(wildcard $(BUILD)/rtmr_slice/6_final.odb)),6_final,3_place)
 
-# runs a check that must fail, with $(1) naming the bad input
+# runs a check that must fail, with $(1) naming the bad input and $(2) the failure line
+# that the bad input must cause; a failure without that line (a crash, a missing file,
+# another miss) fails the target, since it does not show that the check saw the fault
 define expect_failure
-	if $(2); then \
-	    echo "check passed $(1)"; exit 1; \
-	else \
+	mkdir -p $(BUILD)/checks/faults; log=$(BUILD)/checks/faults/$@.log; \
+	if $(3) > $$log 2>&1; then \
+	    cat $$log; echo "check passed $(1)"; exit 1; \
+	fi; \
+	cat $$log; \
+	if grep -Eq '$(2)' $$log; then \
 	    echo "check failed $(1), as it must"; \
+	else \
+	    echo "check failed $(1), but with no line matching '$(2)'"; exit 1; \
 	fi
 endef
 
@@ -63,29 +70,29 @@ check-all:
 # each check on a bad input, which it must fail
 check-scan-fault:
 	STAGE=$(CHECK_STAGE) $(OPENROAD) $(CHECKS)/bypass_flop.tcl
-	$(call expect_failure,a bypassed scan flop,python3 $(CHECKS)/scan_shift.py --stage $(CHECK_STAGE) \
+	$(call expect_failure,a bypassed scan flop,^FAIL [0-9]+ of [0-9]+ chains shift as listed,python3 $(CHECKS)/scan_shift.py --stage $(CHECK_STAGE) \
 	    --levels rtmr_slice --slice-netlist $(BUILD)/checks/fault/bypassed_flop.v --work $(BUILD)/checks/scan_shift_fault)
 
 check-four-state-fault:
-	$(call expect_failure,a framing counter without reset,$(CHECKS)/four_state.sh --fault)
+	$(call expect_failure,a framing counter without reset,^FAIL [0-9]+ unknown outputs after reset,$(CHECKS)/four_state.sh --fault)
 
 check-flat-fault:
-	$(call expect_failure,a 20 ns gate in u_slice_5,FLAT_MODES=func FLAT_CORNERS=slow $(CHECKS)/flat_timing.sh --fault)
+	$(call expect_failure,a 20 ns gate in u_slice_5,^FAIL negative slack,FLAT_MODES=func FLAT_CORNERS=slow $(CHECKS)/flat_timing.sh --fault)
 
 check-slvt-fault:
-	$(call expect_failure,an all-SLVT slice,FAULT=1 $(OPENROAD) $(CHECKS)/slvt_share.tcl)
+	$(call expect_failure,an all-SLVT slice,^FAIL SLVT share,FAULT=1 $(OPENROAD) $(CHECKS)/slvt_share.tcl)
 
 check-channels-fault:
-	$(call expect_failure,pairs 2 and 3 moved 12 um south,FAULT=1 $(OPENROAD) $(CHECKS)/channel_width.tcl)
+	$(call expect_failure,pairs 2 and 3 moved 12 um south,^FAIL a channel of [0-9.]+ um is wider,FAULT=1 $(OPENROAD) $(CHECKS)/channel_width.tcl)
 
 check-spares-fault:
-	$(call expect_failure,a spare gate moved by a site and a spare flop resized,FAULT=1 $(OPENROAD) $(CHECKS)/spares.tcl)
+	$(call expect_failure,a spare gate moved by a site and a spare flop resized,^FAIL rtmr_slice [^ ]+: spare_[^ ]+ is ,FAULT=1 $(OPENROAD) $(CHECKS)/spares.tcl)
 
 check-comp-latency-fault:
-	$(call expect_failure,an arbiter with three more input stages,python3 $(CHECKS)/comp_latency.py --fault --skews 3)
+	$(call expect_failure,an arbiter with three more input stages,^FAIL [0-9]+ faults in the pair,python3 $(CHECKS)/comp_latency.py --fault --skews 3)
 
 check-faults: check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
 	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault
 
 check-clock-skew-fault:
-	$(call expect_failure,three buffers on one leaf net,ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=slow FAULT=1 $(OPENROAD) $(CHECKS)/clock_skew.tcl)
+	$(call expect_failure,three buffers on one leaf net,^FAIL tx_clk skew,ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=slow FAULT=1 $(OPENROAD) $(CHECKS)/clock_skew.tcl)

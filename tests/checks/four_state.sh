@@ -43,4 +43,7 @@ for level in slice top; do
 done
 
 echo "FIGURE four_state_unknown_outputs $total"
-[ "$total" -eq 0 ]
+if [ "$total" -ne 0 ]; then
+    echo "FAIL $total unknown outputs after reset"
+    exit 1
+fi

@@ -11,9 +11,11 @@ foreach {level copies} {rtmr_slice 8 rtmr_top 1} {
     odb::read_db $db $build_dir/$level/$stage.odb
     set block [[$db getChip] getBlock]
 
-    # every cell of the slice turned SLVT, which must fail
+    # every cell of the slice turned SLVT, which must fail; the spare gates are
+    # dont_touch, which this copy, never written back, lifts before the swap
     if {[info exists ::env(FAULT)] && $::env(FAULT) && $level eq "rtmr_slice"} {
         foreach inst [$block getInsts] {
+            $inst setDoNotTouch 0
             set name [[$inst getMaster] getName]
             if {[regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL slvt_name]} {
                 set slvt_master [$db findMaster $slvt_name]

@@ -104,6 +104,7 @@ Debian for `make model`.
 | `make views` | the hand-off views of both levels (below) |
 | `make signoff` | both levels to GDS, the sign-off command at both levels, the views, then the project's checks |
 | `make check-all` | the project's own checks: scan shift, four-state reset, flat timing, SLVT, channels, compensation latency, clock skew and spare cells |
+| `make check-faults` | each of those checks on a bad input, which must fail with the line that the fault causes |
 | `make pin-order`, `make slice-budgets`, `make spare-table`, `make feed-points` | the generated tables of the integration notes, and the IR feed points of both sign-off configurations |
 | `make model` | the Murphi models of the pair protocol (outside CI) |
 
