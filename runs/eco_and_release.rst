@@ -5,7 +5,7 @@ Route-9 and route-10 are ``make signoff THREADS=8`` runs, each from a fresh
 clone with an empty HOME: route-9 of commit f7d6bfb and route-10 of commit
 ee95dcd. They are the first runs in which every result was built by make
 from committed files in one go. Both bring the mended ``comp_client``
-(``bench_and_mutants.rst``), route repair settings held as level variables,
+(*Benches, mutants and coverage*), route repair settings held as level variables,
 35 ps of hold margin at the top's global route, and a new stage,
 ``5_3_eco``, between the repair of the router's markers and fill.
 

@@ -98,7 +98,7 @@ Figures
 -------
 
 Route-12 is release 1.0's flow, route-13 this trial, and route-15 a
-clean build of release 1.1's flow (``release_1_1.rst``), which adds the
+clean build of release 1.1's flow (*Release 1.1, runs route-14 to route-16*), which adds the
 routing and ECO mends and the 5% early slice views at the top to route-13's
 sources. Sign-off figures of route-15 are those of its second sign-off run,
 on the same databases. Route-16, release 1.1's release run, gave every
@@ -199,7 +199,7 @@ Not done
 --------
 
 The paragraph below is of route-13; what route-15 and route-16 did not
-run is in ``release_1_1.rst``.
+run is in *Release 1.1, runs route-14 to route-16*.
 
 Sign-off of route-13's top, its views and the project's checks other than
 flat timing and clock skew were not run, and sign-off's DRC and LVS of the

@@ -9,7 +9,7 @@ command on commit 551c11d on another machine, is the release run of release
 1.1 (section Route-16 below). Commit 551c11d adds only documents, run
 records, the sign-off record and a make target for the spare cost to
 cf59007, none of which a stage of the flow reads. All three take the
-sources of route-13 (``hold_budgets_and_spares.rst``) with three changes: the slice's routing keeps
+sources of route-13 (*Hold budgets and spare cells, integration run route-13*) with three changes: the slice's routing keeps
 the global router off each register file's pinless edge strip, the ECO routes
 the nets beside its patch again, and the top's flow times the slice views'
 arcs 5% early (``block_early_derate``).
@@ -148,7 +148,7 @@ PASS is signed off. The top's open items are the two tool rows of
 0.5444] ns and the output budgets at [0.01916, 0.3965] ns. Every figure of
 ``signoff.csv``, which holds route-15's, is equal to the digits kept there
 at both levels, and the flow's own reports, the spare table
-(``make spare-table`` wrote ``doc/spares.rst`` unchanged), the spare cost,
+(``make spare-table`` wrote the integration notes' spare table unchanged), the spare cost,
 the hold cells (342 in the slice and 798 at the top) and the layout
 pictures (``make pictures``; ImageMagick's ``compare`` counted 0 differing
 pixels against route-15's) came out the same. The project's checks:

@@ -78,8 +78,8 @@ Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
 stopped; the routed database comes from the second, which drops them. The
 records of the runs that decided something are in this folder:
-``trial_placement.rst``, ``bench_and_mutants.rst``, ``first_route.rst``,
-``receive_end.rst``, ``first_signoff.rst`` and ``content_stamps.rst``.
+*Trial placement and the log depth*, *Benches, mutants and coverage*, *First route of the slice*,
+*Receive end of the slice*, *First sign-off run at both levels* and *Builds by content*.
 
 Route-4 to route-7 were made in one session on the way to closure. Route-4
 brought the synthesis that keeps every register, the slices' port buffers and
@@ -91,29 +91,29 @@ the top's scan buffers under their pins; its top stopped twice in repair and
 was routed from 097c3ca. Route-8 rebuilt the top from the clock tree on with
 more repair margin and clock buffers named apart from their nets. The
 route-7 slice and the route-8 top are the databases of the sign-off runs in
-``signoff_route8.rst`` and ``flat_timing_route8.rst``, and of the records
-``register_matching.rst``, ``top_grid.rst`` and ``clocks_and_ports.rst``.
+*Sign-off of route-7 and route-8* and *Flat timing of route-7 and route-8*, and of the records
+*Register matching against the RTL*, *Top power grid* and *Clock edges, port buffers and slew*.
 
 Route-9 and route-10 are whole ``make signoff`` runs from fresh clones, with
 the mended ``comp_client``, more hold margin at the top and the ECO stage
-(``eco_and_release.rst``). Route-9's slice failed sign-off on the slew of one
+(*Timing ECO stage and the clean-checkout runs*). Route-9's slice failed sign-off on the slew of one
 net, which the ECO stage of route-10 splits. The route-10 databases are the
 ones the README's figures come from. Route-11, the release run, repeated
 route-10 on commit 8b99101 with the same thread count, and the sign-off
-command's figures of both levels came out the same. ``signoff_route10.rst`` and
-``flat_timing_route10.rst`` hold excerpts of their sign-off and flat timing
+command's figures of both levels came out the same. *Sign-off of route-10 and route-11* and
+*Flat timing of route-10* hold excerpts of their sign-off and flat timing
 reports.
 
 Route-12 rebuilt commit 5fedcb3 on a new machine and matched route-10's slice
 and the top up to global route. Route-13 is the trial build of the spare
 cells, the port budgets counted from sign-off's registers and the flow
-changes left from release 1.0 (``hold_budgets_and_spares.rst``). Its slice
+changes left from release 1.0 (*Hold budgets and spare cells, integration run route-13*). Its slice
 kept two router markers, and flat timing of its top missed hold by 0.8 ps.
 Route-14, a ``make signoff`` from a clean checkout, took the region
 adjustment over the register files' pinless edges and the 5% early slice
 views at the top; its slice routed with no marker, and its ECO then stopped
 on a pin without an access point. Route-15, the release run of release 1.1,
-adds the ECO's rerouting of the nets beside its patch (``release_1_1.rst``).
+adds the ECO's rerouting of the nets beside its patch (*Release 1.1, runs route-14 to route-16*).
 Its databases were lost with its machine; route-16, the same command on
 commit 551c11d on another machine, is the release run. Its sign-off
 figures equal every figure of ``signoff.csv`` (route-15's) to the digits

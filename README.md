@@ -25,7 +25,7 @@ and in `signoff/pending` as tool rows.
 
 Figures are from run route-16, release 1.1's release run: `make signoff
 THREADS=8` from a clean checkout of commit 551c11d with an empty HOME
-(`runs/release_1_1.rst`, and Release below). Timing
+(run record *Release 1.1, runs route-14 to route-16*, and Release below). Timing
 is from `signoff` with extracted parasitics, 5% OCV and 10% on the
 typical-only register files. IR and power figures rest on the register
 files' estimated power and are estimates.
@@ -57,7 +57,7 @@ files' estimated power and are estimates.
 Release 1.1 (below) adds spare cells at both levels (specification, section
 Spare cells), counts the flow's port budgets from the register that sign-off
 takes at each corner, and drops the top's 35 ps hold margin at global route
-(`runs/hold_budgets_and_spares.rst`). Against release 1.0 the slice's
+(run record *Hold budgets and spare cells, integration run route-13*). Against release 1.0 the slice's
 sign-off hold rose from +0.6 to +15.7 ps at SS and from +6.3 to +7.5 ps at FF,
 and the top's hold buffers fell from 2,254 to 798 (cells besides spares from
 8,939 to 7,499), with flat hold at +8 ps at FF in both modes. Closed in this
@@ -65,10 +65,10 @@ round, each with a run record in `runs/`:
 
 - The slice's routing markers at the odd bank's pinless edge: the global
   router gets no M4 or M5 capacity over each register file's pinless edge
-  strip (`release_1_1.rst`).
+  strip (run record *Release 1.1, runs route-14 to route-16*).
 - A stop of the ECO stage on a pin without an access point beside its patch:
   the ECO routes the nets of the cells beside the patch again
-  (`release_1_1.rst`).
+  (run record *Release 1.1, runs route-14 to route-16*).
 - Flat hold on `comp_err` into the arbiters (-0.8 ps at FF in trial route-13):
   the top's flow times the slice views' arcs 5% early.
 
@@ -83,7 +83,7 @@ Open, each in `signoff/pending` with its figure and cause:
   45.2 ps tx at SS in route-16). The transmit skew comes from three
   far-sink copies of gated correction log clocks, whose 19 flops arrive last;
   the other transmit flops are within 22.7 ps. The receive skew is the main
-  tree's own spread (`release_1_1.rst`, section Clock skew in the slice).
+  tree's own spread (run record *Release 1.1, runs route-14 to route-16*, section Clock skew in the slice).
 
 `make ci` runs its steps in three streams side by side. It passed 7 of 7
 steps on a fresh clone of commit 551c11d with an empty HOME in 9 min 22 s,
@@ -125,7 +125,7 @@ Debian for `make model`.
 | SPEF | `slice-gds`, `top-gds` | `build/LEVEL/6_final.spef` |
 | SDC of each mode | `slice-views`, `top-views` | `build/LEVEL/views/LEVEL_func.sdc`, `LEVEL_shift.sdc` |
 
-The integration notes (`doc/integration.rst`) give the clocks, resets, scan
+The integration notes (*garua-rtmr Integration Notes* in `doc/`) give the clocks, resets, scan
 chains, power grid, IR share, slice budgets, pin order, slice placements and
 spare cells.
 
@@ -133,7 +133,7 @@ spare cells.
 
 Release 1.1 is commit 551c11d. Its release run was `make signoff THREADS=8`
 from a clean checkout of that commit with an empty HOME, run route-16 (1 h
-44 min, `runs/release_1_1.rst`). It is not signed off, because the top's
+44 min, run record *Release 1.1, runs route-14 to route-16*). It is not signed off, because the top's
 verdict is OPEN and the project's clock skew check fails. Run route-15, the
 same command on commit cf59007, gave the same figures on another machine;
 its databases were lost with that machine. Commit 551c11d adds only
@@ -157,7 +157,7 @@ The open rows of `signoff/pending`:
 | `clock_skew` | 46.9 ps (`rx_clk`) and 45.2 ps (`tx_clk`) at SS against 30 ps, and the even bank's read clock 2.4 ps behind the flops' mean at SS (4.3 ps at FF) |
 
 Release 1.0 is commit 8b99101, run route-11, with the figures of
-route-10 (`runs/eco_and_release.rst`).
+route-10 (run record *Timing ECO stage and the clean-checkout runs*).
 
 ## Layout of the repository
 
