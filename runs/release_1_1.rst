@@ -259,8 +259,12 @@ of commit 351def6, which changes documents and the wording of the
 Not run
 -------
 
-``make model`` (the Murphi models of the pair protocol) was not run for
-this release. Route-16 made no ``--record`` run: ``signoff.csv`` keeps
+``make model`` (the Murphi models of the pair protocol) is not part of the
+release run. Run after it at commit 4b366d6, with rumur from Debian, it
+found no error in either model (4,239,360 states of ``pair_messages`` and
+13,186,608 of ``pair_pipeline``) and gave the window counterexample on the
+contract variant, as it must. ``make ci`` at commit 4b366d6 passed 7 of 7
+steps in 8 min 43 s beside that model run. Route-16 made no ``--record`` run: ``signoff.csv`` keeps
 route-15's figures, which route-16's equal. No change was tried on the
 slice's clock skew (section Clock skew in the slice). The flow's ``make
 lvs`` is not used; sign-off's ``lvs`` check traces the GDS to the cells'
