@@ -9,9 +9,7 @@ foreach lib [concat $cell_libs(TT) $macro_libs] {
     read_liberty $lib
 }
 if {$level eq "rtmr_top"} {
-    foreach lib [glob -nocomplain $build_dir/rtmr_slice/views/rtmr_slice_typical.lib] {
-        read_liberty $lib
-    }
+    read_liberty $build_dir/rtmr_slice/views/rtmr_slice_typical.lib
 }
 read_db $odb_file
 set block [ord::get_db_block]
