@@ -7,6 +7,7 @@ all: views
 include flow/flow.mk
 include model/model.mk
 include tests/checks/checks.mk
+include eco/eco.mk
 
 # continuous integration: function at both levels, the slice through global placement, early sign-off
 ci:

@@ -307,6 +307,12 @@ cycle, but the register path keeps at most one outstanding.
 Slice registers
 ===============
 
+The slice registers exist in two revisions. Revision 1 is carried by releases
+1.0 and 1.1, and revision 2 by release 1.2. Revision 2 adds ``EVENTS.run_lost``
+(bit 6) and its own value of ``ID``, and reads ``reg_req_wdata[6]``, which
+revision 1 ignores. Every other register, every port and the top's registers
+are the same in both.
+
 Bits that no field names read 0 and ignore writes. Addresses not listed read
 0 and ignore writes.
 
@@ -322,8 +328,9 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
    * - 0x00
      - ``ID``
      - RO
-     - 0x534C0001
-     - identification
+     - 0x534C0001 in revision 1 (releases 1.0 and 1.1), 0x534C0002 in
+       revision 2 (release 1.2)
+     - bits 31:16 0x534C, bits 15:0 the slice revision
    * - 0x01
      - ``CTRL``
      - RW
@@ -468,6 +475,31 @@ A write to a counter clears it whatever the data. Saturating counters stop at
    * - 5
      - ``log_overflow``
      - a corrected codeword that found the log full
+   * - 6
+     - ``run_lost``
+     - the lane leaving RUN, revision 2 only (reads 0 in revision 1)
+
+A write to ``EVENTS`` clears each bit whose data bit is 1 at the end of its
+access cycle and leaves each bit whose data bit is 0, so 0x40 clears
+``run_lost`` alone and 0x3F leaves it. A hardware set in the access cycle of
+the clear wins, and the bit then reads 1 from the next cycle. Revision 1
+ignores data bit 6.
+
+``run_lost`` is set when ``STATUS.running`` reads 1 in one access cycle and 0
+in the next. Every restart cause that the specification gives in section
+Restart, other than the transmit reset, sets it when it ends RUN: an overflow
+or underflow restart, ``CTRL.restart`` written 1, ``CTRL.lane_enable``
+written 0, loss of framing and a receive reset on ``rx_rst_n``. A full buffer
+on the receive side counts as an overflow. If access cycle k is the first in
+which ``STATUS.running`` reads 0, ``run_lost`` reads 1 from access cycle k+1
+until it is cleared, and a read of ``EVENTS`` in cycle k still returns the old
+bit 6. A cause that comes while the lane is out of RUN sets nothing.
+
+``tx_rst_n`` never sets ``run_lost``. The transmit reset clears it with the
+rest of ``EVENTS``, and it reads 0 after the reset ends even if the lane was
+in RUN when the reset came. It is set again only when the lane next enters
+RUN and leaves it. ``run_lost`` has no ``stat_event`` pulse, so it has no bit
+in the top's ``EVENT_k`` and does not reach ``stat_irq``.
 
 .. list-table:: LOG_DATA
    :header-rows: 1
@@ -700,15 +732,18 @@ Two register accesses never meet, because the path carries one at a time.
      - It completes normally. A write to a receive-side field of ``CTRL`` is
        stored and reaches the receive side when it leaves reset.
        ``STATUS.rx_in_reset`` reads 1, ``STATUS.locked`` 0, and every other
-       field and register reads as held.
+       field and register reads as held. In revision 2 ``EVENTS.run_lost``
+       is set if the reset ended RUN.
    * - Write to a read-only register or unmapped address
      - Ignored, status 0.
 
 The cases above and the resets below are each checked by a run of the slice
-testbench or the top testbench (``+test=NAME``). A case that lies inside one
-slice is placed there to the cycle. A case at the top is placed by latencies
-that the run measures at the ports first through ``stat_irq``, or by pairs of
-lanes whose requests come in known cycles.
+testbench or the top testbench (``+test=NAME``). The testbenches of revision
+2 keep every run of revision 1, and the cases of ``run_lost`` and ``ID`` in
+revision 2 are checked by their slice run ``run_lost``. A case that lies
+inside one slice is placed there to the cycle. A case at the top is placed by
+latencies that the run measures at the ports first through ``stat_irq``, or
+by pairs of lanes whose requests come in known cycles.
 
 .. list-table::
    :header-rows: 1
@@ -822,6 +857,33 @@ lanes whose requests come in known cycles.
      - slice ``resets``, slice ``registers``
      - A read in the first cycle is answered 2 cycles later with reset
        values, and the first alignment word is sent in cycle 3.
+   * - ``run_lost`` set by each cause of leaving RUN
+     - slice ``run_lost`` (revision 2)
+     - The lane leaves RUN by an overflow restart, an underflow restart, a
+       ``CTRL.restart`` write, a ``CTRL.lane_enable`` write of 0, a loss of
+       framing and a receive reset. Each time ``run_lost`` reads 0 in the
+       access cycle in which ``STATUS.running`` first reads 0, and 1 in the
+       next.
+   * - W1C of ``run_lost`` and its set in one cycle
+     - slice ``run_lost`` (revision 2)
+     - ``EVENTS`` written with 0x40 in the cycle that sets ``run_lost``
+       keeps it. Written one cycle later, it clears it.
+   * - Clear of ``run_lost`` alone
+     - slice ``run_lost`` (revision 2)
+     - A write of 0x40 with other bits of ``EVENTS`` set clears ``run_lost``
+       and leaves the others.
+   * - Write to ``EVENTS`` with data bit 6 = 0
+     - slice ``run_lost`` (revision 2)
+     - A write of 0x3F while ``run_lost`` is 1 clears bits 5:0 and leaves
+       ``run_lost`` at 1.
+   * - ``run_lost`` across a transmit reset
+     - slice ``run_lost`` (revision 2)
+     - ``tx_rst_n`` asserted in RUN, once with ``run_lost`` at 1 and once at
+       0. A read in the first cycle after the reset and every read until the
+       lane next leaves RUN return 0 in bit 6.
+   * - ``ID`` of revision 2
+     - slice ``run_lost`` (revision 2)
+     - ``ID`` reads 0x534C0002.
 
 Resets at the ports
 ===================

@@ -71,6 +71,36 @@ reach the first estimate.
 The RTL is frozen with the sources of commit c6f3a55. A later change names the
 report, review finding or failing test that calls for it.
 
+Revisions
+---------
+
+The slice has two revisions, which differ only in their registers. ``ID``
+holds 0x534C in bits 31:16 and the revision in bits 15:0.
+
+======== ========= ========== ==============================================
+Revision Releases  ``ID``     ``EVENTS``
+======== ========= ========== ==============================================
+1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored
+2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6
+======== ========= ========== ==============================================
+
+Firmware that polls ``STATUS.running`` misses a lane that leaves RUN and
+returns to it between two polls, and ``EVENTS.overflow`` and
+``EVENTS.underflow`` catch only two of the restart causes. Revision 2 adds
+the sticky bit ``EVENTS.run_lost``, which every cause of leaving RUN sets
+except the transmit reset. Its timing and clear rule are given in the port
+and register interface, section Slice registers. The ports, the pin order,
+the port budgets, the top's registers and the ``stat_event`` pulses are those
+of revision 1, and ``reg_req_wdata[6]`` becomes an input that the slice
+reads.
+
+Release 1.1 stays buildable from its own sources, and its testbenches and
+test cases are not changed. Revision 2's changes to the RTL, the reference
+model and the testbenches are kept as patches that the build applies to a
+copy of those sources. Revision 2 is made as an ECO on release 1.1's routed
+slice, whose spare cells (section Spare cells) take the new logic, and it has
+sign-off configurations of its own for both levels.
+
 Lanes
 -----
 
@@ -753,6 +783,8 @@ FLUSH. A restart cause during FLUSH joins the restart in progress. A cause
 during CLEAR lets the handshake finish and then enters FLUSH again, and a cause
 in FILL or RUN starts a new restart. ``CNT_RESTARTS`` counts restarts that
 begin in FILL or RUN, so the one that follows a transmit reset is not counted.
+In revision 2 every restart that begins in RUN sets ``EVENTS.run_lost``,
+unless its cause is the transmit reset.
 
 Resets
 ======
@@ -1405,7 +1437,8 @@ real arbiters and both lanes of every pair. Every run compares each lane's
 output with the reference model. The payload with SKP symbols removed must
 match the input, every output codeword must be well formed, and in the top
 testbench the two lanes of a paired pair must adjust identically. A run is
-selected with ``+test=NAME``.
+selected with ``+test=NAME``. The testbenches of revision 2 keep every run
+below and add the run ``run_lost``.
 
 .. list-table:: Slice testbench
    :header-rows: 1
@@ -1456,6 +1489,13 @@ selected with ``+test=NAME``.
      - A restart cause (``CTRL.restart``, ``lane_enable`` cleared, receive
        reset) in the cycle that queues a compensation request. No request may
        reach the pins once ``comp_active`` is 0.
+     -
+   * - run_lost
+     - Revision 2 only. The lane leaves RUN by each restart cause but the
+       transmit reset, with ``EVENTS`` read around the cycle in which
+       ``STATUS.running`` first reads 0. Clears of ``run_lost`` in the cycle
+       of its set and alone, a write that must leave it, reads across a
+       transmit reset in RUN, and ``ID``.
      -
 
 .. list-table:: Top testbench
