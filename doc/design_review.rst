@@ -430,3 +430,32 @@ cells) were reviewed against the requirements and the specification alone.
      - The section defines the hold room as the 3 um strip along each
        register file's pin edge that global placement fills to at most 40%.
      - none needed
+
+The ECO plan of slice revision 2 (the gate-level patch on the spare cells, their
+clusters and the chain positions of the new flip-flops) was reviewed against the
+requirements and the specification alone, before the route that the run record
+gives. The review worked each cause of leaving RUN, a clear in the cycle of a
+set, a clear of bit 6 alone, a write of 0x3F, a transmit reset in RUN and a
+reset pulse of one cycle, reads of ``ID`` and of bits 0, 1 and 6 of every other
+register, the polarity of each new ``QN`` and the setup of the new paths
+through the gates, and found them correct.
+
+.. list-table:: Review of the revision 2 ECO plan
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Shift through the transmit chain with ``scan_en`` at 1: the patch
+       named no net for the new flip-flops' ``SE`` pins, which would then
+       stay on the tie-low net, so each new flip-flop loads ``D`` instead of
+       ``SI`` and breaks both transmit chains of its pair at the top.
+     - serious
+     - The patch's ``scan`` line also moves ``SE`` to the scan enable net of
+       the flip-flop that follows, as the ECO script already did, and the
+       patch's description of the line now says so.
+     - ``make r2-check-scan`` on the revision's databases

@@ -10,7 +10,7 @@ R2_BASE := rtl tb model tests/cases
 
 STAMPS += $(call stamp,$(R2)/src.stamp,$(R2_PATCHES) $(TOP_RTL) $(wildcard rtl/models/*.v) $(wildcard tb/*.v tb/*/*) \
 	$(wildcard model/*) $(wildcard tests/cases/*))
-STAMPS += $(call stamp,$(R2_SLICE)/1_synth.v.stamp,$(R2)/src.stamp $(LIB)/libraries.stamp flow/synth.tcl flow/setup.tcl \
+STAMPS += $(call stamp,$(R2_SLICE)/synth.stamp,$(R2)/src.stamp $(LIB)/libraries.stamp flow/synth.tcl flow/setup.tcl \
 	flow/rtmr_slice/setup.tcl)
 
 .PHONY: r2-sources r2-synth
@@ -28,7 +28,7 @@ $(R2_SRC)/done: $(R2)/src.stamp $(R2_PATCHES)
 
 # The revision's netlist, by the base's synthesis script from the patched copy. The
 # script reads its RTL and scripts relative to the folder it runs in.
-$(R2_SLICE)/1_synth.v: $(R2_SRC)/done $(R2_SLICE)/1_synth.v.stamp $(LIB)/fakeregfile_64x64.lib
+$(R2_SLICE)/1_synth.v: $(R2_SRC)/done $(R2_SLICE)/synth.stamp $(LIB)/fakeregfile_64x64.lib
 	@mkdir -p $(R2_SLICE)/logs
 	ln -sfn $(CURDIR)/flow $(R2_SRC)/flow
 	ln -sfn $(CURDIR)/$(LIB) $(R2)/lib
@@ -37,7 +37,7 @@ $(R2_SLICE)/1_synth.v: $(R2_SRC)/done $(R2_SLICE)/1_synth.v.stamp $(LIB)/fakereg
 r2-sources: $(R2_SRC)/done
 r2-synth: $(R2_SLICE)/1_synth.v
 
-STAMPS += $(call stamp,$(R2_SLICE)/6_final.odb.stamp,$(SLICE)/6_final.odb.stamp eco/rtmr_slice_r2/patch.txt eco/metal_eco.sh \
+STAMPS += $(call stamp,$(R2_SLICE)/eco.stamp,$(SLICE)/6_final.odb.stamp eco/rtmr_slice_r2/patch.txt eco/metal_eco.sh \
 	eco/apply_patch.tcl eco/held_nets.py eco/held_route.tcl eco/finish.tcl flow/setup.tcl flow/rtmr_slice/setup.tcl \
 	constraints/rtmr_slice_func.sdc constraints/rtmr_slice_budgets.sdc)
 
@@ -45,7 +45,7 @@ STAMPS += $(call stamp,$(R2_SLICE)/6_final.odb.stamp,$(SLICE)/6_final.odb.stamp 
 
 # The metal-only ECO on release 1.1's routed slice. Its databases stay as they are; the
 # revision's are written under build/r2.
-$(R2_SLICE)/6_final.odb: $(SLICE)/6_final.odb $(R2_SLICE)/6_final.odb.stamp $(R2_SRC)/done
+$(R2_SLICE)/6_final.odb: $(SLICE)/6_final.odb $(R2_SLICE)/eco.stamp $(R2_SRC)/done
 	@mkdir -p $(R2_SLICE)/logs
 	ln -sfn $(CURDIR)/$(LIB) $(R2)/lib
 	BUILD_DIR=$(R2) THREADS=$(THREADS) eco/metal_eco.sh rtmr_slice $(SLICE)/6_final.odb eco/rtmr_slice_r2/patch.txt $(R2_SLICE)
@@ -71,3 +71,51 @@ $(R2_SLICE)/views/rtmr_slice.lef: $(R2_SLICE)/6_final.odb
 
 r2-slice: $(R2_SLICE)/6_final.gds
 r2-slice-views: $(R2_SLICE)/views/rtmr_slice.lef
+
+# The top keeps release 1.1's databases; its stream carries the revision's slice. The
+# DEF's stream settings find their LEFs relative to the base top's folder.
+$(R2_TOP)/6_final.gds: $(R2_SLICE)/6_final.gds $(TOP)/6_final.def
+	@mkdir -p $(R2_TOP)/logs
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=rtmr_top -rd in_def=$(TOP)/6_final.def \
+	    -rd in_files="$(GDS_INPUTS) $(R2_SLICE)/6_final.gds" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(R2_TOP)/logs/6_final.gds.log 2>&1 \
+	    || (tail -20 $(R2_TOP)/logs/6_final.gds.log; rm -f $@; exit 1)
+
+# The project's checks on the revision: build/r2 holds the revision's slice and links to
+# release 1.1's top, whose layout is unchanged.
+R2_TOP_FILES := 6_final.odb 6_final.def 6_final.spef 6_final.v scan_chains.txt spares.txt klayout.lyt views
+
+r2-checks: $(R2_SLICE)/6_final.odb
+	mkdir -p $(R2_TOP)
+	for file in $(R2_TOP_FILES); do ln -sfn $(CURDIR)/$(TOP)/$$file $(R2_TOP)/$$file; done
+	cp $(SLICE)/spares.txt $(R2_SLICE)/spares.txt
+	$(MAKE) --no-print-directory check-all BUILD=$(R2) PATCH=$(CURDIR)/eco/rtmr_slice_r2/patch.txt
+
+.PHONY: r2-checks r2-top
+r2-top: $(R2_TOP)/6_final.gds
+
+# the patch script on bad patches, each of which must stop it with its reason
+.PHONY: eco-patch-faults eco-missing-spare eco-used-spare eco-other-kind
+eco-missing-spare:
+	$(call expect_failure,a spare that does not exist,^ECO FAIL spare \S+ does not exist,START=$(SLICE)/6_final.odb \
+	    PATCH=tests/eco/missing_spare.txt OUT_DIR=$(BUILD)/checks/eco_missing_spare $(OPENROAD) eco/apply_patch.tcl)
+eco-used-spare:
+	$(call expect_failure,a spare taken twice,^ECO FAIL spare \S+ is already used,START=$(SLICE)/6_final.odb \
+	    PATCH=tests/eco/used_spare.txt OUT_DIR=$(BUILD)/checks/eco_used_spare $(OPENROAD) eco/apply_patch.tcl)
+eco-other-kind:
+	$(call expect_failure,a spare of another kind,^ECO FAIL spare \S+ is a \S+ not a ,START=$(SLICE)/6_final.odb \
+	    PATCH=tests/eco/other_kind.txt OUT_DIR=$(BUILD)/checks/eco_other_kind $(OPENROAD) eco/apply_patch.tcl)
+eco-patch-faults: eco-missing-spare eco-used-spare eco-other-kind
+
+# the spare check with the revision's patch on release 1.1's slice, whose spares the patch
+# has not wired yet, must fail
+.PHONY: r2-spares-fault
+r2-spares-fault:
+	$(call expect_failure,release 1.1's slice against the revision's patch,^FAIL rtmr_slice [^ ]+: spare_[^ ]+/[A-Z0-9]+ is on spare_,\
+	    PATCH=$(CURDIR)/eco/rtmr_slice_r2/patch.txt $(OPENROAD) $(CHECKS)/spares.tcl)
+
+# the spare table of the revision, with the spares it uses, for the integration notes
+.PHONY: spare-table-r2
+spare-table-r2: $(R2_SLICE)/6_final.odb
+	SLICE_ODB=$(R2_SLICE)/6_final.odb OUT=doc/spares_revision_2.rst $(OPENROAD) flow/spare_table.tcl

@@ -12,6 +12,20 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $out_dir/6_final.def
+
+# A DEF carries no dont_touch. The spare gates, ties and tie nets get it back as the flow
+# set it; the spare flops stay free.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^spare_.*_(low|high)$} [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -49,9 +63,7 @@ report_checks -path_delay min -scenes fast -through [get_pins -of_objects $spare
 report_checks -path_delay max -scenes slow -group_path_count 1
 report_checks -path_delay min -scenes slow -group_path_count 1
 report_checks -path_delay min -scenes fast -group_path_count 1
-report_worst_slack -max -scenes slow
-report_worst_slack -min -scenes slow
-report_worst_slack -min -scenes fast
+report_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out_dir/6_final.png

@@ -136,19 +136,23 @@ def hold(arguments):
     for name, entry in entries:
         header, _, routing = entry.partition("+ ROUTED")
         routing = routing.rstrip().rstrip(";")
-        if name in rerouted or (name in extended and not routing):
+        if name in changed and (name in rerouted or not routing):
             kept.append(header.rstrip() + " ;\n" if routing else entry)
             continue
         rects = wiring_rects(routing) if routing else []
-        if name in extended:
-            metal = [rect for rect in rects if rect[0] in WIDTHS]
+        if name in changed and name in extended:
+            # the branch may start only on the layers that this pass routes
+            metal = [rect for rect in rects if rect[0] in WIDTHS and int(rect[0][1:]) <= int(arguments.top_layer[1:])]
             shapes = "".join("\n        + LAYER %s ( %d %d ) ( %d %d )" % rect for rect in metal)
             taps.append("    - %s__tap + NET %s + DIRECTION INOUT + USE SIGNAL\n      + PORT%s\n"
                         "        + FIXED ( 0 0 ) N ;\n" % (name, name, shapes))
             pins = " ".join("( %s %s )" % pin for pin in extended[name])
             use = re.search(r"\+ USE (\w+)", header)
             kept.append("    - %s %s ( PIN %s__tap ) + USE %s ;\n" % (name, pins, name, use.group(1) if use else "SIGNAL"))
-            rects = [rect for rect in rects if rect[0] not in WIDTHS]
+            # Above the pass's layers the net's wiring is left out: this pass routes
+            # nothing there, and as blockage it would abut the net's own pin shapes.
+            top = int(arguments.top_layer[1:])
+            rects = [rect for rect in rects if rect not in metal and int(rect[0][1:]) < top]
         elif name in changed:
             sys.exit("FAIL %s changed, but neither routed again nor extended" % name)
         else:
@@ -157,10 +161,27 @@ def hold(arguments):
             blockages.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;\n" % rect)
 
     body = text[:nets_start.start()] + "NETS %d ;\n" % len(kept) + "".join(kept) + text[nets_end.start():]
+
+    # A held net's port would be a net of one pin beside its own wiring, which the router
+    # reports as a short: the port's shapes become blockage too.
     pins_header = re.search(r"^PINS (\d+) ;\n", body, re.M)
     pins_end = re.search(r"^END PINS\n", body, re.M)
-    body = body[:pins_header.start()] + "PINS %d ;\n" % (int(pins_header.group(1)) + len(taps)) \
-        + body[pins_header.end():pins_end.start()] + "".join(taps) + body[pins_end.start():]
+    routed_names = {name for name, _ in entries if name in changed}
+    ports = []
+    for match in re.finditer(r"^    - \S+ \+ NET (\S+) .*?;\n", body[pins_header.end():pins_end.start()], re.M | re.S):
+        pin = match.group(0)
+        if match.group(1) in routed_names or "+ USE POWER" in pin or "+ USE GROUND" in pin:
+            ports.append(pin)
+            continue
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", pin)
+        if not place or place.group(3) != "N":
+            sys.exit("FAIL port shape of %s" % match.group(1))
+        x, y = int(place.group(1)), int(place.group(2))
+        for layer, x1, y1, x2, y2 in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pin):
+            blockages.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;\n"
+                             % (layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    body = body[:pins_header.start()] + "PINS %d ;\n" % (len(ports) + len(taps)) \
+        + "".join(ports) + "".join(taps) + body[pins_end.start():]
     existing = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES\n", body, re.M | re.S)
     if existing:
         count = int(existing.group(1)) + len(blockages)
@@ -201,7 +222,7 @@ def splice(arguments):
             body.append(entry.rstrip().rstrip(";").rstrip() + "\n      NEW " + routing.strip().rstrip(";").rstrip() + " ;\n")
             branches += 1
         else:
-            body.append(old_header.rstrip() + "\n      + ROUTED " + routing.strip() + "\n")
+            body.append(old_header.rstrip().rstrip(";").rstrip() + "\n      + ROUTED " + routing.strip() + "\n")
     open(arguments.out, "w").write(text[:nets_start.end()] + "".join(body) + text[nets_end.start():])
     print("spliced %d routed nets, %d of them branches" % (len(changed), branches))
 
@@ -210,6 +231,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     hold_parser = commands.add_parser("hold")
+    hold_parser.add_argument("top_layer")
     hold_parser.add_argument("tech_lef")
     hold_parser.add_argument("patched_def")
     hold_parser.add_argument("changed")

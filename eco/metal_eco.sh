@@ -30,7 +30,7 @@ for top_layer in M3 M5; do
     pass=$((pass + 1))
     nets="$work/pass_$pass.txt"
     [ -s "$nets" ] || continue
-    python3 eco/held_nets.py hold "$tech_lef" "$previous" "$nets" "$work/rerouted_nets.txt" \
+    python3 eco/held_nets.py hold "$top_layer" "$tech_lef" "$previous" "$nets" "$work/rerouted_nets.txt" \
         "$work/extended_nets.txt" "$work/scratch_$pass.def"
     LEVEL="$level" SCRATCH="$work/scratch_$pass.def" ROUTED="$work/routed_$pass.def" DRC="$work/drc_$pass.rpt" \
         TOP_LAYER="$top_layer" $openroad eco/held_route.tcl > "$work/route_$pass.log" 2>&1 \

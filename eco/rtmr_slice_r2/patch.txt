@@ -4,14 +4,18 @@
 #   use INSTANCE MASTER PIN=NET ...   a spare cell and the net of each signal pin it uses;
 #                                     pins not named stay on their tie or clock net
 #   move INSTANCE PIN NET             a pin of a release 1.1 cell moves to another net
-#   scan INSTANCE AFTER               a new flop joins the chain of AFTER, behind it
+#   scan INSTANCE AFTER               a new flop joins the chain of AFTER, behind it: it takes
+#                                     over the next flop's scan input net, passes its QN on to
+#                                     that input, and takes the next flop's scan enable net
 #
 # access_wdata[6]: the port's buffer, then the register, QN = ~wdata[6]
 use spare_registers_0_buf BUFx2_ASAP7_75t_R A=reg_req_wdata[6] Y=r2_wdata6
 use spare_registers_0_flop_tx SDFHx1_ASAP7_75t_R D=r2_wdata6 QN=r2_wdata6_n
 
-# running_last <= tx_rst_n & running, QN = ~running_last
-use spare_buffer_read_0_mux2 AO22x1_ASAP7_75t_R A1=net1360 A2=running Y=r2_running_last_next
+# running_last <= tx_rst_n & running, QN = ~running_last; net1359 is tx_rst_n from the
+# buffer beside the cluster, since a branch on net1360 slowed the reset to a clock gate
+# enable by 12 ps
+use spare_buffer_read_0_mux2 AO22x1_ASAP7_75t_R A1=net1359 A2=running Y=r2_running_last_next
 use spare_buffer_read_0_flop_tx SDFHx1_ASAP7_75t_R D=r2_running_last_next QN=r2_running_last_n
 
 # run_lost = running_last & ~running

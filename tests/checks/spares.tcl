@@ -2,6 +2,27 @@ source flow/setup.tcl
 set failures {}
 set checked 0
 
+# A metal-only revision names the spares it uses and the net of each pin it wires; those
+# pins are checked against it, the spares' other pins as for an unused spare. The scan
+# pins of its new flops are the scan shift check's.
+set used {}
+if {[info exists ::env(PATCH)]} {
+    set handle [open $::env(PATCH)]
+    while {[gets $handle line] >= 0} {
+        if {[lindex $line 0] eq "scan"} {
+            dict set used [lindex $line 1] SI scan
+            dict set used [lindex $line 1] SE scan
+        }
+        if {[lindex $line 0] eq "use"} {
+            foreach assignment [lrange $line 3 end] {
+                lassign [split $assignment =] pin net
+                dict set used [lindex $line 1] $pin $net
+            }
+        }
+    }
+    close $handle
+}
+
 # every stage after global placement that exists
 foreach level {rtmr_slice rtmr_top} {
     set record_file $build_dir/$level/spares.txt
@@ -72,11 +93,22 @@ foreach level {rtmr_slice rtmr_top} {
                 lappend failures "$level $stage: $name is [expr {$flop ? "a dont_touch flop" : "a gate without dont_touch"}]"
             }
 
-            # inputs on the cluster's ties or a clock, outputs open
+            # inputs on the cluster's ties or a clock, outputs open, or as the revision wires them
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 set net [$iterm getNet]
                 if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {$level eq "rtmr_slice" && [dict exists $used $name [$mterm getName]]} {
+                    set wanted [dict get $used $name [$mterm getName]]
+                    if {$wanted eq "scan"} {
+                        continue
+                    }
+                    set actual [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+                    if {$actual ne $wanted} {
+                        lappend failures "$level $stage: $name/[$mterm getName] is on $actual, not on $wanted"
+                    }
                     continue
                 }
                 if {[$mterm getIoType] eq "INPUT"} {
