@@ -16,7 +16,8 @@ ci:
 # hand-off views of both levels
 views: slice-views top-views
 
-# every level from a clean checkout to GDS, the sign-off command at both levels, and the project's checks
+# every level from a clean checkout to GDS, the sign-off command at both levels, and the project's checks,
+# for release 1.1 and then for slice revision 2 by its metal-only ECO
 signoff:
 	THREADS=$(THREADS) tests/signoff.sh
 

@@ -195,3 +195,84 @@ the clock port that its leaf comes from, and give a cluster's position as the
 mean of its cells' centres in the level's own frame.
 
 .. include:: spares.rst
+
+Slice revision 2
+================
+
+Release 1.2 carries revision 2 of the slice, which adds ``EVENTS.run_lost``
+and reads ``ID`` as 0x534C0002 (specification, section Revisions). It is a
+metal-only change of release 1.1's routed slice, made on the spare cells, so
+the top's own layout and every cell of the slice stand where release 1.1 put
+them. Release 1.1 keeps revision 1 and builds as before.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Slice
+     - Top
+   * - database, DEF, netlist, SPEF
+     - new, ``build/r2/rtmr_slice/``
+     - release 1.1's
+   * - GDS
+     - new
+     - new, ``build/r2/rtmr_top/6_final.gds``, with the revision's slice in
+       all eight places
+   * - LEF
+     - the same as release 1.1's
+     - release 1.1's
+   * - Liberty
+     - new (``build/r2/rtmr_slice/views/``): ``reg_req_wdata[6]`` gains its
+       setup and hold arcs
+     - release 1.1's
+   * - SDC of each mode
+     - the same as release 1.1's
+     - release 1.1's
+   * - Scan
+     - the transmit chain, ``scan_in[1]`` to ``scan_out[1]``, grows from
+       1,837 to 1,840 flip-flops
+     - each transmit chain of the top grows by six flip-flops
+
+MASKS_PLACEHOLDER
+
+The revision takes 13 of the slice's 250 spares, in four clusters of the
+register and log units, as the table below shows (``make spare-table-r2``,
+from the revision's routed slice). A cell counts as used once a signal pin of
+it is off its cluster's ties.
+
+.. include:: spares_revision_2.rst
+
+What is left for a next fix: every cluster but ``registers 0`` keeps at least
+six of its seven gates, ``registers 0`` keeps its ``NAND2x1`` and ``INVx1``,
+and 10 scan flip-flops on ``tx_clk`` and 13 on ``rx_clk`` remain, none of them
+in the register clusters any more. A fix in the register block that needs a
+new register takes the scan flip-flop of ``log 0`` or ``log 3``.
+
+A metal-only change is made in these steps, as revision 2 was:
+
+#. Specify the change in the specification and the interface. Write the RTL,
+   reference model and testbench changes as patches under ``eco/``, which
+   ``make r2-sources`` applies to a copy of the sources. Release 1.1's
+   sources, testbenches and cases stay as they are.
+#. Synthesize the changed RTL by the base's own script (``make r2-synth``).
+   That netlist is what equivalence checks the patched slice against.
+#. Map the change by hand onto the spares in a patch file
+   (``eco/rtmr_slice_r2/patch.txt``): ``use`` lines name each spare and the
+   net of each pin, ``move`` lines move a pin of an existing cell, and
+   ``scan`` lines stitch a new flip-flop into a chain where a hold buffer
+   feeds the next flip-flop. ``SDFHx1`` has only ``QN``, and an ``AO22x1``
+   with one input pair tied high is an OR, an ``AOI21x1`` with ``A2`` high a
+   NOR, an ``OAI21x1`` with ``A2`` low a NAND.
+#. ``make r2-slice`` applies the patch to the routed slice. It stops with
+   ``ECO FAIL`` on a spare that doesn't exist, is already used or is of
+   another kind. It cuts back the wires of nets that lost a pin, routes the new
+   nets and a branch to each new pin of an existing net in a scratch session
+   that holds every other wire as routing blockage, first on M2 and M3, then
+   any net with a port up to its pin's layer, and stops on any router
+   marker. It then writes the database, DEF, netlist, SPEF and stream.
+#. Check ``equiv`` and ``frozen`` first
+   (``signoff run signoff/rtmr_slice_r2.toml --only equiv,frozen``), then the
+   whole sign-off of both levels and ``make r2-checks``.
+#. An input port's new path may need hold delay at the fast corner. Only
+   spare buffers can give it.

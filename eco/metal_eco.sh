@@ -20,11 +20,17 @@ START="$start" PATCH="$patch" OUT_DIR="$work" $openroad eco/apply_patch.tcl > "$
     || { grep "ECO FAIL" "$work/apply.log" || tail -20 "$work/apply.log"; exit 1; }
 grep "^eco:" "$work/apply.log"
 
+# Wires are cut back from the pins that nets lost. A net with new pins gets a branch, a
+# new net or one that can't be cut back is routed whole, and the rest keep their wiring.
+python3 eco/held_nets.py prune M3 "$tech_lef" "$work/patched.def" "$work/new_nets.txt" "$work/added_pins.txt" \
+    "$work/cut_pins.txt" "$work/pruned.def" "$work/rerouted_nets.txt" "$work/extended_nets.txt"
+cat "$work/rerouted_nets.txt" <(cut -d " " -f 1 "$work/extended_nets.txt") | sort -u > "$work/routed_nets.txt"
+
 # Two passes: nets without a port on M2 and M3, so that the masks from V3 up keep, then the
 # nets with a port, whose pins lie on M5.
-grep -vxF -f "$work/port_nets.txt" "$work/changed_nets.txt" > "$work/pass_1.txt" || true
-cp "$work/port_nets.txt" "$work/pass_2.txt"
-previous="$work/patched.def"
+grep -vxF -f "$work/port_nets.txt" "$work/routed_nets.txt" > "$work/pass_1.txt" || true
+grep -xF -f "$work/port_nets.txt" "$work/routed_nets.txt" > "$work/pass_2.txt" || true
+previous="$work/pruned.def"
 pass=0
 for top_layer in M3 M5; do
     pass=$((pass + 1))
@@ -32,9 +38,26 @@ for top_layer in M3 M5; do
     [ -s "$nets" ] || continue
     python3 eco/held_nets.py hold "$top_layer" "$tech_lef" "$previous" "$nets" "$work/rerouted_nets.txt" \
         "$work/extended_nets.txt" "$work/scratch_$pass.def"
+    # OpenROAD can abort in its teardown after the DEF is written ("double free or
+    # corruption") and then hang in its stack trace, so the route counts as done
+    # once its DEF is complete, and the process is stopped a minute after that.
     LEVEL="$level" SCRATCH="$work/scratch_$pass.def" ROUTED="$work/routed_$pass.def" DRC="$work/drc_$pass.rpt" \
-        TOP_LAYER="$top_layer" $openroad eco/held_route.tcl > "$work/route_$pass.log" 2>&1 \
-        || { tail -20 "$work/route_$pass.log"; exit 1; }
+        TOP_LAYER="$top_layer" $openroad eco/held_route.tcl > "$work/route_$pass.log" 2>&1 &
+    route_pid=$!
+    waited=0
+    while kill -0 "$route_pid" 2>/dev/null; do
+        if [ -f "$work/routed_$pass.def.done" ]; then
+            waited=$((waited + 5))
+            [ "$waited" -ge 60 ] && kill -9 "$route_pid" 2>/dev/null
+        fi
+        sleep 5
+    done
+    wait "$route_pid" || echo "route pass $pass: openroad exited with $? after its DEF was written"
+    if [ ! -f "$work/routed_$pass.def.done" ] || [ "$(tail -n 1 "$work/routed_$pass.def")" != "END DESIGN" ]; then
+        tail -20 "$work/route_$pass.log"
+        echo "ECO FAIL pass $pass wrote no complete DEF"
+        exit 1
+    fi
     markers=$(grep -c "^violation type" "$work/drc_$pass.rpt" || true)
     if [ "$markers" -ne 0 ]; then
         echo "ECO FAIL pass $pass left $markers routing violations:"
