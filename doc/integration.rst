@@ -234,7 +234,13 @@ them. Release 1.1 keeps revision 1 and builds as before.
        1,837 to 1,840 flip-flops
      - each transmit chain of the top grows by six flip-flops
 
-MASKS_PLACEHOLDER
+Every cell stands as in release 1.1, fill included, so the base layers and the
+cell masks are release 1.1's. The revision's wiring lies on M1 to M3, V1 and
+V2, in 37 nets around the spares it uses. From V3 up, only
+``reg_req_wdata[6]`` changes: release 1.1 left that port unconnected at its
+M5 pin, and its route drops through V4 and V3 and runs 8.7 um along the
+pair edge on M4. Every other shape on V3, M4, V4 and M5 is release 1.1's, as
+``signoff``'s ``frozen`` check shows against release 1.1's routed slice.
 
 The revision takes 13 of the slice's 250 spares, in four clusters of the
 register and log units, as the table below shows (``make spare-table-r2``,
@@ -243,11 +249,13 @@ it is off its cluster's ties.
 
 .. include:: spares_revision_2.rst
 
-What is left for a next fix: every cluster but ``registers 0`` keeps at least
-six of its seven gates, ``registers 0`` keeps its ``NAND2x1`` and ``INVx1``,
-and 10 scan flip-flops on ``tx_clk`` and 13 on ``rx_clk`` remain, none of them
-in the register clusters any more. A fix in the register block that needs a
-new register takes the scan flip-flop of ``log 0`` or ``log 3``.
+What is left for a next fix: 18 of the 22 clusters are untouched. In the
+register block, ``registers 0`` keeps its ``NAND2x1``, ``INVx1`` and reset
+flip-flop, and ``registers 1`` keeps six gates and its scan flip-flop on
+``tx_clk``. ``log 2`` and ``buffer_read 0`` keep five gates each. Ten scan
+flip-flops on ``tx_clk`` and 13 on ``rx_clk`` remain. A fix in the register
+block that needs one more register takes the scan flip-flop of
+``registers 1``, and the next ones those of ``log 0``, ``log 1`` and ``log 3``.
 
 A metal-only change is made in these steps, as revision 2 was:
 

@@ -1553,6 +1553,13 @@ below and add the run ``run_lost``.
    * - buffer_limits
      - Overflow and underflow restarts.
      -
+   * - run_lost
+     - Revision 2 only. ``EVENTS.run_lost`` read through the configuration
+       stream after lanes leave RUN by a restart, a disabled lane, a PHY
+       reset, loss of framing and a broadcast restart, cleared by single and
+       broadcast writes, and 0 after ``rst_n``. The bit raises no status event
+       or interrupt.
+     -
 
 .. list-table::
    :header-rows: 1

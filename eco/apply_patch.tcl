@@ -30,33 +30,16 @@ proc find_inst {name} {
     return $inst
 }
 
-# Nets that are new, the pins that each net gains, and the shape of each pin that a net
-# loses, whose wire is cut back later.
+# A net that loses a pin or is new is routed again whole; one that only gains pins keeps
+# its wiring and gets a branch to each new pin.
 set changed {}
-set created {}
+set rerouted {}
 set added {}
-set lost {}
-proc box_text {box} {
-    return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-proc pin_text {object} {
-    if {[string match *dbBTerm* $object]} {
-        set box [lindex [[lindex [$object getBPins] 0] getBoxes] 0]
-        return "[[$box getTechLayer] getName] [box_text $box]"
-    }
-    set shapes {}
-    foreach geometry [$object getGeometries] {
-        lassign $geometry layer rect
-        lappend shapes "[$layer getName] [box_text $rect]"
-    }
-    return [join $shapes " "]
-}
-proc note_lost {iterm} {
-    global changed lost
-    set net [$iterm getNet]
+proc note_lost {net} {
+    global changed rerouted
     if {$net ne "NULL"} {
         dict set changed [$net getName] 1
-        dict lappend lost [$net getName] [pin_text $iterm]
+        dict set rerouted [$net getName] 1
     }
 }
 proc note_added {net iterm} {
@@ -77,8 +60,7 @@ proc find_or_create_net {name} {
         fail "net $name does not exist, and only r2_* nets are new"
     }
     set net [odb::dbNet_create $block $name]
-    dict set ::created $name 1
-    dict set ::changed $name 1
+    note_lost $net
     return $net
 }
 
@@ -101,7 +83,7 @@ proc reconnect {iterm net} {
     foreach object $objects {
         $object setDoNotTouch 0
     }
-    note_lost $iterm
+    note_lost [$iterm getNet]
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
@@ -230,6 +212,12 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $handle
 
+# nets routed again whole, and the new pins of the nets that keep their wiring
+set handle [open $out_dir/rerouted_nets.txt w]
+foreach name [lsort [dict keys $rerouted]] {
+    puts $handle $name
+}
+close $handle
 # nets with a port, whose pin lies on the partition's top layer, are routed in a pass of
 # their own with the upper layers
 set handle [open $out_dir/port_nets.txt w]
@@ -239,40 +227,17 @@ foreach name [lsort [dict keys $changed]] {
     }
 }
 close $handle
-
-# new nets, the new pins of every net, and for each net that lost pins the shapes of
-# those pins and of the pins it keeps
-set handle [open $out_dir/new_nets.txt w]
-foreach name [lsort [dict keys $created]] {
-    puts $handle $name
-}
-close $handle
-set handle [open $out_dir/added_pins.txt w]
+set handle [open $out_dir/extended_nets.txt w]
 foreach name [lsort [dict keys $added]] {
+    if {[dict exists $rerouted $name]} {
+        continue
+    }
     foreach pin [dict get $added $name] {
         puts $handle "$name $pin"
     }
 }
 close $handle
-set handle [open $out_dir/cut_pins.txt w]
-foreach name [lsort [dict keys $lost]] {
-    foreach box [dict get $lost $name] {
-        puts $handle "$name lost $box"
-    }
-    set net [$block findNet $name]
-    set new_pins [expr {[dict exists $added $name] ? [dict get $added $name] : {}}]
-    foreach iterm [$net getITerms] {
-        if {"[[$iterm getInst] getName] [[$iterm getMTerm] getName]" ni $new_pins} {
-            puts $handle "$name kept [pin_text $iterm]"
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        puts $handle "$name kept [pin_text $bterm]"
-    }
-}
-close $handle
 
-# the chains with the new flops in place
 set handle [open $out_dir/scan_chains.txt w]
 dict for {chain names} $chains {
     set position 0
@@ -284,4 +249,4 @@ dict for {chain names} $chains {
 close $handle
 
 puts "eco: $used spares used, $moved pins moved, $stitched flops stitched, [dict size $changed] nets changed,\
-    [dict size $created] of them new, [dict size $lost] losing pins"
+    [dict size $rerouted] of them routed again whole"

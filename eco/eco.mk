@@ -119,3 +119,13 @@ r2-spares-fault:
 .PHONY: spare-table-r2
 spare-table-r2: $(R2_SLICE)/6_final.odb
 	SLICE_ODB=$(R2_SLICE)/6_final.odb OUT=doc/spares_revision_2.rst $(OPENROAD) flow/spare_table.tcl
+
+# the patched region of release 1.1's slice beside the revision's, for the run record
+.PHONY: r2-pictures
+r2-pictures: $(R2_SLICE)/6_final.odb
+	@mkdir -p $(R2)/pictures
+	ODB=$(SLICE)/6_final.odb NETS=$(R2_SLICE)/eco/changed_nets.txt PICTURE=$(R2)/pictures/release_1_1.png \
+	    $(OPENROAD) eco/patch_picture.tcl
+	ODB=$(R2_SLICE)/6_final.odb NETS=$(R2_SLICE)/eco/changed_nets.txt PICTURE=$(R2)/pictures/revision_2.png \
+	    $(OPENROAD) eco/patch_picture.tcl
+	convert $(R2)/pictures/release_1_1.png $(R2)/pictures/revision_2.png -append -resize 1000x -colors 256 runs/rtmr_slice_r2_patch.png

@@ -7,10 +7,7 @@ around wiring that stays exactly as it is. A net routed again whole keeps its pi
 loses its wiring. A net that only gains pins keeps its wiring as the shapes of one pin,
 so that the router adds a branch from it to each new pin.
 splice: the routed nets' entries of the scratch DEF replace theirs in the patched DEF,
-and each branch is appended to its net's wiring.
-prune: before that, the wire of a net that lost a pin is cut back: the via on the lost
-pin goes, then every piece left hanging, so that the rest of the net's wiring stays as
-it was and reaches every pin that the net keeps."""
+and each branch is appended to its net's wiring."""
 
 import argparse
 import re
@@ -110,90 +107,6 @@ def wiring_rects(routing):
             else:
                 sys.exit("FAIL diagonal segment in %s" % statement)
     return rects
-
-
-def touching(first, second):
-    return any(a[0] == b[0] and a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]
-               for a in first for b in second)
-
-
-def prune_wiring(routing, lost, kept, top_layer):
-    """The statements of a net's wiring that stay once the lost pins are cut away, or
-    None when the rest no longer joins every kept pin. Pieces above the top layer stay
-    even where they now end in nothing, so that their masks keep."""
-    statements = [statement for statement in re.split(r"\s+NEW\s+", routing.strip()) if statement]
-    shapes = [[rect for rect in wiring_rects(statement) if rect[0] in WIDTHS] for statement in statements]
-    patches = {index for index, statement in enumerate(statements) if "RECT" in statement}
-    upper = {index for index in range(len(statements))
-             if any(int(rect[0][1:]) > int(top_layer[1:]) for rect in shapes[index])}
-    pins = kept
-    alive = {index for index in range(len(statements))
-             if not any(touching(shapes[index], pin) for pin in lost)}
-    while True:
-        hanging = set()
-        for index in alive - patches - upper:
-            on_pin = any(touching(shapes[index], pin) for pin in pins)
-            neighbours = sum(1 for other in alive - patches if other != index and touching(shapes[index], shapes[other]))
-            if not on_pin and neighbours <= 1:
-                hanging.add(index)
-        if not hanging:
-            break
-        alive -= hanging
-    alive = {index for index in alive if index not in patches
-             or any(touching(shapes[index], shapes[other]) for other in alive - patches)}
-
-    # every kept pin in one piece with the wiring that stays
-    nodes = [shapes[index] for index in sorted(alive)] + pins
-    reached = {0} if nodes else set()
-    frontier = [0] if nodes else []
-    while frontier:
-        current = frontier.pop()
-        for other in range(len(nodes)):
-            if other not in reached and touching(nodes[current], nodes[other]):
-                reached.add(other)
-                frontier.append(other)
-    if len(reached) != len(nodes):
-        return None
-    return [statements[index] for index in sorted(alive)]
-
-
-def prune(arguments):
-    read_vias(arguments.tech_lef)
-    text = open(arguments.patched_def).read()
-    created = set(open(arguments.new_nets).read().split())
-    lost = {}
-    kept = {}
-    for line in open(arguments.cut_pins):
-        net, kind, *values = line.split()
-        pin = [(values[index], *(int(value) for value in values[index + 1:index + 5]))
-               for index in range(0, len(values), 5)]
-        (lost if kind == "lost" else kept).setdefault(net, []).append(pin)
-    nets_start, nets_end = sections(text, "NETS")
-    entries = net_entries(text[nets_start.end():nets_end.start()])
-    rerouted = set(created)
-    body = []
-    for name, entry in entries:
-        if name not in lost:
-            body.append(entry)
-            continue
-        header, _, routing = entry.partition("+ ROUTED")
-        routing = routing.rstrip().rstrip(";")
-        kept_statements = prune_wiring(routing, lost[name], kept.get(name, []), arguments.top_layer) if routing else None
-        if kept_statements:
-            body.append(header.rstrip() + "\n      + ROUTED " + "\n      NEW ".join(kept_statements) + " ;\n")
-            print("%s: wire cut back from %d to %d pieces" % (name, len(re.split(r"\s+NEW\s+", routing.strip())),
-                                                        len(kept_statements)))
-        else:
-            body.append(header.rstrip().rstrip(";").rstrip() + " ;\n")
-            rerouted.add(name)
-            print("%s: routed again whole" % name)
-    open(arguments.out, "w").write(text[:nets_start.end()] + "".join(body) + text[nets_end.start():])
-    with open(arguments.rerouted, "w") as handle:
-        handle.write("".join(name + "\n" for name in sorted(rerouted)))
-    with open(arguments.extended, "w") as handle:
-        for line in open(arguments.added_pins):
-            if line.split()[0] not in rerouted:
-                handle.write(line)
 
 
 def extended_pins(path):
@@ -325,10 +238,6 @@ def main():
     hold_parser.add_argument("rerouted")
     hold_parser.add_argument("extended")
     hold_parser.add_argument("out")
-    prune_parser = commands.add_parser("prune")
-    for name in ("top_layer", "tech_lef", "patched_def", "new_nets", "added_pins", "cut_pins", "out", "rerouted",
-                 "extended"):
-        prune_parser.add_argument(name)
     splice_parser = commands.add_parser("splice")
     splice_parser.add_argument("patched_def")
     splice_parser.add_argument("routed_def")
@@ -336,7 +245,7 @@ def main():
     splice_parser.add_argument("extended")
     splice_parser.add_argument("out")
     arguments = parser.parse_args()
-    {"prune": prune, "hold": hold, "splice": splice}[arguments.command](arguments)
+    {"hold": hold, "splice": splice}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

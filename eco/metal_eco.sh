@@ -20,17 +20,15 @@ START="$start" PATCH="$patch" OUT_DIR="$work" $openroad eco/apply_patch.tcl > "$
     || { grep "ECO FAIL" "$work/apply.log" || tail -20 "$work/apply.log"; exit 1; }
 grep "^eco:" "$work/apply.log"
 
-# Wires are cut back from the pins that nets lost. A net with new pins gets a branch, a
-# new net or one that can't be cut back is routed whole, and the rest keep their wiring.
-python3 eco/held_nets.py prune M3 "$tech_lef" "$work/patched.def" "$work/new_nets.txt" "$work/added_pins.txt" \
-    "$work/cut_pins.txt" "$work/pruned.def" "$work/rerouted_nets.txt" "$work/extended_nets.txt"
+# A new net or one that lost a pin is routed whole; a net that only gains pins keeps its
+# wiring and gets a branch to each new pin.
 cat "$work/rerouted_nets.txt" <(cut -d " " -f 1 "$work/extended_nets.txt") | sort -u > "$work/routed_nets.txt"
 
 # Two passes: nets without a port on M2 and M3, so that the masks from V3 up keep, then the
 # nets with a port, whose pins lie on M5.
 grep -vxF -f "$work/port_nets.txt" "$work/routed_nets.txt" > "$work/pass_1.txt" || true
 grep -xF -f "$work/port_nets.txt" "$work/routed_nets.txt" > "$work/pass_2.txt" || true
-previous="$work/pruned.def"
+previous="$work/patched.def"
 pass=0
 for top_layer in M3 M5; do
     pass=$((pass + 1))

@@ -14,6 +14,21 @@ rtmr_slice,setup_slack_ns,0.029952
 rtmr_slice,synth_cells,20762
 rtmr_slice,timed_endpoints,12294
 rtmr_slice,wire_length_um,115662
+rtmr_slice_r2,bench_latency_cycles,48.9
+rtmr_slice_r2,bench_throughput_gbps,40
+rtmr_slice_r2,cell_area_um2,2997.88
+rtmr_slice_r2,core_area_um2,6232.08
+rtmr_slice_r2,die_area_um2,6335.94
+rtmr_slice_r2,excepted_endpoints,658
+rtmr_slice_r2,exceptions,10
+rtmr_slice_r2,hold_slack_ns,0.007545
+rtmr_slice_r2,max_delays_ns,1
+rtmr_slice_r2,period_ns,1
+rtmr_slice_r2,power_mw,13.437
+rtmr_slice_r2,setup_slack_ns,0.029554
+rtmr_slice_r2,synth_cells,20774
+rtmr_slice_r2,timed_endpoints,12306
+rtmr_slice_r2,wire_length_um,116052
 rtmr_top,bench_cycles,4606
 rtmr_top,bench_latency_cycles,46.7
 rtmr_top,bench_throughput_gbps,320

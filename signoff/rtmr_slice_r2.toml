@@ -12,7 +12,8 @@ gds = "build/r2/rtmr_slice/6_final.gds"
 start = "build/rtmr_slice/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V3", "M4", "V4", "M5"]
-reason = "the revision's gates are spare cells wired in M1 to M3, so release 1.1's base layers and upper masks stand"
+except = ["reg_req_wdata[6]", "spare_buffer_read_0_low", "spare_registers_0_low", "spare_registers_1_low"]
+reason = "the revision's gates are spare cells wired in M1 to M3, so release 1.1's base layers and upper masks stand, but for four nets: reg_req_wdata[6], unread in release 1.1, has its pin on M5 and needs a via stack from it; three clusters' tie-low nets, whose spare inputs the revision takes, are routed again on M2 and M3 without the one short M4 jog (two VIA34) that each had"
 
 [[mode]]
 name = "func"

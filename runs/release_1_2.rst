@@ -1,0 +1,253 @@
+Release 1.2, slice revision 2 by metal-only ECO, runs rev2-1 to rev2-5
+=====================================================================
+
+Revision 2 of the slice adds ``EVENTS.run_lost`` and reads ``ID`` as
+0x534C0002 (specification, section Revisions). It is made on release 1.1's
+routed slice (route-16's databases, commit 551c11d) in the metal layers
+alone. The RTL change is a patch on a copy of the sources, which the base's
+synthesis script turns into the netlist that ``equiv`` compares. The gates
+are mapped by hand onto 13 placed spares in ``eco/rtmr_slice_r2/patch.txt``,
+and ``make r2-slice`` (``eco/metal_eco.sh``) applies the patch, routes the
+changed nets with every other wire held and writes the revision's database,
+DEF, netlist, SPEF and stream under ``build/r2``. The top keeps release
+1.1's databases, and its stream carries the revision's slice.
+
+The patch
+---------
+
+The new logic sits in four clusters along the pair edge, beside the
+register block, the log and the buffer read logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``registers_0_buf``
+     - ``BUFx2``
+     - the buffer of port ``reg_req_wdata[6]``
+   * - ``registers_0_flop_tx``
+     - ``SDFHx1``
+     - ``access_wdata[6]``
+   * - ``buffer_read_0_mux2``
+     - ``AO22x1``
+     - ``tx_rst_n & running``, from the reset buffer beside the cluster
+   * - ``buffer_read_0_flop_tx``
+     - ``SDFHx1``
+     - ``running_last``
+   * - ``buffer_read_0_nor2``
+     - ``NOR2x1``
+     - ``run_lost = running_last & ~running``
+   * - ``registers_0_nor2``
+     - ``NOR2x1``
+     - the clear: a write to ``EVENTS`` with data bit 6
+   * - ``registers_0_aoi21``
+     - ``AOI21x1``
+     - ``events[6]`` held unless cleared (``A2`` high, a NOR)
+   * - ``registers_0_mux2``
+     - ``AO22x1``
+     - the next ``events[6]``, reset, set or held
+   * - ``log_2_flop_tx``
+     - ``SDFHx1``
+     - ``events[6]``
+   * - ``registers_0_oai21``
+     - ``OAI21x1``
+     - the ``EVENTS`` address, inverted (``A2`` low, a NAND)
+   * - ``log_2_nor2``
+     - ``NOR2x1``
+     - ``events[6]`` at the ``EVENTS`` address
+   * - ``registers_1_mux2``
+     - ``AO22x1``
+     - read data bit 6: that term ORed into the read data's own OR
+   * - ``log_2_mux2``
+     - ``AO22x1``
+     - read data bit 1: the address-0 term ORed in, and taken off bit 0 by a
+       pin moved to the cluster's tie-low net
+
+Three pins of release 1.1's cells move, and the three new flip-flops join
+the transmit chain where a hold buffer feeds the next flip-flop, so the chain
+grows from 1,837 to 1,840 flip-flops. ``equiv`` proves the patched slice
+equal to the revision's synthesis. On bad patches the script stops with one
+line each (``make eco-patch-faults``)::
+
+    ECO FAIL spare spare_registers_9_buf does not exist
+    ECO FAIL spare spare_registers_0_buf is already used: A is on reg_req_wdata[6]
+    ECO FAIL spare spare_registers_0_nor2 is a NOR2x1_ASAP7_75t_R, not a NAND2x1_ASAP7_75t_R
+
+The route with held wires
+-------------------------
+
+A scratch DEF is routed in a session of its own. Every unchanged net leaves
+``NETS`` and its wiring becomes routing blockage of the same shapes. A net
+that only gains pins keeps its wiring as the shapes of one pin, so the router
+adds a branch to each new pin. A new net, or one that loses a pin, is routed
+whole. The first pass routes on M2 and M3, with the level's own global-route
+layer adjustments. The second routes ``reg_req_wdata[6]``, whose pin lies on
+M5, with M2 to M5. The result is spliced into the patched DEF, and the
+database is read back from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run rev2-5
+     - Pass 1 (M2, M3)
+     - Pass 2 (M2 to M5)
+   * - Nets routed
+     - 36, 13 of them branches
+     - 1
+   * - Router markers at the end
+     - 0
+     - 0
+   * - Wire added (router's totals)
+     - 179 um on M2, 223 um on M3
+     - 1 um on M2, 3 um on M3, 9 um on M4
+
+``signoff``'s ``frozen`` check on the result (run rev2-5), with the four
+nets below under ``frozen.except``::
+
+    pass ports, clock_tree, placement, base_layers, pins, pin_order, outline: 0 changes
+    pass layer/V3, layer/M4, layer/V4, layer/M5: 0 changes
+    note: layer/V3: frozen.except allows 4 changes   (M4 4, V4 1, M5 1)
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=37
+
+Without the list, it names these changes from V3 up::
+
+    fail layer/V3: spare_buffer_read_0_low (VIA34 gone from 130.401 4.14), spare_registers_0_low
+        (VIA34 gone from 93.285 3.42), spare_registers_1_low (VIA34 gone from 119.817 3.132),
+        reg_req_wdata[6] (VIA34 new at 83.421 0.204)
+    fail layer/V4: reg_req_wdata[6] (VIA45 new at 82.908 0.204)
+
+``reg_req_wdata[6]``, which release 1.1 left unconnected at its M5 pin, needs
+the upper layers: its route drops from the pin through V4 and V3, and the
+global router sent it 8.7 um along the pair edge on M4 before it turns down
+to the buffer on M3 and M2. The three tie-low nets lost pins to the
+revision, so they are routed again whole, on M2 and M3, and each loses the
+one short M4 jog (with its two VIA34) that it had. Every other wire and via
+from V3 up is release 1.1's. M1 to M3, V1 and V2 change for the 37 rerouted
+nets.
+
+Timing and sign-off
+-------------------
+
+The new paths, from the ECO's own report (``build/r2/rtmr_slice/logs/6_final.log``,
+both corners in one session with the flow's port budgets), worst first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - New path
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``corr_log.read_index[1]`` to ``reg_rsp_rdata[1]``, through the ID term
+     - +134.2 ps
+     -
+     -
+   * - ``tx_rst_n`` to ``events[6]``
+     - +135.7 ps
+     -
+     -
+   * - ``corr_log.read_index[1]`` to ``reg_rsp_rdata[6]``
+     - +156.5 ps
+     -
+     -
+   * - ``reg_req_wdata[6]`` (40 ps minimum input delay) to ``access_wdata[6]``
+     -
+     - +27.3 ps
+     - +22.2 ps
+   * - the scan link into ``events[6]`` (shift path)
+     -
+     - +52.8 ps
+     - +9.9 ps
+
+The input's hold at FF needed no delay beyond the spare buffer that serves as
+the port's buffer and its 10 um of wire.
+
+.. list-table:: The slice before and after, ``signoff``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (route-16)
+     - Revision 2 (rev2-5)
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks, ``frozen`` among them
+   * - Setup at SS
+     - +30.0 ps
+     - +29.6 ps (``tx_rst_n`` to a clock gate enable)
+   * - Hold at SS
+     - +15.7 ps
+     - +16.0 ps
+   * - Hold at FF
+     - +7.5 ps
+     - +7.5 ps (a scan link of the correction log)
+   * - Power at TT
+     - 13.44 mW
+     - 13.44 mW
+   * - Cells, cell area
+     - 20,974, 2,997.9 um2
+     - 20,974, 2,997.9 um2
+   * - Transmit scan chain
+     - 1,837 flip-flops
+     - 1,840 flip-flops
+
+.. figure:: rtmr_slice_r2_patch.png
+
+   The pair edge from x 80 to 136 um, y 0 to 16 um, with only the wiring of
+   the 37 changed nets drawn: release 1.1 above, revision 2 below
+   (``make r2-pictures``).
+
+Runs that decided the method
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - What was seen
+     - What followed
+   * - rev2-1
+     - Scratch trials. Held nets made special in the scratch DEF stopped the
+       detailed router with signal 11 while it read the design, with or
+       without their pins; as routing blockage they routed. Every changed
+       net routed whole on M2 to M5 left 2 markers and 209 um of new M4 and
+       45 um of M5. With branches for nets that only gain pins, 1 marker
+       stayed: the output of ``registers_0_nand2`` had no pin access free of
+       the wiring above it. On M2 and M3 alone, the held ports of other nets
+       (one-pin nets beside their own wiring, as blockage) gave 144 markers
+       on M4 and M5.
+     - The patch takes the cluster's OAI21 as the NAND. Branches start only
+       on the pass's layers, and held ports become blockage too: 0 markers.
+   * - rev2-2
+     - Flow setup at SS fell from +29.8 to +17.8 ps: the AO22 for
+       ``running_last`` on ``net1360`` slowed ``place1360`` to 101.8 ps on the
+       reset path to a clock gate enable. ``frozen`` showed V3 and M4 changed
+       at the three tie nets' M4 jogs.
+     - The AO22 takes ``tx_rst_n`` from ``net1359``, whose buffer stands
+       beside the cluster: setup +35.0 ps.
+   * - rev2-3
+     - Wires of nets that lose pins cut back instead of routed again: the
+       via on the lost pin and every piece left hanging removed. One router
+       marker stayed in pass 1 (an M2 end-of-line keep-out of
+       ``r2_events6_read``).
+     - The scratch global route takes the level's own layer adjustments (M2
+       0.25, M3 0.1): 0 markers.
+   * - rev2-4
+     - OpenROAD aborted at exit after writing the routed DEF ("double free
+       or corruption") and then hung in its stack trace. With the pieces above
+       M3 kept where they hung, ``frozen`` passed but for the port net. The
+       sign-off ``routing`` check failed on 9 Min_Area and 3 Corner_Spacing
+       rules at the cut-back tie nets and one chain link, whose remnants
+       the scratch router never checked.
+     - The route counts as done once its DEF is complete and is stopped a
+       minute later. Nets that lose pins are routed whole again, and the
+       three tie nets' M4 jogs go under ``frozen.except``.
+   * - rev2-5
+     - 0 markers in both passes; ``routing`` passes.
+     - the run of record, signed off below

@@ -21,6 +21,11 @@ levels are routed to GDS. The slice is signed off. The top is not: its only
 open items are the port budget items of `signoff`'s `sdc` check, listed below
 and in `signoff/pending` as tool rows.
 
+Release 1.2 carries revision 2 of the slice, which adds the sticky event
+`EVENTS.run_lost` and reads `ID` as 0x534C0002. It is a metal-only ECO on
+release 1.1's routed slice, made on its spare cells, with release 1.1 kept as
+the base that `make` still builds (Release 1.2 below).
+
 ## Targets and results
 
 Figures are from run route-16, release 1.1's release run: `make signoff
@@ -107,6 +112,11 @@ Debian for `make model`.
 | `make check-faults` | each of those checks on a bad input, which must fail with the line that the fault causes |
 | `make pin-order`, `make slice-budgets`, `make spare-table`, `make feed-points` | the generated tables of the integration notes, and the IR feed points of both sign-off configurations |
 | `make model` | the Murphi models of the pair protocol (outside CI) |
+| `make r2-sources`, `make r2-synth` | slice revision 2's patched copy of the sources under `build/r2/src`, and its synthesis by the base's script |
+| `make r2-slice`, `make r2-slice-views`, `make r2-top` | revision 2's metal-only ECO on release 1.1's routed slice, its views, and the top's stream with the revision's slice, all under `build/r2` |
+| `make r2-checks` | the project's checks on the revision's databases |
+| `make eco-patch-faults`, `make r2-spares-fault` | the ECO's patch script on three bad patches, and the spare check against release 1.1's slice with the revision's patch, each of which must fail |
+| `make spare-table-r2`, `make r2-pictures` | the revision's spare table with the spares in use, and the picture of the patched region |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
 
@@ -124,6 +134,11 @@ Debian for `make model`.
 | Liberty, slow, fast, typical | `slice-abstract`, `top-abstract` | `build/LEVEL/views/LEVEL_slow.lib`, `_fast.lib`, `_typical.lib`, each with its clock insertion in `LEVEL_CORNER.latency.tcl` |
 | SPEF | `slice-gds`, `top-gds` | `build/LEVEL/6_final.spef` |
 | SDC of each mode | `slice-views`, `top-views` | `build/LEVEL/views/LEVEL_func.sdc`, `LEVEL_shift.sdc` |
+
+Release 1.2's slice views are under `build/r2/rtmr_slice/` with the same
+names (`make r2-slice r2-slice-views`), and its top stream is
+`build/r2/rtmr_top/6_final.gds` (`make r2-top`). The top's other views are
+release 1.1's.
 
 The integration notes (*garua-rtmr Integration Notes* in `doc/`) give the clocks, resets, scan
 chains, power grid, IR share, slice budgets, pin order, slice placements and
@@ -169,6 +184,7 @@ route-10 (run record *Timing ECO stage and the clean-checkout runs*).
 | `tests/` | the case generator, `cases/`, the flow check, the project's checks and the CI script |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow and its make fragment |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (`rtmr_slice_r2` and `rtmr_top_r2` for revision 2), the locked limits and the pending list |
+| `eco/` | revision 2's RTL, model and testbench patches, its gate-level patch, and the metal-only ECO scripts; `designs/` holds each level's design description |
 | `doc/` | specification, interface, model check, review table, integration notes |
 | `runs/` | the runs table, run records and layout pictures |
