@@ -82,18 +82,25 @@ $(R2_TOP)/6_final.gds: $(R2_SLICE)/6_final.gds $(TOP)/6_final.def
 	    -r $(FLOW_HOME)/util/def2stream.py > $(R2_TOP)/logs/6_final.gds.log 2>&1 \
 	    || (tail -20 $(R2_TOP)/logs/6_final.gds.log; rm -f $@; exit 1)
 
-# The project's checks on the revision: build/r2 holds the revision's slice and links to
-# release 1.1's top, whose layout is unchanged.
-R2_TOP_FILES := 6_final.odb 6_final.def 6_final.spef 6_final.v scan_chains.txt spares.txt klayout.lyt views
+# The top's database of the revision, relinked to the revision's slice abstract, so
+# that the frozen check compares it with release 1.1's.
+$(R2_TOP)/6_final.odb: $(TOP)/6_final.def $(R2_SLICE)/views/rtmr_slice.lef
+	@mkdir -p $(R2_TOP)/logs
+	BUILD_DIR=$(R2) BASE_DEF=$(TOP)/6_final.def $(OPENROAD) eco/top_relink.tcl > $(R2_TOP)/logs/6_final.odb.log 2>&1 \
+	    || (tail -20 $(R2_TOP)/logs/6_final.odb.log; exit 1)
 
-r2-checks: $(R2_SLICE)/6_final.odb
+# The project's checks on the revision: build/r2 holds the revision's slice and top
+# database and links to release 1.1's other top files, which are unchanged.
+R2_TOP_FILES := 6_final.def 6_final.spef 6_final.v scan_chains.txt spares.txt klayout.lyt views
+
+r2-checks: $(R2_SLICE)/6_final.odb $(R2_TOP)/6_final.odb
 	mkdir -p $(R2_TOP)
 	for file in $(R2_TOP_FILES); do ln -sfn $(CURDIR)/$(TOP)/$$file $(R2_TOP)/$$file; done
 	cp $(SLICE)/spares.txt $(R2_SLICE)/spares.txt
 	$(MAKE) --no-print-directory check-all BUILD=$(R2) PATCH=$(CURDIR)/eco/rtmr_slice_r2/patch.txt
 
 .PHONY: r2-checks r2-top
-r2-top: $(R2_TOP)/6_final.gds
+r2-top: $(R2_TOP)/6_final.gds $(R2_TOP)/6_final.odb
 
 # the patch script on bad patches, each of which must stop it with its reason
 .PHONY: eco-patch-faults eco-missing-spare eco-used-spare eco-other-kind

@@ -46,3 +46,20 @@ rtmr_top,setup_slack_ns,0.079803
 rtmr_top,synth_cells,5507
 rtmr_top,timed_endpoints,5437
 rtmr_top,wire_length_um,97159.3
+rtmr_top_r2,bench_cycles,4606
+rtmr_top_r2,bench_latency_cycles,46.7
+rtmr_top_r2,bench_throughput_gbps,320
+rtmr_top_r2,cell_area_um2,961.697
+rtmr_top_r2,core_area_um2,61296.3
+rtmr_top_r2,die_area_um2,61416.7
+rtmr_top_r2,die_aspect,1.49999
+rtmr_top_r2,excepted_endpoints,44
+rtmr_top_r2,exceptions,6
+rtmr_top_r2,hold_slack_ns,0.013691
+rtmr_top_r2,max_delays_ns,1
+rtmr_top_r2,period_ns,1
+rtmr_top_r2,power_mw,110.76
+rtmr_top_r2,setup_slack_ns,0.079803
+rtmr_top_r2,synth_cells,5507
+rtmr_top_r2,timed_endpoints,5453
+rtmr_top_r2,wire_length_um,97159.3

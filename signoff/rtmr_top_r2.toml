@@ -3,11 +3,11 @@ design = "designs/rtmr_top_r2.json"
 
 [files]
 synth = "build/rtmr_top/1_synth.v"
-odb = "build/rtmr_top/6_final.odb"
+odb = "build/r2/rtmr_top/6_final.odb"
 gds = "build/r2/rtmr_top/6_final.gds"
 
-# Only the slice's views change under the top: its routed database is release 1.1's, and
-# its stream carries the revision's slice.
+# Only the slice's views change under the top: its database is release 1.1's routed top
+# relinked to the revision's slice abstract, and its stream carries the revision's slice.
 [frozen]
 start = "build/rtmr_top/6_final.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
