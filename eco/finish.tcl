@@ -13,19 +13,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $out_dir/6_final.def
 
-# A DEF carries no dont_touch. The spare gates, ties and tie nets get it back as the flow
-# set it; the spare flops stay free.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-foreach net [$block getNets] {
-    if {[regexp {^spare_.*_(low|high)$} [$net getName]]} {
-        $net setDoNotTouch 1
-    }
-}
+source eco/spare_dont_touch.tcl
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc

@@ -9,4 +9,5 @@ foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
     read_lef $lef
 }
 read_def $::env(BASE_DEF)
+source eco/spare_dont_touch.tcl
 write_db $build_dir/$level/6_final.odb
