@@ -38,7 +38,8 @@ r2-sources: $(R2_SRC)/done
 r2-synth: $(R2_SLICE)/1_synth.v
 
 STAMPS += $(call stamp,$(R2_SLICE)/eco.stamp,$(SLICE)/6_final.odb.stamp eco/rtmr_slice_r2/patch.txt eco/metal_eco.sh \
-	eco/apply_patch.tcl eco/held_nets.py eco/held_route.tcl eco/finish.tcl eco/spare_dont_touch.tcl flow/setup.tcl \
+	eco/apply_patch.tcl eco/held_nets.py eco/held_route.tcl eco/finish.tcl eco/report.tcl eco/spare_dont_touch.tcl \
+	flow/extract.tcl flow/setup.tcl \
 	flow/rtmr_slice/setup.tcl \
 	constraints/rtmr_slice_func.sdc constraints/rtmr_slice_budgets.sdc)
 

@@ -1,5 +1,6 @@
-# The patched and routed slice from its DEF: database, netlist, stream settings and
-# extracted parasitics, with the timing of the new paths and the level's worst.
+# The patched and routed slice from its DEF: database, netlist and stream settings. Its
+# parasitics are extracted in a session that reads the written database, since wires
+# read from a DEF in the same session extract to other RC networks.
 
 set level $::env(LEVEL)
 source flow/setup.tcl
@@ -14,9 +15,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $out_dir/6_final.def
 
 source eco/spare_dont_touch.tcl
-read_corner_views
-set ::clock_tree_built 1
-read_constraints $sdc
 check_placement -verbose
 
 write_db $out_dir/6_final.odb
@@ -35,23 +33,3 @@ regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
 set handle [open $out_dir/klayout.lyt w]
 puts -nonewline $handle $technology
 close $handle
-
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/6_final.spef
-}
-
-# the new paths: every pin of the spares the patch used, then the level's worst
-set spares [get_cells -quiet [split $::env(USED_SPARES)]]
-report_checks -path_delay max -scenes slow -through [get_pins -of_objects $spares] -group_path_count 4 -format full_clock_expanded
-report_checks -path_delay min -scenes slow -through [get_pins -of_objects $spares] -group_path_count 4
-report_checks -path_delay min -scenes fast -through [get_pins -of_objects $spares] -group_path_count 4 -format full_clock_expanded
-report_checks -path_delay max -scenes slow -group_path_count 1
-report_checks -path_delay min -scenes slow -group_path_count 1
-report_checks -path_delay min -scenes fast -group_path_count 1
-report_stage 6_final
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out_dir/6_final.png
