@@ -38,7 +38,7 @@ r2-sources: $(R2_SRC)/done
 r2-synth: $(R2_SLICE)/1_synth.v
 
 STAMPS += $(call stamp,$(R2_SLICE)/eco.stamp,$(SLICE)/6_final.odb.stamp eco/rtmr_slice_r2/patch.txt eco/metal_eco.sh \
-	eco/apply_patch.tcl eco/held_nets.py eco/held_route.tcl eco/finish.tcl eco/report.tcl eco/spare_dont_touch.tcl \
+	eco/apply_patch.tcl eco/held_nets.py eco/held_route.tcl eco/finish.tcl eco/report.tcl eco/spare_dont_touch.tcl eco/tech_rc.tcl \
 	flow/extract.tcl flow/setup.tcl \
 	flow/rtmr_slice/setup.tcl \
 	constraints/rtmr_slice_func.sdc constraints/rtmr_slice_budgets.sdc)
@@ -86,9 +86,10 @@ $(R2_TOP)/6_final.gds: $(R2_SLICE)/6_final.gds $(TOP)/6_final.def
 
 # The top's database of the revision, relinked to the revision's slice abstract, so
 # that the frozen check compares it with release 1.1's.
-$(R2_TOP)/6_final.odb: $(TOP)/6_final.def $(R2_SLICE)/views/rtmr_slice.lef eco/top_relink.tcl eco/spare_dont_touch.tcl
+$(R2_TOP)/6_final.odb: $(TOP)/6_final.def $(R2_SLICE)/views/rtmr_slice.lef eco/top_relink.tcl eco/spare_dont_touch.tcl \
+	eco/tech_rc.tcl
 	@mkdir -p $(R2_TOP)/logs
-	BUILD_DIR=$(R2) BASE_DEF=$(TOP)/6_final.def $(OPENROAD) eco/top_relink.tcl > $(R2_TOP)/logs/6_final.odb.log 2>&1 \
+	BUILD_DIR=$(R2) BASE_DEF=$(TOP)/6_final.def START_ODB=$(TOP)/6_final.odb $(OPENROAD) eco/top_relink.tcl > $(R2_TOP)/logs/6_final.odb.log 2>&1 \
 	    || (tail -20 $(R2_TOP)/logs/6_final.odb.log; exit 1)
 
 # The project's checks on the revision: build/r2 holds the revision's slice and top

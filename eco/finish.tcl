@@ -1,6 +1,6 @@
 # The patched and routed slice from its DEF: database, netlist and stream settings. Its
-# parasitics are extracted in a session that reads the written database, since wires
-# read from a DEF in the same session extract to other RC networks.
+# parasitics are extracted afterwards from the written database, as the flow's extract
+# stage does.
 
 set level $::env(LEVEL)
 source flow/setup.tcl
@@ -15,6 +15,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $out_dir/6_final.def
 
 source eco/spare_dont_touch.tcl
+source eco/tech_rc.tcl
 check_placement -verbose
 
 write_db $out_dir/6_final.odb

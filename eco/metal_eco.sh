@@ -70,7 +70,7 @@ done
 # the level's final views from the spliced DEF
 cp "$previous" "$out/6_final.def"
 cp "$work/scan_chains.txt" "$out/scan_chains.txt"
-LEVEL="$level" $openroad eco/finish.tcl > "$out/logs/6_final.log" 2>&1 || { tail -20 "$out/logs/6_final.log"; exit 1; }
+LEVEL="$level" START_ODB="$start" $openroad eco/finish.tcl > "$out/logs/6_final.log" 2>&1 || { tail -20 "$out/logs/6_final.log"; exit 1; }
 LEVEL="$level" STAGE=6_final $openroad flow/extract.tcl > "$out/logs/6_final.spef.log" 2>&1 \
     || { tail -20 "$out/logs/6_final.spef.log"; exit 1; }
 spares=$(awk '$1 == "use" {print $2}' "$patch" | tr '\n' ' ')

@@ -10,4 +10,5 @@ foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
 }
 read_def $::env(BASE_DEF)
 source eco/spare_dont_touch.tcl
+source eco/tech_rc.tcl
 write_db $build_dir/$level/6_final.odb
