@@ -236,11 +236,15 @@ them. Release 1.1 keeps revision 1 and builds as before.
 
 Every cell stands as in release 1.1, fill included, so the base layers and the
 cell masks are release 1.1's. The revision's wiring lies on M1 to M3, V1 and
-V2, in 37 nets around the spares it uses. From V3 up, only
-``reg_req_wdata[6]`` changes: release 1.1 left that port unconnected at its
-M5 pin, and its route drops through V4 and V3 and runs 8.7 um along the
-pair edge on M4. Every other shape on V3, M4, V4 and M5 is release 1.1's, as
-``signoff``'s ``frozen`` check shows against release 1.1's routed slice.
+V2, in 37 nets around the spares it uses. From V3 up, four nets change.
+Release 1.1 left ``reg_req_wdata[6]`` unconnected at its M5 pin, and its
+route drops through V4 and V3 and runs 8.7 um along the pair edge on M4. The
+tie-low nets of clusters ``registers 0``, ``registers 1`` and ``buffer_read
+0``, whose spare inputs the revision takes, are routed again on M2 and M3
+and lose one short M4 jog each, with its two VIA34. Every other shape on V3,
+M4, V4 and M5 is release 1.1's, as ``signoff``'s ``frozen`` check shows
+against release 1.1's routed slice. The masks that change are therefore M1
+to M4, V1 to V4 and M5 at the one pin.
 
 The revision takes 13 of the slice's 250 spares, in four clusters of the
 register and log units, as the table below shows (``make spare-table-r2``,
@@ -274,11 +278,12 @@ A metal-only change is made in these steps, as revision 2 was:
    NOR, an ``OAI21x1`` with ``A2`` low a NAND.
 #. ``make r2-slice`` applies the patch to the routed slice. It stops with
    ``ECO FAIL`` on a spare that doesn't exist, is already used or is of
-   another kind. It cuts back the wires of nets that lost a pin, routes the new
-   nets and a branch to each new pin of an existing net in a scratch session
-   that holds every other wire as routing blockage, first on M2 and M3, then
-   any net with a port up to its pin's layer, and stops on any router
-   marker. It then writes the database, DEF, netlist, SPEF and stream.
+   another kind. In a scratch session that holds every other wire as
+   routing blockage, it routes whole the new nets and those that lost a pin,
+   and a branch to each new pin of a net that only gained pins, first on M2
+   and M3, then any net with a port up to its pin's layer. It stops on any
+   router marker, and then writes the database, DEF, netlist, SPEF and
+   stream.
 #. Check ``equiv`` and ``frozen`` first
    (``signoff run signoff/rtmr_slice_r2.toml --only equiv,frozen``), then the
    whole sign-off of both levels and ``make r2-checks``.

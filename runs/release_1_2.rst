@@ -1,4 +1,4 @@
-Release 1.2, slice revision 2 by metal-only ECO, runs rev2-1 to rev2-5
+Release 1.2, slice revision 2 by metal-only ECO, runs rev2-1 to rev2-6
 =====================================================================
 
 Revision 2 of the slice adds ``EVENTS.run_lost`` and reads ``ID`` as
@@ -132,8 +132,9 @@ nets.
 Timing and sign-off
 -------------------
 
-The new paths, from the ECO's own report (``build/r2/rtmr_slice/logs/6_final.log``,
-both corners in one session with the flow's port budgets), worst first:
+The new paths, from the ECO's own report of run rev2-6
+(``build/r2/rtmr_slice/logs/6_final.report.log``, both corners in one session
+with the flow's port budgets), worst first:
 
 .. list-table::
    :header-rows: 1
@@ -143,26 +144,27 @@ both corners in one session with the flow's port budgets), worst first:
      - Setup, SS
      - Hold, SS
      - Hold, FF
+   * - ``corr_log.read_index[1]`` to ``reg_rsp_rdata[6]``, through the new
+       read term
+     - +99.3 ps
+     -
+     -
    * - ``corr_log.read_index[1]`` to ``reg_rsp_rdata[1]``, through the ID term
-     - +134.2 ps
+     - +122.2 ps
      -
      -
    * - ``tx_rst_n`` to ``events[6]``
-     - +135.7 ps
-     -
-     -
-   * - ``corr_log.read_index[1]`` to ``reg_rsp_rdata[6]``
-     - +156.5 ps
+     - +126.2 ps
      -
      -
    * - ``reg_req_wdata[6]`` (40 ps minimum input delay) to ``access_wdata[6]``
      -
-     - +27.3 ps
-     - +22.2 ps
+     - +24.9 ps
+     - +19.7 ps
    * - the scan link into ``events[6]`` (shift path)
      -
-     - +52.8 ps
-     - +9.9 ps
+     - +50.4 ps
+     - +7.6 ps
 
 The input's hold at FF needed no delay beyond the spare buffer that serves as
 the port's buffer and its 10 um of wire.
@@ -249,5 +251,17 @@ Runs that decided the method
        minute later. Nets that lose pins are routed whole again, and the
        three tie nets' M4 jogs go under ``frozen.except``.
    * - rev2-5
-     - 0 markers in both passes; ``routing`` passes.
-     - the run of record, signed off below
+     - 0 markers in both passes; ``routing`` passes and the slice signs
+       off. The project's checks then read the unchanged clock tree 8 ps
+       faster than release 1.1's (skew 38.8 against 46.9 ps at SS): the
+       database, read back from its DEF over the technology LEF, had lost
+       the layer and via RC that the flow sets, so the ECO's own extraction
+       merged every via node (488 clock nets with other RC networks).
+       ``signoff`` sets the via resistance itself, so its verdict stood.
+     - The revision's databases take the start database's layer and via RC
+       (commit 127f3e7).
+   * - rev2-6
+     - The same route as rev2-5. The ECO's SPEF now equals release 1.1's on
+       every unchanged clock net, and the skew check reads 46.9 and 45.2 ps
+       at SS, as for release 1.1.
+     - the run of record, whose figures follow

@@ -73,6 +73,13 @@ flow of their day; their sources are named by commit.
    route-16, 551c11d, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, 0 after the ECO's route
    route-16, 551c11d, top, global route, "7,608", 962, "61,307", "61,416", +74.2, 0, +10.8, 0, not run
    route-16, 551c11d, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +78.9, 0, +13.7, 0, 0 after the ECO's route
+   rev2-1, 66e059d with scratch trials, slice revision 2, "metal-only ECO, scratch route", "20,974", "2,998", "6,232", "6,336", not run, not run, not run, not run, "2, then 1, then 144"
+   rev2-2, 66e059d with branches and two passes, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +17.8, 0, +9.1, not run, 0 in both passes
+   rev2-2, 219332e (``net1359``), slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +35.0, 0, +9.1, not run, 0 in both passes
+   rev2-3, 219332e with cut-back wires, slice revision 2, "metal-only ECO, scratch route", "20,974", "2,998", "6,232", "6,336", not run, not run, not run, not run, 1 in pass 1
+   rev2-4, 768615a, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +34.7, 0, +9.1, not run, "0 in both passes; 12 sign-off routing errors"
+   rev2-5, c2f49e9, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +34.8, 0, +9.1, not run, 0 in both passes
+   rev2-6, 127f3e7, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +29.0, 0, +7.5, not run, 0 in both passes
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -121,8 +128,17 @@ kept there, wire length included. Of the flow's own figures, only the top's
 setup after the ECO differs: +78.9 ps, where route-15's row reads +79.2 ps;
 route-15's log is lost, so whether the row or the run differs is not known.
 
+Runs rev2-1 to rev2-6 make slice revision 2 as a metal-only ECO on route-16's
+routed slice (*Release 1.2, slice revision 2 by metal-only ECO, runs rev2-1 to
+rev2-6*). Each reads route-16's databases and writes only under
+``build/r2``. Their cells and areas are route-16's, since no cell moves, and
+their figures are the ECO's own report of the patched slice. Rev2-6 is the
+run of record.
+
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
 Both levels' rows come from route-15, each recorded by a second sign-off
 run on its databases; route-16's sign-off runs passed ``record`` against
-them.
+them. The rows of ``rtmr_slice_r2`` and ``rtmr_top_r2`` were recorded by the
+revision's first whole sign-off runs on rev2-5's databases, whose layout
+rev2-6 keeps.

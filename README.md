@@ -57,6 +57,28 @@ files' estimated power and are estimates.
 | Hold buffers | | 342 | 798 |
 | Coverage, mutants | | 96.1% lines, 93.4% branches; 28 of 30 | 98.5%, 98.7%; 28 of 30 |
 
+### Release 1.2, slice revision 2
+
+Figures of run rev2-6 (commit 127f3e7), the metal-only ECO on route-16's
+routed slice, with `signoff`'s verdicts from its sign-off runs on rev2-5,
+whose layout rev2-6 keeps (run record *Release 1.2, slice revision 2 by
+metal-only ECO, runs rev2-1 to rev2-6*). Timing, power and IR are from
+`signoff` as above; the project's checks (`make r2-checks`) ran on rev2-6.
+
+| Target | Specification | Slice, revision 2 | Top with it |
+|---|---|---|---|
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `frozen`, `equiv`, `rtl`, `bench`, `gatesim`, `mutants` and `lock` | 28 passed, `sdc` open on the tool rows as in release 1.1; `frozen` 26 of 26 on the relinked database |
+| Metal only (`frozen` against route-16) | no cell added, removed, resized or moved; masks from V3 up kept | 0 added, removed, resized, moved; 37 nets rerouted; V3 to M5 kept but for the `reg_req_wdata[6]` pin's via stack and 8.7 um of M4, and three tie nets' M4 jogs removed (`frozen.except`) | every keep and every layer |
+| Setup at SS | at least +20 ps | +29.6 ps | |
+| Hold at SS and FF | at least +5 ps | +16.0 ps (SS), +7.5 ps (FF) | |
+| New paths (the ECO's report) | met with the slice's budgets | setup +99.3 ps at SS; hold +24.9 ps at SS and +7.6 ps at FF; `reg_req_wdata[6]` hold +19.7 ps at FF | |
+| Flat timing, the revision's netlist and SPEF in all eight slices (`make r2-checks`) | clean in both modes | func: setup +30 ps and hold +33 ps at SS, setup +282 ps and hold +8 ps at FF; shift: setup +117 ps and hold +33 ps at SS, setup +465 ps and hold +8 ps at FF | |
+| Clock skew in the slice (`make r2-checks`) | 30 ps | 46.9 ps rx, 45.2 ps tx at SS, as release 1.1 (open, `clock_skew` row) | |
+| Spares used | | 13 of 250: 4 AO22, 3 NOR2, 1 AOI21, 1 OAI21, 1 BUFx2, 3 SDFHx1 on `tx_clk` | none |
+| Scan chains (`make r2-checks`, shift simulation) | every chain shifts | receive 1,083, transmit 1,840 flip-flops (release 1.1: 1,837) | receive 1,083 each; transmit 3,906, 3,995, 3,897, 3,804 (release 1.1: 6 fewer each) |
+| Power at TT (estimate) | | 13.44 mW | |
+| Coverage, mutants | | 96.1% lines, 93.4% branches; 28 of 30 | 98.5%, 98.7%; 28 of 30 |
+
 ## Status
 
 Release 1.1 (below) adds spare cells at both levels (specification, section
@@ -77,23 +99,30 @@ round, each with a run record in `runs/`:
 - Flat hold on `comp_err` into the arbiters (-0.8 ps at FF in trial route-13):
   the top's flow times the slice views' arcs 5% early.
 
+Revision 2 (release 1.2) is closed at the slice: SIGNOFF PASS with the
+`frozen` check against release 1.1's routed slice. Its top carries the same
+open tool rows as release 1.1's.
+
 Open, each in `signoff/pending` with its figure and cause:
 
-- `rtmr_top:sdc:input_delay/*` and `output_delay/*`: 'tool:' rows. The
-  command counts the PHY budgets from the slices' clock pins, since it sees no
-  register inside a hardened slice. Flat timing stands in. Both were tried
-  again with signoff 1.6d on route-13, route-15 and route-16 and fail as
-  before.
+- `rtmr_top:sdc:input_delay/*` and `output_delay/*`, and the same rows of
+  `rtmr_top_r2`: 'tool:' rows. The command counts the PHY budgets from the
+  slices' clock pins, since it sees no register inside a hardened slice.
+  Flat timing stands in. Both were tried again with signoff 1.6d on
+  route-13, route-15, route-16 and rev2-5 and fail as before.
 - `clock_skew`: the slice's own skew bound of 30 ps, missed (46.9 ps rx and
   45.2 ps tx at SS in route-16). The transmit skew comes from three
   far-sink copies of gated correction log clocks, whose 19 flops arrive last;
   the other transmit flops are within 22.7 ps. The receive skew is the main
   tree's own spread (run record *Release 1.1, runs route-14 to route-16*, section Clock skew in the slice).
 
-`make ci` runs its steps in three streams side by side. It passed 7 of 7
-steps on a fresh clone of commit 551c11d with an empty HOME in 9 min 22 s,
-alone on a 15-core machine (`.ci/run`, `real 9m22.147s`), and in 8 min 48 s
-beside the release run's slice stream.
+`make ci` runs its steps in five streams side by side: the function checks
+of both levels for release 1.1 and for revision 2 (with the patched model's
+self-test), and the slice's flow through global placement. It passed 11 of
+11 steps on a fresh clone of commit 768615a with an empty HOME in 10 min 17 s
+(`.ci/run`, `real 10m16.935s`), with the revision's ECO and sign-off runs on
+the same 15-core machine. Release 1.1's three streams took 9 min 22 s alone
+on commit 551c11d.
 
 ## Use
 
