@@ -71,7 +71,7 @@ $(R2_SLICE)/views/rtmr_slice.lef: $(R2_SLICE)/6_final.odb
 	        || (tail -40 $(R2_SLICE)/logs/mode_sdc_$$mode.log; exit 1) || exit 1; \
 	done
 
-r2-slice: $(R2_SLICE)/6_final.gds
+r2-slice: $(R2_SLICE)/6_final.gds $(R2_SLICE)/1_synth.v
 r2-slice-views: $(R2_SLICE)/views/rtmr_slice.lef
 
 # The top keeps release 1.1's databases; its stream carries the revision's slice. The
