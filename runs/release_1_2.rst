@@ -265,3 +265,25 @@ Runs that decided the method
        every unchanged clock net, and the skew check reads 46.9 and 45.2 ps
        at SS, as for release 1.1.
      - the run of record, whose figures follow
+
+Release run route-17
+--------------------
+
+Route-17 was ``make signoff THREADS=8`` from a clean checkout of commit
+127f3e7 with an empty HOME, 2 h 53 min. The release 1.1 steps gave route-16's
+results, and the slice's routed DEF equals route-16's. The revision's ECO,
+views and top stream passed, as did the patch script's bad patches and the
+project's checks on the revision but ``check-clock-skew``. The revision's
+slice sign-off failed::
+
+    ERROR size         error run: files.synth: there is no file build/r2/rtmr_slice/1_synth.v
+    FAIL  record       fail measured: 1 recorded figures were not measured: synth_cells
+    SIGNOFF FAIL rtmr_slice_r2 (not signed off): 26 passed; failed: gatesim, size, equiv, record
+
+``make signoff`` never built the revision's synthesis, which the working
+tree had from ``make r2-synth``. The revision's top then failed ``levels``
+alone. Commit 2b6a610 makes ``make r2-slice`` build the synthesis. In
+route-17's folder, ``make r2-synth`` and the revision's slice sign-off gave
+``SIGNOFF PASS rtmr_slice_r2: 30 passed``, ``record`` among them, on
+route-17's databases. A clean release run of a commit with the fix has not
+been made.

@@ -200,6 +200,30 @@ The open rows of `signoff/pending`:
 | `rtmr_top:sdc:output_delay/*` (tool) | the command reads the PHY output budgets as [0.019, 0.397] ns from the top's own flops; flat timing passes |
 | `clock_skew` | 46.9 ps (`rx_clk`) and 45.2 ps (`tx_clk`) at SS against 30 ps, and the even bank's read clock 2.4 ps behind the flops' mean at SS (4.3 ps at FF) |
 
+Release 1.2 (slice revision 2) has no clean release run yet. Route-17 was
+`make signoff THREADS=8` from a clean checkout of commit 127f3e7 with an
+empty HOME (2 h 53 min). Its base steps repeated route-16: the slice's
+routed DEF is route-16's byte for byte, the slice signs off and the top is
+OPEN on its tool rows. Its revision steps found one fault of that commit:
+`make signoff` never built the revision's synthesis, so the revision's
+slice sign-off stopped in `size`, `equiv` and `gatesim`, and the top's
+`levels` failed on it. Commit 2b6a610 makes `make r2-slice` build it. In
+route-17's folder, `make r2-synth` and the revision's slice sign-off then
+gave SIGNOFF PASS, 30 checks with `record`, on route-17's databases; the
+revision's top sign-off was not run again there.
+
+| Step of route-17 | Result |
+|---|---|
+| release 1.1 slice and top to GDS, views | passed |
+| release 1.1 slice sign-off | SIGNOFF PASS, 29 checks |
+| release 1.1 top sign-off | SIGNOFF OPEN, 29 passed, `sdc` tool rows |
+| release 1.1 project checks | all pass but `check-clock-skew` |
+| revision 2 ECO and views, top stream | passed |
+| revision 2 slice sign-off | SIGNOFF FAIL: `size`, `equiv`, `gatesim` (no synthesis), `record` (no `synth_cells`); 26 passed, `frozen` among them |
+| revision 2 top sign-off | SIGNOFF FAIL on `levels` alone (the slice's run not PASS), `sdc` open, 29 passed, `frozen` among them |
+| revision 2 project checks | all pass but `check-clock-skew` |
+| patch script on bad patches | passed |
+
 Release 1.0 is commit 8b99101, run route-11, with the figures of
 route-10 (run record *Timing ECO stage and the clean-checkout runs*).
 
