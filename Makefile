@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures
+.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures probe-view-driver
 
 all: views
 
@@ -49,3 +49,9 @@ pictures: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
 	convert build/rtmr_slice/6_final.png -resize 1600x runs/rtmr_slice_final.png
 	convert build/rtmr_top/3_place.png -resize 500x runs/rtmr_top_place.png
 	convert build/rtmr_top/6_final.png -resize 480x runs/rtmr_top_final.png
+
+# probe: the slice's views written without the data inputs' driving cell, and the top's slack
+# with them, for release 1.1 and revision 2 (run views-1 in the release 1.2 run record)
+probe-view-driver: build/rtmr_slice/views/rtmr_slice.lef build/r2/rtmr_slice/views/rtmr_slice.lef
+	THREADS=$(THREADS) tests/probes/view_driver.sh build signoff/rtmr_top.toml
+	THREADS=$(THREADS) tests/probes/view_driver.sh build/r2 signoff/rtmr_top_r2.toml

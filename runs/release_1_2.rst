@@ -287,3 +287,37 @@ route-17's folder, ``make r2-synth`` and the revision's slice sign-off gave
 ``SIGNOFF PASS rtmr_slice_r2: 30 passed``, ``record`` among them, on
 route-17's databases. A clean release run of a commit with the fix has not
 been made.
+
+Probe views-1: the slice's views without the data inputs' driving cell
+----------------------------------------------------------------------
+
+The slice's timing views (``flow/abstract.tcl``) are written one corner a
+session and without the clock ports' driving cell, but the budget SDC's
+BUFx2 driving cell on the data inputs stays. ``write_timing_model`` counts
+that driver's delay into each input's setup and hold arc, while the top
+times its own driver up to the slice's pin as well. Probe views-1
+(``make probe-view-driver``, ``tests/probes/view_driver.sh``, 4 threads, on
+route-16's and rev2-6's databases) writes a second set of views with the
+data inputs' driver also left out under the timing model, compares the arcs
+and runs ``signoff``'s ``slack`` check on the top with them. Release 1.1's
+lines follow; revision 2's arcs move by the same figures (one setup and one
+hold arc more, for ``reg_req_wdata[6]``), and its top reads hold +13.4 ps
+(0.013362 ns) at FF on the same path::
+
+    slow setup_rising: 77 arcs, without the driver from -68.2 ps (rx_rst_n) to -5.8 ps (rx_data[31])
+    slow hold_rising: 75 arcs, without the driver from +5.0 ps (rx_data[31]) to +51.7 ps (comp_rsp_tag[0])
+    fast setup_rising: 77 arcs, without the driver from -20.6 ps (rx_rst_n) to -2.5 ps (rx_data[31])
+    fast hold_rising: 75 arcs, without the driver from +2.2 ps (rx_data[31]) to +17.5 ps (comp_rsp_tag[0])
+    top hold/func/FF with the probe's views: pass 0.013384 ns (at least 0), u_reg_hop_0.reg_req_wdata[0]$_DFFE_PP_/QN to u_slice_1/reg_req_wdata[0]
+
+So the views of record read each slice input's hold up to 17.5 ps better at
+FF (51.7 ps at SS) than the slice has, and its setup up to 20.6 ps (68.2 ps
+at SS) worse. The top's sign-off with the views of record gives hold +13.7 ps
+at FF; with the probe's views +13.4 ps, on a path into ``u_slice_1``'s
+``reg_req_wdata[0]``. Setup at SS is unchanged (+79.8 ps, the top's own
+path). Flat timing (``make check-flat``), which times the slices'
+netlists and SPEF and no view, is the check that stands for paths across
+the slice's edge, and is clean in both modes at SS and FF. The views are
+left as they are: writing them without the driver changes release 1.1's
+views, which this release keeps. The fix belongs to the next base release,
+with the top's sign-off run again on the new views.

@@ -1,0 +1,99 @@
+#!/bin/sh
+# Probe: how much the slice's timing views move when they are written without the
+# BUFx2 driving cell that the slice's budget SDC sets on its data inputs, and what
+# the top's slack reads with such views.
+#
+# The flow writes the views (flow/abstract.tcl) with the clock ports' driver left out
+# but the data inputs' driver kept, so write_timing_model counts that driver's delay
+# into each input's setup and hold arcs, while the top times its own driver up to the
+# slice's pin as well. This probe writes a second set of views, one corner a session,
+# from a copy of the SDC whose data-input driver is also left out under the timing
+# model, compares the arcs, and runs the top's sign-off slack check on those views.
+# It changes no view that the flow or sign-off use.
+#
+# usage: tests/probes/view_driver.sh BUILD TOP_CONFIG
+#   BUILD       build folder of the slice (build, or build/r2 for revision 2)
+#   TOP_CONFIG  the top's sign-off configuration (signoff/rtmr_top.toml or rtmr_top_r2.toml)
+# Output under $BUILD/probe_view_driver; the last lines give the figures.
+set -eu
+BUILD=$1
+CONFIG=$2
+THREADS=${THREADS:-4}
+OUT=$BUILD/probe_view_driver
+VIEWS=$BUILD/rtmr_slice/views
+rm -rf "$OUT"
+mkdir -p "$OUT/constraints"
+
+for f in constraints/rtmr_slice_*.sdc; do cp "$f" "$OUT/constraints/"; done
+python3 - "$OUT/constraints/rtmr_slice_budgets.sdc" <<'EOF'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+line = "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]\n"
+if text.count(line) != 1:
+    sys.exit("probe: the data-input driver line is not in the budget SDC once")
+open(path, "w").write(text.replace(line, "if {![info exists ::timing_model]} {\n    " + line + "}\n"))
+EOF
+
+# flow/abstract.tcl with the copied SDC, writing only the Liberty and latency files here
+sed -e "s#^read_constraints \$sdc\$#read_constraints $OUT/constraints/rtmr_slice_func.sdc#" \
+    -e "s#\$out_dir/views/#$OUT/#g" \
+    -e 's#^if {\$corner eq "slow"} {#if {0} {#' flow/abstract.tcl > "$OUT/abstract.tcl"
+for pattern in "read_constraints $OUT/constraints" "open $OUT/" "-cell_name \$design $OUT/" "^if {0} {"; do
+    grep -q -- "$pattern" "$OUT/abstract.tcl" || { echo "probe: flow/abstract.tcl no longer matches ($pattern)"; exit 1; }
+done
+for corner in slow fast typical; do
+    BUILD_DIR=$BUILD THREADS=$THREADS CORNER=$corner LEVEL=rtmr_slice \
+        openroad -no_init -exit "$OUT/abstract.tcl" > "$OUT/abstract_$corner.log" 2>&1 \
+        || { tail -20 "$OUT/abstract_$corner.log"; exit 1; }
+    test -s "$OUT/rtmr_slice_$corner.lib" || { echo "probe: no $corner view written"; exit 1; }
+    cmp -s "$OUT/rtmr_slice_$corner.latency.tcl" "$VIEWS/rtmr_slice_$corner.latency.tcl" \
+        || { echo "probe: the $corner insertion figures differ from the flow's"; exit 1; }
+done
+
+python3 - "$VIEWS" "$OUT" <<'EOF'
+import re, sys
+def arcs(path):
+    text = open(path).read()
+    result = {}
+    for block in re.split(r"\n\s*pin\s*\(", text)[1:]:
+        pin = block.split(")")[0].strip().strip('"')
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)\n\s{0,12}\}", block, re.S):
+            body = timing.group(1)
+            kind = re.search(r'timing_type\s*:\s*"?([^";]+)', body)
+            related = re.search(r'related_pin\s*:\s*"?([^";]+)', body)
+            values = [float(x) for v in re.findall(r'values\s*\(\s*"([^"]+)"', body) for x in v.split(",")]
+            if kind and related and values:
+                result[(pin, kind.group(1).strip(), related.group(1).strip())] = values
+    return result
+flow_dir, probe_dir = sys.argv[1:]
+for corner in ("slow", "fast"):
+    base = arcs(f"{flow_dir}/rtmr_slice_{corner}.lib")
+    probe = arcs(f"{probe_dir}/rtmr_slice_{corner}.lib")
+    if not base or set(base) != set(probe):
+        sys.exit(f"probe: the {corner} views' arcs could not be matched")
+    for kind in ("setup_rising", "hold_rising", "rising_edge"):
+        moves = [(max(p - b for b, p in zip(base[k], probe[k])), min(p - b for b, p in zip(base[k], probe[k])), k[0])
+                 for k in base if k[1] == kind]
+        if not moves:
+            sys.exit(f"probe: no {kind} arc in the {corner} view")
+        up = max(moves)
+        down = min(moves, key=lambda m: m[1])
+        print(f"{corner} {kind}: {len(moves)} arcs, without the driver from {down[1]:+.1f} ps ({down[2]}) to {up[0]:+.1f} ps ({up[2]})")
+EOF
+
+# the top's configuration with the probe's slice views
+TOML=$OUT/top.toml
+sed -e "s#$VIEWS/rtmr_slice_\(slow\|fast\|typical\)\.lib#$OUT/rtmr_slice_\1.lib#g" "$CONFIG" > "$TOML"
+test "$(grep -c "$OUT/rtmr_slice_" "$TOML")" -ge 1 || { echo "probe: the top's configuration names no slice view"; exit 1; }
+signoff run "$TOML" --only slack --out "$OUT/signoff" > "$OUT/signoff.log" 2>&1 || true
+python3 - "$OUT/signoff/report.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+slack = report["checks"]["slack"]
+if slack["status"] not in ("pass", "fail"):
+    sys.exit(f"probe: the top's slack check ended {slack['status']}")
+for item in slack["items"]:
+    if item["name"] in ("setup/func/SS", "hold/func/SS", "hold/func/FF", "hold/shift/FF"):
+        print(f"top {item['name']} with the probe's views: {item['status']} {item['text']}")
+EOF
