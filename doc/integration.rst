@@ -142,6 +142,17 @@ line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
 
+The slice's Liberty views in releases 1.1 and 1.2 count a ``BUFx2_ASAP7_75t_R``
+driver into each data input's setup and hold arc, because they are written
+from the budget SDC, which sets that driver on the slice's inputs. A top that
+times its own driver up to the slice pin then reads each input's hold up to
+17.5 ps better at FF (51.7 ps at SS) and its setup up to 20.6 ps worse at FF
+(68.2 ps at SS) than the slice has (probe views-1 in the release 1.2 run
+record). With views written without that driver, this block's top still
+holds +13.4 ps at FF. An integrator who reuses the slice's views elsewhere
+should time paths into the slice flat, as ``make check-flat`` does, or
+allow that margin.
+
 Power
 =====
 
