@@ -109,7 +109,16 @@ Open, each in `signoff/pending` with its figure and cause:
   `rtmr_top_r2`: 'tool:' rows. The command counts the PHY budgets from the
   slices' clock pins, since it sees no register inside a hardened slice.
   Flat timing stands in. Both were tried again with signoff 1.6d on
-  route-13, route-15, route-16 and rev2-5 and fail as before.
+  route-13, route-15, route-16 and rev2-5, and again on route-16's
+  databases at the start of the release 1.2 run, and fail as before.
+- The slice's timing views count a `BUFx2` driver into each data input's
+  setup and hold arc, from the budget SDC. Probe views-1 (`make
+  probe-view-driver`) reads each input's hold up to 17.5 ps better at FF in
+  the views than without that driver. With views written without it the
+  top's hold at FF is +13.4 ps in place of +13.7 ps, for both releases, and
+  flat timing, which uses no view, is clean. The views are left as they are,
+  since release 1.2 keeps release 1.1's (run record *Release 1.2*, section
+  Probe views-1).
 - `clock_skew`: the slice's own skew bound of 30 ps, missed (46.9 ps rx and
   45.2 ps tx at SS in route-16). The transmit skew comes from three
   far-sink copies of gated correction log clocks, whose 19 flops arrive last;
@@ -146,6 +155,7 @@ Debian for `make model`.
 | `make r2-checks` | the project's checks on the revision's databases |
 | `make eco-patch-faults`, `make r2-spares-fault` | the ECO's patch script on three bad patches, and the spare check against release 1.1's slice with the revision's patch, each of which must fail |
 | `make spare-table-r2`, `make r2-pictures` | the revision's spare table with the spares in use, and the picture of the patched region |
+| `make probe-view-driver` | probe views-1: the slice's views written without the data inputs' driving cell, compared with the flow's, and the top's `slack` check on them, for both releases |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
 
