@@ -288,6 +288,50 @@ route-17's folder, ``make r2-synth`` and the revision's slice sign-off gave
 route-17's databases. A clean release run of a commit with the fix has not
 been made.
 
+Release run route-18
+--------------------
+
+Route-18 was ``make signoff THREADS=8`` from a clean checkout of commit
+2984e28 with an empty HOME, 3 h 8 min (10:20 to 13:28; probe views-1 ran
+beside it in its first half hour). Every step ended as listed
+for release 1.2; the four failed steps are the top's open tool rows at both
+releases and the clock skew check at both::
+
+    SIGNOFF PASS rtmr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rtmr_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    checks failed: clock-skew
+    SIGNOFF PASS rtmr_slice_r2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rtmr_top_r2 (not signed off): 30 passed; open: sdc; not applicable: antenna, rebuilt, faults
+    checks failed: clock-skew
+    === revision 2 patch script on bad patches: passed
+    failed: rtmr_top sign-off
+    failed: project checks
+    failed: revision 2 top sign-off
+    failed: revision 2 project checks
+    8 passed, 4 failed
+
+The release 1.1 slice's routed DEF equals route-16's byte for byte, and the
+revision's routed DEF equals rev2-6's and route-17's; the revision's ECO
+report equals rev2-6's line for line. The figures are therefore those of
+route-16 and rev2-6:
+
+- ``rtmr_slice``: setup +30.0 ps at SS, hold +15.7 ps at SS and +7.5 ps at
+  FF, 13.44 mW at TT.
+- ``rtmr_top``: setup +79.8 ps at SS, hold +53.1 ps at SS and +13.7 ps at
+  FF; ``sdc`` open on its two tool rows.
+- ``rtmr_slice_r2``: ``frozen`` 12 of 12, with 0 cells added, removed,
+  resized or moved and 37 nets rerouted; ``equiv``, ``rtl``, ``bench``,
+  ``gatesim``, ``mutants``, ``lock`` and ``record`` pass. Setup +29.6 ps at
+  SS, hold +16.0 ps at SS and +7.5 ps at FF, 13.44 mW at TT.
+- ``rtmr_top_r2``: ``frozen`` 26 of 26 and ``levels`` pass; ``sdc`` open on
+  its two tool rows; timing as release 1.1's top.
+- The revision's project checks: flat timing func +30/+33 ps at SS and
+  +282/+8 ps at FF (setup/hold), shift +117/+33 ps at SS and +465/+8 ps at
+  FF; 14 chains shift (slice 1,083 and 1,840; top transmit 3,906, 3,995,
+  3,897 and 3,804); no unknown output after reset; SLVT 0.6%; channels
+  6.02 um; compensation decision 3 cycles; clock skew 46.9 and 45.2 ps at SS
+  (the ``clock_skew`` row).
+
 Probe views-1: the slice's views without the data inputs' driving cell
 ----------------------------------------------------------------------
 

@@ -73,7 +73,6 @@ flow of their day; their sources are named by commit.
    route-16, 551c11d, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, 0 after the ECO's route
    route-16, 551c11d, top, global route, "7,608", 962, "61,307", "61,416", +74.2, 0, +10.8, 0, not run
    route-16, 551c11d, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +78.9, 0, +13.7, 0, 0 after the ECO's route
-   route-17, 127f3e7, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +29.0, 0, +7.5, not run, 0 in both passes
    rev2-1, 66e059d with scratch trials, slice revision 2, "metal-only ECO, scratch route", "20,974", "2,998", "6,232", "6,336", not run, not run, not run, not run, "2, then 1, then 144"
    rev2-2, 66e059d with branches and two passes, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +17.8, 0, +9.1, not run, 0 in both passes
    rev2-2, 219332e (``net1359``), slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +35.0, 0, +9.1, not run, 0 in both passes
@@ -81,6 +80,10 @@ flow of their day; their sources are named by commit.
    rev2-4, 768615a, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +34.7, 0, +9.1, not run, "0 in both passes; 12 sign-off routing errors"
    rev2-5, c2f49e9, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +34.8, 0, +9.1, not run, 0 in both passes
    rev2-6, 127f3e7, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +29.0, 0, +7.5, not run, 0 in both passes
+   route-17, 127f3e7, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +29.0, 0, +7.5, not run, 0 in both passes
+   route-18, 2984e28, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, "0 after the ECO's route; DEF as route-16"
+   route-18, 2984e28, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +78.9, 0, +13.7, 0, "0 after the ECO's route; DEF as route-16"
+   route-18, 2984e28, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +29.0, 0, +7.5, not run, "0 in both passes; DEF as rev2-6"
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was

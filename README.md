@@ -24,13 +24,17 @@ and in `signoff/pending` as tool rows.
 Release 1.2 carries revision 2 of the slice, which adds the sticky event
 `EVENTS.run_lost` and reads `ID` as 0x534C0002. It is a metal-only ECO on
 release 1.1's routed slice, made on its spare cells, with release 1.1 kept as
-the base that `make` still builds (Release 1.2 below).
+the base that `make` still builds. Its release run, route-18 of commit
+2984e28, signs off the revised slice and leaves the top open on the same two
+tool rows as release 1.1 (Release below).
 
 ## Targets and results
 
 Figures are from run route-16, release 1.1's release run: `make signoff
 THREADS=8` from a clean checkout of commit 551c11d with an empty HOME
-(run record *Release 1.1, runs route-14 to route-16*, and Release below). Timing
+(run record *Release 1.1, runs route-14 to route-16*, and Release below).
+Route-18, release 1.2's release run, rebuilt both levels' routed DEFs byte
+for byte and gave the same verdicts and figures. Timing
 is from `signoff` with extracted parasitics, 5% OCV and 10% on the
 typical-only register files. IR and power figures rest on the register
 files' estimated power and are estimates.
@@ -59,15 +63,17 @@ files' estimated power and are estimates.
 
 ### Release 1.2, slice revision 2
 
-Figures of run rev2-6 (commit 127f3e7), the metal-only ECO on route-16's
-routed slice, with `signoff`'s verdicts from its sign-off runs on rev2-5,
-whose layout rev2-6 keeps (run record *Release 1.2, slice revision 2 by
-metal-only ECO, runs rev2-1 to rev2-6*). Timing, power and IR are from
-`signoff` as above; the project's checks (`make r2-checks`) ran on rev2-6.
+Figures of run route-18, release 1.2's release run: `make signoff THREADS=8`
+from a clean checkout of commit 2984e28 with an empty HOME, whose revision
+steps rebuilt the metal-only ECO on route-16's routed slice with the same
+routed DEF as run rev2-6 (run record *Release 1.2, slice revision 2 by
+metal-only ECO, runs rev2-1 to rev2-6*, section Release run route-18).
+Timing, power and IR are from `signoff` as above; the project's checks
+(`make r2-checks`) ran in route-18 on the revision's databases.
 
 | Target | Specification | Slice, revision 2 | Top with it |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `frozen`, `equiv`, `rtl`, `bench`, `gatesim`, `mutants` and `lock` | 28 passed, `sdc` open on the tool rows as in release 1.1; `frozen` 26 of 26 on the relinked database |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `frozen`, `equiv`, `rtl`, `bench`, `gatesim`, `mutants`, `lock` and `record` | SIGNOFF OPEN, 30 passed with `levels`, `sdc` open on the tool rows as in release 1.1; `frozen` 26 of 26 on the relinked database |
 | Metal only (`frozen` against route-16) | no cell added, removed, resized or moved; masks from V3 up kept | 0 added, removed, resized, moved; 37 nets rerouted; V3 to M5 kept but for the `reg_req_wdata[6]` pin's via stack and 8.7 um of M4, and three tie nets' M4 jogs removed (`frozen.except`) | every keep and every layer |
 | Setup at SS | at least +20 ps | +29.6 ps | |
 | Hold at SS and FF | at least +5 ps | +16.0 ps (SS), +7.5 ps (FF) | |
@@ -100,8 +106,8 @@ round, each with a run record in `runs/`:
   the top's flow times the slice views' arcs 5% early.
 
 Revision 2 (release 1.2) is closed at the slice: SIGNOFF PASS with the
-`frozen` check against release 1.1's routed slice. Its top carries the same
-open tool rows as release 1.1's.
+`frozen` check against release 1.1's routed slice, in release run route-18.
+Its top carries the same open tool rows as release 1.1's.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -210,29 +216,33 @@ The open rows of `signoff/pending`:
 | `rtmr_top:sdc:output_delay/*` (tool) | the command reads the PHY output budgets as [0.019, 0.397] ns from the top's own flops; flat timing passes |
 | `clock_skew` | 46.9 ps (`rx_clk`) and 45.2 ps (`tx_clk`) at SS against 30 ps, and the even bank's read clock 2.4 ps behind the flops' mean at SS (4.3 ps at FF) |
 
-Release 1.2 (slice revision 2) has no clean release run yet. Route-17 was
-`make signoff THREADS=8` from a clean checkout of commit 127f3e7 with an
-empty HOME (2 h 53 min). Its base steps repeated route-16: the slice's
-routed DEF is route-16's byte for byte, the slice signs off and the top is
-OPEN on its tool rows. Its revision steps found one fault of that commit:
-`make signoff` never built the revision's synthesis, so the revision's
-slice sign-off stopped in `size`, `equiv` and `gatesim`, and the top's
-`levels` failed on it. Commit 2b6a610 makes `make r2-slice` build it. In
-route-17's folder, `make r2-synth` and the revision's slice sign-off then
-gave SIGNOFF PASS, 30 checks with `record`, on route-17's databases; the
-revision's top sign-off was not run again there.
+Release 1.2 (slice revision 2) is commit 2984e28. Its release run was
+`make signoff THREADS=8` from a clean checkout of that commit with an empty
+HOME, run route-18 (3 h 8 min, run record *Release 1.2, slice revision 2 by
+metal-only ECO, runs rev2-1 to rev2-6*, section Release run route-18). Its
+release 1.1 steps repeated route-16: both levels' routed DEFs are
+route-16's byte for byte, with the same verdicts and figures. Its revision
+steps rebuilt rev2-6's routed DEF byte for byte. Like release 1.1, it is not
+signed off as a whole, because the tops' verdicts are OPEN on the tool rows
+and the clock skew check fails. The commits after 2984e28 add documents, run
+records and a probe's script and make target.
 
-| Step of route-17 | Result |
+| Step of route-18 | Result |
 |---|---|
 | release 1.1 slice and top to GDS, views | passed |
 | release 1.1 slice sign-off | SIGNOFF PASS, 29 checks |
-| release 1.1 top sign-off | SIGNOFF OPEN, 29 passed, `sdc` tool rows |
+| release 1.1 top sign-off | SIGNOFF OPEN, 29 passed, `sdc` open on the tool rows |
 | release 1.1 project checks | all pass but `check-clock-skew` |
 | revision 2 ECO and views, top stream | passed |
-| revision 2 slice sign-off | SIGNOFF FAIL: `size`, `equiv`, `gatesim` (no synthesis), `record` (no `synth_cells`); 26 passed, `frozen` among them |
-| revision 2 top sign-off | SIGNOFF FAIL on `levels` alone (the slice's run not PASS), `sdc` open, 29 passed, `frozen` among them |
+| revision 2 slice sign-off | SIGNOFF PASS, 30 checks, with `frozen` (0 cells added, removed, resized or moved; 37 nets rerouted), `equiv`, `gatesim`, `mutants`, `lock` and `record` |
+| revision 2 top sign-off | SIGNOFF OPEN, 30 passed with `frozen` and `levels`, `sdc` open on the tool rows |
 | revision 2 project checks | all pass but `check-clock-skew` |
 | patch script on bad patches | passed |
+
+Route-17, the same command on commit 127f3e7 (2 h 53 min), found one fault
+of that commit: `make signoff` never built the revision's synthesis, so the
+revision's slice sign-off stopped in `size`, `equiv` and `gatesim`, and the
+top's `levels` failed on it. Commit 2b6a610 makes `make r2-slice` build it.
 
 Release 1.0 is commit 8b99101, run route-11, with the figures of
 route-10 (run record *Timing ECO stage and the clean-checkout runs*).
