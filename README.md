@@ -115,8 +115,8 @@ Open, each in `signoff/pending` with its figure and cause:
   `rtmr_top_r2`: 'tool:' rows. The command counts the PHY budgets from the
   slices' clock pins, since it sees no register inside a hardened slice.
   Flat timing stands in. Both were tried again with signoff 1.6d on
-  route-13, route-15, route-16 and rev2-5, and again on route-16's
-  databases at the start of the release 1.2 run, and fail as before.
+  route-13, route-15, route-16, rev2-5 and route-18, and fail as
+  before.
 - The slice's timing views count a `BUFx2` driver into each data input's
   setup and hold arc, from the budget SDC. Probe views-1 (`make
   probe-view-driver`) reads each input's hold up to 17.5 ps better at FF in
