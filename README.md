@@ -134,10 +134,9 @@ Open, each in `signoff/pending` with its figure and cause:
 `make ci` runs its steps in five streams side by side: the function checks
 of both levels for release 1.1 and for revision 2 (with the patched model's
 self-test), and the slice's flow through global placement. It passed 11 of
-11 steps on a fresh clone of commit 768615a with an empty HOME in 10 min 17 s
-(`.ci/run`, `real 10m16.935s`), with the revision's ECO and sign-off runs on
-the same 15-core machine. Release 1.1's three streams took 9 min 22 s alone
-on commit 551c11d.
+11 steps on a fresh clone of commit e913f01 with an empty HOME in 8 min 11 s
+(`.ci/run`, `real 8m10.712s`), alone on the 15-core machine. Release 1.1's
+three streams took 9 min 22 s alone on commit 551c11d.
 
 ## Use
 
