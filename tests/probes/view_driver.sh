@@ -73,8 +73,11 @@ for corner in ("slow", "fast"):
     if not base or set(base) != set(probe):
         sys.exit(f"probe: the {corner} views' arcs could not be matched")
     for kind in ("setup_rising", "hold_rising", "rising_edge"):
-        moves = [(max(p - b for b, p in zip(base[k], probe[k])), min(p - b for b, p in zip(base[k], probe[k])), k[0])
-                 for k in base if k[1] == kind]
+        moves = []
+        for key in base:
+            if key[1] == kind:
+                deltas = [p - b for b, p in zip(base[key], probe[key])]
+                moves.append((max(deltas), min(deltas), key[0]))
         if not moves:
             sys.exit(f"probe: no {kind} arc in the {corner} view")
         up = max(moves)
