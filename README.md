@@ -117,19 +117,21 @@ Open, each in `signoff/pending` with its figure and cause:
   Flat timing stands in. Both were tried again with signoff 1.6d on
   route-13, route-15, route-16, rev2-5 and route-18, and fail as
   before.
-- The slice's timing views count a `BUFx2` driver into each data input's
-  setup and hold arc, from the budget SDC. Probe views-1 (`make
-  probe-view-driver`) reads each input's hold up to 17.5 ps better at FF in
-  the views than without that driver. With views written without it the
-  top's hold at FF is +13.4 ps in place of +13.7 ps, for both releases, and
-  flat timing, which uses no view, is clean. The views are left as they are,
-  since release 1.2 keeps release 1.1's (run record *Release 1.2*, section
-  Probe views-1).
 - `clock_skew`: the slice's own skew bound of 30 ps, missed (46.9 ps rx and
   45.2 ps tx at SS in route-16). The transmit skew comes from three
   far-sink copies of gated correction log clocks, whose 19 flops arrive last;
   the other transmit flops are within 22.7 ps. The receive skew is the main
   tree's own spread (run record *Release 1.1, runs route-14 to route-16*, section Clock skew in the slice).
+
+A weakness under which no check fails, so it has no pending row: the
+slice's timing views count a `BUFx2` driver into each data input's setup and
+hold arc, from the budget SDC. Probe views-1 (`make probe-view-driver`)
+reads each input's hold up to 17.5 ps better at FF in the views than without
+that driver. With views written without it the top's hold at FF is +13.4 ps
+in place of +13.7 ps, for both releases, and flat timing, which uses no
+view, is clean. The views are left as they are, since release 1.2 keeps
+release 1.1's (run record *Release 1.2, slice revision 2 by metal-only ECO,
+runs rev2-1 to rev2-6*, section Probe views-1).
 
 `make ci` runs its steps in five streams side by side: the function checks
 of both levels for release 1.1 and for revision 2 (with the patched model's
