@@ -340,8 +340,9 @@ session and without the clock ports' driving cell, but the budget SDC's
 BUFx2 driving cell on the data inputs stays. ``write_timing_model`` counts
 that driver's delay into each input's setup and hold arc, while the top
 times its own driver up to the slice's pin as well. Probe views-1
-(``make probe-view-driver``, ``tests/probes/view_driver.sh``, 4 threads, on
-route-16's and rev2-6's databases) writes a second set of views with the
+(``make probe-view-driver``, ``tests/probes/view_driver.sh``, on route-16's
+and rev2-6's databases, 3 threads each side by side, and again at 4 threads
+with the same lines) writes a second set of views with the
 data inputs' driver also left out under the timing model, compares the arcs
 and runs ``signoff``'s ``slack`` check on the top with them. Release 1.1's
 lines follow; revision 2's arcs move by the same figures (one setup and one
