@@ -6,6 +6,7 @@
     "rtl/common/rtmr_sram_32x46.v",
     "rtl/common/rtmr_sram_64x64.v",
     "rtl/common/rtmr_sync.v",
+    "rtl/common/rtmr_tie_block.v",
     "rtl/slice/comp_client.v",
     "rtl/slice/corr_log.v",
     "rtl/slice/crc32_next_16.v",

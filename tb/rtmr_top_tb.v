@@ -2624,7 +2624,7 @@ module rtmr_top_tb;
             for (j = 0; j < NL; j = j + 1) begin
                 drain_log(j, 1);
                 check_counters(j, 0);
-                reg_expect(j, EVENTS, (sent_corrected[j] > 0) ? 32'h10 : 32'h0, 32'h3F);
+                reg_expect(j, EVENTS, (sent_corrected[j] > 0) ? 32'h10 : 32'h0, 32'h7F);
             end
             check_unpaired(4'b0000);
             check_lanes_up;
@@ -2750,7 +2750,7 @@ module rtmr_top_tb;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
                 check_counters(j, 0);
-                reg_expect(j, EVENTS, 32'h10, 32'h1F);
+                reg_expect(j, EVENTS, 32'h10, 32'h5F);
                 reg_read(j, STATUS, data);
                 if (data[14:8] < 20 || data[14:8] > 44) begin
                     $display("ERROR lane %0d: occupancy %0d words after compensation", j, data[14:8]);
@@ -2837,7 +2837,7 @@ module rtmr_top_tb;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
                 check_counters(j, 0);
-                reg_expect(j, EVENTS, 32'h10, 32'h1F);
+                reg_expect(j, EVENTS, 32'h10, 32'h5F);
             end
             check_unpaired(4'b0000);
             check_lanes_up;
@@ -3198,6 +3198,7 @@ module rtmr_top_tb;
                 check_counters(j, (j == 7) ? 1 : 0);
             end
             for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, EVENTS, (j == 7) ? 32'h40 : 32'h0, 32'h40);
                 if (sent_uncorrectable[j] > 0) begin
                     reg_expect(j, EVENTS, 32'h2, 32'h2F);
                     reg_expect(T_TOP, EVENT_BASE + j, 32'h2, 32'h7);
@@ -3298,7 +3299,7 @@ module rtmr_top_tb;
             for (j = 0; j < NL; j = j + 1) begin
                 reg_expect(j, CTRL, (j == 2) ? 32'h521 : 32'h525, 32'hFFFFFFFF);
                 reg_expect(j, STATUS, 32'h6, 32'h7);
-                reg_expect(j, EVENTS, 32'h0, 32'h3D);
+                reg_expect(j, EVENTS, 32'h40, 32'h7D);
                 reg_read(j, CNT_RESTARTS, value);
                 if (value == 0 || cm_restarts[j] == 0) begin
                     $display("ERROR lane %0d: CNT_RESTARTS %0d, %0d restarts seen at the port, after its PHY reset", j, value, cm_restarts[j]);
@@ -3378,7 +3379,7 @@ module rtmr_top_tb;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
                 check_counters(j, 0);
-                reg_expect(j, EVENTS, 32'h0, 32'h3F);
+                reg_expect(j, EVENTS, 32'h0, 32'h7F);
             end
             check_unpaired(4'b0000);
             check_lanes_up;
@@ -3434,7 +3435,7 @@ module rtmr_top_tb;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
                 reg_read(j, EVENTS, value);
-                if (value[0] != (j == 1 || j == 4 || j == 7) || value[3:2] != 2'b00) begin
+                if (value[0] != (j == 1 || j == 4 || j == 7) || value[3:2] != 2'b00 || value[6] != (j == 1 || j == 4 || j == 7)) begin
                     $display("ERROR lane %0d: EVENTS %h after framing case", j, value);
                     note_error;
                 end
@@ -3491,7 +3492,7 @@ module rtmr_top_tb;
             cycles(4 * 32);
             for (j = 0; j < NL; j = j + 1) begin
                 reg_read(j, EVENTS, value);
-                if (value[3] != (j == 2) || value[2] != (j == 4 || j == 5)) begin
+                if (value[3] != (j == 2) || value[2] != (j == 4 || j == 5) || value[6] != (j == 2 || j == 4 || j == 5)) begin
                     $display("ERROR lane %0d: EVENTS %h after buffer limits", j, value);
                     note_error;
                 end
@@ -4021,7 +4022,7 @@ module rtmr_top_tb;
             burst_expect(OP_READ, T_TOP, 8'hF8, 16);
             for (j = 0; j < NL; j = j + 1) begin
                 burst_fill(32'h0, 32'hFFFFFFFF);
-                burst_value[0] = 32'h534C0001;
+                burst_value[0] = 32'h534C0003;
                 burst_value[1] = 32'h425;
                 burst_value[2] = 32'h20;
                 burst_mask[3] = 32'hFFFF80F1;
@@ -4035,7 +4036,7 @@ module rtmr_top_tb;
             burst_fill(32'h0, 32'hFFFFFFFF);
             burst_expect(OP_READ, 4'd3, 8'h3C, 8);
             burst_fill(32'h0, 32'hFFFFFFFF);
-            burst_value[8] = 32'h534C0001;
+            burst_value[8] = 32'h534C0003;
             burst_value[9] = 32'h425;
             burst_value[10] = 32'h20;
             burst_mask[11] = 32'h0;
@@ -4111,7 +4112,7 @@ module rtmr_top_tb;
             reg_write(5, 8'h3F, 32'hFFFFFFFF);
             reg_write(5, 8'h40, 32'hFFFFFFFF);
             reg_write(5, 8'hFF, 32'hFFFFFFFF);
-            reg_expect(5, ID, 32'h534C0001, 32'hFFFFFFFF);
+            reg_expect(5, ID, 32'h534C0003, 32'hFFFFFFFF);
             reg_expect(5, STATUS, 32'h6, 32'h8007);
             reg_expect(5, 8'h0B, 32'h0, 32'hFFFFFFFF);
             reg_expect(5, 8'h3F, 32'h0, 32'hFFFFFFFF);
@@ -4184,6 +4185,7 @@ module rtmr_top_tb;
                 $display("ERROR lane 3: CNT_RESTARTS %0d, %0d restarts seen at the port, after restart writes", value, cm_restarts[3]);
                 note_error;
             end
+            reg_expect(3, EVENTS, 32'h40, 32'h7D);
 
             // refused packets, each followed by the stream staying in step
             refused(4'h0, 4'd2, 8'd1, 0, 4'd1);
@@ -4396,11 +4398,173 @@ module rtmr_top_tb;
                     $display("ERROR lane %0d: realignment offset took only %0d of 145 values", j, offsets_count(j));
                     note_error;
                 end
-                reg_expect(j, EVENTS, 32'h0, 32'h3F);
+                reg_expect(j, EVENTS, 32'h0, 32'h7F);
             end
             check_unpaired(4'b0000);
             check_lanes_up;
             check_pairs_compared(20);
+            report_lanes;
+        end
+    endtask
+
+    // a restart or a disabled lane written through the configuration stream
+    task leave_by_write;
+        input integer k;
+        input [31:0] control;
+        integer seen;
+        integer waited;
+        begin
+            rok[k] = 1'b1;
+            seen = cm_restarts[k];
+            reg_write(k, CTRL, control);
+            waited = 0;
+            while (waited < 400 && cm_restarts[k] == seen) begin
+                cycles(1);
+                waited = waited + 1;
+            end
+            if (!control[0]) begin
+                reg_expect(k, STATUS, 32'h8, 32'hC);
+                reg_expect(k, EVENTS, 32'h40, 32'h7F);
+                reg_write(k, CTRL, 32'h425);
+            end
+            wait_running(8'd1 << k, 1500);
+            rok[k] = 1'b0;
+        end
+    endtask
+
+    task broadcast_restart;
+        integer j;
+        integer waited;
+        integer seen [0:NL-1];
+        reg done;
+        begin
+            for (j = 0; j < NL; j = j + 1) begin
+                seen[j] = cm_restarts[j];
+            end
+            rok = 8'hFF;
+            reg_write(T_ALL, CTRL, 32'h427);
+            waited = 0;
+            done = 1'b0;
+            while (waited < 400 && !done) begin
+                cycles(1);
+                waited = waited + 1;
+                done = 1'b1;
+                for (j = 0; j < NL; j = j + 1) begin
+                    if (cm_restarts[j] == seen[j]) begin
+                        done = 1'b0;
+                    end
+                end
+            end
+            wait_running(8'hFF, 2000);
+            rok = 8'h00;
+        end
+    endtask
+
+    task run_run_lost;
+        integer j;
+        begin
+            setup_done = 1'b1;
+            bring_up;
+            cycles(4 * 32);
+            burst_fill(32'h0, 32'hFFFFFFFF);
+            burst_value[0] = 32'h534C0003;
+            burst_value[1] = 32'h425;
+            burst_value[2] = 32'h20;
+            burst_value[3] = 32'h6;
+            burst_mask[3] = 32'hF;
+            burst_mask[7] = 32'h0;
+            burst_mask[8] = 32'h0;
+            burst_mask[10] = 32'h0;
+            burst_expect(OP_READ, 4'd2, 8'h00, 12);
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, EVENTS, 32'h0, 32'h7F);
+            end
+            reg_write(T_TOP, IRQ_MASK, 32'hFF);
+
+            // A restart of lane 2 sets its run_lost alone and gives the top no event. Bits 5:0
+            // written with 1 leave it, bit 6 clears it.
+            leave_by_write(2, 32'h427);
+            reg_expect(2, EVENTS, 32'h40, 32'h7F);
+            reg_expect(3, EVENTS, 32'h0, 32'h7F);
+            reg_expect(T_TOP, EVENT_BASE + 2, 32'h0, 32'hFFFFFFFF);
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'hFF);
+            expect_irq(1'b0);
+            reg_write(2, EVENTS, 32'h3F);
+            reg_expect(2, EVENTS, 32'h40, 32'h7F);
+            reg_write(2, EVENTS, 32'h40);
+            reg_expect(2, EVENTS, 32'h0, 32'h7F);
+
+            // lane 5 held disabled, lane 6 through a PHY reset
+            leave_by_write(5, 32'h424);
+            reg_expect(5, EVENTS, 32'h40, 32'h7F);
+            reg_expect(4, EVENTS, 32'h0, 32'h7F);
+            rok[6] = 1'b1;
+            phy_rst_n[6] = 1'b0;
+            cycles(60);
+            reg_expect(6, STATUS, 32'h1, 32'h7);
+            phy_rst_n[6] = 1'b1;
+            wait_running(8'h40, 1500);
+            rok[6] = 1'b0;
+            reg_expect(6, EVENTS, 32'h40, 32'h7F);
+            reg_expect(T_TOP, EVENT_BASE + 6, 32'h0, 32'hFFFFFFFF);
+
+            // lane 1 loses framing: the top sees framing lost, the slice also run_lost
+            rok[1] = 1'b1;
+            c = gen_cw[1] + 2;
+            for (j = 0; j < 4; j = j + 1) begin
+                force_align(1, c + j);
+            end
+            cycles(8 * 32);
+            wait_running(8'h02, 2000);
+            rok[1] = 1'b0;
+            reg_expect(1, EVENTS, 32'h41, 32'h7F);
+            reg_expect(T_TOP, EVENT_BASE + 1, 32'h1, 32'hFFFFFFFF);
+            expect_irq(1'b1);
+            reg_write(1, EVENTS, 32'h40);
+            reg_expect(1, EVENTS, 32'h01, 32'h7F);
+            reg_write(1, EVENTS, 32'h01);
+            reg_write(T_TOP, EVENT_BASE + 1, 32'h1);
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'hFF);
+            expect_irq(1'b0);
+
+            // broadcast restart, then a broadcast W1C
+            broadcast_restart;
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, EVENTS, 32'h40, 32'h7F);
+            end
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'hFF);
+            reg_write(T_ALL, EVENTS, 32'h40);
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, EVENTS, 32'h0, 32'h7F);
+            end
+
+            // rst_n with every lane in RUN and run_lost set: a packet presented from the first
+            // cycle after it reads 0, and no lane sets the bit on its way back to RUN
+            broadcast_restart;
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, EVENTS, 32'h40, 32'h7F);
+            end
+            rok = 8'hFF;
+            cfg_gap_pct = 0;
+            @(negedge tx_clk);
+            apply_reset(7.0 * period_ns + 0.2);
+            reset_bookkeeping;
+            send_packet(OP_READ, 4'd0, EVENTS, 8'd1, 0);
+            expect_response(OP_READ, 4'd0, EVENTS, 8'd1, last_seq, 1);
+            if (rd_data[0] != 32'h0) begin
+                $display("ERROR lane 0: EVENTS %h in the first packet after rst_n", rd_data[0]);
+                note_error;
+            end
+            cfg_gap_pct = 25;
+            check_first_alignment;
+            wait_running(8'hFF, 1500);
+            rok = 8'h00;
+            cycles(4 * 32);
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, EVENTS, 32'h0, 32'h7F);
+                reg_expect(j, CNT_RESTARTS, 32'h0, 32'hFFFF);
+            end
+            check_lanes_up;
             report_lanes;
         end
     endtask
@@ -4458,6 +4622,8 @@ module rtmr_top_tb;
             run_buffer_limits;
         end else if (test_name == "offsets") begin
             run_offsets;
+        end else if (test_name == "run_lost") begin
+            run_run_lost;
         end else begin
             $display("ERROR unknown run %0s", test_name);
             errors = errors + 1;

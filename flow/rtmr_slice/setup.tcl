@@ -1,6 +1,6 @@
 set design rtmr_slice
 set rtl_dirs {rtl/common rtl/slice}
-set blackboxes {fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R}
+set blackboxes {fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 set sdc constraints/rtmr_slice_func.sdc
 set block_lefs {}
 set block_libs {}

@@ -1,6 +1,6 @@
 set design rtmr_top
 set rtl_dirs {rtl/common rtl/slice rtl/top}
-set blackboxes {fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R rtmr_slice}
+set blackboxes {fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R rtmr_slice}
 set sdc constraints/rtmr_top_func.sdc
 set block_lefs [list $build_dir/rtmr_slice/views/rtmr_slice.lef]
 set block_libs [dict create SS $build_dir/rtmr_slice/views/rtmr_slice_slow.lib \
