@@ -151,7 +151,8 @@
       "+test=reset",
       "+test=framing",
       "+test=registers",
-      "+test=buffer_limits"
+      "+test=buffer_limits",
+      "+test=run_lost"
     ],
     "timescale": "1ns/1ps"
   },

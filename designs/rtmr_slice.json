@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=poison",
       "+test=registers",
-      "+test=restart_request"
+      "+test=restart_request",
+      "+test=run_lost"
     ],
     "timescale": "1ns/1ps"
   },

@@ -307,11 +307,12 @@ cycle, but the register path keeps at most one outstanding.
 Slice registers
 ===============
 
-The slice registers exist in two revisions. Revision 1 is carried by releases
-1.0 and 1.1, and revision 2 by release 1.2. Revision 2 adds ``EVENTS.run_lost``
-(bit 6) and its own value of ``ID``, and reads ``reg_req_wdata[6]``, which
-revision 1 ignores. Every other register, every port and the top's registers
-are the same in both.
+The slice registers exist in three revisions. Revision 1 is carried by
+releases 1.0 and 1.1, revision 2 by release 1.2 and revision 3 by release 1.3.
+Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its own value of ``ID``, and
+reads ``reg_req_wdata[6]``, which revision 1 ignores. Revision 3 has revision
+2's registers and its own value of ``ID``. Every other register, every port
+and the top's registers are the same in all three.
 
 Bits that no field names read 0 and ignore writes. Addresses not listed read
 0 and ignore writes.
@@ -329,7 +330,7 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - ``ID``
      - RO
      - 0x534C0001 in revision 1 (releases 1.0 and 1.1), 0x534C0002 in
-       revision 2 (release 1.2)
+       revision 2 (release 1.2), 0x534C0003 in revision 3 (release 1.3)
      - bits 31:16 0x534C, bits 15:0 the slice revision
    * - 0x01
      - ``CTRL``
@@ -477,7 +478,7 @@ A write to a counter clears it whatever the data. Saturating counters stop at
      - a corrected codeword that found the log full
    * - 6
      - ``run_lost``
-     - the lane leaving RUN, revision 2 only (reads 0 in revision 1)
+     - the lane leaving RUN, from revision 2 (reads 0 in revision 1)
 
 A write to ``EVENTS`` clears each bit whose data bit is 1 at the end of its
 access cycle and leaves each bit whose data bit is 0, so 0x40 clears
@@ -732,15 +733,15 @@ Two register accesses never meet, because the path carries one at a time.
      - It completes normally. A write to a receive-side field of ``CTRL`` is
        stored and reaches the receive side when it leaves reset.
        ``STATUS.rx_in_reset`` reads 1, ``STATUS.locked`` 0, and every other
-       field and register reads as held. In revision 2 ``EVENTS.run_lost``
+       field and register reads as held. From revision 2 ``EVENTS.run_lost``
        is set if the reset ended RUN.
    * - Write to a read-only register or unmapped address
      - Ignored, status 0.
 
 The cases above and the resets below are each checked by a run of the slice
 testbench or the top testbench (``+test=NAME``). The testbenches of revision
-2 keep every run of revision 1, and the cases of ``run_lost`` and ``ID`` in
-revision 2 are checked by their slice run ``run_lost``. A case that lies
+3 keep every run of revision 1, and the cases of ``run_lost`` and ``ID`` are
+checked by the slice run ``run_lost``. A case that lies
 inside one slice is placed there to the cycle. A case at the top is placed by
 latencies that the run measures at the ports first through ``stat_irq``, or
 by pairs of lanes whose requests come in known cycles.
@@ -858,32 +859,32 @@ by pairs of lanes whose requests come in known cycles.
      - A read in the first cycle is answered 2 cycles later with reset
        values, and the first alignment word is sent in cycle 3.
    * - ``run_lost`` set by each cause of leaving RUN
-     - slice ``run_lost`` (revision 2)
+     - slice ``run_lost``
      - The lane leaves RUN by an overflow restart, an underflow restart, a
        ``CTRL.restart`` write, a ``CTRL.lane_enable`` write of 0, a loss of
        framing and a receive reset. Each time ``run_lost`` reads 0 in the
        access cycle in which ``STATUS.running`` first reads 0, and 1 in the
        next.
    * - W1C of ``run_lost`` and its set in one cycle
-     - slice ``run_lost`` (revision 2)
+     - slice ``run_lost``
      - ``EVENTS`` written with 0x40 in the cycle that sets ``run_lost``
        keeps it. Written one cycle later, it clears it.
    * - Clear of ``run_lost`` alone
-     - slice ``run_lost`` (revision 2)
+     - slice ``run_lost``
      - A write of 0x40 with other bits of ``EVENTS`` set clears ``run_lost``
        and leaves the others.
    * - Write to ``EVENTS`` with data bit 6 = 0
-     - slice ``run_lost`` (revision 2)
+     - slice ``run_lost``
      - A write of 0x3F while ``run_lost`` is 1 clears bits 5:0 and leaves
        ``run_lost`` at 1.
    * - ``run_lost`` across a transmit reset
-     - slice ``run_lost`` (revision 2)
+     - slice ``run_lost``
      - ``tx_rst_n`` asserted in RUN, once with ``run_lost`` at 1 and once at
        0. A read in the first cycle after the reset and every read until the
        lane next leaves RUN return 0 in bit 6.
-   * - ``ID`` of revision 2
-     - slice ``run_lost`` (revision 2)
-     - ``ID`` reads 0x534C0002.
+   * - ``ID`` of revision 3
+     - slice ``run_lost``
+     - ``ID`` reads 0x534C0003.
 
 Resets at the ports
 ===================
