@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures probe-view-driver
+.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures probe-view-driver probe-eco-2
 
 all: views
 
@@ -16,13 +16,13 @@ ci:
 # hand-off views of both levels
 views: slice-views top-views
 
-# every level from a clean checkout to GDS, the sign-off command at both levels, and the project's checks,
-# for release 1.1 and then for slice revision 2 by its metal-only ECO
+# every level from a clean checkout to GDS, the sign-off command at both levels, the project's checks,
+# and the probes of the views and of a metal-only change
 signoff:
 	THREADS=$(THREADS) tests/signoff.sh
 
 clean:
-	rm -rf build/rtmr_slice build/rtmr_top build/lib build/ci
+	rm -rf build/rtmr_slice build/rtmr_top build/lib build/ci build/eco
 
 # IR feed points from the top's floorplan; the outputs are committed with the sign-off configuration
 feed-points: build/rtmr_top/2_floorplan.odb
@@ -50,8 +50,13 @@ pictures: build/rtmr_slice/6_final.odb build/rtmr_top/6_final.odb
 	convert build/rtmr_top/3_place.png -resize 500x runs/rtmr_top_place.png
 	convert build/rtmr_top/6_final.png -resize 480x runs/rtmr_top_final.png
 
-# probe: the slice's views written without the data inputs' driving cell, and the top's slack
-# with them, for release 1.1 and revision 2 (run views-1 in the release 1.2 run record)
-probe-view-driver: build/rtmr_slice/views/rtmr_slice.lef build/r2/rtmr_slice/views/rtmr_slice.lef
+# probe views-1: the slice's views written without the data inputs' driving cell, compared
+# with the flow's, and the top's slack with them
+probe-view-driver: build/rtmr_slice/views/rtmr_slice.lef
 	THREADS=$(THREADS) tests/probes/view_driver.sh build signoff/rtmr_top.toml
-	THREADS=$(THREADS) tests/probes/view_driver.sh build/r2 signoff/rtmr_top_r2.toml
+
+# probe eco-2: a scratch metal-only patch on the routed slice, judged by the frozen check with
+# the masks from V3 up held
+probe-eco-2:
+	$(MAKE) --no-print-directory slice-metal-eco PATCH=tests/probes/eco_2/patch.txt THREADS=$(THREADS)
+	signoff run tests/probes/eco_2/rtmr_slice.toml -j $(THREADS) --only frozen --out build/signoff/probe_eco_2

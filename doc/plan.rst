@@ -74,15 +74,17 @@ report, review finding or failing test that calls for it.
 Revisions
 ---------
 
-The slice has two revisions, which differ only in their registers. ``ID``
-holds 0x534C in bits 31:16 and the revision in bits 15:0.
+The slice has three revisions, which differ only in their registers and in
+how they were made. ``ID`` holds 0x534C in bits 31:16 and the revision in
+bits 15:0.
 
-======== ========= ========== ==============================================
-Revision Releases  ``ID``     ``EVENTS``
-======== ========= ========== ==============================================
-1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored
-2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6
-======== ========= ========== ==============================================
+======== ========= ========== ============================================== ===============================
+Revision Releases  ``ID``     ``EVENTS``                                     Made as
+======== ========= ========== ============================================== ===============================
+1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored        full layout
+2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6                metal-only ECO on release 1.1
+3        1.3       0x534C0003 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
+======== ========= ========== ============================================== ===============================
 
 Firmware that polls ``STATUS.running`` misses a lane that leaves RUN and
 returns to it between two polls, and ``EVENTS.overflow`` and
@@ -94,12 +96,19 @@ the port budgets, the top's registers and the ``stat_event`` pulses are those
 of revision 1, and ``reg_req_wdata[6]`` becomes an input that the slice
 reads.
 
-Release 1.1 stays buildable from its own sources, and its testbenches and
-test cases are not changed. Revision 2's changes to the RTL, the reference
-model and the testbenches are kept as patches that the build applies to a
-copy of those sources. Revision 2 is made as an ECO on release 1.1's routed
-slice, whose spare cells (section Spare cells) take the new logic, and it has
-sign-off configurations of its own for both levels.
+Revision 2 was made as an ECO on release 1.1's routed slice, whose spare
+cells took the new logic. Revision 3 has revision 2's registers and is laid
+out again in every layer, from sources that hold its function directly. It
+reads its own ``ID``, so that software tells the respin from the metal fix.
+Its outline, pins and pin order are revision 1's, so the top's floorplan and
+the slices' placements stand. The top is laid out again from revision 3's views, so
+its clock tree, the insertion that its port budgets count from and its flat
+timing follow the new slice. Revision 3 is also laid out for the next fix in
+metal alone (section Spare cells): bits 15:0 of ``ID`` come from tie cells
+that such a fix can rewrite, every input that the slice does not read ends at
+a spare buffer, and the nets among spare cells stay on M1 to M3.
+
+Each release is built from its own commit. The head builds release 1.3 only.
 
 Lanes
 -----
@@ -783,7 +792,7 @@ FLUSH. A restart cause during FLUSH joins the restart in progress. A cause
 during CLEAR lets the handshake finish and then enters FLUSH again, and a cause
 in FILL or RUN starts a new restart. ``CNT_RESTARTS`` counts restarts that
 begin in FILL or RUN, so the one that follows a transmit reset is not counted.
-In revision 2 every restart that begins in RUN sets ``EVENTS.run_lost``,
+From revision 2 every restart that begins in RUN sets ``EVENTS.run_lost``,
 unless its cause is the transmit reset.
 
 Resets
@@ -915,6 +924,18 @@ top's transmit tree is built for M7 and routed on M6 and M7 only. Both levels
 route their clocks without a non-default rule, which the middle of the slice
 has no room for. A top flip-flop that the builder leaves on an inner net of the
 tree gets a leaf buffer of its own.
+
+Revisions 1 and 2 missed the 30 ps bound once routed (46.9 ps on ``rx_clk``
+and 45.2 ps on ``tx_clk`` at SS). On ``tx_clk`` the 19 latest flip-flops hung
+on far-sink copies of three gated correction log entry clocks, because each
+entry's flip-flops were spread 15 to 20 um along a row, and without them the
+clock spread 22.7 ps. On ``rx_clk`` the main tree spread by itself, latest at
+the south edge below the correction buffer. From revision 3 each gated log
+entry's flip-flops are kept within one leaf's reach of their clock gate at
+placement, so no gate needs a far-sink copy, and the receive sinks at the
+south edge get a branch balanced with the rest of the tree. Both are judged at
+the clock tree stage and with global-route parasitics, which read the routed
+skew more closely than placement estimates do.
 
 Performance
 ===========
@@ -1256,6 +1277,42 @@ because the tree builder must reconnect their clock pins. ``make
 check-spares`` holds every database after global placement to the placement
 and cells recorded when the spares were added (``build/LEVEL/spares.txt``).
 
+From revision 3 the slice is also laid out so that a fix in metal alone keeps
+the masks from V3 up. Revision 2 showed the two places where that failed: an
+unread input had nothing below its M5 pin, so its connection took V3, M4 and
+V4, and three tie nets whose spare inputs were taken lost an M4 jog when they
+were routed again. Three provisions follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Provision
+     - Layout
+   * - port spares
+     - Each input that the slice does not read (``reg_req_wdata[7]`` and
+       ``reg_req_wdata[31:11]``, 22 bits) runs from its pin to the input of
+       a spare ``BUFx2_ASAP7_75t_R`` beside the register path's clusters,
+       whose output is left open. A fix takes the bit from the buffer's
+       output in M1 to M3. The buffers are spares like the others, dont_touch
+       and placed FIRM, and the spare table lists them.
+   * - revision tie block
+     - ``ID`` bits 15:0 come from ``u_slice_regs.u_revision``, one
+       ``TIEHIx1_ASAP7_75t_R`` and one ``TIELOx1_ASAP7_75t_R`` for each bit,
+       side by side, with the bit's net on the cell that its value names and
+       the other output open. The 32 cells are dont_touch and placed beside
+       the register read logic, so a new revision moves one connection a bit,
+       in M1 and V1 (M2 at most).
+   * - low nets
+     - The spares' tie nets, every net between spare cells and the tie
+       block's bit nets are routed on M1 to M3 only, so a fix that takes a
+       spare input or moves a bit reroutes nothing above V2.
+
+A fix in metal alone is written as a patch of spare cells and connections
+(``eco/``), applied to the routed database, and its changed nets are routed
+with every other wire held. Its sign-off configuration holds the start
+database with a ``[frozen]`` table that keeps V3, M4, V4 and M5.
+
 Power grid and IR drop
 ======================
 
@@ -1437,8 +1494,8 @@ real arbiters and both lanes of every pair. Every run compares each lane's
 output with the reference model. The payload with SKP symbols removed must
 match the input, every output codeword must be well formed, and in the top
 testbench the two lanes of a paired pair must adjust identically. A run is
-selected with ``+test=NAME``. The testbenches of revision 2 keep every run
-below and add the run ``run_lost``.
+selected with ``+test=NAME``. The run ``run_lost`` came with revision 2, and
+every later revision keeps it.
 
 .. list-table:: Slice testbench
    :header-rows: 1
@@ -1491,7 +1548,7 @@ below and add the run ``run_lost``.
        reach the pins once ``comp_active`` is 0.
      -
    * - run_lost
-     - Revision 2 only. The lane leaves RUN by each restart cause but the
+     - From revision 2. The lane leaves RUN by each restart cause but the
        transmit reset, with ``EVENTS`` read around the cycle in which
        ``STATUS.running`` first reads 0. Clears of ``run_lost`` in the cycle
        of its set and alone, a write that must leave it, reads across a
@@ -1554,7 +1611,7 @@ below and add the run ``run_lost``.
      - Overflow and underflow restarts.
      -
    * - run_lost
-     - Revision 2 only. ``EVENTS.run_lost`` read through the configuration
+     - From revision 2. ``EVENTS.run_lost`` read through the configuration
        stream after lanes leave RUN by a restart, a disabled lane, a PHY
        reset, loss of framing and a broadcast restart, cleared by single and
        broadcast writes, and 0 after ``rst_n``. The bit raises no status event

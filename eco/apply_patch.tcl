@@ -56,8 +56,8 @@ proc find_or_create_net {name} {
             return $net
         }
     }
-    if {![string match r2_* $name]} {
-        fail "net $name does not exist, and only r2_* nets are new"
+    if {![string match eco_* $name]} {
+        fail "net $name does not exist, and only eco_* nets are new"
     }
     set net [odb::dbNet_create $block $name]
     note_lost $net

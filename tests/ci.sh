@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# The test command. Five streams run side by side, since none reads what another
+# The test command. Three streams run side by side, since none reads what another
 # writes: the sign-off command's function checks (bench, mutants and coverage) at the
-# slice and at the top, for release 1.1 and for slice revision 2, and the slice's flow
-# through global placement with the early checks and the flow check. Revision 2's
-# patched sources are made first. Each stream's steps run in order; every step's output
-# is printed once all streams have ended, stream by stream.
+# slice, with the reference model's self-test, and at the top, and the slice's flow
+# through global placement with the early checks and the flow check. Each stream's steps
+# run in order; every step's output is printed once all streams have ended, stream by
+# stream.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,20 +30,12 @@ step() {
 }
 
 slice_stream() {
+    step slice "reference model self-test" python3 model/rtmr_ref.py --self-test
     step slice "slice lock, design, bench, mutants, coverage" signoff run signoff/rtmr_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/slice_function
 }
 
 top_stream() {
     step top "top lock, design, bench, mutants, coverage" signoff run signoff/rtmr_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/top_function
-}
-
-r2_slice_stream() {
-    step r2_slice "revision 2 model self-test" python3 build/r2/src/model/rtmr_ref.py --self-test
-    step r2_slice "revision 2 slice lock, design, bench, mutants, coverage" signoff run signoff/rtmr_slice_r2.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/r2_slice_function
-}
-
-r2_top_stream() {
-    step r2_top "revision 2 top lock, design, bench, mutants, coverage" signoff run signoff/rtmr_top_r2.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/r2_top_function
 }
 
 flow_stream() {
@@ -54,24 +46,18 @@ flow_stream() {
     step flow "floorplan and scan targets" make flow-check
 }
 
-step sources "revision 2 sources" make r2-sources
-
 slice_stream &
 slice_pid=$!
 top_stream &
 top_pid=$!
-r2_slice_stream &
-r2_slice_pid=$!
-r2_top_stream &
-r2_top_pid=$!
 flow_stream &
 flow_pid=$!
-wait "$slice_pid" "$top_pid" "$r2_slice_pid" "$r2_top_pid" "$flow_pid"
+wait "$slice_pid" "$top_pid" "$flow_pid"
 
 passed=0
 failed=0
-expected=11
-streams="sources slice top r2_slice r2_top flow"
+expected=8
+streams="slice top flow"
 for stream in $streams; do
     cat "$logs/$stream.log" 2>/dev/null || echo "stream $stream left no log"
 done

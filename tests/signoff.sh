@@ -37,14 +37,9 @@ step "rtmr_top sign-off" verdict signoff/rtmr_top.toml build/signoff/rtmr_top
 step "hand-off views" make views THREADS="$threads"
 step "project checks" make check-all THREADS="$threads"
 
-# slice revision 2: the metal-only ECO on the routed slice, both levels' sign-off with the
-# revision's slice, and the project's checks on the revision's databases
-step "revision 2 slice ECO and views" make r2-slice r2-slice-views THREADS="$threads"
-step "revision 2 slice sign-off" verdict signoff/rtmr_slice_r2.toml build/signoff/rtmr_slice_r2
-step "revision 2 top stream" make r2-top THREADS="$threads"
-step "revision 2 top sign-off" verdict signoff/rtmr_top_r2.toml build/signoff/rtmr_top_r2
-step "revision 2 project checks" make r2-checks THREADS="$threads"
-step "revision 2 patch script on bad patches" make eco-patch-faults r2-spares-fault THREADS="$threads"
+step "patch script on bad patches" make eco-patch-faults THREADS="$threads"
+step "probe eco-2, a metal-only patch held to M1 to M3" make probe-eco-2 THREADS="$threads"
+step "probe views-1, the views' arcs without the driver" make probe-view-driver THREADS="$threads"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,3 +1,3 @@
 # the same spare taken twice
-use spare_registers_0_buf BUFx2_ASAP7_75t_R A=reg_req_wdata[6] Y=r2_wdata6
-use spare_registers_0_buf BUFx2_ASAP7_75t_R A=r2_wdata6 Y=r2_wdata6_late
+use spare_registers_0_buf BUFx2_ASAP7_75t_R A=reg_req_wdata[6] Y=eco_wdata6
+use spare_registers_0_buf BUFx2_ASAP7_75t_R A=eco_wdata6 Y=eco_wdata6_late

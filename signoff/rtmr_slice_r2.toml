@@ -1,140 +1,0 @@
-include = ["signoff/rtmr_slice.limits.toml", "signoff/rtmr_slice.feed.toml"]
-design = "designs/rtmr_slice_r2.json"
-
-[files]
-synth = "build/r2/rtmr_slice/1_synth.v"
-odb = "build/r2/rtmr_slice/6_final.odb"
-gds = "build/r2/rtmr_slice/6_final.gds"
-
-# Revision 2 is a metal-only change on release 1.1's routed slice: the new gates are spares
-# placed in that layout, so no cell, clock sink, pin or mask from V3 up may differ.
-[frozen]
-start = "build/rtmr_slice/6_final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5"]
-except = ["reg_req_wdata[6]", "spare_buffer_read_0_low", "spare_registers_0_low", "spare_registers_1_low"]
-reason = "the revision's gates are spare cells wired in M1 to M3, so release 1.1's base layers and upper masks stand, but for four nets: reg_req_wdata[6], unread in release 1.1, has its pin on M5 and needs a via stack from it; three clusters' tie-low nets, whose spare inputs the revision takes, are routed again on M2 and M3 without the one short M4 jog (two VIA34) that each had"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rtmr_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rtmr_slice_shift.sdc"]
-
-# the kit's register files carry placeholder clock and leakage power; the run-time copies drop it
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "build/lib/fakeregfile_64x64.lib" }
-model = ["rtl/models/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { typical = "build/lib/fakeregfile_32x46.lib" }
-model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and the two chains stitched after placement"
-
-# port budgets of the slice, from the worst of its eight placed contexts; every input
-# keeps 40 ps of hold outside the slice
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "rx_data*"
-input_ns = [0.04, 0.42]
-
-[[timing.port]]
-name = "tx_data*"
-output_ns = [0.0, 0.47]
-
-[[timing.port]]
-name = "tx_rst_n"
-input_ns = [0.04, 0.40]
-
-[[timing.port]]
-name = "reg_req_*"
-input_ns = [0.04, 0.40]
-
-[[timing.port]]
-name = "comp_dec_*"
-input_ns = [0.04, 0.40]
-
-[[timing.port]]
-name = "comp_rsp_*"
-input_ns = [0.04, 0.40]
-
-[[timing.port]]
-name = "reg_rsp_*"
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "comp_req_*"
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "comp_err*"
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "comp_active"
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "stat_*"
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.04, 0.40]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 0.50]
-
-# no slice register has fields in bits 7 or 11 to 31 of a write
-[[allow]]
-what = "unread_input"
-names = ["reg_req_wdata[7]", "reg_req_wdata[11]", "reg_req_wdata[12]", "reg_req_wdata[13]", "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]", "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
-reason = "the slice registers use bits 6:0, 9:8 and 10 of a write; the port is 32 bits wide like the register path"
-
-# crossings between the receive and transmit clocks
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rx_rst_n"]
-reason = "the PHY receive reset, combined with rst_n at the top, reaches only the reset synchronizers on both clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_eb_ctrl.write_gray", "u_eb_ctrl.released_gray"]
-reason = "Gray-coded write and released pointers, each stepping one word at a time"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_eb_ctrl.restart_request", "u_eb_ctrl.acknowledge_rx", "u_eb_ctrl.blocked", "u_rx_align.rx_locked", "u_corr_log.rx_request", "u_corr_log.tx_acknowledge", "u_slice_regs.ctl_correct_en"]
-reason = "levels: the restart request and acknowledge, the full buffer, the lock state, the log handshake's request and acknowledge, and the correction enable"
-
-[[crossing]]
-scheme = "static"
-from = ["u_slice_regs.confirm_count", "u_slice_regs.loss_limit"]
-reason = "receive-side lock controls, which the specification allows to change only while the lane is disabled; they pass two flops before use"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_corr_log.rx_record"]
-reason = "the codeword record is held on the receive side from its request until the acknowledge returns, and is loaded on the transmit side by the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_eb_ctrl.mark_valid", "u_eb_ctrl.mark_kind"]
-reason = "marks are written with their buffer entry and read only at entries below the synchronized write pointer, where they no longer change"
