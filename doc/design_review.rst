@@ -459,3 +459,80 @@ through the gates, and found them correct.
        the flip-flop that follows, as the ECO script already did, and the
        patch's description of the line now says so.
      - ``make r2-check-scan`` on the revision's databases
+
+The seed 3 mutant draw of revision 3's slice left the five survivors below,
+25 of 30 caught against a bar of 26. The ``resets`` run now catches M5, which
+brings the draw to 26 of 30, and 20 of 20 in control logic. Of the other four,
+M1 and M4 need inputs that the specification excludes, M3 changes no port,
+and M2 moves only the cycle of an overflow restart, which the specification
+leaves open.
+
+.. list-table:: Survivors of the seed 3 mutant draw of revision 3's slice
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``tx_realign`` compares ``carry_distance`` with 0 instead of 2 in a
+       cycle that takes two words. A delete carried past a poisoned word
+       would then be missed when the read pointer jumps two words onto its
+       fixed place. That needs a short word two words before the place, but a
+       delete is carried only into a poisoned codeword, to the fixed place in
+       its last word, and the two words before it are poisoned words that no
+       adjustment shortens. At distance 0 the carried word is the one being
+       taken, and the hit of the cycle before clears the carry in that cycle.
+     - none
+     - None. No input reaches the changed compare with an effect.
+     - run ``poison``, which carries two deletes into fixed places, one of
+       them met at distance 0 in a double take
+   * - M2
+     - ``eb_ctrl`` never sees a full buffer, so the receive side never blocks
+       and only the 60-word level starts an overflow restart. In the
+       ``limits`` fill (inserts of 4 with the receive clock 5,200 ppm fast)
+       the restart comes after 2,338 cycles at 59 words seen on
+       ``comp_err``, where the design restarts after 2,149 cycles at 58.
+     - minor
+     - None. The specification gives both causes but no cycle for the
+       restart. A sweep of ten receive clock phases at 3,000, 4,000 and 5,200
+       ppm gave 57 to 59 words at the restart for the design and 58 to 59 for
+       the mutant, so no bound holds at every phase. The 4 words between the
+       overflow level and the 64 entries cover the write pointer's crossing,
+       and no run of the sweep saw a wrong data byte.
+     - run ``limits``, overflow between 55 and 60 words
+   * - M3
+     - The clock gate of ``CNT_SKP_INSERTED`` is enabled in every cycle in
+       which the counter is not saturated. With no increment the counter
+       reloads its own value, because the sum equals the value and cannot
+       saturate.
+     - none
+     - None. Only the gate's enable differs, and no port shows it.
+     - none needed
+   * - M4
+     - In ``comp_client`` the third queue slot of the conditional wait reads
+       slot 0 or 1 instead of head + 2. This differs only when three entries
+       wait, head is 0 or 1, and the newest is a poisoned codeword's request
+       still without a response while the scan stands at the conditional
+       mark after it. The scan reaches that mark at least 29 cycles after the
+       poison request, and every response arrives within 17 cycles. Three
+       entries would also put the oldest entry's place at least 59 words
+       behind the mark, which needs 60 words in the buffer and so an
+       overflow.
+     - none
+     - None. The wait itself is unreachable while responses keep their
+       timing.
+     - runs ``poison`` and ``errors``, the ``response_latency`` proof
+   * - M5
+     - The transmit side's receive reset synchronizer ignores ``test_mode``.
+       A receive reset released with ``test_mode`` at 1 then clears
+       ``STATUS.rx_in_reset`` from access cycle 4 after the release, where
+       the raw reset clears it from access cycle 2.
+     - minor
+     - Run ``resets`` adds a receive reset with ``test_mode`` at 1 and checks
+       that ``STATUS.rx_in_reset`` reads 0 from access cycle 3 after the
+       release.
+     - run ``resets``, which fails on the mutant with ``STATUS 0x00000009 in
+       access cycle 3``

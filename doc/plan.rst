@@ -480,8 +480,8 @@ underflow 8 words or fewer while in RUN    restart, sticky event
 
 The receive side stops writing when 64 words are unreleased. This blocked
 state crosses to the transmit clock and counts as an overflow, because the
-synchronizer delays let the writer meet a full buffer before the transmit side
-sees 60 words.
+synchronizer delays can let the writer meet a full buffer before the transmit
+side sees 60 words.
 
 The transmit side scans the marks as the synchronized write pointer passes
 their entries. For a marked entry it samples its occupancy and sends a
@@ -1529,8 +1529,9 @@ every later revision keeps it.
      - S4
    * - resets
      - Receive reset alone in mid-traffic, with status reads in every cycle
-       around it and with the recovered clock stopped, and a transmit reset
-       alone with requests and decisions offered during it.
+       around it, with the recovered clock stopped and with ``test_mode`` at
+       1, and a transmit reset alone with requests and decisions offered
+       during it.
      - R5, R6, S2
    * - framing
      - Alignment misses below the limit, a slip and a loss of framing, and

@@ -2234,6 +2234,34 @@ module rtmr_slice_tb;
             reg_expect(R_EVENTS, 32'h41, 32'h40);
             require(event_count[0] == 0, "framing lost on a receive reset");
 
+            // receive reset with test_mode at 1
+            prior = syncs;
+            test_mode = 1'b1;
+            @(negedge tx_clk);
+            #(0.3 * tx_period);
+            rx_rst_n = 1'b0;
+            wait_tx(30);
+            @(negedge tx_clk);
+            cycle = tx_cycle;
+            for (n = 0; n < 6; n = n + 1) reg_queue(cycle + 1 + n, 1'b0, R_STATUS, 32'd0, ids[n]);
+            #(0.3 * tx_period);
+            rx_rst_n = 1'b1;
+            // test_mode bypasses the synchronizer, so only the two flip-flops behind it delay the release
+            for (n = 0; n < 6; n = n + 1) begin
+                reg_wait(ids[n], data);
+                if (n + 2 >= 3 && data[0] !== 1'b0) begin
+                    $display("BENCH FAIL STATUS 0x%08h in access cycle %0d after the receive reset rose in test mode",
+                             data, n + 2);
+                    finish_fail;
+                end
+            end
+            wait_tx(10);
+            test_mode = 1'b0;
+            wait_resync(prior);
+            wait_data(10);
+            require(restarts_seen == 3, "one restart after the receive reset in test mode");
+            expect_count(R_CNT_RESTARTS, 3);
+
             // transmit reset alone, with requests and decisions offered inside it
             prior = syncs;
             reg_write(R_EB_TARGET, 30);
