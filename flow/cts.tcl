@@ -15,10 +15,10 @@ set_dont_use $dont_use
 # carry the tree, which makes the builder chain too many buffers.
 set_wire_rc -clock -layer $clock_layer
 
+source flow/clock_leaves.tcl
 source flow/$level/clock.tcl
 
 # flops on inner nets, far leaf sinks
-source flow/clock_leaves.tcl
 split_clock_leaves $leaf_reach
 estimate_parasitics -placement
 

@@ -1,6 +1,11 @@
 # Each register file is clocked this many tree levels ahead of its nearest flop, which
-# covers the hold of its inputs.
-set register_file_lead_levels 1
+# covers the hold of its inputs. One level gave the even bank's write clock 59 ps of lead
+# and its read clock -3.5 ps at FF, with global-route parasitics, against 0 to 55 ps: the
+# receive branches stay level with the flops' leaves and the transmit ones gain a level.
+set register_file_lead_levels {rx_clk_regs 0 tx_clk_regs 2}
+
+# A gate's flops may spread this far, width plus height in um, before the gate is copied.
+set gate_reach 30
 
 # The builder would give the register files a macro tree of their own, clocked apart
 # from the flops that feed them. Their clock pins are left off the tree and get a
@@ -30,8 +35,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spread clock gates, one copy per flop cluster
+split_clock_gates $gate_reach
+detailed_placement {*}$legalize_options
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The builder hangs the receive record's gate high in the tree, so its 33 flops arrived
+# 14 ps ahead of the other receive flops with global-route parasitics. One buffer ahead of
+# the gate puts them among the rest.
+foreach gate {u_corr_log.u_rx_record_gate.u_icg} {
+    set pin [get_pins $gate/CLK]
+    lassign [[[ord::get_db_block] findInst $gate] getLocation] gate_x gate_y
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pin \
+        -location "[expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]" \
+        -buffer_name clkbuf_delay_[string map {. _} $gate] -net_name clknet_delay_[string map {. _} $gate]
+}
 
 proc driver_input_net {net} {
     set driver [$net getFirstOutput]
@@ -81,7 +101,7 @@ foreach entry $macro_clock_pins {
         set tap $above
         incr levels
     }
-    set count [expr {max(0, $levels - $register_file_lead_levels)}]
+    set count [expr {max(0, $levels - [dict get $register_file_lead_levels [$tap getName]])}]
 
     set inst [$iterm getInst]
     set pin_name [$inst getName]/[[$iterm getMTerm] getName]

@@ -27,38 +27,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The builder leaves a few flops on inner nets of the tree, whose edges are slow at
-# their far ends (72 ps at TT against 60). Each such group gets a leaf buffer of its own,
-# here ahead of the pair buffers: the same move in the leaf pass after them stopped with
-# EST-0104 once spare flops stood on an inner net.
+# The builder leaves a few flops on inner nets of the tree, which get leaf buffers of
+# their own here, ahead of the pair buffers: the same move in the leaf pass after them
+# stopped with EST-0104 once spare flops stood on an inner net.
 foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
-        continue
-    }
-    set flops {}
-    set buffers 0
-    set x 0.0
-    set y 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            incr buffers
-        } elseif {[$inst isCore] && [[$inst getMaster] isSequential]} {
-            lappend flops [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-        }
-    }
-    if {$buffers && [llength $flops]} {
-        set count [llength $flops]
-        insert_buffer -load_pins $flops -buffer_cell [lindex $clock_buffers 0] \
-            -location "[expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]" \
-            -buffer_name [$net getName]_leaf_buffer -net_name [$net getName]_leaf
-        puts "[$net getName]: $count flops moved to a leaf buffer"
+    if {[string match clknet_* [$net getName]]} {
+        move_inner_flops $net
     }
 }
 
