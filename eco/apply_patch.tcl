@@ -94,8 +94,8 @@ proc reconnect {iterm net} {
     }
 }
 
-# A spare is unused while every input except its clock sits on a spare tie net and no
-# output is connected.
+# A spare is unused while every input except its clock sits on a spare tie net, or for a
+# port spare on its port's net, and no output is connected.
 proc check_spare {inst name master} {
     if {$inst eq "NULL"} {
         fail "spare $name does not exist"
@@ -111,6 +111,9 @@ proc check_spare {inst name master} {
         }
         set net [$iterm getNet]
         if {[$mterm getIoType] eq "INPUT"} {
+            if {[string match spare_port_* $name] && $net ne "NULL" && [llength [$net getBTerms]]} {
+                continue
+            }
             if {$net eq "NULL" || ![regexp {^spare_.*_(low|high)$} [$net getName]]} {
                 fail "spare $name is already used: [$mterm getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
             }

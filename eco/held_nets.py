@@ -7,7 +7,9 @@ around wiring that stays exactly as it is. A net routed again whole keeps its pi
 loses its wiring. A net that only gains pins keeps its wiring as the shapes of one pin,
 so that the router adds a branch from it to each new pin.
 splice: the routed nets' entries of the scratch DEF replace theirs in the patched DEF,
-and each branch is appended to its net's wiring."""
+and each branch is appended to its net's wiring.
+wires: the routed nets' wiring of the scratch DEF as steps that a database session
+replays onto its own nets."""
 
 import argparse
 import re
@@ -227,6 +229,56 @@ def splice(arguments):
     print("spliced %d routed nets, %d of them branches" % (len(changed), branches))
 
 
+def wires(arguments):
+    """Writes the routed nets' wiring as plain steps for odb's wire encoder: net, path
+    with its layer, point with an optional extension, via and rect (offsets from the
+    last point)."""
+    read_vias(arguments.tech_lef)
+    text = open(arguments.routed_def).read()
+    changed = set(open(arguments.changed).read().split())
+    routed_start, routed_end = sections(text, "NETS")
+    routed = dict(net_entries(text[routed_start.end():routed_end.start()]))
+    missing = changed - set(routed)
+    if missing:
+        sys.exit("FAIL changed nets not in the routed DEF: %s" % " ".join(sorted(missing)))
+    lines = []
+    for name in sorted(changed):
+        _, _, routing = routed[name].partition("+ ROUTED")
+        routing = routing.rstrip().rstrip(";")
+        if not routing.strip():
+            sys.exit("FAIL %s has no wiring in the routed DEF" % name)
+        lines.append("net %s" % name)
+        for statement in re.split(r"\s+NEW\s+", routing.strip()):
+            tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+            if tokens[0] not in WIDTHS:
+                sys.exit("FAIL wiring on layer %s" % tokens[0])
+            lines.append("path %s" % tokens[0])
+            index = 1
+            last = (0, 0)
+            while index < len(tokens):
+                token = tokens[index]
+                if token == "(":
+                    close = tokens.index(")", index)
+                    values = tokens[index + 1:close]
+                    if len(values) not in (2, 3):
+                        sys.exit("FAIL point %s" % values)
+                    last = point(values[0], values[1], last)
+                    lines.append("point %d %d%s" % (last + ((" " + values[2]) if len(values) == 3 else "",)))
+                    index = close + 1
+                elif token == "RECT":
+                    if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                        sys.exit("FAIL patch %s" % statement)
+                    lines.append("rect %s" % " ".join(tokens[index + 2:index + 6]))
+                    index += 7
+                elif token in VIAS:
+                    lines.append("via %s" % token)
+                    index += 1
+                else:
+                    sys.exit("FAIL token %s in %s" % (token, statement))
+    open(arguments.out, "w").write("\n".join(lines) + "\n")
+    print("wrote the wiring of %d routed nets" % len(changed))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -244,8 +296,13 @@ def main():
     splice_parser.add_argument("changed")
     splice_parser.add_argument("extended")
     splice_parser.add_argument("out")
+    wires_parser = commands.add_parser("wires")
+    wires_parser.add_argument("tech_lef")
+    wires_parser.add_argument("routed_def")
+    wires_parser.add_argument("changed")
+    wires_parser.add_argument("out")
     arguments = parser.parse_args()
-    {"hold": hold, "splice": splice}[arguments.command](arguments)
+    {"hold": hold, "splice": splice, "wires": wires}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

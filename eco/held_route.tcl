@@ -9,7 +9,7 @@ source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
     read_lef $lef
 }
 read_def $::env(SCRATCH)

@@ -37,7 +37,9 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp flow/route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/route_repair.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp flow/extract.tcl flow/eco.tcl) \
-	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp flow/final.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_4_spare_route.odb.stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp flow/spare_route.tcl \
+	    eco/held_nets.py eco/held_route.tcl flow/$(1)/routing.tcl) \
+	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_4_spare_route.odb.stamp flow/final.tcl flow/stream.tcl) \
 	$(call stamp,$(BUILD)/$(1)/6_final.gds.stamp,$(BUILD)/$(1)/6_final.odb.stamp $(4))
 
 # in flow order, the slice views before the top
@@ -60,8 +62,9 @@ define openroad_stage
 	    || (tail -40 $(dir $@)logs/$(notdir $@).log; exit 1)
 endef
 
-.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-repair slice-eco slice-final \
-	slice-gds slice-abstract slice-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-eco top-final \
+.PHONY: flow-libs slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-repair slice-eco \
+	slice-spare-route slice-final slice-gds slice-abstract slice-views top-synth top-floorplan top-gpl top-place top-cts top-grt \
+	top-route top-repair top-eco top-spare-route top-final \
 	top-gds top-abstract top-views ci-slice-gpl flow-check
 
 # run-time library copies
@@ -113,8 +116,13 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_repair.odb $(BUILD)/%/5_3_eco.odb.stamp
 	    || (tail -20 $(dir $@)logs/5_2_repair.spef.log; exit 1)
 	$(call openroad_stage,flow/eco.tcl)
 
+# spare and tie block nets that the router took above M3, routed again on M1 to M3 with
+# every other wire held
+$(BUILD)/%/5_4_spare_route.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_4_spare_route.odb.stamp
+	$(call openroad_stage,flow/spare_route.tcl)
+
 # fill, DEF, netlist and extracted timing
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/6_final.odb.stamp
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_4_spare_route.odb $(BUILD)/%/6_final.odb.stamp
 	$(call openroad_stage,flow/final.tcl)
 
 $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
@@ -172,6 +180,7 @@ slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_route.odb
 slice-repair: $(SLICE)/5_2_repair.odb
 slice-eco: $(SLICE)/5_3_eco.odb
+slice-spare-route: $(SLICE)/5_4_spare_route.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/rtmr_slice.lef
@@ -185,6 +194,7 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-repair: $(TOP)/5_2_repair.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-spare-route: $(TOP)/5_4_spare_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-abstract: $(TOP)/views/rtmr_top.lef

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set scene [sta::cmd_scene]
 
-set figures {all {0 0.0 0.0} spare {0 0.0 0.0}}
+set figures {all {0 0.0 0.0} spare {0 0.0 0.0} port {0 0.0 0.0}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         lappend groups spare
     }
+    if {[string match spare_port_* [$inst getName]]} {
+        lappend groups port
+    }
     foreach group $groups {
         lassign [dict get $figures $group] cells total_area total_leakage
         dict set figures $group [list [incr cells] [expr {$total_area + $area}] [expr {$total_leakage + $leakage}]]
@@ -45,3 +48,6 @@ if {$cells == 0} {
 puts [format "spare cost of %s: %d of %d cells (%.2f%%), %.1f of %.1f um2 (%.2f%%), leakage at TT %.1f of %.1f nW (%.2f%%)" \
     $level $cells $all_cells [expr {100.0 * $cells / $all_cells}] $area $all_area [expr {100.0 * $area / $all_area}] \
     [expr {$leakage * 1e9}] [expr {$all_leakage * 1e9}] [expr {100.0 * $leakage / $all_leakage}]]
+lassign [dict get $figures port] cells area leakage
+puts [format "spare cost of %s on unread inputs: %d buffers, %.1f um2, leakage at TT %.1f nW" $level $cells $area \
+    [expr {$leakage * 1e9}]]

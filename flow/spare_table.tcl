@@ -29,7 +29,8 @@ proc clock_port {net} {
     error "no clock port found up the tree"
 }
 
-# A spare is in use once a revision has wired a signal pin of it off its cluster's ties.
+# A spare is in use once a revision has wired a signal pin of it off its cluster's ties,
+# or, for a buffer on an unread input, its output to anything.
 proc spare_used {inst} {
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -37,7 +38,11 @@ proc spare_used {inst} {
         if {$net eq "NULL" || [$mterm getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
-        if {![regexp {^spare_.*_(low|high)$} [$net getName]]} {
+        if {[string match spare_port_* [$inst getName]]} {
+            if {[$iterm isOutputSignal]} {
+                return 1
+            }
+        } elseif {![regexp {^spare_.*_(low|high)$} [$net getName]]} {
             return 1
         }
     }
@@ -73,6 +78,9 @@ foreach {level odb_file} $sources {
         set clock [$inst findITerm CLK]
         if {$clock ne "NULL"} {
             set kind "$kind [clock_port [$clock getNet]]"
+        }
+        if {$region eq "port"} {
+            set kind "$kind unread inputs"
         }
         dict set kinds $kind 1
         set cluster [list $region $index]
@@ -111,7 +119,7 @@ foreach {level odb_file} $sources {
     puts $channel "     - x (um)"
     puts $channel "     - y (um)"
     foreach kind $order {
-        puts $channel "     - [string map {{ } { on }} $kind]"
+        puts $channel "     - [regsub { } $kind { on }]"
     }
     set totals {}
     set totals_used {}

@@ -1,5 +1,6 @@
-# Spare cells for metal-only fixes, in clusters over the units' placed logic. They are
-# added after scan stitching, so no chain holds them, and stand fixed from here on.
+# Spare cells for metal-only fixes, in clusters over the units' placed logic, and a buffer
+# on each unread input. They are added after scan stitching, so no chain holds them, and
+# stand fixed from here on, as does the tie block.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -79,11 +80,14 @@ for {set index 0} {$index < [llength $rows]} {incr index} {
     dict set taken $index $spans
 }
 
-# Puts a cell on the free site nearest the point, in the row's orientation, and marks
-# the site taken.
-proc place_spare {inst x y} {
+# Puts cells side by side, in the given order, on the free sites nearest the point, in
+# the row's orientation, and marks the sites taken.
+proc place_spare {insts x y} {
     global rows taken
-    set width [[$inst getMaster] getWidth]
+    set width 0
+    foreach inst $insts {
+        incr width [[$inst getMaster] getWidth]
+    }
     set best {}
     for {set index 0} {$index < [llength $rows]} {incr index} {
         lassign [lindex $rows $index] row_x0 row_y0 row_x1 row_y1 site orient
@@ -108,13 +112,16 @@ proc place_spare {inst x y} {
         }
     }
     if {![llength $best]} {
-        error "no free site for [$inst getName]"
+        error "no free site for [lmap inst $insts {$inst getName}]"
     }
     lassign $best cost index cell_x cell_y orient
-    $inst setOrient $orient
-    $inst setLocation $cell_x $cell_y
-    $inst setPlacementStatus FIRM
     dict lappend taken $index [list $cell_x [expr {$cell_x + $width}]]
+    foreach inst $insts {
+        $inst setOrient $orient
+        $inst setLocation $cell_x $cell_y
+        $inst setPlacementStatus FIRM
+        incr cell_x [[$inst getMaster] getWidth]
+    }
 }
 
 proc tie_inputs {inst low high} {
@@ -249,13 +256,126 @@ foreach {region prefixes clocks clusters} $spare_regions {
             [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}] [lsort [dict keys $domains]]]
     }
 }
-close $record
 
-# Gates, ties and tie nets are kept from repair. The flops stay free, because the clock
-# tree builder must move their clock pins to its leaves. Supplies go on first, since
-# global_connect skips a cell that is dont_touch.
+# Each input that no logic reads gets a buffer of its own beside the logic that reads the
+# rest of its bus, its output open, so that a later change takes the bit from there on
+# the lower layers. The record names the port as a sixth field.
+set unread {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"
+            || [llength [$net getITerms]]} {
+        continue
+    }
+    dict lappend unread [regsub {\[[0-9]+\]$} [$bterm getName] {}] $bterm
+}
+set port_spares 0
+dict for {bus bterms} $unread {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach sibling [$block getBTerms] {
+        if {[regsub {\[[0-9]+\]$} [$sibling getName] {}] ne $bus || [$sibling getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$sibling getNet] getITerms] {
+            set inst [$iterm getInst]
+            set targets [list $iterm]
+            if {[string match port_buffer_* [$inst getName]]} {
+                set targets [[[$inst findITerm Y] getNet] getITerms]
+            }
+            foreach target $targets {
+                if {![$target isInputSignal] || [string match port_buffer_* [[$target getInst] getName]]} {
+                    continue
+                }
+                lassign [[$target getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr loads
+            }
+        }
+    }
+    if {!$loads} {
+        error "unread input bus $bus: no other bit is read"
+    }
+    set bus_x [expr {round($sum_x / $loads)}]
+    set bus_y [expr {round($sum_y / $loads)}]
+    foreach bterm [lsort -dictionary [lmap bterm $bterms {$bterm getName}]] {
+        set bterm [$block findBTerm $bterm]
+        set name spare_port_0_[string map {[ _ ] {}} [$bterm getName]]
+        set inst [odb::dbInst_create $block [$db findMaster $buffer_cell] $name]
+        [$inst findITerm A] connect [$bterm getNet]
+        place_spare $inst $bus_x $bus_y
+        lappend untouched $inst [$bterm getNet]
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        lassign [$inst getLocation] x y
+        puts $record "$name [$master getName] $x $y [$inst getOrient] [$bterm getName]"
+        incr spare_count
+        incr port_spares
+    }
+    puts [format "spares: %d unread bits of %s at %.1f %.1f um" [llength $bterms] $bus \
+        [expr {double($bus_x) / $dbu}] [expr {double($bus_y) / $dbu}]]
+}
+
+# A tie block holds a tie-high and a tie-low cell a bit, NAME.u_high and NAME.u_low, with
+# the bit's value on one of them. Each pair stands beside the logic that its bit feeds and
+# keeps its place and nets, so that a later change flips the bit by moving one connection
+# on the lower layers. The record holds the pairs too.
+set tie_blocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $tie_high 0] && [regexp {^(.+)\.u_high$} [$inst getName] -> bit]} {
+        set partner [$block findInst $bit.u_low]
+        if {$partner eq "NULL" || [[$partner getMaster] getName] ne [lindex $tie_low 0]} {
+            error "tie block bit $bit: no [lindex $tie_low 0] beside its [lindex $tie_high 0]"
+        }
+        dict set tie_blocks $bit [list $inst $partner]
+    }
+}
+dict for {bit pair} $tie_blocks {
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach inst $pair {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [[$load getInst] getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr loads
+                }
+            }
+            lappend untouched $net
+        }
+    }
+    if {!$loads} {
+        error "tie block bit $bit: nothing reads it"
+    }
+    place_spare $pair [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    lappend untouched {*}$pair
+    foreach inst $pair {
+        lassign [$inst getLocation] x y
+        puts $record "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
+    }
+}
+close $record
+if {[dict size $tie_blocks]} {
+    puts "spares: [dict size $tie_blocks] tie block bits placed beside their loads"
+}
+
+# Gates, ties, tie nets, port buffers with their port nets, and the tie block are kept
+# from repair. The flops stay free, because the clock tree builder must move their clock
+# pins to its leaves. Supplies go on first, since global_connect skips a cell that is
+# dont_touch.
 global_connect
 foreach object $untouched {
     $object setDoNotTouch 1
 }
-puts [format "spares: %d cells and %d ties, %.1f um2" $spare_count $tie_count $spare_area]
+puts [format "spares: %d cells and %d ties, %d of the cells on unread inputs, %.1f um2" $spare_count $tie_count \
+    $port_spares $spare_area]

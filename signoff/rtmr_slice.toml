@@ -92,11 +92,12 @@ input_ns = [0.04, 0.40]
 name = "scan_out*"
 output_ns = [0.0, 0.50]
 
-# no slice register has fields in bits 6, 7 or 11 to 31 of a write
+# No slice register has fields in bits 7 or 11 to 31 of a write. Each of those bits
+# ends on a spare buffer whose output is open.
 [[allow]]
 what = "unread_input"
-names = ["reg_req_wdata[6]", "reg_req_wdata[7]", "reg_req_wdata[11]", "reg_req_wdata[12]", "reg_req_wdata[13]", "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]", "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
-reason = "the slice registers use bits 5:0, 9:8 and 10 of a write; the port is 32 bits wide like the register path"
+names = ["reg_req_wdata[7]", "reg_req_wdata[11]", "reg_req_wdata[12]", "reg_req_wdata[13]", "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]", "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "the slice registers use bits 6:0 and 10:8 of a write; the port is 32 bits wide like the register path, and each unused bit drives only a spare buffer for a later metal-only change"
 
 # crossings between the receive and transmit clocks
 [[crossing]]

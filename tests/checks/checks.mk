@@ -18,8 +18,8 @@ define expect_failure
 endef
 
 .PHONY: slice-budgets check-all check-faults check-scan check-four-state check-flat check-slvt check-channels \
-	check-comp-latency check-clock-skew check-spares check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
-	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault
+	check-comp-latency check-clock-skew check-spares check-spare-layers check-clock-skew-fault check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
+	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault check-spare-layers-fault
 
 check-scan:
 	python3 $(CHECKS)/scan_shift.py
@@ -43,6 +43,10 @@ check-comp-latency:
 check-spares:
 	$(OPENROAD) $(CHECKS)/spares.tcl
 
+# spare and tie block nets of the routed levels on M1 to M3
+check-spare-layers:
+	$(OPENROAD) $(CHECKS)/spare_layers.tcl
+
 # the slice port budget tables of the integration notes, from the last flat timing run
 slice-budgets:
 	python3 $(CHECKS)/slice_budgets.py
@@ -62,7 +66,7 @@ check-clock-skew:
 # every check runs even when an earlier one fails
 check-all:
 	@failed=""; \
-	for check in scan four-state flat slvt channels comp-latency clock-skew spares; do \
+	for check in scan four-state flat slvt channels comp-latency clock-skew spares spare-layers; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -86,13 +90,16 @@ check-channels-fault:
 	$(call expect_failure,pairs 2 and 3 moved 12 um south,^FAIL a channel of [0-9.]+ um is wider,FAULT=1 $(OPENROAD) $(CHECKS)/channel_width.tcl)
 
 check-spares-fault:
-	$(call expect_failure,a spare gate moved by a site and a spare flop resized,^FAIL rtmr_slice [^ ]+: spare_[^ ]+ is ,FAULT=1 $(OPENROAD) $(CHECKS)/spares.tcl)
+	$(call expect_failure,a moved spare gate with a resized spare flop and a port spare tied low,^FAIL rtmr_slice [^ ]+: spare_[^ ]+ is ,FAULT=1 $(OPENROAD) $(CHECKS)/spares.tcl)
+
+check-spare-layers-fault:
+	$(call expect_failure,a spare tie net taken up to M4,^FAIL rtmr_[a-z]+: spare_[^ ]+ has [0-9]+ shapes on V3 and above,FAULT=1 $(OPENROAD) $(CHECKS)/spare_layers.tcl)
 
 check-comp-latency-fault:
 	$(call expect_failure,an arbiter with three more input stages,^FAIL [0-9]+ faults in the pair,python3 $(CHECKS)/comp_latency.py --fault --skews 3)
 
 check-faults: check-scan-fault check-four-state-fault check-flat-fault check-slvt-fault \
-	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault
+	check-channels-fault check-comp-latency-fault check-clock-skew-fault check-spares-fault check-spare-layers-fault
 
 check-clock-skew-fault:
 	$(call expect_failure,three buffers on one leaf net,^FAIL tx_clk skew,ODB=$(SKEW_ODB) $(SKEW_SPEF) CORNER=slow FAULT=1 $(OPENROAD) $(CHECKS)/clock_skew.tcl)

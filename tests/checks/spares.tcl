@@ -39,7 +39,7 @@ foreach level {rtmr_slice rtmr_top} {
         odb::read_db $db $odb_file
         set block [[$db getChip] getBlock]
 
-        # one gate moved by a site and one flop resized, which must fail
+        # one gate moved by a site, one flop resized and one port spare tied low, which must fail
         if {[info exists ::env(FAULT)] && $::env(FAULT)} {
             foreach inst [$block getInsts] {
                 if {[string match spare_*_nand2 [$inst getName]]} {
@@ -56,23 +56,43 @@ foreach level {rtmr_slice rtmr_top} {
                     break
                 }
             }
+            set port_spare [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_port_*]
+            if {$port_spare ne ""} {
+                set input [[$block findInst $port_spare] findITerm A]
+                [$input getNet] setDoNotTouch 0
+                [$input getInst] setDoNotTouch 0
+                $input disconnect
+                foreach net [$block getNets] {
+                    if {[string match spare_*_low [$net getName]]} {
+                        $net setDoNotTouch 0
+                        $input connect $net
+                        break
+                    }
+                }
+                [$input getInst] setDoNotTouch 1
+            }
         }
 
         set recorded {}
         set handle [open $record_file]
+        set ports {}
         while {[gets $handle line] >= 0} {
-            lassign $line name master x y orient
+            lassign [split $line] name master x y orient port
             dict set recorded $name [list $master $x $y $orient]
+            if {$port ne ""} {
+                dict set ports $name $port
+            }
         }
         close $handle
         if {![dict size $recorded]} {
             lappend failures "$level: no spares recorded"
         }
 
+        # spares, and the tie block, which the record holds as well
         set found 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {![string match spare_* $name]} {
+            if {![string match spare_* $name] && ![dict exists $recorded $name]} {
                 continue
             }
             incr found
@@ -93,7 +113,8 @@ foreach level {rtmr_slice rtmr_top} {
                 lappend failures "$level $stage: $name is [expr {$flop ? "a dont_touch flop" : "a gate without dont_touch"}]"
             }
 
-            # inputs on the cluster's ties or a clock, outputs open, or as the revision wires them
+            # inputs on the cluster's ties, a clock or the recorded port, outputs open, or as the
+            # revision wires them
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 set net [$iterm getNet]
@@ -114,6 +135,11 @@ foreach level {rtmr_slice rtmr_top} {
                 if {[$mterm getIoType] eq "INPUT"} {
                     if {$net eq "NULL"} {
                         lappend failures "$level $stage: $name/[$mterm getName] is open"
+                    } elseif {[dict exists $ports $name]} {
+                        set bterm [$block findBTerm [dict get $ports $name]]
+                        if {$bterm eq "NULL" || [$bterm getNet] ne $net} {
+                            lappend failures "$level $stage: $name/[$mterm getName] is on [$net getName], not on port [dict get $ports $name]"
+                        }
                     } elseif {[$mterm getSigType] ne "CLOCK" && ![string match spare_*_low [$net getName]] \
                         && ![string match spare_*_high [$net getName]]} {
                         lappend failures "$level $stage: $name/[$mterm getName] is on [$net getName]"
