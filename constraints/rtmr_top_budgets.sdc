@@ -12,8 +12,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# The top's timing model is written without drivers, which would otherwise add their
+# delay to every arc of the model.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 

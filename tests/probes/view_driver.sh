@@ -1,19 +1,19 @@
 #!/bin/sh
-# Probe: how much the slice's timing views move when they are written without the
-# BUFx2 driving cell that the slice's budget SDC sets on its data inputs, and what
-# the top's slack reads with such views.
+# Probe: whether the slice's timing views carry any driving cell's delay in their arcs,
+# and what the top's slack reads with views written without one.
 #
-# The flow writes the views (flow/abstract.tcl) with the clock ports' driver left out
-# but the data inputs' driver kept, so write_timing_model counts that driver's delay
-# into each input's setup and hold arcs, while the top times its own driver up to the
-# slice's pin as well. This probe writes a second set of views, one corner a session,
-# from a copy of the SDC whose data-input driver is also left out under the timing
-# model, compares the arcs, and runs the top's sign-off slack check on those views.
-# It changes no view that the flow or sign-off use.
+# The budget SDC leaves every driving cell out under the timing model, so that
+# write_timing_model (flow/abstract.tcl) counts no driver into the input arcs, while the
+# top times its own driver up to the slice's pin. Views written before that counted the
+# data inputs' BUFx2 into each setup and hold arc, up to 17.5 ps at FF. This probe writes
+# a second set of views, one corner a session, from a copy of the SDC with no
+# set_driving_cell at all, compares each arc with the flow's views, and runs the top's
+# sign-off slack check on the probe's views. It changes no view that the flow or
+# sign-off use.
 #
 # usage: tests/probes/view_driver.sh BUILD TOP_CONFIG
-#   BUILD       build folder of the slice (build, or build/r2 for revision 2)
-#   TOP_CONFIG  the top's sign-off configuration (signoff/rtmr_top.toml or rtmr_top_r2.toml)
+#   BUILD       build folder of the slice (build)
+#   TOP_CONFIG  the top's sign-off configuration (signoff/rtmr_top.toml)
 # Output under $BUILD/probe_view_driver; the last lines give the figures.
 set -eu
 BUILD=$1
@@ -26,13 +26,13 @@ mkdir -p "$OUT/constraints"
 
 for f in constraints/rtmr_slice_*.sdc; do cp "$f" "$OUT/constraints/"; done
 python3 - "$OUT/constraints/rtmr_slice_budgets.sdc" <<'EOF'
-import sys
+import re, sys
 path = sys.argv[1]
 text = open(path).read()
-line = "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]\n"
-if text.count(line) != 1:
-    sys.exit("probe: the data-input driver line is not in the budget SDC once")
-open(path, "w").write(text.replace(line, "if {![info exists ::timing_model]} {\n    " + line + "}\n"))
+stripped, count = re.subn(r"^[ \t]*set_driving_cell\b.*\n", "", text, flags=re.M)
+if not count:
+    sys.exit("probe: the budget SDC sets no driving cell")
+open(path, "w").write(stripped)
 EOF
 
 # flow/abstract.tcl with the copied SDC, writing only the Liberty and latency files here
@@ -67,6 +67,7 @@ def arcs(path):
                 result[(pin, kind.group(1).strip(), related.group(1).strip())] = values
     return result
 flow_dir, probe_dir = sys.argv[1:]
+largest = (0.0, "")
 for corner in ("slow", "fast"):
     base = arcs(f"{flow_dir}/rtmr_slice_{corner}.lib")
     probe = arcs(f"{probe_dir}/rtmr_slice_{corner}.lib")
@@ -83,13 +84,19 @@ for corner in ("slow", "fast"):
         up = max(moves)
         down = min(moves, key=lambda m: m[1])
         print(f"{corner} {kind}: {len(moves)} arcs, without the driver from {down[1]:+.1f} ps ({down[2]}) to {up[0]:+.1f} ps ({up[2]})")
+        for high, low, pin in moves:
+            for delta in (high, low):
+                if abs(delta) > abs(largest[0]):
+                    largest = (delta, f"{corner} {kind} {pin}")
+verdict = "within" if abs(largest[0]) <= 0.1 else "beyond"
+print(f"views: largest arc move {largest[0]:+.2f} ps ({largest[1] or 'none'}), {verdict} 0.1 ps of the views without drivers")
 EOF
 
 # the top's configuration with the probe's slice views
 TOML=$OUT/top.toml
 sed -e "s#$VIEWS/rtmr_slice_\(slow\|fast\|typical\)\.lib#$OUT/rtmr_slice_\1.lib#g" "$CONFIG" > "$TOML"
 test "$(grep -c "$OUT/rtmr_slice_" "$TOML")" -ge 1 || { echo "probe: the top's configuration names no slice view"; exit 1; }
-signoff run "$TOML" --only slack --out "$OUT/signoff" > "$OUT/signoff.log" 2>&1 || true
+signoff run "$TOML" --only slack -j "$THREADS" --out "$OUT/signoff" > "$OUT/signoff.log" 2>&1 || true
 python3 - "$OUT/signoff/report.json" <<'EOF'
 import json, sys
 report = json.load(open(sys.argv[1]))
