@@ -4,7 +4,7 @@ source flow/$level/setup.tcl
 set out_dir $build_dir/$level
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/5_3_eco.odb
+read_db $out_dir/5_4_spare_route.odb
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -19,19 +19,7 @@ write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 
-# The stream reads the LEFs named in this technology file relative to the DEF's folder.
-set handle [open $platform_dir/KLayout/asap7.lyt]
-set technology [read $handle]
-close $handle
-set lef_entries ""
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] {
-    set relative [exec realpath --relative-to=[file normalize $out_dir] [file normalize $lef]]
-    append lef_entries "<lef-files>$relative</lef-files>"
-}
-regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
-set handle [open $out_dir/klayout.lyt w]
-puts -nonewline $handle $technology
-close $handle
+source flow/stream.tcl
 
 # extracted parasitics, one file read at each corner
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules

@@ -25,13 +25,14 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_cong
 save_image -width 2400 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} $out_dir/5_1_congestion.png
 
-# budgets again, counted from the registers with the clock nets' global routes
+# Budgets again, counted from the registers with the clock nets' global routes. The
+# SDC's loads, read after the estimate, are timed as if read before it (unlike a SPEF's
+# parasitics, which need reading again), so the estimate serves the repair below too.
 estimate_parasitics -global_routing
 read_constraints $sdc
 
 # repair on the global routes, with margin, since detailed routes come out longer: the
 # top's address fanout of 84 loads reached 333 ps at FF against 320 once routed
-estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement {*}$legalize_options
