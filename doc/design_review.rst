@@ -460,6 +460,84 @@ through the gates, and found them correct.
        patch's description of the line now says so.
      - ``make r2-check-scan`` on the revision's databases
 
+The plan of slice revision 3 (specification, sections Revisions, Clock trees
+and Spare cells, with the revision tie block in the RTL) was read against the
+requirements and the specification alone, for about ten minutes, before its
+first layout run.
+
+.. list-table:: Review of the revision 3 plan
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - OpenROAD gives a layer range to all signal nets or all clock nets, not
+       to one net, so a tie net, a net between spares or a revision bit net
+       can take an M4 jog over the crowded pair edge, as in revision 2, and
+       nothing looks at the routed layers of these nets until the next fix.
+     - serious
+     - The router keeps these nets' guides on M2 and M3, and a stage after
+       the timing ECO routes again, with every other wire held and M3 as
+       the top layer, each of them that still reaches V3.
+     - ``make check-spare-layers`` on both routed levels, which fails on a
+       tie net given an M4 jog
+   * - P2
+     - The unused cell of a revision bit has an open output and belongs to no
+       net, so global placement can leave it far from its partner, and a
+       later change of the revision would need a long route.
+     - serious
+     - The 32 cells are placed by script after global placement, each bit's
+       pair side by side beside the register read logic, FIRM and dont_touch
+       with their bit nets, and listed with the spares.
+     - ``make check-spares`` on every database after global placement
+   * - P3
+     - The test plan marked both ``run_lost`` runs "Revision 2 only", so
+       revision 3's benches would have no check of ``ID`` or ``run_lost``.
+     - serious
+     - Both runs apply from revision 2 on, and both benches list them. The
+       top run reads ``ID`` of all eight slices through the configuration
+       stream.
+     - the ``run_lost`` runs of both benches in ``signoff``'s ``bench`` and
+       ``gatesim``
+   * - P4
+     - The regrouped log entries and the receive branch change the slice's
+       clock insertion and its port register arrivals, so a top whose tree
+       and budgets came from revision 1's views would count the PHY budgets
+       from the wrong reference.
+     - serious
+     - The specification states that the top is laid out again from revision
+       3's views, its tree, budget references and flat timing included.
+     - the top's sign-off and ``make check-flat`` on release 1.3's databases
+   * - P5
+     - The 22 unread inputs end at a spare buffer with an open output, so the
+       slice view has no setup or hold arc at these pins. After a fix takes one
+       into a flip-flop, the top times it only once the views are written again.
+     - minor
+     - A metal-only change writes the slice's views again, and the top is
+       timed with them. The ECO's timing report holds the new path to the
+       slice's port budgets, 40 ps of hold outside the slice included.
+     - the ECO procedure in the integration notes
+   * - P6
+     - The skew of revisions 1 and 2 passed at the clock tree stage and
+       missed once routed, so a fix judged before routing can still miss.
+     - minor
+     - The fix is judged with global-route parasitics before detailed
+       routing, and the routed skew decides.
+     - ``make check-clock-skew`` on the routed slice with its extracted
+       parasitics
+   * - P7
+     - The router may run another net on M2 over the open output pin of a
+       revision bit's unused cell, and moving the bit would then have to
+       route round it.
+     - minor
+     - None in the layout before the probe shows a need. The pair stands
+       beside the bit's load, so the moved connection is short.
+     - probe eco-2, which moves a revision bit with every other wire held
+
 The seed 3 mutant draw of revision 3's slice left the five survivors below,
 25 of 30 caught against a bar of 26. The ``resets`` run now catches M5, which
 brings the draw to 26 of 30, and 20 of 20 in control logic. Of the other four,
