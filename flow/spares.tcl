@@ -359,6 +359,19 @@ dict for {bit pair} $tie_blocks {
     }
     place_spare $pair [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
     lappend untouched {*}$pair
+
+    # The open output's pin gets M2 to itself until the level is routed, since a trial
+    # flip found its pin access taken by other nets' M2 wires held around it.
+    foreach inst $pair {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+                set box [$iterm getBBox]
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
     foreach inst $pair {
         lassign [$inst getLocation] x y
         puts $record "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
