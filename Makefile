@@ -58,5 +58,5 @@ probe-view-driver: build/rtmr_slice/views/rtmr_slice.lef
 # probe eco-2: a scratch metal-only patch on the routed slice, judged by the frozen check with
 # the masks from V3 up held
 probe-eco-2:
-	$(MAKE) --no-print-directory slice-metal-eco PATCH=tests/probes/eco_2/patch.txt THREADS=$(THREADS)
+	$(MAKE) --no-print-directory slice-metal-eco-gds PATCH=tests/probes/eco_2/patch.txt THREADS=$(THREADS)
 	signoff run tests/probes/eco_2/rtmr_slice.toml -j $(THREADS) --only frozen --out build/signoff/probe_eco_2
