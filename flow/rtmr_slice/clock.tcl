@@ -42,6 +42,33 @@ detailed_placement {*}$legalize_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The correction buffer spans the slice's height but for a 4 um band along the north
+# edge, which every horizontal wire across it must take. The builder balances its branches
+# with straight wires, so the branch buffers west of it, fed from a parent east of it, came
+# out 11 ps late at SS with global-route parasitics, and their flops launch the receive
+# front end's paths into the decoder. Each such buffer is fed one level higher, from its
+# parent's own input net, which takes out one buffer against the detour.
+set divider [$block findInst u_rx_correct.u_buffer.u_macro]
+set divider_box [$divider getBBox]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[$parent getInst] getLocation] parent_x parent_y
+    if {$x < [$divider_box xMin] && $parent_x > [$divider_box xMax]} {
+        set above [[[$parent getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $above
+        puts "[$inst getName]: fed from [$above getName] across [$divider getName]"
+    }
+}
+
 # The builder hangs the receive record's gate high in the tree, so its 33 flops arrived
 # 14 ps ahead of the other receive flops with global-route parasitics. One buffer ahead of
 # the gate puts them among the rest.
