@@ -142,16 +142,12 @@ line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
 
-The slice's Liberty views in releases 1.1 and 1.2 count a ``BUFx2_ASAP7_75t_R``
-driver into each data input's setup and hold arc, because they are written
-from the budget SDC, which sets that driver on the slice's inputs. A top that
-times its own driver up to the slice pin then reads each input's hold up to
-17.5 ps better at FF (51.7 ps at SS) and its setup up to 20.6 ps worse at FF
-(68.2 ps at SS) than the slice has (probe views-1 in the release 1.2 run
-record). With views written without that driver, this block's top still
-holds +13.4 ps at FF. An integrator who reuses the slice's views elsewhere
-should time paths into the slice flat, as ``make check-flat`` does, or
-allow that margin.
+The slice's Liberty views are written without any driving cell, so each
+setup and hold arc at an input is the slice's own, and a top that times its
+own driver up to the slice pin reads the slice as flat timing does. The views
+of releases 1.1 and 1.2 counted a ``BUFx2_ASAP7_75t_R`` driver into each data
+input's arcs, which read each input's hold up to 17.5 ps better at FF than
+the slice has.
 
 Power
 =====
@@ -207,96 +203,74 @@ mean of its cells' centres in the level's own frame.
 
 .. include:: spares.rst
 
-Slice revision 2
-================
+Release 1.3
+===========
 
-Release 1.2 carries revision 2 of the slice, which adds ``EVENTS.run_lost``
-and reads ``ID`` as 0x534C0002 (specification, section Revisions). It is a
-metal-only change of release 1.1's routed slice, made on the spare cells, so
-the top's own layout and every cell of the slice stand where release 1.1 put
-them. Release 1.1 keeps revision 1 and builds as before.
+Release 1.3 carries revision 3 of the slice, a respin in every layer with
+revision 2's registers, and reads ``ID`` as 0x534C0003 (specification,
+section Revisions). The slice's outline, pins and pin order are release
+1.1's, so the top's floorplan and the slices' placements stand. Both levels
+were laid out again.
 
-.. list-table:: Views of release 1.2 against release 1.1
+.. list-table:: What changes for an integrator against release 1.2
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 22 78
 
-   * - View
-     - Slice
-     - Top
-   * - database, DEF, netlist, SPEF
-     - new, ``build/r2/rtmr_slice/``
-     - release 1.1's
-   * - GDS
-     - new
-     - new, ``build/r2/rtmr_top/6_final.gds``, with the revision's slice in
-       all eight places
-   * - LEF
-     - the same as release 1.1's
-     - release 1.1's
-   * - Liberty
-     - new (``build/r2/rtmr_slice/views/``): ``reg_req_wdata[6]`` gains its
-       setup and hold arcs
-     - release 1.1's
-   * - SDC of each mode
-     - the same as release 1.1's
-     - release 1.1's
+   * - Item
+     - Change
+   * - ``ID``
+     - 0x534C0003. Bits 15:0 come from the tie block ``u_slice_regs.u_revision``,
+       which a metal-only change can rewrite.
+   * - Registers
+     - Those of revision 2, ``EVENTS.run_lost`` included.
+   * - Timing views
+     - Written without any driving cell, so each input arc is the slice's own.
+       A top that times its own driver up to the slice pin reads the slice as
+       flat timing does.
+   * - Unread inputs
+     - ``reg_req_wdata[7]`` and ``reg_req_wdata[31:11]`` each end at a spare
+       buffer with an open output. The views carry no arc on them.
+   * - Spares
+     - Placed afresh in both levels, at about 1% of each level's logic cells,
+       with the slice's port spares and tie block listed in the table above.
    * - Scan
-     - the transmit chain, ``scan_in[1]`` to ``scan_out[1]``, grows from
-       1,837 to 1,840 flip-flops
-     - each transmit chain of the top grows by six flip-flops
+     - Chains stitched afresh. Their lengths are in the section Scan and test
+       pins.
 
-Every cell stands as in release 1.1, fill included, so the base layers and the
-cell masks are release 1.1's. The revision's wiring lies on M1 to M3, V1 and
-V2, in 37 nets around the spares it uses. From V3 up, four nets change.
-Release 1.1 left ``reg_req_wdata[6]`` unconnected at its M5 pin, and its
-route drops through V4 and V3 and runs 8.7 um along the pair edge on M4. The
-tie-low nets of clusters ``registers 0``, ``registers 1`` and ``buffer_read
-0``, whose spare inputs the revision takes, are routed again on M2 and M3
-and lose one short M4 jog each, with its two VIA34. Every other shape on V3,
-M4, V4 and M5 is release 1.1's, as ``signoff``'s ``frozen`` check shows
-against release 1.1's routed slice. The masks that change are therefore M1
-to M4, V1 to V4 and M5 at the one pin.
+Metal-only changes
+==================
 
-The revision takes 13 of the slice's 250 spares, in four clusters of the
-register and log units, as the table below shows (``make spare-table-r2``,
-from the revision's routed slice). A cell counts as used once a signal pin of
-it is off its cluster's ties.
+A change in the metal layers alone is made on the routed slice of release
+1.3 in these steps.
 
-.. include:: spares_revision_2.rst
-
-What is left for a next fix: 18 of the 22 clusters are untouched. In the
-register block, ``registers 0`` keeps its ``NAND2x1``, ``INVx1`` and reset
-flip-flop, and ``registers 1`` keeps six gates and its scan flip-flop on
-``tx_clk``. ``log 2`` and ``buffer_read 0`` keep five gates each. Ten scan
-flip-flops on ``tx_clk`` and 13 on ``rx_clk`` remain. A fix in the register
-block that needs one more register takes the scan flip-flop of
-``registers 1``, and the next ones those of ``log 0``, ``log 1`` and ``log 3``.
-
-A metal-only change is made in these steps, as revision 2 was:
-
-#. Specify the change in the specification and the interface. Write the RTL,
-   reference model and testbench changes as patches under ``eco/``, which
-   ``make r2-sources`` applies to a copy of the sources. Release 1.1's
-   sources, testbenches and cases stay as they are.
-#. Synthesize the changed RTL by the base's own script (``make r2-synth``).
-   That netlist is what equivalence checks the patched slice against.
+#. Specify the change in the specification and the interface, and write
+   the RTL, reference model and testbench changes. The release's own
+   sources stay as they are, so that ``make`` still rebuilds its layout.
 #. Map the change by hand onto the spares in a patch file
-   (``eco/rtmr_slice_r2/patch.txt``): ``use`` lines name each spare and the
-   net of each pin, ``move`` lines move a pin of an existing cell, and
-   ``scan`` lines stitch a new flip-flop into a chain where a hold buffer
-   feeds the next flip-flop. ``SDFHx1`` has only ``QN``, and an ``AO22x1``
-   with one input pair tied high is an OR, an ``AOI21x1`` with ``A2`` high a
-   NOR, an ``OAI21x1`` with ``A2`` low a NAND.
-#. ``make r2-slice`` applies the patch to the routed slice. It stops with
-   ``ECO FAIL`` on a spare that doesn't exist, is already used or is of
-   another kind. In a scratch session that holds every other wire as
-   routing blockage, it routes whole the new nets and those that lost a pin,
-   and a branch to each new pin of a net that only gained pins, first on M2
-   and M3, then any net with a port up to its pin's layer. It stops on any
-   router marker, and then writes the database, DEF, netlist, SPEF and
+   (``eco/NAME/patch.txt``). ``use`` lines name each spare and the net of
+   each pin, ``move`` lines move a pin of an existing cell to another net,
+   and ``scan`` lines stitch a new flip-flop into a chain where a hold buffer
+   feeds the next flip-flop. New nets are named ``eco_*``. ``SDFHx1`` has
+   only ``QN``. An ``AO22x1`` with one input pair tied high is an OR, an
+   ``AOI21x1`` with ``A2`` high a NOR, and an ``OAI21x1`` with ``A2`` low a
+   NAND.
+#. A revision bit of ``ID`` changes by swapping the outputs of its tie-high
+   and tie-low cells, two ``move`` lines. An unread input is taken from the
+   output of its port spare ``spare_port_0_reg_req_wdata_N``.
+#. ``make slice-metal-eco PATCH=eco/NAME/patch.txt`` applies the patch to
+   ``build/rtmr_slice/6_final.odb`` and writes ``build/eco/NAME/rtmr_slice``.
+   It stops with ``ECO FAIL`` on a spare that doesn't exist, is already used
+   or is of another kind. In a scratch session that holds every other wire
+   as routing blockage, it routes whole the new nets and those that lost a
+   pin, and a branch to each new pin of a net that only gained pins, first
+   on M2 and M3, then any net with a port up to its pin's layer. It stops on
+   any router marker, and then writes the database, DEF, netlist, SPEF, a
+   timing report of the new paths and, with ``slice-metal-eco-gds``, the
    stream.
-#. Check ``equiv`` and ``frozen`` first
-   (``signoff run signoff/rtmr_slice_r2.toml --only equiv,frozen``), then the
-   whole sign-off of both levels and ``make r2-checks``.
+#. Give the change a sign-off configuration with a ``[frozen]`` table
+   against ``build/rtmr_slice/6_final.odb`` that keeps V3, M4, V4 and M5,
+   and run ``equiv`` and ``frozen`` first, then the whole sign-off. Write the
+   slice's views again and time the top with them, since a newly read input
+   gains its arcs only then.
 #. An input port's new path may need hold delay at the fast corner. Only
    spare buffers can give it.
