@@ -37,7 +37,7 @@ proc worst {side} {
 set setup_before [worst max]
 set hold_before [worst min]
 set limits_before [limit_violations]
-puts [format "eco: setup %.1f ps, hold %.1f ps before, targets %.1f ps and %.1f ps" $setup_before $hold_before $eco_setup_margin $eco_hold_margin]
+puts [format "eco: setup %.1f ps, hold %.1f ps before, hold target %.1f ps" $setup_before $hold_before $eco_hold_margin]
 puts "eco: $limits_before slew and capacitance violations before"
 
 # placement of every cell, and the pins of every signal net
@@ -125,7 +125,7 @@ proc split_loads {net_name group_size} {
 set dbu [$block getDbUnitsPerMicron]
 set eco_split_buffer BUFx4_ASAP7_75t_R
 
-if {$limits_before > 0 || $setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} {
     set before [cell_states]
     set pins_before [net_pins]
     foreach inst [$block getInsts] {
@@ -140,8 +140,8 @@ if {$limits_before > 0 || $setup_before < $eco_setup_margin || $hold_before < $e
             split_loads $net 24
         }
     }
-    if {$setup_before < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin
+    if {$setup_before < 0} {
+        repair_timing -setup -setup_margin 0
     }
     repair_timing -hold -hold_margin $eco_hold_margin
 

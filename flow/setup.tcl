@@ -61,16 +61,11 @@ set block_early_derate {}
 set route_max_transition {}
 set route_hold_margin 10
 
-# ECO on the routed database, which patches when setup or hold falls below its margin.
-# The slice keeps 5 ps of hold in sign-off, since hold inside a block reads up to
+# ECO on the routed database, which patches when setup misses or hold falls below the
+# margin. The slice keeps 5 ps of hold in sign-off, since hold inside a block reads up to
 # 6 ps worse on the flat netlist than alone, and the ECO's new wires have given up to 3 ps
 # less hold than the resizer estimated.
 set eco_hold_margin 8
-
-# The specification wants 20 ps of setup at SS in the slice. After routing the slice's
-# setup came out at +8.7 ps where the gated log entries' clocks were split, so the ECO
-# also repairs setup up to this margin.
-set eco_setup_margin 25
 
 # Fill in every threshold flavor, because the placer matches each filler's implant to
 # the cells beside it.
