@@ -225,7 +225,22 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
             $inst setPlacementStatus PLACED
         }
     }
-    detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    # The router can stop on a pin without an access point that lies away from the patch,
+    # on a net routed again whole (route-20: DRT-1231 on u_corr_log.entries[194]$_DFF_P_/SE,
+    # whose 17-pin scan enable net a neighbour shared). Every net is then routed again on
+    # its global route, as the route stage did.
+    if {[catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        puts "eco: the router stopped on a pin without an access point, so every net is routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    }
     check_antennas -report_file $out_dir/5_3_eco_antennas.rpt
 
     write_db $out_dir/5_3_eco.odb
