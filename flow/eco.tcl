@@ -37,7 +37,8 @@ proc worst {side} {
 set setup_before [worst max]
 set hold_before [worst min]
 set limits_before [limit_violations]
-puts [format "eco: setup %.1f ps, hold %.1f ps before, hold target %.1f ps" $setup_before $hold_before $eco_hold_margin]
+puts [format "eco: setup %.1f ps, hold %.1f ps before, hold floor %.1f ps and target %.1f ps" $setup_before $hold_before \
+    $eco_hold_floor $eco_hold_margin]
 puts "eco: $limits_before slew and capacitance violations before"
 
 # placement of every cell, and the pins of every signal net
@@ -125,7 +126,7 @@ proc split_loads {net_name group_size} {
 set dbu [$block getDbUnitsPerMicron]
 set eco_split_buffer BUFx4_ASAP7_75t_R
 
-if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} {
+if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_floor} {
     set before [cell_states]
     set pins_before [net_pins]
     foreach inst [$block getInsts] {
@@ -228,7 +229,7 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
     # The router can stop on a pin without an access point that lies away from the patch,
     # on a net routed again whole (route-20: DRT-1231 on u_corr_log.entries[194]$_DFF_P_/SE,
     # whose 17-pin scan enable net a neighbour shared). Every net is then routed again on
-    # its global route, as the route stage did.
+    # its global route, and the nets of the markers left get the repair stage's rounds.
     if {[catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
             error $message
@@ -240,6 +241,11 @@ if {$limits_before > 0 || $setup_before < 0 || $hold_before < $eco_hold_margin} 
             }
         }
         detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+        source flow/route_markers.tcl
+        set report [repair_markers $out_dir/5_3_eco_drc.rpt $out_dir/5_3_eco_drc_repair]
+        if {[marker_count $report] > 0} {
+            error "eco: [marker_count $report] router markers left in $report"
+        }
     }
     check_antennas -report_file $out_dir/5_3_eco_antennas.rpt
 

@@ -35,8 +35,9 @@ level_stamps = \
 	$(call stamp,$(BUILD)/$(1)/4_cts.odb.stamp,$(BUILD)/$(1)/3_place.odb.stamp flow/cts.tcl flow/clock_leaves.tcl flow/$(1)/clock.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp,$(BUILD)/$(1)/4_cts.odb.stamp flow/global_route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_route.odb.stamp,$(BUILD)/$(1)/5_1_grt.odb.stamp flow/route.tcl flow/$(1)/routing.tcl) \
-	$(call stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/route_repair.tcl) \
-	$(call stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp flow/extract.tcl flow/eco.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp,$(BUILD)/$(1)/5_route.odb.stamp flow/route_repair.tcl flow/route_markers.tcl) \
+	$(call stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp,$(BUILD)/$(1)/5_2_repair.odb.stamp flow/extract.tcl flow/eco.tcl \
+	    flow/route_markers.tcl) \
 	$(call stamp,$(BUILD)/$(1)/5_4_spare_route.odb.stamp,$(BUILD)/$(1)/5_3_eco.odb.stamp flow/spare_route.tcl \
 	    eco/held_nets.py eco/held_route.tcl flow/$(1)/routing.tcl) \
 	$(call stamp,$(BUILD)/$(1)/6_final.odb.stamp,$(BUILD)/$(1)/5_4_spare_route.odb.stamp flow/final.tcl flow/stream.tcl) \

@@ -62,9 +62,11 @@ set route_max_transition {}
 set route_hold_margin 10
 
 # ECO on the routed database, which patches when setup misses or hold falls below the
-# margin. The slice keeps 5 ps of hold in sign-off, since hold inside a block reads up to
-# 6 ps worse on the flat netlist than alone, and the ECO's new wires have given up to 3 ps
-# less hold than the resizer estimated.
+# floor, the 5 ps that the slice keeps in sign-off, since hold inside a block reads up to
+# 6 ps worse on the flat netlist than alone. It then repairs hold to the margin, because
+# the ECO's new wires have given up to 3 ps less hold than the resizer estimated. Route-20
+# came out of routing at 7.9 ps, and an ECO for 0.1 ps stopped on a pin far from its patch.
+set eco_hold_floor 5
 set eco_hold_margin 8
 
 # Fill in every threshold flavor, because the placer matches each filler's implant to
