@@ -206,6 +206,20 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# A net left with one pin, such as a tie cell's output that a patch moved off a revision
+# bit, loses its wiring and is not routed.
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict unset rerouted $name
+        dict unset added $name
+        puts "eco: $name keeps one pin and no wiring"
+    }
+}
+
 write_db $out_dir/patched.odb
 write_def $out_dir/patched.def
 
