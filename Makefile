@@ -1,6 +1,6 @@
 THREADS ?= 4
 
-.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures probe-view-driver probe-eco-2
+.PHONY: all ci signoff views clean feed-points pin-order spare-table spare-cost pictures probe-view-driver probe-eco-2 probe-clock-tree
 
 all: views
 
@@ -60,3 +60,11 @@ probe-view-driver: build/rtmr_slice/views/rtmr_slice.lef
 probe-eco-2:
 	$(MAKE) --no-print-directory slice-metal-eco-gds PATCH=tests/probes/eco_2/patch.txt THREADS=$(THREADS)
 	signoff run tests/probes/eco_2/rtmr_slice.toml -j $(THREADS) --only frozen --out build/signoff/probe_eco_2
+
+# the clock trees' structure of the routed slice, with its extracted parasitics, at SS and FF:
+# buffers, clock gates, each flip-flop's cells above it, and the latest flip-flops
+probe-clock-tree: build/rtmr_slice/6_final.odb
+	for corner in slow fast; do \
+	    CORNER=$$corner ODB=build/rtmr_slice/6_final.odb SPEF=build/rtmr_slice/6_final.spef \
+	        openroad -no_init -exit tests/probes/clock_tree.tcl | grep -E '^(rx|tx)_clk|^FAIL' || exit 1; \
+	done
