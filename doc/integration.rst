@@ -105,7 +105,10 @@ chains on the south edge.
 
 The scan flip-flops have only an inverted output, so a chain inverts at every
 stage. The chain order is written to ``build/rtmr_top/scan_chains.txt`` and
-``build/rtmr_slice/scan_chains.txt`` by the flow.
+``build/rtmr_slice/scan_chains.txt`` by the flow. In release 1.3 (run
+route-23, ``make check-scan``, which shifts every chain in simulation) chains
+0 to 7 hold 1,083 flip-flops each, and chains 8 to 11 hold 3,905, 3,995,
+3,899 and 3,803; a slice's transmit chain holds 1,840.
 
 Port budgets
 ============
@@ -137,7 +140,7 @@ Inside the block, one set of slice port budgets serves all eight placed
 contexts. The table gives each slice port with its budget, the clock it is
 timed against, and the worst slack over the eight slices from flat timing
 (``make check-flat``, both netlists with the extracted parasitics of each
-slice, run route-16). It is written by the generator named in its first
+slice, run route-23). It is written by the generator named in its first
 line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
@@ -174,18 +177,18 @@ the top's M6 and M7 straps is not counted at either level.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, run route-16)
+   * - Figure (sign-off, run route-23)
      - Slice
      - Top
    * - Power, at the typical corner with the workload's activity
-     - 13.44 mW (5.61 mW of it in the register files)
-     - 110.8 mW with the eight slices
+     - 13.59 mW (5.60 mW of it in the register files)
+     - 111.9 mW with the eight slices
    * - Static IR drop, VDD
-     - 0.66%
-     - 0.75%
+     - 0.56%
+     - 0.73%
    * - Static IR drop, VSS
-     - 0.70%
-     - 1.24%
+     - 0.59%
+     - 1.25%
 
 Spare cells
 ===========

@@ -84,6 +84,17 @@ flow of their day; their sources are named by commit.
    route-18, 2984e28, slice, "ECO, extracted", "20,974", "2,998", "6,232", "6,336", +30.5, 0, +7.5, 0, "0 after the ECO's route; DEF as route-16"
    route-18, 2984e28, top, "ECO, extracted", "7,609", 962, "61,307", "61,416", +78.9, 0, +13.7, 0, "0 after the ECO's route; DEF as route-16"
    route-18, 2984e28, slice revision 2, "metal-only ECO, extracted", "20,974", "2,998", "6,232", "6,336", +29.0, 0, +7.5, not run, "0 in both passes; DEF as rev2-6"
+   route-22, e79e29e, slice revision 3, global route, "21,325", "3,097", "6,232", "6,336", +12.7, 0, +10.0, 0, not run
+   route-22, e79e29e, slice revision 3, "ECO, extracted", "21,325", "3,097", "6,232", "6,336", +23.3, 0, +7.9, 0, 0 after the repair stage
+   route-23, e79e29e, slice revision 3, global route, "21,325", "3,097", "6,232", "6,336", +12.7, 0, +10.0, 0, not run
+   route-23, e79e29e, slice revision 3, "ECO, extracted", "21,325", "3,097", "6,232", "6,336", +23.3, 0, +7.9, 0, 0 after the repair stage
+   route-23, e79e29e, top, global route, "7,572", 955, "61,307", "61,416", +102.1, 0, +10.1, 0, not run
+   route-23, e79e29e, top, "ECO, extracted", "7,595", 957, "61,307", "61,416", +114.1, 0, +9.8, 0, 0 after the repair stage
+   copy-1, e79e29e with far-sink copies of the smallest clock buffer, slice revision 3, global route, "21,318", "3,095", "6,232", "6,336", +9.1, 0, +10.0, 0, not run
+   copy-1, e79e29e with far-sink copies of the smallest clock buffer, slice revision 3, "ECO, extracted", "21,318", "3,095", "6,232", "6,336", +11.6, 0, +7.4, 0, 0 after the repair stage
+   route-24, c9e7497, slice revision 3, "ECO, extracted", "21,325", "3,097", "6,232", "6,336", +23.3, 0, +7.9, 0, "0 after the repair stage; stopped in the top's flow"
+   route-25, 259c781, slice revision 3, "ECO, extracted", "21,325", "3,097", "6,232", "6,336", +23.3, 0, +7.9, 0, "0 after the repair stage; DEF as route-23"
+   route-25, 259c781, top, "ECO, extracted", "7,595", 957, "61,307", "61,416", +114.1, 0, +9.8, 0, "0 after the repair stage; DEF as route-23"
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -139,10 +150,20 @@ rev2-6*). Each reads route-16's databases and writes only under
 their figures are the ECO's own report of the patched slice. Rev2-6 is the
 run of record.
 
+Route-19 to route-23 and trial copy-1 lay out slice revision 3, release
+1.3's respin (*Release 1.3, runs route-19 to route-25*). Route-19 was
+stopped after its ECO, and route-20 and route-21 in their ECO's routing;
+their figures were not kept. Route-22's databases were lost with its
+machine; route-23, the same command on the same commit on a new machine,
+gave each of route-22's figures in the table. Route-23's databases are the
+ones measured in that record. Route-24 was stopped once its slice was
+signed off, since its clone had no copy of the locked limits beside it;
+route-25, the release run of release 1.3, rebuilt route-23's routed DEFs
+of both levels byte for byte.
+
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
-Both levels' rows come from route-15, each recorded by a second sign-off
-run on its databases; route-16's sign-off runs passed ``record`` against
-them. The rows of ``rtmr_slice_r2`` and ``rtmr_top_r2`` were recorded by the
-revision's first whole sign-off runs on rev2-5's databases, whose layout
-rev2-6 keeps.
+Both levels' rows come from route-23, each recorded by a second sign-off
+run on its databases. The rows of revision 2's configurations were taken
+out of the file by hand with those configurations; they stay at commit
+2984e28.
