@@ -64,7 +64,11 @@ probe-eco-2:
 # the clock trees' structure of the routed slice, with its extracted parasitics, at SS and FF:
 # buffers, clock gates, each flip-flop's cells above it, and the latest flip-flops
 probe-clock-tree: build/rtmr_slice/6_final.odb
+	mkdir -p build/probes
 	for corner in slow fast; do \
+	    log=build/probes/clock_tree_$$corner.log; \
 	    CORNER=$$corner ODB=build/rtmr_slice/6_final.odb SPEF=build/rtmr_slice/6_final.spef \
-	        openroad -no_init -exit tests/probes/clock_tree.tcl | grep -E '^(rx|tx)_clk|^FAIL' || exit 1; \
+	        openroad -no_init -exit tests/probes/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(rx|tx)_clk|^FAIL' $$log; \
+	    [ $$status -eq 0 ] || { echo "probe failed at $$corner, log in $$log"; exit 1; }; \
 	done

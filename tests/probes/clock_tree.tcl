@@ -90,7 +90,6 @@ foreach inst [$block getInsts] {
     if {$found eq {} || [lindex $found 0] ne "port"} {
         continue
     }
-    dict lappend levels $port $depth
     foreach name $cells {
         dict set tree $port $name 1
     }
@@ -101,7 +100,7 @@ if {$failed} {
     exit 1
 }
 
-foreach port [lsort [dict keys $levels]] {
+foreach port [lsort [dict keys $arrivals]] {
     set buffers 0
     set gates 0
     foreach name [dict keys [dict get $tree $port]] {
@@ -112,15 +111,15 @@ foreach port [lsort [dict keys $levels]] {
         }
     }
     set histogram {}
-    foreach depth [dict get $levels $port] {
-        dict incr histogram $depth
+    foreach entry [dict get $arrivals $port] {
+        dict incr histogram [lindex $entry 2]
     }
     set counts {}
     foreach depth [lsort -integer [dict keys $histogram]] {
         lappend counts "$depth: [dict get $histogram $depth]"
     }
     puts [format "%s %s: %d flip-flops, %d buffers and inverters, %d clock gates; flip-flops by cells above them: %s" \
-        $port $corner [llength [dict get $levels $port]] $buffers $gates [join $counts {, }]]
+        $port $corner [llength [dict get $arrivals $port]] $buffers $gates [join $counts {, }]]
     set sorted [lsort -real -decreasing -index 0 [dict get $arrivals $port]]
     foreach entry [lrange $sorted 0 [expr {$latest_count - 1}]] {
         lassign $entry arrival name depth
