@@ -113,8 +113,8 @@ reason = "Gray-coded write and released pointers, each stepping one word at a ti
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_eb_ctrl.restart_request", "u_eb_ctrl.acknowledge_rx", "u_eb_ctrl.blocked", "u_rx_align.rx_locked", "u_corr_log.rx_request", "u_corr_log.tx_acknowledge", "u_slice_regs.ctl_correct_en"]
-reason = "levels: the restart request and acknowledge, the full buffer, the lock state, the log handshake's request and acknowledge, and the correction enable"
+from = ["u_eb_ctrl.restart_request", "u_eb_ctrl.acknowledge_rx", "u_eb_ctrl.blocked", "u_rx_align.rx_locked", "u_corr_log.rx_request", "u_corr_log.tx_acknowledge", "u_slice_regs.ctl_correct_en", "u_rx_reset_sync.stage2"]
+reason = "levels: the restart request and acknowledge, the full buffer, the lock state, the log handshake's request and acknowledge, the correction enable, and the receive side's own reset, whose release ends the receive reset as the transmit side sees it"
 
 [[crossing]]
 scheme = "static"

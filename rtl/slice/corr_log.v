@@ -11,6 +11,7 @@ module corr_log #(
 
     input             tx_clk,
     input             tx_rst_n,
+    input             rx_in_reset_tx,
     input             scan_en,
     input             log_pop,
     output     [5:0]  log_count,
@@ -94,7 +95,9 @@ module corr_log #(
         .data_out (tx_request)
     );
 
-    assign capture = tx_request & ~tx_acknowledge;
+    // A receive side in reset may hold a request that no clock edge has cleared, or one
+    // that powered up high, so nothing is taken until the transmit side sees it out of reset.
+    assign capture = tx_request & ~tx_acknowledge & ~rx_in_reset_tx;
 
     always @(posedge tx_clk) begin
         if (!tx_rst_n) begin

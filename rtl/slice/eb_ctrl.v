@@ -52,7 +52,7 @@ module eb_ctrl (
     localparam [6:0] OVERFLOW_LEVEL  = 7'd60;
     localparam [6:0] UNDERFLOW_LEVEL = 7'd8;
     localparam [6:0] START_LOWEST    = 7'd12;
-    localparam [6:0] START_HIGHEST   = 7'd27;
+    localparam [6:0] START_HIGHEST   = 7'd26;
 
     function [6:0] gray_to_binary;
         input [6:0] gray;
@@ -199,6 +199,7 @@ module eb_ctrl (
     // transmit side crossings
 
     wire        rx_reset_tx_n;
+    wire        rx_released_tx;
     reg         rx_reset_stage1;
     reg         rx_reset_stage2;
     wire [6:0]  write_gray_tx;
@@ -215,8 +216,17 @@ module eb_ctrl (
         .rst_n_out   (rx_reset_tx_n)
     );
 
+    // The end of the reset is taken from the receive side's own synchronizer, so it waits for
+    // an rx_clk edge. The first edge after the release clears the lock and the log request one
+    // receive cycle earlier, so both have crossed before the transmit side sees the reset end.
+    rtmr_sync #(.WIDTH(1)) u_rx_released_sync (
+        .clk      (tx_clk),
+        .data_in  (rx_reset_n),
+        .data_out (rx_released_tx)
+    );
+
     always @(posedge tx_clk) begin
-        rx_reset_stage1 <= rx_reset_tx_n;
+        rx_reset_stage1 <= rx_reset_tx_n & rx_released_tx;
         rx_reset_stage2 <= rx_reset_stage1;
     end
 
@@ -246,7 +256,6 @@ module eb_ctrl (
         .data_out (locked_sync)
     );
 
-    // one stage more than the reset path, so a receive reset is never taken for a framing loss
     always @(posedge tx_clk) begin
         locked_delayed <= locked_sync;
         write_pointer <= gray_to_binary(write_gray_tx);
@@ -350,8 +359,9 @@ module eb_ctrl (
     // occupancy and events
     assign fill_level = write_pointer - read_pointer;
 
+    // cleared from the next state, so it reads 0 from the first cycle of FLUSH
     always @(posedge tx_clk) begin
-        if (!tx_rst_n || !scanning) begin
+        if (!tx_rst_n || !state_next[1]) begin
             occupancy <= 7'd0;
         end else begin
             occupancy <= fill_level;

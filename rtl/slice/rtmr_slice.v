@@ -365,6 +365,7 @@ module rtmr_slice #(
         .cw_value         (cw_value),
         .tx_clk           (tx_clk),
         .tx_rst_n         (tx_rst_n),
+        .rx_in_reset_tx   (rx_in_reset_tx),
         .scan_en          (scan_en),
         .log_pop          (log_pop),
         .log_count        (log_count),

@@ -47,7 +47,6 @@ module rx_correct (
     reg         read_active;
     reg         read_half;
     reg  [4:0]  read_word;
-    reg         read_stream;
     reg         read_poison;
     reg         read_head;
     reg         read_conditional;
@@ -130,7 +129,6 @@ module rx_correct (
 
     always @(posedge rx_clk) begin
         if (decode_valid) begin
-            read_stream <= !(good && decode_os_first == 8'hFF);
             read_poison <= !good;
             read_head <= head;
             read_conditional <= conditional;
@@ -175,7 +173,7 @@ module rx_correct (
         if (!rx_reset_n) begin
             pending_valid <= 1'b0;
         end else begin
-            pending_valid <= read_active && read_stream;
+            pending_valid <= read_active;
         end
     end
 

@@ -59,7 +59,7 @@ module slice_regs (
     localparam [5:0] ADDR_LOG_DATA          = 6'h11;
 
     localparam [15:0] SLICE_ID_HIGH = 16'h534C;
-    localparam [15:0] SLICE_REVISION = 16'h0003;
+    localparam [15:0] SLICE_REVISION = 16'h0004;
 
     reg        access_valid;
     reg        access_write;
@@ -128,10 +128,10 @@ module slice_regs (
         if (!tx_rst_n) begin
             eb_target <= 6'd32;
         end else if (write && access_addr == ADDR_EB_TARGET) begin
-            if (target_field < 6'd16) begin
-                eb_target <= 6'd16;
-            end else if (target_field > 6'd48) begin
-                eb_target <= 6'd48;
+            if (target_field < 6'd25) begin
+                eb_target <= 6'd25;
+            end else if (target_field > 6'd41) begin
+                eb_target <= 6'd41;
             end else begin
                 eb_target <= target_field;
             end

@@ -78,6 +78,9 @@ module rtmr_comp_arb (
     wire [3:0] adj_pair;
     wire [3:0] adj_solo_0;
     wire [3:0] adj_solo_1;
+    wire [8:0] err_difference;
+    wire [8:0] err_distance;
+    wire       errors_close;
 
     // adjustment from a level in words, positive level means the buffer is too full
     function [3:0] adjust;
@@ -145,6 +148,12 @@ module rtmr_comp_arb (
     assign adj_pair = adjust(err_mean, band, enable);
     assign adj_solo_0 = adjust({in_err_0[7], in_err_0}, band, enable);
     assign adj_solo_1 = adjust({in_err_1[7], in_err_1}, band, enable);
+
+    // Two lanes join only this close, because identical decisions keep their difference for
+    // as long as they stay paired: 2 x band for where each may rest, 6 for the ripple of both.
+    assign err_difference = {in_err_0[7], in_err_0} - {in_err_1[7], in_err_1};
+    assign err_distance = err_difference[8] ? 9'd0 - err_difference : err_difference;
+    assign errors_close = err_distance <= {5'd0, band, 1'b0} + 9'd6;
 
     assign req_valid = {in_valid_1, in_valid_0};
     assign req_poison = {in_poison_1, in_poison_0};
@@ -283,7 +292,7 @@ module rtmr_comp_arb (
             if (window == WINDOW_JOIN || window_next == WINDOW_NONE) begin
                 if (!both_active) begin
                     window_next = WINDOW_NONE;
-                end else if (os == 2'b11 || (window == WINDOW_JOIN && os[~owner])) begin
+                end else if (errors_close && (os == 2'b11 || (window == WINDOW_JOIN && os[~owner]))) begin
                     paired_next = 1'b1;
                     window_next = WINDOW_NONE;
                 end else if (os != 2'b00) begin

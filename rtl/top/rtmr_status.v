@@ -69,7 +69,7 @@ module rtmr_status (
             comp_enable <= 1'b1;
         end else if (write && reg_req_addr == ADDR_COMP_CTRL) begin
             comp_window <= reg_req_wdata[3:0];
-            comp_band <= reg_req_wdata[6:4];
+            comp_band <= reg_req_wdata[6] ? 3'd3 : reg_req_wdata[6:4];
             comp_enable <= reg_req_wdata[8];
         end
     end
