@@ -69,9 +69,12 @@ phase relation is needed between them.
        down-spread of up to 5,000 ppm. It must run whenever ``rst_n`` is
        asserted or released.
    * - ``a_rx_clk_LN``, ``b_rx_clk_LN``
-     - each PHY lane's recovered clock, 1.0 GHz within 100 ppm with its own
-       down-spread of up to 5,000 ppm. It may stop while the lane's PHY
-       reset is asserted.
+     - each PHY lane's recovered clock, 1.0 GHz within 100 ppm with
+       down-spread of up to 5,000 ppm. The two lanes of one link direction
+       come from one far-end transmitter, so their recovered clocks share its
+       frequency and spread and differ only in phase, and their skew must fit
+       the pair window (specification, section Windows). A recovered clock
+       may stop while its lane's PHY reset is asserted.
    * - all clocks in ``shift``
      - 100 MHz, each from its own port
 

@@ -163,8 +163,9 @@ format and the protocols behind these ports are given in the specification.
 
 ``rx_data`` is ignored while the receive side is in reset. While ``tx_rst_n``
 is low the slice ignores ``reg_req_valid``, ``comp_dec_valid`` and
-``comp_rsp_valid``, and every transmit-domain output is 0. ``comp_err`` has a
-meaning only while ``comp_active`` is 1.
+``comp_rsp_valid``, and every transmit-domain output is 0 from the first
+``tx_clk`` edge at which ``tx_rst_n`` is low. ``comp_err`` has a meaning only
+while ``comp_active`` is 1.
 
 Top ports
 =========
@@ -367,12 +368,12 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - ``CNT_SKP_INSERTED``
      - RO, a write clears
      - 0
-     - bits 15:0 SKP symbols inserted, saturating
+     - bits 15:0 SKP symbols that the shifter inserted, saturating
    * - 0x08
      - ``CNT_SKP_DELETED``
      - RO, a write clears
      - 0
-     - bits 15:0 SKP symbols deleted, saturating
+     - bits 15:0 SKP symbols that the shifter deleted, saturating
    * - 0x09
      - ``CNT_RESTARTS``
      - RO, a write clears
@@ -396,7 +397,10 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - see below
 
 A write to a counter clears it whatever the data. Saturating counters stop at
-0xFFFF.
+0xFFFF. ``CNT_SKP_INSERTED`` and ``CNT_SKP_DELETED`` count an adjustment when
+the shifter makes it, so words that a later restart drops stay counted. At a
+fixed place the count is the net of the codeword's own decision and any
+remainder, after the clip. A remainder that a restart drops is not counted.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -914,12 +918,17 @@ Resets at the ports
        ``tx_clk`` edge after the reset falls, and an earlier access cycle may
        still read 0. Register accesses complete normally. The other lanes
        are unaffected, except that the pair partner becomes solo.
-     - The receive side hunts as soon as its window holds data received after
-       reset. ``STATUS.rx_in_reset`` reads 0 from the 5th ``tx_clk`` edge
-       after the reset rises, and an earlier access cycle may still read 1.
+     - The receive side leaves reset through its own two-stage synchronizer,
+       so a word that ``rx_clk`` samples from the 3rd edge after ``rx_rst_n``
+       rises counts as received after reset (from the 4th when that
+       synchronizer resolves late). The receive side hunts as soon as its
+       window holds two such words. ``STATUS.rx_in_reset`` reads 0 from the
+       5th ``tx_clk`` edge after the reset rises, and an earlier access cycle
+       may still read 1.
    * - ``tx_rst_n`` of a slice
-     - Register and compensation inputs are ignored and every transmit-domain
-       output is 0.
+     - Register and compensation inputs are ignored, and every transmit-domain
+       output is 0 from the first ``tx_clk`` edge at which ``tx_rst_n`` is
+       low.
      - A register request in the first cycle with ``tx_rst_n`` high is taken
        and answered 2 cycles later with reset values. ``tx_data`` carries the
        first alignment word in cycle 3, where cycle 0 is the first with

@@ -252,14 +252,15 @@ to 39) is window[o+39:o]. All comparisons with the alignment word are exact.
    * - LOCKED
      - A word 0 that differs from the alignment word counts a miss, and a
        match clears the count. LOSS_LIMIT consecutive misses return to HUNT,
-       which is a loss of framing.
+       which searches again from the next cycle. This is a loss of framing.
 
 CONFIRM_COUNT (1 to 3, default 2) and LOSS_LIMIT (1 to 7, default 4) are
 register fields. Only codewords received in LOCKED are processed. The first is
 the codeword that begins with the alignment word that completed CONFIRM. A
 codeword whose alignment word is missed is still processed, unless the miss
 ends the lock. Each processed codeword, idle ones included, gets a 15-bit
-codeword number, which starts from 0 at the first and wraps.
+codeword number, which starts from 0 at the first codeword of every lock and
+wraps.
 
 Correction and poisoning
 ------------------------
@@ -315,12 +316,13 @@ marked word. A part at OS_FIRST = 0 counts as a head in the first codeword
 after lock, or when the previous processed codeword was good and its byte 144
 was not flagged. After a poisoned codeword such a part is either the tail of
 a run that the poisoned codeword hid or a new run, and it gets the
-conditional mark. The transmit side sends an OS request for a conditional
-mark only if the response to the poisoned codeword's request was apply = 0.
-A response of apply = 1 shows that the other lane held the head in that
-codeword, so the run was already adjusted at the poisoned codeword's fixed
-place and the part gets no request. The scan of marks waits at a conditional
-mark until that response has arrived.
+conditional mark. The transmit side sends an OS request for a conditional mark
+only if the response to the poisoned codeword's request was apply = 0. A
+poisoned codeword settled in FILL counts as apply = 0. A response of apply = 1
+shows that the other lane held the head in that codeword, so the run was
+already adjusted at the poisoned codeword's fixed place and the part gets no
+request. The scan of marks waits at a conditional mark until that response has
+arrived.
 
 A part shorter than six bytes after a poisoned codeword gets no mark at all.
 It can only be the tail of a run, because a new run holds at least nine
@@ -464,11 +466,14 @@ most one word a cycle and catches up afterwards. The occupancy is the
 synchronized write pointer minus the read word pointer, 0 to 64 words,
 computed on the transmit clock.
 
-Each clock is 1.0 GHz within 100 ppm, with independent triangular down-spread
-of up to 5,000 ppm at 30 to 33 kHz. Two clocks can therefore differ by
-5,200 ppm at any instant. Over the 640 bytes of four codewords between ordered
-sets this is 3.3 bytes, so one ordered set may gain or lose up to 4 SKP
-symbols. The arriving lengths of 8 to 16 leave that room both ways.
+Each clock is 1.0 GHz within 100 ppm, with triangular down-spread of up to
+5,000 ppm at 30 to 33 kHz. The two lanes of one link direction come from one
+far-end transmitter, so their recovered clocks share its frequency and spread
+and differ only in phase. Every other pair of clocks spreads independently,
+so a recovered clock and ``tx_clk`` can differ by 5,200 ppm at any instant.
+Over the 640 bytes of four codewords between ordered sets this is 3.3 bytes,
+so one ordered set may gain or lose up to 4 SKP symbols. The arriving lengths
+of 8 to 16 leave that room both ways.
 
 ========= ================================ ==================================
 Level     Value                            Action
@@ -544,7 +549,8 @@ more than 5 there can only follow a mispairing and is clipped to 5.
 If a run ends at byte 144 before ``|adj|`` symbols have been deleted and the
 next codeword in the buffer is poisoned, the remainder is deleted at that
 codeword's fixed place. Both parts together are one adjustment, which consumes
-one decision and adds ``|adj|`` to ``CNT_SKP_DELETED``. An insert never
+one decision, and the SKP counters take each part when the shifter makes it
+(port and register interface, section Slice registers). An insert never
 splits, because it follows the first SKP byte. If the lane restarts before the
 remainder is applied, the remainder is dropped.
 
@@ -644,9 +650,23 @@ A window opened by a request in cycle t there takes the other lane's request
 in cycles t+1 to t+W, with W = ``COMP_CTRL.window`` (1 to 15). A request of the
 other lane in cycle t itself counts as the same cycle. When a window runs out
 unmatched, its outcome is in the arbiter's decision register, and so at the
-slice pins, in cycle t+W+1. A window keeps the length it had when it opened. W
-must exceed the lane skew at the lookahead in cycles, because otherwise the
-lanes never join.
+slice pins, in cycle t+W+1. A window keeps the length it had when it opened.
+
+W must be at least the lanes' skew at their ``rx_data`` pins in cycles,
+rounded up, plus 2, because otherwise the lanes never join. A marked word is
+written to the buffer at the 42nd ``rx_clk`` edge after the one that samples
+the pin word holding its first bit. Its request reaches the arbiter's input
+register at the 5th ``tx_clk`` edge counted from the first one that samples
+the new write pointer, through two synchronizer stages, the pointer register,
+the request register and the input register. The scan of marks is at the word
+by then, because it catches up with the pointer in the three cycles between
+codewords. Beyond the skew s at the pins, two roundings move the lanes apart,
+by less than a cycle each. Each lane cuts its aligned words at its own
+``rx_clk`` edges, wherever its framing's bit offset lies, and each written
+pointer waits for the next ``tx_clk`` edge. The requests therefore reach the
+input register at most ceil(s) + 1 cycles apart, and one cycle more when the
+write pointer's synchronizer resolves late. The default window of 8 covers a
+skew of up to 6 cycles (6 ns).
 
 Arbiter rules
 -------------
@@ -728,10 +748,12 @@ A slice keeps a queue of up to 4 outstanding requests. Each response binds the
 oldest entry without one. The decisions are held by tag in 4 entries. When the
 matching ordered set, or the poisoned codeword's fixed place, reaches the
 shifter, the slice applies the adjustment of the bound tag if apply = 1 and
-nothing if apply = 0. An entry that reaches the shifter without a response
-counts as an underflow and starts a restart. A queue entry is removed in the
-cycle in which its place reaches the shifter, before a new entry is written in
-that cycle.
+nothing if apply = 0. A non-zero adjustment at a fixed place followed by a run
+head in the first words of the next codeword comes only from a mispairing, and
+may restart the lane with an underflow event. An entry that reaches the
+shifter without a response counts as an underflow and starts a restart. A
+queue entry is removed in the cycle in which its place reaches the shifter,
+before a new entry is written in that cycle.
 
 The slice ignores decisions and responses outside RUN, and its queue is
 cleared when the lane leaves RUN. Marks that the scan passes during FILL are
@@ -1435,17 +1457,17 @@ the insertion delay in the slice's timing model.
      - Budget
    * - ``rx_data``
      - ``rx_clk``
-     - input 400 ps
+     - input 420 ps
    * - ``tx_data``
      - ``tx_clk``
-     - output 450 ps
+     - output 470 ps
    * - ``tx_rst_n``, ``reg_req_*``, ``comp_dec_*``, ``comp_rsp_*``
      - ``tx_clk``
-     - input 300 ps
+     - input 400 ps
    * - ``reg_rsp_*``, ``comp_req_*``, ``comp_err``, ``comp_active``,
        ``stat_*``
      - ``tx_clk``
-     - output 300 ps
+     - output 500 ps
    * - ``rx_rst_n``
      - none
      - max delay 1.0 ns
@@ -1466,9 +1488,10 @@ plus that insertion. On the flat netlist the registers are visible and the
 same budgets count from them directly, so the top and the flat analysis time
 the same paths.
 
-The PHY budgets add 50 ps to the die's for the side strip's buffer and wire.
-The pair-facing ports connect to registers in the adjacent channel, and 300 ps
-outside leaves the slice 670 ps inside.
+The PHY budgets add 70 ps to the die's for the side strip's buffer and wire.
+The pair-facing ports connect to registers in the adjacent channel. After the
+30 ps setup uncertainty their budgets leave the slice 570 ps inside for an
+input and 470 ps for an output.
 
 Port budgets count from the register nearest the mean clock arrival, which
 sign-off finds at each corner in a session of its own. The flow loads both
