@@ -73,8 +73,9 @@ phase relation is needed between them.
        down-spread of up to 5,000 ppm. The two lanes of one link direction
        come from one far-end transmitter, so their recovered clocks share its
        frequency and spread and differ only in phase, and their skew must fit
-       the pair window (specification, section Windows). A recovered clock
-       may stop while its lane's PHY reset is asserted.
+       the pair window (specification, section Windows). A recovered clock may
+       stop while its lane's PHY reset is asserted. The lane then stays in
+       reset until the clock runs again, even after the PHY reset is released.
    * - all clocks in ``shift``
      - 100 MHz, each from its own port
 

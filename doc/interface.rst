@@ -308,12 +308,24 @@ cycle, but the register path keeps at most one outstanding.
 Slice registers
 ===============
 
-The slice registers exist in three revisions. Revision 1 is carried by
-releases 1.0 and 1.1, revision 2 by release 1.2 and revision 3 by release 1.3.
-Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its own value of ``ID``, and
-reads ``reg_req_wdata[6]``, which revision 1 ignores. Revision 3 has revision
-2's registers and its own value of ``ID``. Every other register, every port
-and the top's registers are the same in all three.
+The slice registers exist in four revisions. Revision 1 is carried by
+releases 1.0 and 1.1, revision 2 by release 1.2, revision 3 by release 1.3 and
+revision 4 by release 1.4. Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its
+own value of ``ID``, and reads ``reg_req_wdata[6]``, which revision 1 ignores.
+Revision 3 has revision 2's registers and its own value of ``ID``.
+
+Revision 4 has revision 3's registers with its own value of ``ID``, and
+``EB_TARGET`` holds 25 to 41 words. Release 1.4's top holds ``COMP_CTRL.band``
+at 0 to 3 and joins a pair only when the two lanes' errors differ by at most
+2 x band + 6 words, so a lane that returns from a restart stays solo until its
+compensation has brought it there. A received idle codeword reaches
+``tx_data`` as 145 payload bytes, where earlier revisions dropped it.
+``STATUS.rx_in_reset`` stays 1 until the receive side has left reset, which
+takes ``rx_clk`` edges, so a lane whose recovered clock is stopped stays in
+reset after its PHY reset is released, and the log, the counters and the
+events take nothing from it meanwhile. ``STATUS.occupancy`` reads 0 from the
+first cycle of FLUSH. Every other register, every port and the top's other
+registers are the same in all four revisions.
 
 Bits that no field names read 0 and ignore writes. Addresses not listed read
 0 and ignore writes.
@@ -331,7 +343,8 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - ``ID``
      - RO
      - 0x534C0001 in revision 1 (releases 1.0 and 1.1), 0x534C0002 in
-       revision 2 (release 1.2), 0x534C0003 in revision 3 (release 1.3)
+       revision 2 (release 1.2), 0x534C0003 in revision 3 (release 1.3),
+       0x534C0004 in revision 4 (release 1.4)
      - bits 31:16 0x534C, bits 15:0 the slice revision
    * - 0x01
      - ``CTRL``
@@ -343,7 +356,7 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - RW
      - 0x00000020
      - bits 5:0 target occupancy in words. A write takes bits 5:0 of the data
-       and clamps them to 16 to 48 (a write of 0x41 stores 16).
+       and clamps them to 25 to 41 (a write of 0x41 stores 25).
    * - 0x03
      - ``STATUS``
      - RO
@@ -453,7 +466,9 @@ remainder, after the clip. A remainder that a restart drops is not counted.
      - the lane is in FLUSH, CLEAR or FILL
    * - 14:8
      - ``occupancy``
-     - elastic buffer occupancy in words, 0 to 64, and 0 in FLUSH and CLEAR
+     - elastic buffer occupancy in words, 0 to 64, and 0 in every cycle of
+       FLUSH and CLEAR (from the access cycle after a ``CTRL.restart``
+       write)
 
 .. list-table:: EVENTS
    :header-rows: 1
@@ -558,7 +573,8 @@ the next cycle.
      - RW
      - 0x00000118
      - bits 3:0 ``window`` W in cycles (0 is stored, reads 0 and acts as 1),
-       bits 6:4 ``band`` in words, bit 8 ``enable`` (0 forces adj = 0)
+       bits 6:4 ``band`` in words, 0 to 3 (a write of 4 to 7 stores 3), bit 8
+       ``enable`` (0 forces adj = 0)
    * - 0x02
      - ``EVENT_SUMMARY``
      - RO
@@ -743,12 +759,12 @@ Two register accesses never meet, because the path carries one at a time.
      - Ignored, status 0.
 
 The cases above and the resets below are each checked by a run of the slice
-testbench or the top testbench (``+test=NAME``). The testbenches of revision
-3 keep every run of revision 1, and the cases of ``run_lost`` and ``ID`` are
-checked by the slice run ``run_lost``. A case that lies
-inside one slice is placed there to the cycle. A case at the top is placed by
-latencies that the run measures at the ports first through ``stat_irq``, or
-by pairs of lanes whose requests come in known cycles.
+testbench or the top testbench (``+test=NAME``). The testbenches of revision 4
+keep every run of revision 1, and the cases of ``run_lost`` and ``ID`` are
+checked by the slice run ``run_lost``. A case that lies inside one slice is
+placed there to the cycle. A case at the top is placed by latencies that the
+run measures at the ports first through ``stat_irq``, or by pairs of lanes
+whose requests come in known cycles.
 
 .. list-table::
    :header-rows: 1
@@ -810,10 +826,12 @@ by pairs of lanes whose requests come in known cycles.
        adjustment, the late ones none.
    * - Requests of both lanes in one arbiter cycle
      - top ``registers``
-     - Out of pair, two OS requests in one cycle join the pair and are
-       decided solo (targets 16 and 48 give a delete and an insert). The
-       next ordered set is decided for the pair. Poison from both gives no
-       adjustment, OS and poison give the same one.
+     - Out of pair, two OS requests in one cycle are decided solo. With
+       errors more than 2 x band + 6 words apart (targets 25 and 41) they
+       give a delete and an insert and the lanes stay solo. With errors
+       within that distance they join the pair, and the next ordered set is
+       decided for the pair. Poison from both gives no adjustment, OS and
+       poison give the same one.
    * - ``IRQ_MASK`` write and an event in one cycle
      - top ``registers``
      - ``stat_irq`` rises two cycles after the cycle of both.
@@ -852,8 +870,9 @@ by pairs of lanes whose requests come in known cycles.
        38 cycles, the partner keeps running.
    * - PHY reset released
      - slice ``resets``, top ``rx_reset``
-     - ``STATUS.rx_in_reset`` reads 0 from the 5th edge, ``EB_TARGET`` read
-       in the first cycle, a ``STATUS`` packet sent in the first cycle.
+     - ``STATUS.rx_in_reset`` reads 0 from the 5th ``tx_clk`` edge after
+       the receive side leaves reset, ``EB_TARGET`` read in the first cycle,
+       a ``STATUS`` packet sent in the first cycle.
    * - ``tx_rst_n`` of a slice asserted in mid-traffic
      - slice ``resets``
      - Register, decision and response inputs offered during it are
@@ -886,9 +905,9 @@ by pairs of lanes whose requests come in known cycles.
      - ``tx_rst_n`` asserted in RUN, once with ``run_lost`` at 1 and once at
        0. A read in the first cycle after the reset and every read until the
        lane next leaves RUN return 0 in bit 6.
-   * - ``ID`` of revision 3
+   * - ``ID`` of revision 4
      - slice ``run_lost``
-     - ``ID`` reads 0x534C0003.
+     - ``ID`` reads 0x534C0004.
 
 Resets at the ports
 ===================
@@ -911,20 +930,26 @@ Resets at the ports
        the first cycle out of reset and rises in the next. A packet presented
        earlier waits and completes with reset values. Every lane sends its
        first alignment word in the same cycle and idle codewords until it is
-       in RUN.
+       in RUN. A lane whose recovered clock does not run after ``rst_n`` rises
+       keeps its counters, ``EVENTS``, ``LOG_STATUS`` and ``EVENT_k`` at 0 and
+       raises no ``stat_irq``.
    * - PHY reset of one lane
-     - The lane's transmit side restarts and sends idle codewords from the next
-       codeword boundary. ``STATUS.rx_in_reset`` reads 1 from the 3rd
+     - The lane's transmit side restarts and sends idle codewords from the
+       next codeword boundary. ``STATUS.rx_in_reset`` reads 1 from the 3rd
        ``tx_clk`` edge after the reset falls, and an earlier access cycle may
-       still read 0. Register accesses complete normally. The other lanes
-       are unaffected, except that the pair partner becomes solo.
+       still read 0. Register accesses complete normally. The other lanes are
+       unaffected, except that the pair partner becomes solo until the two
+       lanes join again (specification, section Arbiter rules).
      - The receive side leaves reset through its own two-stage synchronizer,
        so a word that ``rx_clk`` samples from the 3rd edge after ``rx_rst_n``
        rises counts as received after reset (from the 4th when that
        synchronizer resolves late). The receive side hunts as soon as its
-       window holds two such words. ``STATUS.rx_in_reset`` reads 0 from the
-       5th ``tx_clk`` edge after the reset rises, and an earlier access cycle
-       may still read 1.
+       window holds two such words. ``STATUS.rx_in_reset`` reads 0 at the
+       earliest from the 5th ``tx_clk`` edge after the 2nd ``rx_clk`` edge
+       that follows the release, and 1 before. It stays 1 while ``rx_clk`` is
+       stopped, even after the PHY reset is released. ``STATUS.locked`` then
+       reads 0 until the lane locks again, and no framing-lost event is
+       reported.
    * - ``tx_rst_n`` of a slice
      - Register and compensation inputs are ignored, and every transmit-domain
        output is 0 from the first ``tx_clk`` edge at which ``tx_rst_n`` is

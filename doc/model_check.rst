@@ -8,13 +8,15 @@ run on two threads. ``make model`` builds and runs both models under
 ``build/model/`` and fails on any error, deadlock or a run longer than five
 minutes.
 
-``model/pair_messages.m`` checks the protocol at message level. It contains one
-pair of lanes and one arbiter, both kinds of requests, decisions and responses.
-It also models paired and solo operation, joining, a lane leaving through a
-restart, and the transmit reset. ``model/pair_pipeline.m`` checks the same
-protocol cycle by cycle through the registers of the cycle table in the
-specification, section Cycle table. It adds the slice's decision queue
-and its decision registers by tag.
+``model/pair_messages.m`` checks the protocol at message level. It contains
+one pair of lanes and one arbiter, both kinds of requests, decisions and
+responses. It also models paired and solo operation, joining, a lane leaving
+through a restart, and the transmit reset. ``model/pair_pipeline.m`` checks
+the same protocol cycle by cycle through the registers of the cycle table in
+the specification, section Cycle table. It adds the slice's decision queue and
+its decision registers by tag. Both models take the join whenever the two
+lanes' requests meet, and leave out its condition on the lanes' errors
+(specification, section Arbiter rules).
 
 Both models check the protocol with the three changes proposed below under
 Findings. The message model is also run with the marks as the specification

@@ -74,9 +74,9 @@ report, review finding or failing test that calls for it.
 Revisions
 ---------
 
-The slice has three revisions, which differ only in their registers and in
-how they were made. ``ID`` holds 0x534C in bits 31:16 and the revision in
-bits 15:0.
+The slice has four revisions. The first three differ only in their registers
+and in how they were made, and revision 4 also changes behaviour. ``ID`` holds
+0x534C in bits 31:16 and the revision in bits 15:0.
 
 ======== ========= ========== ============================================== ===============================
 Revision Releases  ``ID``     ``EVENTS``                                     Made as
@@ -84,6 +84,7 @@ Revision Releases  ``ID``     ``EVENTS``                                     Mad
 1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored        full layout
 2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6                metal-only ECO on release 1.1
 3        1.3       0x534C0003 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
+4        1.4       0x534C0004 bits 6:0, ``run_lost`` in bit 6
 ======== ========= ========== ============================================== ===============================
 
 Firmware that polls ``STATUS.running`` misses a lane that leaves RUN and
@@ -108,7 +109,16 @@ metal alone (section Spare cells): bits 15:0 of ``ID`` come from tie cells
 that such a fix can rewrite, every input that the slice does not read ends at
 a spare buffer, and the nets among spare cells stay on M1 to M3.
 
-Each release is built from its own commit. The head builds release 1.3 only.
+Revision 4, with the top of release 1.4, keeps revision 3's registers, ports
+and pin order and changes behaviour in four places. A received idle codeword
+passes through the elastic buffer (section Correction and poisoning).
+``EB_TARGET`` and ``COMP_CTRL.band`` take narrower ranges, and a pair joins
+only when the lanes' errors are close (sections Operating range and Arbiter
+rules). The transmit side sees a receive reset end only after the receive side
+has left it, and the log takes no record meanwhile (section Resets).
+``STATUS.occupancy`` reads 0 from the first cycle of FLUSH.
+
+Each release is built from its own commit. The head builds release 1.4 only.
 
 Lanes
 -----
@@ -223,7 +233,10 @@ Idle codeword
 A transmitter with no data sends idle codewords: payload bytes all 0x00,
 OS_FIRST = 0xFF, OS_COUNT = 0x00, with valid CRC and parity. OS_FIRST = 0xFF
 alone marks a codeword as idle. Words 30 and 31 of the idle codeword are
-40'h8C_E1_04_00_FF and 40'h66_EC_C9_8A_5F (CRC 0x04E18C5F).
+40'h8C_E1_04_00_FF and 40'h66_EC_C9_8A_5F (CRC 0x04E18C5F). Idle codewords
+count among the 2 to 4 codewords between ordered sets, so a transmitter with
+no data still sends its SKP ordered set, in a codeword whose other payload
+bytes are IDLE.
 
 Receive side
 ============
@@ -286,8 +299,10 @@ An uncorrectable codeword is poisoned. All 29 of its payload words enter the
 elastic buffer as received, without correction, with the poison flag and
 without ordered-set flags. A good (clean or corrected) codeword with
 OS_FIRST = 0xFF is idle. It is checked, numbered, counted and logged like any
-other, but none of its words enter the elastic buffer. A poisoned codeword is
-never taken as idle.
+other, and its 29 payload words enter the elastic buffer like those of any
+other good codeword, without ordered-set flags or a mark. The transmit side
+forwards its 145 bytes as payload, so an idle codeword between data codewords
+leaves no gap in the output. A poisoned codeword is never taken as idle.
 
 Ordered-set flags and marks
 ---------------------------
@@ -478,7 +493,7 @@ of 8 to 16 leave that room both ways.
 ========= ================================ ==================================
 Level     Value                            Action
 ========= ================================ ==================================
-target    ``EB_TARGET``, 16 to 48 words    compensation aims here, default 32
+target    ``EB_TARGET``, 25 to 41 words    compensation aims here, default 32
 overflow  60 words or more                 restart, sticky event
 underflow 8 words or fewer while in RUN    restart, sticky event
 ========= ================================ ==================================
@@ -496,6 +511,49 @@ underflow level of 8 words keeps the lane inside that condition. A full
 request queue (section Slice side) stalls the scan. If an unscanned word comes
 within 4 words of the read pointer, the lane restarts with an overflow event.
 
+Operating range
+---------------
+
+The ranges of ``EB_TARGET`` (25 to 41 words) and ``COMP_CTRL.band`` (0 to 3
+words) keep every lane inside the buffer's limits under the clock tolerance.
+With band b, a lane in RUN stays within 2b + 10 words of its target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Term
+     - Words
+     - Cause
+   * - settled error
+     - b + 4
+     - A decision moves min(4, ``|e|`` - b) symbols, and 3 symbols fall short
+       of the 3.3 bytes of drift between ordered sets. The sampled error of a
+       solo lane, or the mean error of a pair, therefore settles within b + 4
+       words of the target.
+   * - lane against the pair's mean
+     - b + 3
+     - Two lanes join only within J = 2b + 6 words of each other, 2b for where
+       each may rest inside the band and 6 for the ripple of both. Identical
+       decisions keep that difference.
+   * - ripple
+     - 3
+     - 29 writes and 29 reads a codeword at unrelated phases move the
+       occupancy by up to 3 words between samples.
+
+With b at most 3 a lane stays within 16 words of its target, so between 9 and
+57 words over the targets 25 to 41. That is above the underflow level of 8
+words and below the 58 words at which the transmit side sees the writer
+blocked (64 unreleased words less the lags of the two pointer synchronizers).
+
+A lane enters RUN solo with S to S + 28 words, where S is the start level of
+section Restart. That is 12 to 54 words over the targets 25 to 41, and 9 to 57
+with the ripple. It then moves towards its target, because outside the band
+every decision points there and 4 symbols exceed the drift of 3.3 bytes. It
+joins its partner only once their errors are within J (section Arbiter rules),
+so a lane that returns from a PHY reset stays solo until its own compensation
+has brought it there.
+
 Transmit side
 =============
 
@@ -507,11 +565,12 @@ and counts 0 to 31. It is the same in every slice, because ``tx_rst_n`` leaves
 reset in the same cycle everywhere. Word 0 carries the alignment word, words 1
 to 29 the payload and words 30 and 31 the descriptor, CRC and parity. The
 encoder takes 3 cycles, so ``tx_data`` carries word (n - 3) mod 32 while the
-counter is at n. The payload byte stream comes from the elastic buffer. An
-output codeword whose first payload word finds no data is sent as an idle
-codeword. If the data runs out at a later payload word (at a restart, for
-example), the rest of the payload is sent as 0x00 bytes and the codeword is
-poisoned.
+counter is at n. The payload byte stream comes from the elastic buffer, which
+never runs out of data in RUN, because the underflow restart comes first. An
+output codeword whose first payload word is taken while the lane is not in RUN
+(FLUSH, CLEAR or FILL) is sent as an idle codeword. If the lane leaves RUN at
+a later payload word (at a restart), the rest of the payload is sent as 0x00
+bytes and the codeword is poisoned.
 
 SKP adjustment
 --------------
@@ -625,7 +684,7 @@ cycle 3 after it.
 Decision rule
 -------------
 
-With e the error in words and b the dead band (``COMP_CTRL.band``):
+With e the error in words and b the dead band (``COMP_CTRL.band``, 0 to 3):
 
 * e > b gives adj = -min(4, e - b), a delete.
 * e < -b gives adj = +min(4, -b - e), an insert.
@@ -736,10 +795,14 @@ dropped without an event, and an open poison offer is answered with apply = 0.
 
 While unpaired and with both lanes active, an OS request opens a join window
 (poison requests do not count). When the other lane's OS request falls inside
-it, or both lanes send OS requests in one cycle, paired becomes 1 for the
-requests that follow. Those two requests are still decided solo. A newer OS
-request from the same lane restarts the join window, and a join window that
-runs out ends silently.
+it, or both lanes send OS requests in one cycle, the pair joins if the two
+lanes' errors, both taken from the arbiter's input register in the cycle of
+the completing request, differ by at most J = 2b + 6 words (section Operating
+range). Paired then becomes 1 for the requests that follow. Otherwise the
+completing request opens a join window of its own, owned by the requesting
+lane, or by lane 2p+1 when both lanes requested in that cycle. The two
+requests are decided solo either way. A newer OS request from the same lane
+restarts the join window, and a join window that runs out ends silently.
 
 Slice side
 ----------
@@ -798,24 +861,24 @@ all start the same restart, run by a state machine on the transmit clock.
 FILL ends at the first codeword boundary, checked while the word counter is
 31, at which the occupancy is at least the start level
 
-  S = min(27, max(12, ``EB_TARGET`` - 14)) words.
+  S = min(26, max(12, ``EB_TARGET`` - 14)) words.
 
 The buffer gains 29 words a codeword while the lane waits for a boundary, so
 starting at the first boundary with the target reached would land anywhere
 from the target to 28 words above it and could overflow. With S, reading
-starts within about 15 words of the target and always between 12 and 56
-words.
+starts within 15 words of the target (section Operating range).
 
 Request and acknowledge each cross through a two-stage synchronizer, and the
 round trip makes FLUSH last at least 5 transmit cycles. The slice relies on
 this to drop responses to requests made before the restart. While
-``CTRL.lane_enable`` is 0 or the receive side is in reset, the lane stays in
-FLUSH. A restart cause during FLUSH joins the restart in progress. A cause
-during CLEAR lets the handshake finish and then enters FLUSH again, and a cause
-in FILL or RUN starts a new restart. ``CNT_RESTARTS`` counts restarts that
-begin in FILL or RUN, so the one that follows a transmit reset is not counted.
-From revision 2 every restart that begins in RUN sets ``EVENTS.run_lost``,
-unless its cause is the transmit reset.
+``CTRL.lane_enable`` is 0 or the transmit side sees the receive side in reset
+(section Resets), the lane stays in FLUSH. A restart cause during FLUSH joins
+the restart in progress. A cause during CLEAR lets the handshake finish and
+then enters FLUSH again, and a cause in FILL or RUN starts a new restart.
+``CNT_RESTARTS`` counts restarts that begin in FILL or RUN, so the one that
+follows a transmit reset is not counted. From revision 2 every restart that
+begins in RUN sets ``EVENTS.run_lost``, unless its cause is the transmit
+reset.
 
 Resets
 ======
@@ -837,9 +900,11 @@ transmit reset alone is defined for the partition.
      - Effect
    * - ``rst_n``
      - Everything is reset. Every lane hunts, completes a restart and sends
-       idle codewords until it enters RUN. All registers take their
-       reset values, and the configuration port accepts nothing until the top
-       leaves reset.
+       idle codewords until it enters RUN. All registers take their reset
+       values, and the configuration port accepts nothing until the top leaves
+       reset. A lane whose recovered clock has not run since the reset stays
+       in reset as its transmit side sees it, so its counters, ``EVENTS``, log
+       and ``EVENT_k`` stay 0.
    * - PHY receive reset
      - The slice's receive side is reset (lock, pipeline, codeword number).
        The write pointer, the marks and the restart acknowledge are not reset.
@@ -847,21 +912,31 @@ transmit reset alone is defined for the partition.
        flip-flops, stops using the synchronized pointer and the marks, and
        restarts. The lane leaves its pair and sends idle codewords. Registers,
        counters and the log keep their values, and register accesses complete
-       normally. No framing-lost event is reported.
+       normally. The log takes no record while the transmit side sees the
+       reset, and drops a record whose request it has not taken by then. No
+       framing-lost event is reported.
    * - transmit reset of a slice alone
      - The slice's transmit side is reset with its registers, counters and
        log. The restart state machine wakes in FLUSH with its request raised,
        so the receive side clears the write pointer and stops writing. The
        receive side keeps its lock. ``tx_data`` is 0 and no port transfer is
        accepted. A record that the log's handshake took before the reset can
-       still be logged once after it.
+       still be logged once after it, when the receive side is out of reset.
 
 The receive reset reaches the transmit side through ``rtmr_reset_sync``
 (asynchronous assertion) followed by two plain ``tx_clk`` flip-flops, so no
-transmit logic sees an asynchronous edge. Only the restart handshake clears the
-write pointer and the marks. If the PHY stops its recovered clock during the
-reset, no receive flip-flop changes and the transmit side still sees the reset.
-The handshake then completes once the clock runs again.
+transmit logic sees an asynchronous edge. The end of the reset is taken from
+the receive side's own reset synchronizer, which releases at the second
+``rx_clk`` edge after ``rx_rst_n`` rises. That release crosses back through a
+two-stage synchronizer and the same two flip-flops, so the transmit side sees
+the reset end at the earliest at the 4th ``tx_clk`` edge after that ``rx_clk``
+edge. While the PHY stops its recovered clock no receive flip-flop changes, and
+the transmit side keeps seeing the reset even after ``rx_rst_n`` has been
+released. The first ``rx_clk`` edge after the release clears the lock and the
+log's request, one receive cycle before the receive side leaves reset, so both
+have crossed before the transmit side sees the reset end. Only the restart
+handshake clears the write pointer and the marks, and it completes once the
+clock runs again.
 
 The receive-side controls (``correct_en``, ``confirm_count``, ``loss_limit``)
 live in transmit-domain registers. Their six bits reach the receive side as
