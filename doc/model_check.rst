@@ -216,7 +216,9 @@ specification must state them.
   cycles t+1 to t+``WINDOW`` at the arbiter's input register. A request in cycle
   t itself counts as the same cycle.
 * ``WINDOW`` must exceed the lane skew at the lookahead in cycles. Otherwise the
-  lanes never join, and an unpaired event while both lanes run is a fault.
+  lanes never join, and an unpaired event while both lanes run is a fault. The
+  specification gives the condition in the skew at the ``rx_data`` pins
+  (section Windows).
 * The bound of 5 cycles is counted from the sample whose ``comp_err`` the
   decision uses. That is the first request for an ordered-set window, and the
   ordered-set request for a poison window.

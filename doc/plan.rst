@@ -84,7 +84,7 @@ Revision Releases  ``ID``     ``EVENTS``                                     Mad
 1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored        full layout
 2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6                metal-only ECO on release 1.1
 3        1.3       0x534C0003 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
-4        1.4       0x534C0004 bits 6:0, ``run_lost`` in bit 6
+4        1.4       0x534C0004 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
 ======== ========= ========== ============================================== ===============================
 
 Firmware that polls ``STATUS.running`` misses a lane that leaves RUN and
