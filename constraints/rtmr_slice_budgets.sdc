@@ -55,14 +55,19 @@ set channel_outputs [get_ports {reg_rsp_* comp_req_* comp_err[*] comp_active sta
 budget output $tx_side -max 500 $channel_outputs
 budget output $tx_side -min 0 $channel_outputs
 
-# scan chains, index 0 on the receive clock and 1 on the transmit clock
-budget input $rx_side -max 400 [get_ports {scan_in[0]}]
+# Scan chains, index 0 on the receive clock and 1 on the transmit clock, with 2.0 ns
+# each way in shift. In func the scan enable is 0, yet the timer still checks the first
+# flops' SI and the last flops' outputs at 1 GHz, so the ports keep the pair channel's
+# budgets there.
+set scan_input [dict get {func 400 shift 2000} $sdc_mode]
+set scan_output [dict get {func 500 shift 2000} $sdc_mode]
+budget input $rx_side -max $scan_input [get_ports {scan_in[0]}]
 budget input $rx_side -min $hold_outside [get_ports {scan_in[0]}]
-budget input $tx_side -max 400 [get_ports {scan_in[1]}]
+budget input $tx_side -max $scan_input [get_ports {scan_in[1]}]
 budget input $tx_side -min $hold_outside [get_ports {scan_in[1]}]
-budget output $rx_side -max 500 [get_ports {scan_out[0]}]
+budget output $rx_side -max $scan_output [get_ports {scan_out[0]}]
 budget output $rx_side -min 0 [get_ports {scan_out[0]}]
-budget output $tx_side -max 500 [get_ports {scan_out[1]}]
+budget output $tx_side -max $scan_output [get_ports {scan_out[1]}]
 budget output $tx_side -min 0 [get_ports {scan_out[1]}]
 
 # The receive reset is asserted asynchronously and released through the synchronizers

@@ -11,4 +11,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # uncertainty, derates, port budgets and crossings, shared by both modes
+set sdc_mode func
 source [file join [file dirname [info script]] rtmr_slice_budgets.sdc]

@@ -96,8 +96,10 @@ budget output $tx_side -max 500 [get_ports {stat_irq stat_lane_up[*]}]
 budget output $tx_side -min 0 [get_ports {stat_irq stat_lane_up[*]}]
 
 # Scan chains 0 to 7 run through the receive domain of slices 0 to 7, 8 to 11 on the
-# transmit clock. The tester's side takes 200 ps each way, leaving the rest to the long
-# routes from the south edge to the farthest pair.
+# transmit clock, with 2.0 ns each way in shift. In func the scan enable is 0, yet the
+# timer still checks the chain ends at 1 GHz, so there the tester's side takes 200 ps
+# each way and leaves the rest to the long routes from the south edge to the farthest pair.
+set scan_budget [dict get {func 200 shift 2000} $sdc_mode]
 set chain_clocks {a_rx_clk_00 a_rx_clk_01 b_rx_clk_00 b_rx_clk_01 a_rx_clk_10 a_rx_clk_11 b_rx_clk_10 b_rx_clk_11 tx_clk tx_clk tx_clk tx_clk}
 foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10 11} {
     if {$chain < 8} {
@@ -105,9 +107,9 @@ foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10 11} {
     } else {
         lassign [list $tx_side 0.0 0.0] chain_side late early
     }
-    budget input $chain_side -max [expr {200 + $late}] [get_ports "scan_in\[$chain\]"]
+    budget input $chain_side -max [expr {$scan_budget + $late}] [get_ports "scan_in\[$chain\]"]
     budget input $chain_side -min [expr {0 + $early}] [get_ports "scan_in\[$chain\]"]
-    budget output $chain_side -max [expr {200 - $late}] [get_ports "scan_out\[$chain\]"]
+    budget output $chain_side -max [expr {$scan_budget - $late}] [get_ports "scan_out\[$chain\]"]
     budget output $chain_side -min [expr {0 - $early}] [get_ports "scan_out\[$chain\]"]
 }
 

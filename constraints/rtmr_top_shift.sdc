@@ -16,4 +16,5 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # uncertainty, derates, port budgets and crossings, shared by both modes
+set sdc_mode shift
 source [file join [file dirname [info script]] rtmr_top_budgets.sdc]

@@ -84,12 +84,27 @@ output_ns = [0.0, 0.50]
 name = "stat_*"
 output_ns = [0.0, 0.50]
 
+# The specification sets the scan ports' budget, 2.0 ns each way in shift. In func the
+# scan enable is held at 0, but the chain ends are still timed at 1 GHz, and there they
+# keep the pair channel's budgets, which are the design's.
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.04, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
 input_ns = [0.04, 0.40]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.50]
 
 # No slice register has fields in bits 7 or 11 to 31 of a write. Each of those bits

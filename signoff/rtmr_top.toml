@@ -39,19 +39,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the twelve chains stitched after placement; the transmit chains then reach each slice's scan_in[1] through the top's flops, and a slice reads scan_in only while scan_en is high"
 
-# budgets the specification leaves to the design: status, scan, and the PHY and configuration ports in shift
+# the specification's status budget, which the locked limits leave out
 [[timing.port]]
 name = "stat_*"
 output_ns = [0.0, 0.50]
 
+# The specification sets the scan ports' budget, 2.0 ns each way in shift. In func the
+# scan enable is held at 0, but the chain ends are still timed at 1 GHz, and there they
+# keep 200 ps each way, which is the design's.
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
 input_ns = [0.0, 0.20]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.20]
 
+# the design's budgets for the PHY and configuration ports in shift, as in func
 [[timing.port]]
 name = "a_rx_data_*"
 modes = ["shift"]
