@@ -159,12 +159,16 @@ $(SLICE)/views/rtmr_slice.lef: $(SLICE)/6_final.odb $(SLICE)/views/rtmr_slice.le
 $(TOP)/views/rtmr_top.lef: $(TOP)/6_final.odb $(TOP)/views/rtmr_top.lef.stamp
 	$(call abstract_views,rtmr_top)
 
-# the constraints of each mode, resolved on the routed database
+# the constraints of each mode and corner, resolved on the routed database with that
+# corner's views alone
 $(BUILD)/%/views/sdc.done: $(BUILD)/%/6_final.odb $(BUILD)/%/views/sdc.done.stamp
 	@mkdir -p $(dir $@)
 	for mode in func shift; do \
-	    MODE=$$mode LEVEL=$* $(OPENROAD) flow/mode_sdc.tcl > $(BUILD)/$*/logs/mode_sdc_$$mode.log 2>&1 \
-	        || (tail -40 $(BUILD)/$*/logs/mode_sdc_$$mode.log; exit 1) || exit 1; \
+	    for corner in slow fast; do \
+	        MODE=$$mode CORNER=$$corner LEVEL=$* $(OPENROAD) flow/mode_sdc.tcl \
+	            > $(BUILD)/$*/logs/mode_sdc_$${mode}_$$corner.log 2>&1 \
+	            || (tail -40 $(BUILD)/$*/logs/mode_sdc_$${mode}_$$corner.log; exit 1) || exit 1; \
+	    done; \
 	done
 	touch $@
 
