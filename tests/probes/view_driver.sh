@@ -9,7 +9,8 @@
 # a second set of views, one corner a session, from a copy of the SDC with no
 # set_driving_cell at all, compares each arc with the flow's views, and runs the top's
 # sign-off slack check on the probe's views. It changes no view that the flow or
-# sign-off use.
+# sign-off use. It fails when an arc moves by more than 0.1 ps, or when one of the
+# slack items that it prints does not pass.
 #
 # usage: tests/probes/view_driver.sh BUILD TOP_CONFIG
 #   BUILD       build folder of the slice (build)
@@ -51,7 +52,8 @@ for corner in slow fast typical; do
         || { echo "probe: the $corner insertion figures differ from the flow's"; exit 1; }
 done
 
-python3 - "$VIEWS" "$OUT" <<'EOF'
+status=0
+python3 - "$VIEWS" "$OUT" <<'EOF' || status=1
 import re, sys
 def arcs(path):
     text = open(path).read()
@@ -88,22 +90,35 @@ for corner in ("slow", "fast"):
             for delta in (high, low):
                 if abs(delta) > abs(largest[0]):
                     largest = (delta, f"{corner} {kind} {pin}")
-verdict = "within" if abs(largest[0]) <= 0.1 else "beyond"
-print(f"views: largest arc move {largest[0]:+.2f} ps ({largest[1] or 'none'}), {verdict} 0.1 ps of the views without drivers")
+within = abs(largest[0]) <= 0.1
+print(f"views: largest arc move {largest[0]:+.2f} ps ({largest[1] or 'none'}), {'within' if within else 'beyond'} 0.1 ps of the views without drivers")
+sys.exit(0 if within else 1)
 EOF
 
 # the top's configuration with the probe's slice views
 TOML=$OUT/top.toml
-sed -e "s#$VIEWS/rtmr_slice_\(slow\|fast\|typical\)\.lib#$OUT/rtmr_slice_\1.lib#g" "$CONFIG" > "$TOML"
+sed -e "s#\"[^\"]*/rtmr_slice_\(slow\|fast\|typical\)\.lib\"#\"$OUT/rtmr_slice_\1.lib\"#g" "$CONFIG" > "$TOML"
 test "$(grep -c "$OUT/rtmr_slice_" "$TOML")" -ge 1 || { echo "probe: the top's configuration names no slice view"; exit 1; }
-signoff run "$TOML" --only slack -j "$THREADS" --out "$OUT/signoff" > "$OUT/signoff.log" 2>&1 || true
-python3 - "$OUT/signoff/report.json" <<'EOF'
+
+# A failed slack item makes signoff exit 1, so the items are judged from its report.
+signoff run "$TOML" --only slack -j "$THREADS" --out "$OUT/signoff" > "$OUT/signoff.log" 2>&1 \
+    || echo "probe: signoff ended with status $?, judged by its report"
+python3 - "$OUT/signoff/report.json" <<'EOF' || status=1
 import json, sys
 report = json.load(open(sys.argv[1]))
 slack = report["checks"]["slack"]
 if slack["status"] not in ("pass", "fail"):
     sys.exit(f"probe: the top's slack check ended {slack['status']}")
-for item in slack["items"]:
-    if item["name"] in ("setup/func/SS", "hold/func/SS", "hold/func/FF", "hold/shift/FF"):
-        print(f"top {item['name']} with the probe's views: {item['status']} {item['text']}")
+items = {item["name"]: item for item in slack["items"]}
+failed = 0
+for name in ("setup/func/SS", "hold/func/SS", "hold/func/FF", "hold/shift/FF"):
+    if name not in items:
+        print(f"probe: the top's slack check has no item {name}")
+        failed += 1
+        continue
+    item = items[name]
+    print(f"top {name} with the probe's views: {item['status']} {item['text']}")
+    failed += item["status"] != "pass"
+sys.exit(1 if failed else 0)
 EOF
+exit $status
