@@ -406,7 +406,7 @@ foreach line [concat [split [read $handle] \n] {{[end]}}] {
             puts "FAIL $toml_file: a \[\[timing.port\]\] entry without a name"
             exit 1
         }
-        if {$in_port} {
+        if {$in_port && (![dict exists $entry modes] || $mode in [dict get $entry modes])} {
             lappend limits $entry
         }
         set in_port [expr {$line eq {[[timing.port]]}}]
@@ -418,6 +418,8 @@ foreach line [concat [split [read $handle] \n] {{[end]}}] {
     }
     if {[regexp {^name\s*=\s*"([^"]+)"$} $line -> name]} {
         dict set entry name $name
+    } elseif {[regexp {^modes\s*=\s*\[([^\]]*)\]$} $line -> names]} {
+        dict set entry modes [regexp -all -inline {[a-z_]+} $names]
     } elseif {[regexp {^(input|output)_ns\s*=\s*\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]$} $line -> direction least most]} {
         dict set entry $direction [list [expr {1000 * $least}] [expr {1000 * $most}]]
     } elseif {![regexp {^[a-z_]+\s*=\s*("[^"]*"|[-0-9.]+|true|false)$} $line]} {
