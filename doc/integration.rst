@@ -7,7 +7,10 @@ A PHYs on its west edge and side B PHYs on its east edge, with the PHYs
 abutting. It holds eight lane slices of ``rtmr_slice``, each hardened once and
 placed eight times inside it. The hand-off views are the database, GDS, LEF,
 Liberty at the slow, fast and typical corners, netlist, SPEF and the SDC of
-each mode, for both levels, built by ``make views`` from the repository.
+each mode at the slow and the fast corner (``LEVEL_MODE_slow.sdc`` and
+``LEVEL_MODE_fast.sdc``, each with that corner's clock insertion in its
+budgets, to be used at that corner alone), for both levels, built by
+``make views`` from the repository.
 
 Placement
 =========

@@ -1556,6 +1556,11 @@ channels, which have room for them, and not in the slice's pin fields, where
 they crowded the first routes. The top's hold analysis at the slice pins
 enforces it through the slice's timing views.
 
+In func the scan ports are still timed at 1 GHz, because the scan-input
+checks of the kit's scan flip-flops carry no condition on ``scan_en``. There
+they keep 400 ps in and 500 ps out at the slice and 200 ps each way at the
+top.
+
 At the top, the PHY budgets count from the registers inside the slices. Each
 slice view comes with the mean early and late clock insertion of its
 registers, and the top SDC references each PHY bus to its slice's clock pin
