@@ -402,17 +402,53 @@ def decide(err, band=1, enable=True):
     return 0
 
 
+def pair_joins(err0, err1, band=1):
+    """An unpaired join completes only with the two lanes' errors within 2 x band + 6 words."""
+    return abs(err0 - err1) <= 2 * band + 6
+
+
+def start_level(target):
+    """Occupancy at a codeword boundary that ends FILL."""
+    return min(26, max(12, target - 14))
+
+
+# register writes as held
+
+TARGET_MIN = 25
+TARGET_MAX = 41
+BAND_MAX = 3
+
+
+def eb_target_held(data):
+    return min(TARGET_MAX, max(TARGET_MIN, data & 0x3F))
+
+
+def comp_ctrl_held(data):
+    band = min(BAND_MAX, (data >> 4) & 0x7)
+    return (data & 0x10F) | (band << 4)
+
+
+def buffered(records):
+    """Buffer entries of every processed codeword in order. Idle codewords enter like any other."""
+    entries = []
+    previous = None
+    for record in records:
+        entries.append(buffer_words(record, previous))
+        previous = record
+    return entries
+
+
 # slice registers
 
 SLICE_ID_BASE = 0x534C0000
-SLICE_REVISIONS = (1, 2, 3)
-EVENTS_WIDTH = {1: 6, 2: 7, 3: 7}
+SLICE_REVISIONS = (1, 2, 3, 4)
+EVENTS_WIDTH = {1: 6, 2: 7, 3: 7, 4: 7}
 RUN_LOST = 6
 
 
 def slice_id(revision):
     if revision not in SLICE_REVISIONS:
-        raise ValueError("slice revision must be 1, 2 or 3")
+        raise ValueError("slice revision must be 1 to 4")
     return SLICE_ID_BASE | revision
 
 
@@ -633,14 +669,43 @@ def self_test():
     check("conditional mark skipped after apply 1", len(out) == 2 * PAYLOAD_BYTES - 2
           and applied == [("fixed", -2)])
 
+    # idle codeword between data codewords: 145 IDLE bytes in order, no flag, mark or poison
+    before = receive_codeword(build_symbols(payload, 0, 0))
+    idle = receive_codeword(words_to_symbols(idle_codeword()))
+    after = receive_codeword(build_symbols(second_payload, 0, 7))
+    entries = buffered([before, idle, after])
+    check("idle codeword checked as good", idle["idle"] and idle["status"] == CLEAN)
+    check("idle codeword buffered", len(entries) == 3 and all(entry == (0, 0, 0, 0, 0) for entry in entries[1]))
+    check("run after an idle codeword is a head", entries[2][0][3:] == MARK_OS)
+    out, _ = adjust(stream_from_words(entries), [(1, 0)])
+    values = [item.value for item in out]
+    check("idle bytes in the output stream", len(values) == 3 * PAYLOAD_BYTES
+          and values[:145] == payload and values[145:290] == [0] * 145 and values[290:] == second_payload)
+    sent = output_codewords(out)
+    check("idle bytes sent as data", parse_codeword(sent[1])["kind"] == "data"
+          and parse_codeword(sent[1])["payload"] == [0] * 145 and parse_codeword(sent[1])["os_count"] == 0)
+
     # arbiter decision
     check("decisions", [decide(e) for e in (-9, -5, -2, -1, 0, 1, 2, 5, 9)]
           == [4, 4, 1, 0, 0, 0, -1, -4, -4])
+    check("decisions at band 3", [decide(e, 3) for e in (-9, -4, -3, 3, 4, 8)] == [4, 1, 0, 0, -1, -4])
+    check("join within 2 x band + 6", pair_joins(5, -3, 1) and pair_joins(-3, 5, 1) and not pair_joins(6, -3, 1)
+          and pair_joins(6, -6, 3) and not pair_joins(7, -6, 3) and pair_joins(3, -3, 0) and not pair_joins(4, -3, 0))
+
+    # register holds and the start level
+    check("EB_TARGET holds 25 to 41", [eb_target_held(d) for d in (0, 16, 24, 25, 32, 41, 42, 48, 63, 0x41, 0xFFFFFF9E)]
+          == [25, 25, 25, 25, 32, 41, 41, 41, 41, 25, 30])
+    check("COMP_CTRL band holds 0 to 3", [comp_ctrl_held(d) for d in (0x118, 0x158, 0x178, 0x138, 0x108, 0xFFFFFFFF)]
+          == [0x118, 0x138, 0x138, 0x138, 0x108, 0x13F])
+    check("start levels", [start_level(t) for t in (25, 26, 30, 32, 40, 41)] == [12, 12, 16, 18, 26, 26])
+    check("start inside 12 to 54 words", all(12 <= start_level(t) and start_level(t) + 28 <= 54
+                                              for t in range(TARGET_MIN, TARGET_MAX + 1)))
 
     # slice ID and EVENTS.run_lost, running first reads 0 in cycle 4
     check("ID of revision 1", slice_id(1) == 0x534C0001)
     check("ID of revision 2", slice_id(2) == 0x534C0002)
     check("ID of revision 3", slice_id(3) == 0x534C0003)
+    check("ID of revision 4", slice_id(4) == 0x534C0004)
     check("ID halves", all(slice_id(r) >> 16 == 0x534C and slice_id(r) & 0xFFFF == r
                            for r in SLICE_REVISIONS))
 
@@ -668,9 +733,9 @@ def self_test():
     check("write with bit 6 clear leaves run_lost", run_lost_reads(2, leave, writes={5: 0x00, 6: 0xBF})
           == [0] * 5 + [1] * 5)
 
-    check("revision 3 EVENTS as revision 2",
-          all(run_lost_reads(3, leave + [1, 1, 0, 0], writes=w) == run_lost_reads(2, leave + [1, 1, 0, 0], writes=w)
-              for w in ({}, {5: 0x40}, {6: 0x3F})))
+    check("revisions 3 and 4 EVENTS as revision 2",
+          all(run_lost_reads(r, leave + [1, 1, 0, 0], writes=w) == run_lost_reads(2, leave + [1, 1, 0, 0], writes=w)
+              for r in (3, 4) for w in ({}, {5: 0x40}, {6: 0x3F})))
 
     # transmit reset
     check("tx reset in RUN leaves run_lost 0",

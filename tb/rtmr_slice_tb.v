@@ -20,11 +20,15 @@ module rtmr_slice_tb;
     localparam [5:0] R_LOG_STATUS = 6'h10;
     localparam [5:0] R_LOG_DATA = 6'h11;
 
-    localparam [31:0] ID_VALUE = 32'h534C_0003;
+    localparam [31:0] ID_VALUE = 32'h534C_0004;
     localparam [31:0] CTRL_RESET = 32'h0000_0425;
 
     localparam KIND_IDLE = 1;
     localparam KIND_SLIP = 2;
+
+    localparam TAG_IDLE_START = 10;
+    localparam TAG_IDLE_ALONE = 11;
+    localparam TAG_IDLE_PAIR = 12;
 
     localparam ACTION_CORRECT_OFF = 1;
     localparam ACTION_CORRECT_ON = 2;
@@ -119,8 +123,12 @@ module rtmr_slice_tb;
     integer lock_cw;
 
     reg bench_never;
+    integer parts_failed;
 
-    initial bench_never = 1'b0;
+    initial begin
+        bench_never = 1'b0;
+        parts_failed = 0;
+    end
 
     // the caller never resumes, so nothing after a failure can print a pass
     task finish_fail;
@@ -189,12 +197,36 @@ module rtmr_slice_tb;
     end
 
     integer tx_cycle;
+    integer rx_rises;
+    real    tx_rise [0:63];
+    real    rx_rise [0:63];
 
-    initial tx_cycle = 0;
+    initial begin
+        tx_cycle = 0;
+        rx_rises = 0;
+    end
 
+    // edge n of tx_clk starts cycle n
     always @(posedge tx_clk) begin
         tx_cycle = tx_cycle + 1;
+        tx_rise[tx_cycle % 64] = $realtime;
     end
+
+    always @(posedge rx_clk) begin
+        rx_rises = rx_rises + 1;
+        rx_rise[rx_rises % 64] = $realtime;
+    end
+
+    // the cycle that the 4th tx_clk edge after time t starts, within the last 60 cycles
+    function integer fourth_edge_after;
+        input real t;
+        integer n;
+        begin
+            n = tx_cycle + 1;
+            while (n > tx_cycle - 60 && tx_rise[(n - 1) % 64] > t) n = n - 1;
+            fourth_edge_after = n + 3;
+        end
+    endfunction
 
     // case data
 
@@ -599,16 +631,12 @@ module rtmr_slice_tb;
         end
     endfunction
 
-    // buffer words ahead of codeword a
+    // buffer words ahead of codeword a; idle codewords are buffered like any other
     function integer buffer_index;
         input integer first;
         input integer a;
-        integer k;
         begin
-            buffer_index = 0;
-            for (k = first; k < a; k = k + 1) begin
-                if (cw_kind(k) != KIND_IDLE) buffer_index = buffer_index + 29;
-            end
+            buffer_index = 29 * (a - first);
         end
     endfunction
 
@@ -992,8 +1020,6 @@ module rtmr_slice_tb;
         begin
             if (b_garbage) begin
                 push_expected(8'd0, 1'b0, 1'b1, 1'b0, -1, 0);
-            end else if (b_byte == 0 && cw_kind(b_cw) == KIND_IDLE) begin
-                b_cw = b_cw + 1;
             end else if (b_byte == 0 && cw_kind(b_cw) == KIND_SLIP && b_cw != b_first_cw) begin
                 b_garbage = 1'b1;
             end else begin
@@ -1128,8 +1154,14 @@ module rtmr_slice_tb;
     reg        measure_latency;
     real       latency_max;
     integer    latency_bytes;
+    integer    zero_pending;
     reg [7:0]  symbols [0:154];
     reg [7:0]  exp_value [0:144];
+    integer    exp_source [0:144];
+
+    // bytes of each input codeword that reached tx_data, in an intact codeword or ahead of a cut
+    integer    seen_cw [0:255];
+    integer    seen_bytes [0:255];
 
     initial begin
         b_cw = 0;
@@ -1146,7 +1178,27 @@ module rtmr_slice_tb;
         measure_latency = 1'b0;
         latency_max = 0.0;
         latency_bytes = 0;
+        zero_pending = 0;
+        for (k_init = 0; k_init < 256; k_init = k_init + 1) seen_cw[k_init] = -1;
     end
+
+    task credit_byte;
+        input integer a;
+        begin
+            if (seen_cw[a % 256] != a) begin
+                seen_cw[a % 256] = a;
+                seen_bytes[a % 256] = 0;
+            end
+            seen_bytes[a % 256] = seen_bytes[a % 256] + 1;
+        end
+    endtask
+
+    function integer bytes_seen;
+        input integer a;
+        begin
+            bytes_seen = (seen_cw[a % 256] == a) ? seen_bytes[a % 256] : 0;
+        end
+    endfunction
 
     task try_sync;
         integer a;
@@ -1172,9 +1224,19 @@ module rtmr_slice_tb;
                 $display("BENCH FAIL output codeword matches no input codeword from %0d on", search_from);
                 finish_fail;
             end
-            start_stream(found);
-            b_epoch = epoch;
-            while (q_fill > 0 && q_epoch[q_head] != epoch) begin
+            for (a = found - zero_pending; a < found; a = a + 1) begin
+                if (a < search_from || cw_kind(a) != KIND_IDLE) begin
+                    $display("BENCH FAIL %0d output codewords of zero bytes ahead of input codeword %0d, which follows no idle codewords",
+                             zero_pending, found);
+                    finish_fail;
+                end
+            end
+            start_stream(found - zero_pending);
+
+            // a run that already ended holds the decisions of the epoch before, and its first
+            // codeword may be cut
+            b_epoch = (active_seen || runs_started == 0) ? epoch : epoch - 1;
+            while (q_fill > 0 && q_epoch[q_head] != b_epoch) begin
                 q_head = (q_head + 1) % 64;
                 q_fill = q_fill - 1;
             end
@@ -1184,9 +1246,30 @@ module rtmr_slice_tb;
             if (epoch_requests > 0) start_cursor;
             syncs = syncs + 1;
             check_state = RUNNING;
-            restart_pending = 1'b0;
+            restart_pending = b_epoch != epoch;
+
+            // the zero codewords held the idle input codewords' bytes, unflagged and clean
+            for (a = 0; a < 145 * zero_pending; a = a + 1) begin
+                pop_expected(value, os, poison, match, found, j);
+                if (value != 8'd0 || os || poison) begin
+                    $display("BENCH FAIL output codeword of zero bytes where input codeword %0d byte %0d is 0x%02h", found, j, value);
+                    finish_fail;
+                end
+                credit_byte(found);
+            end
+            data_checked = data_checked + zero_pending;
+            zero_pending = 0;
         end
     endtask
+
+    function zero_payload;
+        input integer dummy;
+        integer j;
+        begin
+            zero_payload = 1'b1;
+            for (j = 0; j < 145; j = j + 1) if (symbols[j] != 8'd0) zero_payload = 1'b0;
+        end
+    endfunction
 
     task check_codeword;
         integer j;
@@ -1261,8 +1344,15 @@ module rtmr_slice_tb;
                     check_state = WAITING;
                     search_from = b_cw;
                 end
+                zero_pending = 0;
                 idle_checked = idle_checked + 1;
                 window_codewords = window_codewords + 1;
+            end else if (check_state == WAITING && !inverted && first == 0 && count == 0 && zero_payload(0)) begin
+                // A run that starts on idle input codewords sends their bytes first. They are
+                // matched once the first data codeword shows where the stream stands.
+                zero_pending = zero_pending + 1;
+                window_codewords = window_codewords + 1;
+                window_data = window_data + 1;
             end else begin
                 if (check_state == WAITING) try_sync;
 
@@ -1273,6 +1363,7 @@ module rtmr_slice_tb;
                 for (j = 0; j < 145; j = j + 1) begin
                     pop_expected(value, os, poison, known, a, src);
                     exp_value[j] = value;
+                    exp_source[j] = a;
                     if (poison) exp_poisoned = 1'b1;
                     if (os) begin
                         if (exp_count == 0) exp_first = j;
@@ -1291,6 +1382,7 @@ module rtmr_slice_tb;
                     while (cut > 0 && symbols[cut - 1] == 0) cut = cut - 1;
                     if (restart_pending && inverted && (mismatch < 0 || mismatch >= cut)) begin
                         cut_checked = cut_checked + 1;
+                        for (j = 0; j < cut; j = j + 1) if (exp_source[j] >= 0) credit_byte(exp_source[j]);
                     end else begin
                         if (mismatch >= 0) begin
                             $display("BENCH FAIL output byte %0d is 0x%02h, expected 0x%02h (input codeword %0d)",
@@ -1302,6 +1394,7 @@ module rtmr_slice_tb;
                     end
                 end else begin
                     data_checked = data_checked + 1;
+                    for (j = 0; j < 145; j = j + 1) if (exp_source[j] >= 0) credit_byte(exp_source[j]);
                 end
                 window_codewords = window_codewords + 1;
                 window_data = window_data + 1;
@@ -1874,8 +1967,103 @@ module rtmr_slice_tb;
         end
     endtask
 
+    // 0 when STATUS.rx_in_reset reads 1 in every access cycle before the 4th tx_clk edge after the
+    // receive side left reset at time left, and 0 from two cycles later; 1 for an early fall, 2 for
+    // a late one
+    function integer release_read;
+        input [31:0]  data;
+        input integer access;
+        input real    left;
+        integer fall;
+        begin
+            fall = fourth_edge_after(left);
+            if (access < fall && data[0] !== 1'b1) release_read = 1;
+            else if (access >= fall + 2 && data[0] !== 1'b0) release_read = 2;
+            else release_read = 0;
+        end
+    endfunction
+
+    // next codeword with the given tag whose predecessor has not reached the pins yet
+    function integer next_tagged;
+        input integer tag;
+        integer limit;
+        begin
+            next_tagged = cw_at_pins + 2;
+            limit = next_tagged + 2 * cw_count;
+            while (cw_tag(next_tagged) != tag && next_tagged < limit) next_tagged = next_tagged + 1;
+            if (cw_tag(next_tagged) != tag) next_tagged = -1;
+        end
+    endfunction
+
+    // waits until the occupancy, averaged over a codeword, lies within margin words of the target
+    task wait_settled;
+        input integer margin;
+        integer from;
+        integer n;
+        integer sum;
+        reg settled;
+        begin
+            from = tx_cycle;
+            settled = 1'b0;
+            while (!settled && tx_cycle < from + 32 * 300) begin
+                sum = 0;
+                for (n = 0; n < 32; n = n + 1) begin
+                    @(negedge tx_clk);
+                    sum = sum + $signed(comp_err);
+                end
+                settled = comp_active === 1'b1 && sum <= 32 * margin && sum >= -32 * margin;
+            end
+            require(settled, "occupancy did not settle near the target");
+        end
+    endtask
+
+    // Codeword a - 1 holds data, a to a + count - 1 are idle and a + count holds data. All their
+    // bytes must reach tx_data in that order in intact codewords, and the lane must stay in RUN.
+    task idle_part;
+        input [8*36-1:0] part;
+        input integer    a;
+        input integer    count;
+        integer prior;
+        integer from;
+        integer k;
+        integer missing;
+        integer level;
+        reg [31:0] data;
+        begin
+            prior = restarts_seen;
+            level = -1;
+            from = tx_cycle;
+            require(a > 0 && cw_kind(a) == KIND_IDLE && cw_kind(a + count - 1) == KIND_IDLE
+                    && cw_kind(a - 1) != KIND_IDLE && cw_kind(a + count) != KIND_IDLE, "case lacks its idle codewords");
+            while (restarts_seen == prior && bytes_seen(a + count) < 145 && tx_cycle < from + 32 * 200) begin
+                @(negedge tx_clk);
+                if (level < 0 && cw_at_pins >= a - 1 && comp_active === 1'b1) level = $signed(comp_err) + target_words;
+            end
+            missing = -1;
+            for (k = a - 1; k < a + count; k = k + 1) if (missing < 0 && bytes_seen(k) != 145) missing = k;
+            if (restarts_seen != prior) begin
+                reg_read(R_EVENTS, data);
+                wait_tx(64);
+                $display("BENCH FAIL %0s: lane left RUN with EVENTS 0x%02h, and %0d of the 145 bytes of codeword %0d ahead of the idle codeword reached tx_data (occupancy %0d as it arrived)",
+                         part, data, bytes_seen(a - 1), a - 1, level);
+                parts_failed = parts_failed + 1;
+            end else if (bytes_seen(a + count) < 145 || missing >= 0) begin
+                $display("BENCH FAIL %0s: %0d bytes of codeword %0d reached tx_data, %0d of codeword %0d after the idle codewords",
+                         part, bytes_seen(missing < 0 ? a - 1 : missing), missing < 0 ? a - 1 : missing, bytes_seen(a + count), a + count);
+                parts_failed = parts_failed + 1;
+            end else begin
+                $display("%0s: passed, codeword %0d whole (occupancy %0d as it arrived), %0d idle codewords of 145 IDLE bytes, codeword %0d whole, lane in RUN",
+                         part, a - 1, level, count, a + count);
+            end
+        end
+    endtask
+
     task finish_pass;
         begin
+            if (parts_failed != 0) begin
+                $display("%0d parts failed", parts_failed);
+                finish_fail;
+            end
             require(lane_up_errors == 0, "stat_lane_up high when comp_active was 0 the cycle before");
             $display("checked %0d data, %0d idle and %0d cut codewords, %0d syncs, %0d decisions, %0d marks settled in FILL",
                      data_checked, idle_checked, cut_checked, syncs, decisions_made, b_settled);
@@ -1931,6 +2119,8 @@ module rtmr_slice_tb;
     real gap_min;
     real gap_max;
     integer sweep_base;
+    integer prior_rises;
+    real released;
     reg [31:0] gap_seen;
     integer leave_delay [0:2];
 
@@ -2072,8 +2262,8 @@ module rtmr_slice_tb;
         else if (test_name == "offsets") begin
             wait_tx(8);
             release_tx(R_ID, data);
-            reg_write(R_EB_TARGET, 16);
-            target_words = 16;
+            reg_write(R_EB_TARGET, 25);
+            target_words = 25;
             release_rx;
             wait_resync(0);
             while (requests_since_sync < 190) @(negedge tx_clk);
@@ -2092,8 +2282,8 @@ module rtmr_slice_tb;
             // a high target keeps up to three requests of consecutive codewords in the queue
             wait_tx(8);
             release_tx(R_ID, data);
-            reg_write(R_EB_TARGET, 44);
-            target_words = 44;
+            reg_write(R_EB_TARGET, 41);
+            target_words = 41;
             release_rx;
             wait_line(cw_count - 2);
             arb_enable = 1'b0;
@@ -2110,10 +2300,17 @@ module rtmr_slice_tb;
         end
 
         else if (test_name == "limits") begin
-            // forced adjustments with the clock difference, so the buffer fills or drains
+            // idle codewords from the far end: one just after RUN begins, one alone and two in a
+            // row between data codewords at the settled target
             start_lane;
-            wait_resync(0);
+            idle_part("idle codeword as RUN begins", lock_cw + 1, 1);
+            wait_settled(2);
+            idle_part("idle codeword between data codewords", next_tagged(TAG_IDLE_ALONE), 1);
+            wait_settled(2);
+            idle_part("two idle codewords in a row", next_tagged(TAG_IDLE_PAIR), 2);
             wait_data(4);
+
+            // forced adjustments with the clock difference, so the buffer fills or drains
             rx_period = period_ns / (1.0 + 5200.0e-6);
             force_enable = 1'b1;
             force_adj = 4;
@@ -2187,20 +2384,20 @@ module rtmr_slice_tb;
             @(negedge tx_clk);
             cycle = tx_cycle;
             reg_queue(cycle + 1, 1'b0, R_EB_TARGET, 32'd0, ids[0]);
-            for (n = 1; n < 12; n = n + 1) reg_queue(cycle + 1 + n, 1'b0, R_STATUS, 32'd0, ids[n]);
+            for (n = 1; n < 14; n = n + 1) reg_queue(cycle + 1 + n, 1'b0, R_STATUS, 32'd0, ids[n]);
             #(0.3 * tx_period);
             rx_rst_n = 1'b1;
+            prior_rises = rx_rises;
             reg_wait(ids[0], data);
             if (data != 30) begin
                 $display("BENCH FAIL EB_TARGET read 0x%08h in the first cycle after the receive reset", data);
                 finish_fail;
             end
-            // the release passes the synchronizer's two stages and two more flip-flops, so no
-            // access cycle before the 4th edge may see it
-            for (n = 1; n < 12; n = n + 1) begin
+            for (n = 1; n < 14; n = n + 1) begin
                 reg_wait(ids[n], data);
-                if (n + 2 >= 5 && data[0] !== 1'b0 || n + 2 < 4 && data[0] !== 1'b1) begin
-                    $display("BENCH FAIL STATUS 0x%08h in access cycle %0d after the receive reset rose", data, n + 2);
+                if (release_read(data, cycle + 2 + n, rx_rise[(prior_rises + 2) % 64]) != 0) begin
+                    $display("BENCH FAIL STATUS 0x%08h in access cycle %0d after the receive reset rose, with the 4th tx_clk edge after the receive side left reset at edge %0d",
+                             data, n + 2, fourth_edge_after(rx_rise[(prior_rises + 2) % 64]) - cycle);
                     finish_fail;
                 end
             end
@@ -2243,13 +2440,16 @@ module rtmr_slice_tb;
             wait_tx(30);
             @(negedge tx_clk);
             cycle = tx_cycle;
-            for (n = 0; n < 6; n = n + 1) reg_queue(cycle + 1 + n, 1'b0, R_STATUS, 32'd0, ids[n]);
+            for (n = 0; n < 8; n = n + 1) reg_queue(cycle + 1 + n, 1'b0, R_STATUS, 32'd0, ids[n]);
             #(0.3 * tx_period);
             rx_rst_n = 1'b1;
-            // test_mode bypasses the synchronizer, so only the two flip-flops behind it delay the release
-            for (n = 0; n < 6; n = n + 1) begin
+            released = $realtime;
+
+            // test_mode bypasses the receive side's reset synchronizer, so that side leaves reset
+            // at the release itself
+            for (n = 0; n < 8; n = n + 1) begin
                 reg_wait(ids[n], data);
-                if (n + 2 >= 3 && data[0] !== 1'b0) begin
+                if (release_read(data, cycle + 2 + n, released) != 0) begin
                     $display("BENCH FAIL STATUS 0x%08h in access cycle %0d after the receive reset rose in test mode",
                              data, n + 2);
                     finish_fail;
@@ -2347,11 +2547,25 @@ module rtmr_slice_tb;
             reg_write(R_CTRL, CTRL_RESET);
             reg_expect(R_CTRL, 32'hFFFF_FFFF, CTRL_RESET);
             reg_write(R_EB_TARGET, 5);
-            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 16);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 25);
             reg_write(R_EB_TARGET, 60);
-            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 48);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 41);
             reg_write(R_EB_TARGET, 32'hFFFF_FF9E);
             reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 30);
+            reg_write(R_EB_TARGET, 16);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 25);
+            reg_write(R_EB_TARGET, 24);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 25);
+            reg_write(R_EB_TARGET, 25);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 25);
+            reg_write(R_EB_TARGET, 41);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 41);
+            reg_write(R_EB_TARGET, 42);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 41);
+            reg_write(R_EB_TARGET, 48);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 41);
+            reg_write(R_EB_TARGET, 32'h0000_0068);
+            reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 40);
             reg_write(R_EB_TARGET, 32);
             reg_expect(R_EB_TARGET, 32'hFFFF_FFFF, 32);
             reg_expect(R_STATUS, 32'h0000_0004, 0);
@@ -2489,10 +2703,26 @@ module rtmr_slice_tb;
             target_words = 32;
             arb_enable = 1'b1;
 
-            // restart by register, then a lane held disabled
+            // restart by register with STATUS read around its access cycle w: occupancy 0 from w + 1,
+            // the first cycle of FLUSH, which lasts at least 5 cycles
             prior = syncs;
             expect_count(R_CNT_RESTARTS, 0);
-            reg_write(R_CTRL, CTRL_RESET | 32'h2);
+            @(negedge tx_clk);
+            cycle = tx_cycle + 4;
+            for (n = 0; n < 8; n = n + 1) begin
+                if (n == 2) reg_queue(cycle + n - 1, 1'b1, R_CTRL, CTRL_RESET | 32'h2, ids[n]);
+                else reg_queue(cycle + n - 1, 1'b0, R_STATUS, 32'd0, ids[n]);
+            end
+            step = 0;
+            for (n = 0; n < 8; n = n + 1) begin
+                reg_wait(ids[n], data);
+                if (n < 2 && (data[3:0] !== 4'b0110 || data[14:8] == 0) || n > 2 && (data[3:0] !== 4'b1010 || data[14:8] != 0)) begin
+                    $display("BENCH FAIL restart write: STATUS 0x%08h in access cycle w%0s%0d", data, n < 2 ? "-" : "+", n < 2 ? 2 - n : n - 2);
+                    step = step + 1;
+                end
+            end
+            if (step != 0) parts_failed = parts_failed + 1;
+            else $display("restart write: passed, STATUS occupancy 0 and restarting 1 from access cycle w + 1 to w + 5");
             reg_expect(R_CTRL, 32'hFFFF_FFFF, CTRL_RESET);
             wait_resync(prior);
             wait_data(4);
@@ -2549,7 +2779,7 @@ module rtmr_slice_tb;
             for (n = 0; n < 7; n = n + 1) begin
                 cycle = predict_request(12);
                 prior = target_words;
-                step = (prior == 32) ? 44 : 32;
+                step = (prior == 32) ? 40 : 32;
                 write_at(cycle + n - 2, R_EB_TARGET, step);
                 target_words = step;
                 wait_tx(4);
@@ -2638,7 +2868,7 @@ module rtmr_slice_tb;
 
             // A target written in the cycle before the FILL check at word 31 sets the start level of
             // that check, one written in the cycle of the check does not. Targets 26 and 41 give start
-            // levels 12 and 27, and the check must find an occupancy between them. Where it does not,
+            // levels 12 and 26, and the check must find an occupancy between them. Where it does not,
             // the receive stream is held back while the lane flushes, which moves the occupancy at the checks.
             reg_write(R_EB_TARGET, 26);
             target_words = 26;

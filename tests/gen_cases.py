@@ -39,6 +39,9 @@ TAG_FIXED_DELETE = 6
 TAG_SHORT_HEAD_DELETE = 7
 TAG_CONDITIONAL = 8
 TAG_CONDITIONAL_SKIPPED = 9
+TAG_IDLE_START = 10
+TAG_IDLE_ALONE = 11
+TAG_IDLE_PAIR = 12
 
 
 class Line:
@@ -285,10 +288,31 @@ def offsets(line):
         line.quiet(1 if following >= head else 2)
 
 
+def idle_between(line, count, tag):
+    """A run, a quiet codeword, count idle codewords and a quiet codeword, so that no run
+    crosses a boundary of the idle codewords and the ordered sets stay at most four codewords
+    apart, counting the idle ones."""
+    head = line.rng.randint(10, 125)
+    line.last_head = len(line.records) * ref.PAYLOAD_BYTES + head
+    line.run(head, line.rng.randint(8, 16), crossing_ok=False)
+    line.add()
+    line.add(idle=True, tag=tag)
+    for _ in range(count - 1):
+        line.add(idle=True)
+    line.add()
+
+
 def limits(line):
-    line.quiet(4)
+    # an idle codeword right after the first processed one, while the lane enters RUN
+    line.quiet(LOCK_CODEWORD + 1)
+    line.add(idle=True, tag=TAG_IDLE_START)
+    line.quiet(2)
     line.mark_body()
-    line.traffic(60, spacing=(3, 3), heads=(10, 125), first_gap=2)
+    line.traffic(18, spacing=(3, 3), heads=(10, 125), first_gap=2)
+    idle_between(line, 1, TAG_IDLE_ALONE)
+    line.traffic(18, spacing=(3, 3), heads=(10, 125), first_gap=1)
+    idle_between(line, 2, TAG_IDLE_PAIR)
+    line.traffic(18, spacing=(3, 3), heads=(10, 125), first_gap=1)
 
 
 def resets(line):
@@ -358,7 +382,7 @@ def poison(line):
         line.add(errors=double(), script=amount, tag=TAG_FIXED_INSERT)
         line.quiet(3)
 
-    # three in a row, so that at the bench's target of 44 words the third request is answered
+    # three in a row, so that at the bench's target of 41 words the third request is answered
     # while the first two wait answered in the queue
     for _ in range(3):
         line.add(errors=double())
