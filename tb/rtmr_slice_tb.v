@@ -1983,6 +1983,86 @@ module rtmr_slice_tb;
         end
     endfunction
 
+    // The PHY reset comes just after an rx_clk edge and stops rx_clk at once, so the lock flop keeps
+    // its 1. It is released lead ahead of tx_clk edge 2 after a negedge, and rx_clk rises again first_edge
+    // after the release. faults gets bit 0 for STATUS.rx_in_reset falling early, bit 1 for a late
+    // fall, bit 2 for STATUS.locked read 1 and bit 3 for a framing-lost event.
+    task automatic stopped_release;
+        input  real    lead;
+        input  real    first_edge;
+        output integer faults;
+        integer ids [0:23];
+        integer cycle;
+        integer rises;
+        integer n;
+        integer prior;
+        integer framing;
+        integer result;
+        reg [31:0] data;
+        begin
+            faults = 0;
+            prior = syncs;
+            framing = event_count[0];
+            require(comp_active === 1'b1, "lane not in RUN before a PHY reset with rx_clk stopped");
+            @(posedge rx_clk);
+            #(0.1 * rx_period);
+            rx_rst_n = 1'b0;
+            rx_clk_enable = 1'b0;
+            wait_tx(40);
+            @(negedge tx_clk);
+            cycle = tx_cycle;
+            for (n = 0; n < 24; n = n + 1) reg_queue(cycle + 1 + n, 1'b0, R_STATUS, 32'd0, ids[n]);
+            #(1.5 * tx_period - lead);
+            rx_rst_n = 1'b1;
+            rises = rx_rises;
+            #(first_edge - rx_period / 2.0);
+            rx_clk_enable = 1'b1;
+            while (rx_rises < rises + 2) @(negedge tx_clk);
+            for (n = 0; n < 24; n = n + 1) begin
+                reg_wait(ids[n], data);
+                result = release_read(data, cycle + 2 + n, rx_rise[(rises + 2) % 64]);
+                if (result == 1) faults = faults | 1;
+                if (result == 2) faults = faults | 2;
+                if (data[1] !== 1'b0) faults = faults | 4;
+            end
+            wait_resync(prior);
+            wait_data(2);
+            reg_read(R_EVENTS, data);
+            if (data[0] || event_count[0] != framing) faults = faults | 8;
+            reg_write(R_EVENTS, 32'h41);
+        end
+    endtask
+
+    // every register after a transmit reset while the receive side has had no clock since power-up
+    task power_up_reads;
+        reg [31:0] data;
+        reg [5:0]  addr;
+        reg [31:0] expected;
+        integer    wrong;
+        begin
+            wrong = 0;
+            for (addr = R_ID; addr <= R_LOG_DATA; addr = addr + 1) begin
+                if (addr <= R_CNT_CODEWORDS || addr >= R_LOG_STATUS) begin
+                    reg_read(addr, data);
+                    expected = (addr == R_ID) ? ID_VALUE : (addr == R_CTRL) ? CTRL_RESET : (addr == R_EB_TARGET) ? 32'd32
+                             : (addr == R_STATUS) ? 32'h0000_0009 : 32'd0;
+                    if (data !== expected) begin
+                        $display("BENCH FAIL receive side unclocked since power-up: register 0x%02h reads 0x%08h, expected 0x%08h",
+                                 addr, data, expected);
+                        wrong = wrong + 1;
+                    end
+                end
+            end
+            if (event_count[0] + event_count[1] + event_count[2] != 0 || stat_lane_up !== 1'b0) begin
+                $display("BENCH FAIL receive side unclocked since power-up: stat_event pulses %0d %0d %0d, stat_lane_up %b",
+                         event_count[0], event_count[1], event_count[2], stat_lane_up);
+                wrong = wrong + 1;
+            end
+            if (wrong != 0) parts_failed = parts_failed + 1;
+            else $display("receive side unclocked since power-up: passed, every register at its reset value, STATUS 0x09");
+        end
+    endtask
+
     // next codeword with the given tag whose predecessor has not reached the pins yet
     function integer next_tagged;
         input integer tag;
@@ -2093,6 +2173,7 @@ module rtmr_slice_tb;
         tx_period = period_ns;
         rx_period = period_ns;
         is_offsets = test_name == "offsets";
+        rx_clk_enable = test_name != "resets";
     end
 
     initial begin
@@ -2120,6 +2201,7 @@ module rtmr_slice_tb;
     real gap_max;
     integer sweep_base;
     integer prior_rises;
+    integer fault_count [0:3];
     real released;
     reg [31:0] gap_seen;
     integer leave_delay [0:2];
@@ -2358,7 +2440,15 @@ module rtmr_slice_tb;
         end
 
         else if (test_name == "resets") begin
-            start_lane;
+            // From power-up rx_rst_n is low and rx_clk still. After the transmit reset every
+            // register reads its reset value, and no record of the receive side is counted or logged.
+            wait_tx(12);
+            release_tx(R_ID, data);
+            require(data == ID_VALUE, "ID in the first cycle after the transmit reset");
+            wait_tx(100);
+            power_up_reads;
+            rx_clk_enable = 1'b1;
+            release_rx;
             wait_resync(0);
             wait_data(12);
 
@@ -2461,6 +2551,32 @@ module rtmr_slice_tb;
             wait_data(10);
             require(restarts_seen == 3, "one restart after the receive reset in test mode");
             expect_count(R_CNT_RESTARTS, 3);
+
+            // PHY reset with rx_clk stopped, released 5 to 55 ps before a tx_clk edge, with the first
+            // rx_clk edge 0.55 to 1.27 ns after the release
+            for (n = 0; n < 4; n = n + 1) fault_count[n] = 0;
+            for (step = 0; step < 60; step = step + 1) begin
+                stopped_release(0.005 + 0.010 * (step % 6), 0.55 + 0.08 * (step / 6), tries);
+                for (n = 0; n < 4; n = n + 1) if (tries[n]) fault_count[n] = fault_count[n] + 1;
+            end
+            if (fault_count[0] + fault_count[1] + fault_count[2] + fault_count[3] != 0) begin
+                $display("BENCH FAIL PHY reset with rx_clk stopped, 60 release phases: rx_in_reset fell early in %0d and late in %0d, locked read 1 in %0d, framing lost in %0d",
+                         fault_count[0], fault_count[1], fault_count[2], fault_count[3]);
+                parts_failed = parts_failed + 1;
+            end else begin
+                $display("PHY reset with rx_clk stopped, 60 release phases: passed");
+            end
+
+            // released while rx_clk stays stopped for 30 cycles: the transmit side keeps seeing the reset
+            stopped_release(0.025, 30.5, tries);
+            if (tries != 0) begin
+                $display("BENCH FAIL PHY reset released with rx_clk still stopped: rx_in_reset fell early %0d, late %0d, locked read 1 %0d, framing lost %0d",
+                         tries[0], tries[1], tries[2], tries[3]);
+                parts_failed = parts_failed + 1;
+            end else begin
+                $display("PHY reset released with rx_clk still stopped: passed");
+            end
+            require(event_count[0] == 0, "framing lost on a receive reset");
 
             // transmit reset alone, with requests and decisions offered inside it
             prior = syncs;
