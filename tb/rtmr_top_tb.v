@@ -18,6 +18,9 @@ module rtmr_top_tb;
     localparam integer K_POISONED = 2;
     localparam integer K_BAD = 3;
 
+    // a received codeword that the lane never saw, because its recovered clock stopped
+    localparam integer K_LOST = 3;
+
     localparam integer CLEAN = 0;
     localparam integer CORRECTED = 1;
     localparam integer UNCORRECTABLE = 2;
@@ -131,6 +134,7 @@ module rtmr_top_tb;
     integer t1_slot [0:NL-1];
     reg t1_pending [0:NL-1];
     integer err_permille [0:NL-1];
+    reg [2:0] err_kind [0:NL-1];
     reg gen_correct_en [0:NL-1];
 
     // far-end schedule of ordered sets, per pair
@@ -238,6 +242,8 @@ module rtmr_top_tb;
     integer ad_val [0:NL*CR-1];
     integer ad_kind [0:NL*CR-1];
     integer pair_base [0:NP-1];
+    integer pair_from [0:NP-1];
+    integer pair_agree [0:NP-1];
     integer pair_checked [0:NP-1];
 
     // throughput and latency
@@ -277,10 +283,14 @@ module rtmr_top_tb;
 
     // receive lines
 
+    wire [NL-1:0] lane_clk;
+
     genvar gl;
     generate
         for (gl = 0; gl < NL; gl = gl + 1) begin : lane
             reg clk;
+
+            assign lane_clk[gl] = clk;
             reg [39:0] data;
             reg [39:0] next_word;
             reg skipped;
@@ -292,6 +302,7 @@ module rtmr_top_tb;
                 next_word = 40'd0;
                 skipped = 1'b0;
                 wait (setup_done);
+                skipped = rx_stop[gl];
                 edge_time = $realtime + rx_phase[gl];
                 forever begin
                     edge_time = edge_time + rx_half(gl, edge_time);
@@ -863,7 +874,7 @@ module rtmr_top_tb;
             kind = ov_err[ks];
             ov_err[ks] = E_NONE;
             if (kind == E_NONE && err_permille[k] > 0 && !sc_idle[ps] && urange(R_ERR, 0, 999) < err_permille[k]) begin
-                kind = E_SINGLE;
+                kind = err_kind[k];
             end
             encode_sym(kind == E_FAREND);
 
@@ -954,7 +965,7 @@ module rtmr_top_tb;
                             lose_cw[k] = 0;
                         end
                         if (lose_left[k] > 0) begin
-                            ex_kind[k * CR + (gen_cw[k] - 1) % CR] = K_IDLE;
+                            ex_kind[k * CR + (gen_cw[k] - 1) % CR] = K_LOST;
                             lose_left[k] = lose_left[k] - 1;
                         end
                     end
@@ -1098,7 +1109,7 @@ module rtmr_top_tb;
         integer x;
         begin
             x = c + 1;
-            while (x < gen_cw[k] && ex_kind[k * CR + x % CR] == K_IDLE) begin
+            while (x < gen_cw[k] && ex_kind[k * CR + x % CR] == K_LOST) begin
                 x = x + 1;
             end
             ex_next_c = (x < gen_cw[k]) ? x : -1;
@@ -1215,6 +1226,7 @@ module rtmr_top_tb;
         begin
             cm_rem[k] = 1'b0;
             pair_base[k / 2] = FAR;
+            pair_from[k / 2] = FAR;
         end
     endtask
 
@@ -1225,10 +1237,18 @@ module rtmr_top_tb;
         begin
             a = cm_run_from[2 * p];
             b = cm_run_from[2 * p + 1];
+            pair_base[p] = FAR;
+            pair_from[p] = FAR;
             if (cm_state[2 * p] == RUN && cm_state[2 * p + 1] == RUN) begin
-                pair_base[p] = ((a > b) ? a : b) + 2;
-            end else begin
-                pair_base[p] = FAR;
+                // A lane that returns alone joins only once its error comes within the join limit
+                // of its partner's, which the bench cannot see. Its pair is compared again from the
+                // third ordered set in a row that both lanes adjust alike.
+                if (a - b <= 2 && b - a <= 2) begin
+                    pair_base[p] = ((a > b) ? a : b) + 2;
+                end else begin
+                    pair_from[p] = ((a > b) ? a : b) + 2;
+                    pair_agree[p] = 0;
+                end
             end
         end
     endtask
@@ -1252,7 +1272,8 @@ module rtmr_top_tb;
                 low = 0;
             end
             for (c = low; c < gen_cw[k]; c = c + 1) begin
-                if (found < 0 && ex_kind[k * CR + c % CR] != K_IDLE && ex_cwn[k * CR + c % CR] == c) begin
+                if (found < 0 && ex_kind[k * CR + c % CR] != K_IDLE && ex_kind[k * CR + c % CR] != K_LOST
+                    && ex_cwn[k * CR + c % CR] == c) begin
                     same = 1;
                     for (i = 20; i < 40; i = i + 1) begin
                         if (ex_data[(k * CR + c % CR) * 145 + i] != ob_data[os * 145 + i]) begin
@@ -1464,6 +1485,13 @@ module rtmr_top_tb;
                     $display("ERROR %0t pair %0d: codeword %0d poisoned on both lanes but adjusted by %0d and %0d",
                              $time, p, c, ad_val[so], adj);
                     note_error;
+                end
+                if (pair_from[p] < FAR && c >= pair_from[p] && kind == A_OS && ad_kind[so] == A_OS) begin
+                    pair_agree[p] = (ad_val[so] == adj) ? pair_agree[p] + 1 : 0;
+                    if (pair_agree[p] == 3) begin
+                        pair_base[p] = c + 1;
+                        pair_from[p] = FAR;
+                    end
                 end
                 if (pair_base[p] < FAR && c >= pair_base[p] && os_between(p, pair_base[p], c) >= 1) begin
                     pair_checked[p] = pair_checked[p] + 1;
@@ -2421,6 +2449,7 @@ module rtmr_top_tb;
                 t1_slot[i] = 0;
                 t1_pending[i] = 1'b0;
                 err_permille[i] = 0;
+                err_kind[i] = E_SINGLE;
                 gen_correct_en[i] = 1'b1;
                 track_on[i] = 1'b0;
                 sent_corrected[i] = 0;
@@ -2526,6 +2555,8 @@ module rtmr_top_tb;
                 sc_cross[i] = 20;
                 sc_idle_until[i] = 2;
                 pair_base[i] = FAR;
+                pair_from[i] = FAR;
+                pair_agree[i] = 0;
                 pair_checked[i] = 0;
             end
         end
@@ -2809,6 +2840,7 @@ module rtmr_top_tb;
             // a one-cycle window breaks pair 2, whose lanes are 6 words apart; the pairs are not compared meanwhile
             for (p = 0; p < NP; p = p + 1) begin
                 pair_base[p] = FAR;
+                pair_from[p] = FAR;
             end
             reg_write(T_TOP, COMP_CTRL, 32'h111);
             cycles(10 * 32);
@@ -2959,6 +2991,45 @@ module rtmr_top_tb;
         end
     endtask
 
+    // With the far ends quiet the occupancy moves only at ordered sets, so sets are forced on
+    // every pair until each pair's mean lies within 4 words of the target, which allows for the
+    // band and the ripple at the request's phase. Later parts then steer with targets at the ends
+    // of the range.
+    task recentre;
+        input integer target;
+        integer j;
+        integer round;
+        integer far;
+        reg [31:0] data;
+        begin
+            reg_write(T_ALL, EB_TARGET, target);
+            far = 1;
+            for (round = 0; round < 12 && far; round = round + 1) begin
+                n = future_all(3);
+                for (p = 0; p < NP; p = p + 1) begin
+                    for (j = 0; j < 4; j = j + 1) begin
+                        force_os(p, n + 2 * j, 60, 12);
+                    end
+                end
+                wait_adjusted(8'hFF, n + 6);
+                far = 0;
+                for (p = 0; p < NP; p = p + 1) begin
+                    reg_read(2 * p, STATUS, data);
+                    j = data[14:8];
+                    reg_read(2 * p + 1, STATUS, data);
+                    j = j + data[14:8];
+                    if (j > 2 * target + 8 || j + 8 < 2 * target) begin
+                        far = 1;
+                    end
+                end
+            end
+            if (far) begin
+                $display("ERROR %0t: a pair's mean occupancy is not within 4 words of %0d after forced ordered sets", $time, target);
+                note_error;
+            end
+        end
+    endtask
+
     task run_poison;
         integer j;
         integer waited;
@@ -3060,10 +3131,10 @@ module rtmr_top_tb;
             end
 
             // a series at varied realignment: head parts of one to three symbols, the poisoned lane alternating
-            reg_write(6, EB_TARGET, 22);
-            reg_write(7, EB_TARGET, 22);
-            reg_write(4, EB_TARGET, 42);
-            reg_write(5, EB_TARGET, 42);
+            reg_write(6, EB_TARGET, 25);
+            reg_write(7, EB_TARGET, 25);
+            reg_write(4, EB_TARGET, 41);
+            reg_write(5, EB_TARGET, 41);
             n = 0;
             for (p = 0; p < NP; p = p + 1) begin
                 if (future_cw(p, 3) > n) begin
@@ -3096,7 +3167,8 @@ module rtmr_top_tb;
             // deletes of 4 from byte 144 that end at the fixed place of a codeword poisoned on lane 1, each
             // followed at once by the mark word of the next run; the shortened last word then takes that mark
             // word along. A lone poisoned codeword shifts the request queue by one slot halfway.
-            reg_write(T_ALL, EB_TARGET, 16);
+            recentre(34);
+            reg_write(T_ALL, EB_TARGET, 25);
             n = future_all(3);
             for (j = 0; j < 5; j = j + 1) begin
                 head = n + 2 * j + ((j >= 3) ? 1 : 0);
@@ -3129,9 +3201,10 @@ module rtmr_top_tb;
 
             // the pair protocol model check's cases C1 to C3, two rounds with the pairs swapping cases and directions
             for (round = 0; round < 2; round = round + 1) begin
+                recentre(33);
                 for (p = 0; p < NP; p = p + 1) begin
-                    reg_write(2 * p, EB_TARGET, ((p + round) % 2 == 0) ? 44 : 16);
-                    reg_write(2 * p + 1, EB_TARGET, ((p + round) % 2 == 0) ? 44 : 16);
+                    reg_write(2 * p, EB_TARGET, ((p + round) % 2 == 0) ? 41 : 25);
+                    reg_write(2 * p + 1, EB_TARGET, ((p + round) % 2 == 0) ? 41 : 25);
                 end
                 n = future_all(3);
                 for (p = 0; p < NP; p = p + 1) begin
@@ -3274,6 +3347,85 @@ module rtmr_top_tb;
         end
     endtask
 
+    // a part of a run prints its own verdict from the errors it adds
+    task part_end;
+        input [8*64-1:0] part;
+        input integer    errors_before;
+        begin
+            if (errors == errors_before) begin
+                $display("%0s: passed", part);
+            end else begin
+                $display("%0s: FAILED with %0d errors", part, errors - errors_before);
+            end
+        end
+    endtask
+
+    // Lane k's PHY reset is asserted and its recovered clock stopped just after one of its edges,
+    // settle cycles after the lane received the last word of a codeword, with every codeword in
+    // error of the given kind. rst_n follows 5 to 40 cycles later for 6 to 20 cycles with the
+    // clock still stopped. 300 cycles later nothing of lane k is counted, logged or flagged.
+    task record_across_reset;
+        input integer k;
+        input integer kind;
+        input integer settle;
+        integer errors_before;
+        integer j;
+        integer slot;
+        integer c;
+        reg [31:0] data;
+        begin
+            errors_before = errors;
+            for (j = 0; j < NL; j = j + 1) begin
+                err_kind[j] = kind;
+                err_permille[j] = 1000;
+            end
+            c = gen_cw[k] + 1;
+            slot = k * CR + c % CR;
+            while (!(ex_cwn[slot] == c && ex_t1[slot] > 0.0)) begin
+                cycles(1);
+            end
+            while ($realtime < ex_t1[slot] + (30 + settle) * period_ns) begin
+                cycles(1);
+            end
+            while (lane_clk[k] !== 1'b0) @(lane_clk);
+            while (lane_clk[k] !== 1'b1) @(lane_clk);
+            #(0.1 * period_ns);
+            rx_stop[k] = 1'b1;
+            phy_rst_n[k] = 1'b0;
+            cycles(urange(R_MISC, 5, 40));
+            rok = 8'hFF;
+            @(negedge tx_clk);
+            apply_reset(urange(R_MISC, 6, 20) * period_ns);
+            reset_bookkeeping;
+            reg_write(T_TOP, IRQ_MASK, 32'd1 << k);
+            cycles(300);
+            for (j = CNT_CORRECTED; j <= CNT_CODEWORDS; j = j + 1) begin
+                reg_expect(k, j, 32'h0, 32'hFFFFFFFF);
+            end
+            reg_expect(k, EVENTS, 32'h0, 32'hFFFFFFFF);
+            reg_expect(k, LOG_STATUS, 32'h0, 32'hFFFFFFFF);
+            reg_expect(k, LOG_DATA, 32'h0, 32'hFFFFFFFF);
+            reg_expect(k, STATUS, 32'h9, 32'hFFFFFFFF);
+            reg_expect(T_TOP, EVENT_BASE + k, 32'h0, 32'hFFFFFFFF);
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'd1 << k);
+            if (stat_irq !== 1'b0) begin
+                $display("ERROR %0t lane %0d: stat_irq %b with IRQ_MASK on its bit alone", $time, k, stat_irq);
+                note_error;
+            end
+            reg_write(T_TOP, IRQ_MASK, 32'h0);
+            for (j = 0; j < NL; j = j + 1) begin
+                err_permille[j] = 0;
+                err_kind[j] = E_SINGLE;
+            end
+            rx_stop[k] = 1'b0;
+            phy_rst_n[k] = 1'b1;
+            wait_running(8'hFF, 2000);
+            rok = 8'h00;
+            $display("record across rst_n, lane %0d, %0s codewords, clock stopped %0d cycles after a codeword: %0s",
+                     k, (kind == E_SINGLE) ? "corrected" : "uncorrectable", settle, (errors == errors_before) ? "passed" : "FAILED");
+        end
+    endtask
+
     task run_rx_reset;
         integer j;
         integer order [0:NL-1];
@@ -3333,10 +3485,37 @@ module rtmr_top_tb;
     task run_reset;
         integer j;
         integer accepted;
+        integer errors_before;
         reg [31:0] data;
         begin
+            // lane 3's PHY reset held and its clock still from power-up
+            phy_rst_n[3] = 1'b0;
+            rx_stop[3] = 1'b1;
             setup_done = 1'b1;
-            bring_up;
+            errors_before = errors;
+            apply_reset(15.3);
+            check_first_alignment;
+            wait_running(8'hF7, 1500);
+            reg_write(T_TOP, IRQ_MASK, 32'hFF);
+            cycles(100);
+            for (j = CNT_CORRECTED; j <= CNT_CODEWORDS; j = j + 1) begin
+                reg_expect(3, j, 32'h0, 32'hFFFFFFFF);
+            end
+            reg_expect(3, EVENTS, 32'h0, 32'hFFFFFFFF);
+            reg_expect(3, LOG_STATUS, 32'h0, 32'hFFFFFFFF);
+            reg_expect(3, LOG_DATA, 32'h0, 32'hFFFFFFFF);
+            reg_expect(3, STATUS, 32'h9, 32'hFFFFFFFF);
+            reg_expect(T_TOP, EVENT_BASE + 3, 32'h0, 32'hFFFFFFFF);
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'hFF);
+            if (stat_irq !== 1'b0) begin
+                $display("ERROR %0t: stat_irq %b with lane 3 unclocked since power-up", $time, stat_irq);
+                note_error;
+            end
+            reg_write(T_TOP, IRQ_MASK, 32'h0);
+            part_end("lane 3 unclocked since power-up", errors_before);
+            rx_stop[3] = 1'b0;
+            phy_rst_n[3] = 1'b1;
+            wait_running(8'hFF, 1500);
             cycles(4 * 32);
             reg_write(T_TOP, COMP_CTRL, 32'h135);
             reg_expect(T_TOP, COMP_CTRL, 32'h135, 32'hFFFFFFFF);
@@ -3384,6 +3563,14 @@ module rtmr_top_tb;
             check_unpaired(4'b0000);
             check_lanes_up;
             check_pairs_compared(1);
+
+            // a record of a receive side that no clock edge has reset, across rst_n
+            errors_before = errors;
+            for (j = 0; j < 5; j = j + 1) begin
+                record_across_reset(2 * j % NL + j / 4, E_SINGLE, 10 + j);
+                record_across_reset((2 * j + 3) % NL, E_DOUBLE, 10 + j);
+            end
+            part_end("records across rst_n with the recovered clock stopped", errors_before);
             report_lanes;
         end
     endtask
@@ -3430,7 +3617,10 @@ module rtmr_top_tb;
             for (j = 0; j < NP; j = j + 1) begin
                 checked[j] = pair_checked[j];
             end
-            cycles(14 * 32);
+
+            // a lane that returned alone is compared with its partner again only from the third
+            // ordered set that both adjust alike
+            cycles(30 * 32);
             quiet_all;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
@@ -3680,15 +3870,52 @@ module rtmr_top_tb;
         end
     endtask
 
-    // Lanes 4 and 5 request in the same cycle. Out of pair, the two requests join the pair and
-    // are decided solo, so targets far apart give opposite adjustments, and the next ordered set
-    // is decided for the pair. Poison from both gives nothing, OS with poison the same adjustment.
+    // targets of lanes 4 and 5 for errors upper and lower at the request, from their mean
+    // occupancy and the ripple at the request's phase
+    task split_targets;
+        input integer upper;
+        input integer lower;
+        input integer ripple;
+        real mean;
+        begin
+            mean_occupancy(4, mean);
+            reg_write(4, EB_TARGET, $rtoi(mean + ripple - upper + 100.5) - 100);
+            mean_occupancy(5, mean);
+            reg_write(5, EB_TARGET, $rtoi(mean + ripple - lower + 100.5) - 100);
+        end
+    endtask
+
+    // Lanes 4 and 5 request in the same cycle, out of pair, with band 0. With errors 10 words
+    // apart, beyond the join limit of 6, both ordered sets are decided solo and the pair stays
+    // apart without an unpaired event. Lane 4's first decision there also shows the occupancy's
+    // ripple at the request's phase, which is the same on both lanes and at every ordered set,
+    // because their clocks run at one rate and phase. With errors 4 words apart the two requests
+    // then join the pair and are still decided solo, so a delete and an insert, and the next
+    // ordered set is decided for the pair. Poison from both gives nothing, OS with poison the
+    // same adjustment.
     task meet_same_cycle;
+        integer ripple;
         begin
             pair_base[2] = FAR;
+            pair_from[2] = FAR;
             reg_write(T_TOP, COMP_CTRL, 32'h108);
-            reg_write(4, EB_TARGET, 16);
-            reg_write(5, EB_TARGET, 48);
+            reg_write(T_TOP, UNPAIRED_BASE + 2, 32'h0);
+            split_targets(1, -9, 0);
+            c = future_cw(2, 3);
+            force_os(2, c, 60, 12);
+            force_os(2, c + 3, 60, 12);
+            wait_adjusted(8'h30, c + 3);
+            ripple = -adj_of(4, c) - 1;
+            $display("pair 2: errors 10 words apart adjusted by %0d and %0d, then %0d and %0d, ripple %0d words at the request",
+                     adj_of(4, c), adj_of(5, c), adj_of(4, c + 3), adj_of(5, c + 3), ripple);
+            if (adj_of(5, c) != 4 || adj_of(5, c + 3) != 4 || adj_of(4, c + 3) == 4) begin
+                $display("ERROR pair 2: requests in one cycle with errors 10 words apart adjusted by %0d and %0d, then %0d and %0d, expected solo decisions",
+                         adj_of(4, c), adj_of(5, c), adj_of(4, c + 3), adj_of(5, c + 3));
+                note_error;
+            end
+            reg_expect(T_TOP, UNPAIRED_BASE + 2, 32'h0, 32'hFFFF);
+
+            split_targets(2, -2, ripple);
             c = future_cw(2, 3);
             force_os(2, c, 60, 12);
             force_os(2, c + 3, 60, 12);
@@ -3739,7 +3966,9 @@ module rtmr_top_tb;
         integer sign;
         begin
             pair_base[0] = FAR;
+            pair_from[0] = FAR;
             pair_base[1] = FAR;
+            pair_from[1] = FAR;
             cfg_ready_pct = 100;
             events = 0;
             kept = 0;
@@ -3937,6 +4166,7 @@ module rtmr_top_tb;
         begin
             cfg_ready_pct = 100;
             pair_base[1] = FAR;
+            pair_from[1] = FAR;
             reg_write(T_TOP, UNPAIRED_BASE + 1, 32'h0);
             reg_write(T_TOP, IRQ_MASK, 32'h200);
             for (trial = 0; trial < 2; trial = trial + 1) begin
@@ -4022,7 +4252,7 @@ module rtmr_top_tb;
             burst_expect(OP_READ, T_TOP, 8'hF8, 16);
             for (j = 0; j < NL; j = j + 1) begin
                 burst_fill(32'h0, 32'hFFFFFFFF);
-                burst_value[0] = 32'h534C0003;
+                burst_value[0] = 32'h534C0004;
                 burst_value[1] = 32'h425;
                 burst_value[2] = 32'h20;
                 burst_mask[3] = 32'hFFFF80F1;
@@ -4036,7 +4266,7 @@ module rtmr_top_tb;
             burst_fill(32'h0, 32'hFFFFFFFF);
             burst_expect(OP_READ, 4'd3, 8'h3C, 8);
             burst_fill(32'h0, 32'hFFFFFFFF);
-            burst_value[8] = 32'h534C0003;
+            burst_value[8] = 32'h534C0004;
             burst_value[9] = 32'h425;
             burst_value[10] = 32'h20;
             burst_mask[11] = 32'h0;
@@ -4059,7 +4289,13 @@ module rtmr_top_tb;
 
             // top registers
             reg_write(T_TOP, COMP_CTRL, 32'hFFFFFFFF);
-            reg_expect(T_TOP, COMP_CTRL, 32'h17F, 32'hFFFFFFFF);
+            reg_expect(T_TOP, COMP_CTRL, 32'h13F, 32'hFFFFFFFF);
+            reg_write(T_TOP, COMP_CTRL, 32'h158);
+            reg_expect(T_TOP, COMP_CTRL, 32'h138, 32'hFFFFFFFF);
+            reg_write(T_TOP, COMP_CTRL, 32'h148);
+            reg_expect(T_TOP, COMP_CTRL, 32'h138, 32'hFFFFFFFF);
+            reg_write(T_TOP, COMP_CTRL, 32'h038);
+            reg_expect(T_TOP, COMP_CTRL, 32'h038, 32'hFFFFFFFF);
             reg_write(T_TOP, COMP_CTRL, 32'h110);
             reg_expect(T_TOP, COMP_CTRL, 32'h110, 32'hFFFFFFFF);
             reg_write(T_TOP, COMP_CTRL, 32'h118);
@@ -4087,21 +4323,21 @@ module rtmr_top_tb;
             reg_expect(5, CTRL, 32'h405, 32'hFFFFFFFF);
             reg_write(5, CTRL, 32'h425);
             reg_write(5, EB_TARGET, 5);
-            reg_expect(5, EB_TARGET, 16, 32'hFFFFFFFF);
+            reg_expect(5, EB_TARGET, 25, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 60);
-            reg_expect(5, EB_TARGET, 48, 32'hFFFFFFFF);
+            reg_expect(5, EB_TARGET, 41, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 32'hFFFFFF7F);
-            reg_expect(5, EB_TARGET, 48, 32'hFFFFFFFF);
+            reg_expect(5, EB_TARGET, 41, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 32'h50);
-            reg_expect(5, EB_TARGET, 16, 32'hFFFFFFFF);
-            reg_write(5, EB_TARGET, 15);
-            reg_expect(5, EB_TARGET, 16, 32'hFFFFFFFF);
-            reg_write(5, EB_TARGET, 49);
-            reg_expect(5, EB_TARGET, 48, 32'hFFFFFFFF);
-            reg_write(5, EB_TARGET, 17);
-            reg_expect(5, EB_TARGET, 17, 32'hFFFFFFFF);
-            reg_write(5, EB_TARGET, 47);
-            reg_expect(5, EB_TARGET, 47, 32'hFFFFFFFF);
+            reg_expect(5, EB_TARGET, 25, 32'hFFFFFFFF);
+            reg_write(5, EB_TARGET, 24);
+            reg_expect(5, EB_TARGET, 25, 32'hFFFFFFFF);
+            reg_write(5, EB_TARGET, 42);
+            reg_expect(5, EB_TARGET, 41, 32'hFFFFFFFF);
+            reg_write(5, EB_TARGET, 25);
+            reg_expect(5, EB_TARGET, 25, 32'hFFFFFFFF);
+            reg_write(5, EB_TARGET, 41);
+            reg_expect(5, EB_TARGET, 41, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 40);
             reg_expect(5, EB_TARGET, 40, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 32);
@@ -4112,7 +4348,7 @@ module rtmr_top_tb;
             reg_write(5, 8'h3F, 32'hFFFFFFFF);
             reg_write(5, 8'h40, 32'hFFFFFFFF);
             reg_write(5, 8'hFF, 32'hFFFFFFFF);
-            reg_expect(5, ID, 32'h534C0003, 32'hFFFFFFFF);
+            reg_expect(5, ID, 32'h534C0004, 32'hFFFFFFFF);
             reg_expect(5, STATUS, 32'h6, 32'h8007);
             reg_expect(5, 8'h0B, 32'h0, 32'hFFFFFFFF);
             reg_expect(5, 8'h3F, 32'h0, 32'hFFFFFFFF);
@@ -4385,7 +4621,7 @@ module rtmr_top_tb;
             for (j = 0; j < NL; j = j + 1) begin
                 fours[j] = cm_del[j];
             end
-            reg_write(T_ALL, EB_TARGET, 16);
+            reg_write(T_ALL, EB_TARGET, 25);
             cycles(40 * 32);
             for (j = 0; j < NL; j = j + 1) begin
                 fours[j] = cm_del[j] - fours[j];
@@ -4393,7 +4629,7 @@ module rtmr_top_tb;
             reg_write(T_ALL, EB_TARGET, 32);
             cycles(8 * 32);
             for (j = 0; j < NL; j = j + 1) begin
-                $display("lane %0d: %0d of 145 realignment offsets seen, %0d symbols deleted at target 16", j, offsets_count(j), fours[j]);
+                $display("lane %0d: %0d of 145 realignment offsets seen, %0d symbols deleted at target 25", j, offsets_count(j), fours[j]);
                 if (offsets_count(j) < 145) begin
                     $display("ERROR lane %0d: realignment offset took only %0d of 145 values", j, offsets_count(j));
                     note_error;
@@ -4467,7 +4703,7 @@ module rtmr_top_tb;
             bring_up;
             cycles(4 * 32);
             burst_fill(32'h0, 32'hFFFFFFFF);
-            burst_value[0] = 32'h534C0003;
+            burst_value[0] = 32'h534C0004;
             burst_value[1] = 32'h425;
             burst_value[2] = 32'h20;
             burst_value[3] = 32'h6;
