@@ -115,6 +115,8 @@ module rtmr_top_tb;
     real ssc_period [0:NL-1];
     real ssc_phase [0:NL-1];
     real rx_phase [0:NL-1];
+    real tx_ssc_depth;
+    real tx_ssc_period;
     reg [7:0] rx_stop;
     integer stop_pops [0:NL-1];
     integer stop_after [0:NL-1];
@@ -742,11 +744,26 @@ module rtmr_top_tb;
         end
     endfunction
 
+    function real tx_half;
+        input real t;
+        real x;
+        real shape;
+        begin
+            shape = 0.0;
+            if (tx_ssc_depth > 0.0) begin
+                x = t / tx_ssc_period;
+                x = x - $floor(x);
+                shape = (x < 0.5) ? 2.0 * x : 2.0 - 2.0 * x;
+            end
+            tx_half = period_ns / (1.0 - tx_ssc_depth * shape * 1.0e-6) / 2.0;
+        end
+    endfunction
+
     initial begin
         tx_clk = 1'b0;
         wait (setup_done);
         forever begin
-            #(period_ns / 2.0);
+            #(tx_half($realtime));
             tx_clk = ~tx_clk;
         end
     end
@@ -2389,6 +2406,8 @@ module rtmr_top_tb;
                 end
             end
             lane_count = NL;
+            tx_ssc_depth = 0.0;
+            tx_ssc_period = 32258.0;
             tx_edges = 0;
             low_edges = 0;
             rise_edge = 0;
@@ -2795,6 +2814,21 @@ module rtmr_top_tb;
             check_unpaired(4'b0000);
             check_lanes_up;
             check_pairs_compared(3);
+
+            // band 5 and targets beyond the range, held at band 3 and targets 25 and 41
+            quiet_all;
+            for (p = 0; p < NP; p = p + 1) begin
+                sc_on[p] = 1'b1;
+                sc_gap_min[p] = 2;
+                sc_gap_max[p] = 4;
+                sc_len_min[p] = 8;
+                sc_len_max[p] = 16;
+                pair_rate(p, 0.0);
+            end
+            range_ends("range ends, target 16, band 5, recovered clocks spread", 1'b1, 16, 25);
+            range_ends("range ends, target 48, band 5, tx_clk spread", 1'b0, 48, 41);
+            spread_clocks(1'b0);
+            tx_ssc_depth = 0.0;
             report_lanes;
         end
     endtask
@@ -3360,6 +3394,160 @@ module rtmr_top_tb;
         end
     endtask
 
+    // pair 0's recovered clocks spread in phase, or tx_clk spread, 5,000 ppm down at 31 kHz
+    task spread_clocks;
+        input receive;
+        integer j;
+        begin
+            for (j = 0; j < 2; j = j + 1) begin
+                rx_ppm[j] = 0.0;
+                ssc_depth[j] = receive ? 5000.0 : 0.0;
+                ssc_period[j] = 32258.0;
+                ssc_phase[j] = 0.0;
+            end
+            tx_ssc_depth = receive ? 0.0 : 5000.0;
+        end
+    endtask
+
+    // writes EB_TARGET of slices 0 and 1, and COMP_CTRL, and reads back the values held
+    task pair0_settings;
+        input integer target;
+        input integer target_held;
+        input [31:0]  control;
+        input [31:0]  control_held;
+        begin
+            reg_write(T_TOP, COMP_CTRL, control);
+            reg_expect(T_TOP, COMP_CTRL, control_held, 32'hFFFFFFFF);
+            reg_write(0, EB_TARGET, target);
+            reg_write(1, EB_TARGET, target);
+            reg_expect(0, EB_TARGET, target_held, 32'hFFFFFFFF);
+            reg_expect(1, EB_TARGET, target_held, 32'hFFFFFFFF);
+        end
+    endtask
+
+    // lanes of pair 0 that must have kept RUN since their counters were cleared
+    task expect_kept_run;
+        input [1:0]   lanes;
+        input integer restarts0;
+        input integer restarts1;
+        integer j;
+        reg [31:0] data;
+        begin
+            for (j = 0; j < 2; j = j + 1) begin
+                if (lanes[j]) begin
+                    reg_read(j, EVENTS, data);
+                    if (data[6] || data[3:2] != 2'b00 || cm_restarts[j] != ((j == 0) ? restarts0 : restarts1)) begin
+                        $display("ERROR lane %0d: EVENTS %h, %0d restarts seen at the port, expected it to keep RUN", j, data,
+                                 cm_restarts[j] - ((j == 0) ? restarts0 : restarts1));
+                        note_error;
+                    end
+                    reg_expect(j, CNT_RESTARTS, 32'h0, 32'hFFFF);
+                end
+            end
+        end
+    endtask
+
+    // Item of the compensation's range: after 3,000 cycles in RUN, lane 0's PHY reset is asserted
+    // for 10 to 60 cycles, 12 times, 2,500 to 3,500 cycles apart. Lane 1 is never touched and must
+    // keep RUN.
+    task partner_resets;
+        input [8*64-1:0] part;
+        input            receive;
+        input integer    target;
+        input integer    target_held;
+        integer errors_before;
+        integer round;
+        integer restarts;
+        integer j;
+        begin
+            errors_before = errors;
+            spread_clocks(receive);
+            @(negedge tx_clk);
+            apply_reset(15.3);
+            reset_bookkeeping;
+            check_first_alignment;
+            wait_running(8'hFF, 1500);
+            pair0_settings(target, target_held, 32'h118, 32'h118);
+            for (j = 0; j < 2; j = j + 1) begin
+                reg_write(j, EVENTS, 32'h7F);
+                reg_write(j, CNT_RESTARTS, 32'h0);
+            end
+            restarts = cm_restarts[1];
+            cycles(3000);
+            for (round = 0; round < 12; round = round + 1) begin
+                rok[0] = 1'b1;
+                phy_rst_n[0] = 1'b0;
+                cycles(urange(R_MISC, 10, 60));
+                phy_rst_n[0] = 1'b1;
+                cycles(urange(R_MISC, 2500, 3500));
+            end
+            wait_running(8'h01, 1500);
+            rok[0] = 1'b0;
+            expect_kept_run(2'b10, 0, restarts);
+            reg_read(0, CNT_RESTARTS, value);
+            if (value != 12) begin
+                $display("ERROR lane 0: CNT_RESTARTS %0d after 12 PHY resets", value);
+                note_error;
+            end
+            part_end(part, errors_before);
+        end
+    endtask
+
+    // Settings at the ends of the range under spread clocks, 60,000 cycles without an error,
+    // reset or register write. Both lanes of pair 0 keep RUN, and STATUS.occupancy stays within
+    // the target plus or minus 2 x band + 10 words.
+    task range_ends;
+        input [8*64-1:0] part;
+        input            receive;
+        input integer    target;
+        input integer    target_held;
+        integer errors_before;
+        integer restarts [0:1];
+        integer j;
+        integer low;
+        integer high;
+        integer t;
+        reg [31:0] data;
+        begin
+            errors_before = errors;
+            spread_clocks(receive);
+            @(negedge tx_clk);
+            apply_reset(15.3);
+            reset_bookkeeping;
+            check_first_alignment;
+            wait_running(8'hFF, 1500);
+            pair0_settings(target, target_held, 32'h158, 32'h138);
+            for (j = 0; j < 2; j = j + 1) begin
+                reg_write(j, EVENTS, 32'h7F);
+                reg_write(j, CNT_RESTARTS, 32'h0);
+                restarts[j] = cm_restarts[j];
+            end
+            low = 64;
+            high = 0;
+            t = tx_edges;
+            while (tx_edges < t + 60000) begin
+                cycles(urange(R_MISC, 300, 700));
+                for (j = 0; j < 2; j = j + 1) begin
+                    reg_read(j, STATUS, data);
+                    if (data[2] && data[14:8] < low) begin
+                        low = data[14:8];
+                    end
+                    if (data[2] && data[14:8] > high) begin
+                        high = data[14:8];
+                    end
+                end
+            end
+            $display("pair 0 at target %0d, band 3: occupancy %0d to %0d words in RUN", target_held, low, high);
+            if (low < target_held - 16 || high > target_held + 16) begin
+                $display("ERROR pair 0: occupancy %0d to %0d words, outside %0d plus or minus 16", low, high, target_held);
+                note_error;
+            end
+            expect_kept_run(2'b11, restarts[0], restarts[1]);
+            reg_write(T_TOP, COMP_CTRL, 32'h118);
+            part_end(part, errors_before);
+        end
+    endtask
+
     // Lane k's PHY reset is asserted and its recovered clock stopped just after one of its edges,
     // settle cycles after the lane received the last word of a codeword, with every codeword in
     // error of the given kind. rst_n follows 5 to 40 cycles later for 6 to 20 cycles with the
@@ -3478,6 +3666,12 @@ module rtmr_top_tb;
             reg_expect(2, CNT_CORRECTED, sent_corrected[2], 32'hFFFF);
             reg_expect(2, CNT_UNCORRECTABLE, sent_uncorrectable[2], 32'hFFFF);
             check_lanes_up;
+
+            // a PHY reset of lane 0 repeated under spread clocks, at targets written beyond the range
+            partner_resets("PHY resets of lane 0, target 16, recovered clocks spread", 1'b1, 16, 25);
+            partner_resets("PHY resets of lane 0, target 48, tx_clk spread", 1'b0, 48, 41);
+            spread_clocks(1'b0);
+            tx_ssc_depth = 0.0;
             report_lanes;
         end
     endtask
@@ -4830,6 +5024,11 @@ module rtmr_top_tb;
         end
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 1.0;
+        end
+        if (test_name == "rx_reset") begin
+            watchdog_ns = 150000;
+        end else if (test_name == "skp_range") begin
+            watchdog_ns = 200000;
         end
         init_state;
         init_tables;
