@@ -1945,11 +1945,15 @@ module rtmr_slice_tb;
         end
     endtask
 
+    integer rx_hold;
+
+    initial rx_hold = 0;
+
     task release_rx;
         begin
             repeat (8) @(negedge rx_clk);
             rx_rst_n = 1'b1;
-            repeat (8) @(negedge rx_clk);
+            repeat (8 + rx_hold) @(negedge rx_clk);
             rx_stream_on = 1'b1;
         end
     endtask
@@ -2361,12 +2365,16 @@ module rtmr_slice_tb;
         end
 
         else if (test_name == "poison") begin
-            // a high target keeps up to three requests of consecutive codewords in the queue
+            // A high target keeps up to three requests of consecutive codewords in the queue. The
+            // stream starts 12 receive cycles late, which puts the start near 42 words, since the
+            // case's few ordered sets would take most of it to bring the lane up from 26.
             wait_tx(8);
             release_tx(R_ID, data);
             reg_write(R_EB_TARGET, 41);
             target_words = 41;
+            rx_hold = 12;
             release_rx;
+            rx_hold = 0;
             wait_line(cw_count - 2);
             arb_enable = 1'b0;
             wait_data(6);
