@@ -4811,12 +4811,25 @@ module rtmr_top_tb;
             end
             reg_write(T_TOP, COMP_CTRL, 32'h118);
 
-            // deletes of 4 at many byte offsets: the target drops well below the occupancy
+            // deletes of 4 at many byte offsets: the target drops well below the occupancy, and the far
+            // ends run 5,000 ppm fast, so that the lanes keep deleting near the most a set allows
             for (j = 0; j < NL; j = j + 1) begin
                 fours[j] = cm_del[j];
             end
+            // The first three sets of every pair have their heads on byte 0 of a word, so that a
+            // delete of 4 takes the whole rest of the head's word.
             reg_write(T_ALL, EB_TARGET, 25);
+            c = future_all(3);
+            for (p = 0; p < NP; p = p + 1) begin
+                pair_rate(p, 5000.0);
+                for (j = 0; j < 3; j = j + 1) begin
+                    force_os(p, c + 2 * j, 50 + 5 * j, 12);
+                end
+            end
             cycles(40 * 32);
+            for (p = 0; p < NP; p = p + 1) begin
+                pair_rate(p, 0.0);
+            end
             for (j = 0; j < NL; j = j + 1) begin
                 fours[j] = cm_del[j] - fours[j];
             end
@@ -4829,6 +4842,11 @@ module rtmr_top_tb;
                     note_error;
                 end
                 reg_expect(j, EVENTS, 32'h0, 32'h7F);
+            end
+            quiet_all;
+            cycles(300);
+            for (j = 0; j < NL; j = j + 1) begin
+                check_counters(j, 0);
             end
             check_unpaired(4'b0000);
             check_lanes_up;
