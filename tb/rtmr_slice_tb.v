@@ -2360,6 +2360,10 @@ module rtmr_slice_tb;
             require(offset_seen == {145{1'b1}}, "realignment offset did not take every value");
             require(delete_seen == {25{1'b1}}, "deletes of 4 missed a pair of byte phases");
             require(restarts_seen == 0, "lane restarted");
+            arb_enable = 1'b0;
+            wait_data(6);
+            expect_count(R_CNT_SKP_INSERTED, total_inserted);
+            expect_count(R_CNT_SKP_DELETED, total_deleted);
             reg_expect(R_EVENTS, 32'h40, 32'h0);
             finish_pass;
         end
