@@ -1622,8 +1622,9 @@ every later revision keeps it.
        sets of 16 SKP. The occupancy must stay between 9 and 59 words.
      - R2
    * - offsets
-     - Target 16, realignment offset through all 145 values, and a delete of
-       4 at every byte offset.
+     - Target 25, realignment offset through all 145 values, and a delete of
+       4 at every byte offset, with the SKP counters checked against the
+       adjustments made.
      - R3, R4
    * - poison
      - Poisoned codewords alone and hiding a run, runs from byte 144 and 142
@@ -1634,17 +1635,29 @@ every later revision keeps it.
      - Receive reset alone in mid-traffic, with status reads in every cycle
        around it, with the recovered clock stopped and with ``test_mode`` at
        1, and a transmit reset alone with requests and decisions offered
-       during it.
+       during it. A receive side unclocked and in reset from power-up must
+       leave every register at its reset value after a transmit reset. Sixty
+       PHY resets with ``rx_clk`` stopped, released 5 to 55 ps before a
+       ``tx_clk`` edge with the first receive edge 0.55 to 1.27 ns later,
+       must report no framing loss and ``STATUS.locked`` 0.
      - R5, R6, S2
    * - framing
      - Alignment misses below the limit, a slip and a loss of framing, and
        re-acquisition.
      - R7
+   * - limits
+     - Buffer limits, and from revision 4 a received idle codeword as RUN
+       begins, one between data codewords with the occupancy settled near 32,
+       and two in a row. Every byte of the codeword before and the 145 IDLE
+       bytes must reach ``tx_data`` in order, with the lane in RUN.
+     -
    * - registers
      - Reset values, every access type, and every case where requests meet in
        a slice, including the full log, a restart by register and a lane held
        disabled, with target and control writes and restarts placed to the
-       cycle around compensation requests and decisions.
+       cycle around compensation requests and decisions. ``STATUS`` is read in
+       each access cycle around a ``CTRL`` restart write and must give
+       occupancy 0 from the next one.
      - R6, R8
    * - restart_request
      - A restart cause (``CTRL.restart``, ``lane_enable`` cleared, receive
@@ -1676,7 +1689,10 @@ every later revision keeps it.
      -
    * - skp_range
      - Shortest sets (8 SKP) at +5,200 ppm and longest (16 SKP) at
-       -5,200 ppm.
+       -5,200 ppm. ``EB_TARGET`` 16 and 48 written with ``COMP_CTRL`` 0x158
+       must hold 25, 41 and band 3, and each pair must keep RUN for 60,000
+       cycles under 5,000 ppm of spread on the recovered clocks or on
+       ``tx_clk``, within 16 words of its target.
      - R2
    * - offsets
      - Realignment offset through all 145 values, and a delete of 4 at every
@@ -1697,11 +1713,16 @@ every later revision keeps it.
      - Each PHY reset alone in mid-traffic at several phases against
        ``tx_clk``, one with the recovered clock stopped. Register writes,
        reads and broadcasts during the reset, and an access in the first
-       cycle after it.
+       cycle after it. Twelve PHY resets of one lane under spread clocks at
+       the ends of the target range, during which its partner must keep
+       RUN.
      - R5, R6, S2
    * - reset
      - ``rst_n`` in mid-traffic during a write packet, and a packet presented
-       from the first cycle after it.
+       from the first cycle after it. A PHY reset with its recovered clock
+       stopped 10 to 14 cycles after a codeword, followed by ``rst_n``, and a
+       lane unclocked from power-up, must leave the lane's counters, log and
+       events and ``stat_irq`` at 0.
      -
    * - framing
      - Loss of framing and re-acquisition, checking both lanes' adjustments
@@ -1709,7 +1730,8 @@ every later revision keeps it.
      - R7
    * - registers
      - Packets and error responses, broadcasts, and every case where requests
-       meet.
+       meet. Requests of both lanes in one cycle with errors 10 words apart
+       must stay solo, and 4 words apart must join the pair.
      - R8
    * - buffer_limits
      - Overflow and underflow restarts.
