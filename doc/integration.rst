@@ -112,10 +112,10 @@ chains on the south edge.
 
 The scan flip-flops have only an inverted output, so a chain inverts at every
 stage. The chain order is written to ``build/rtmr_top/scan_chains.txt`` and
-``build/rtmr_slice/scan_chains.txt`` by the flow. In release 1.3 (run
-route-23, ``make check-scan``, which shifts every chain in simulation) chains
-0 to 7 hold 1,083 flip-flops each, and chains 8 to 11 hold 3,905, 3,995,
-3,899 and 3,803; a slice's transmit chain holds 1,840.
+``build/rtmr_slice/scan_chains.txt`` by the flow. In release 1.4 (run
+route-27, ``make check-scan``, which shifts every chain in simulation) chains
+0 to 7 hold 1,082 flip-flops each, and chains 8 to 11 hold 3,912, 4,007,
+3,892 and 3,806; a slice's transmit chain holds 1,842.
 
 Port budgets
 ============
@@ -147,7 +147,7 @@ Inside the block, one set of slice port budgets serves all eight placed
 contexts. The table gives each slice port with its budget, the clock it is
 timed against, and the worst slack over the eight slices from flat timing
 (``make check-flat``, both netlists with the extracted parasitics of each
-slice, run route-23). It is written by the generator named in its first
+slice, run route-27). It is written by the generator named in its first
 line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
@@ -184,17 +184,17 @@ the top's M6 and M7 straps is not counted at either level.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, run route-23)
+   * - Figure (sign-off, run route-27)
      - Slice
      - Top
    * - Power, at the typical corner with the workload's activity
-     - 13.59 mW (5.60 mW of it in the register files)
-     - 111.9 mW with the eight slices
+     - 13.55 mW (5.61 mW of it in the register files)
+     - 111.6 mW with the eight slices
    * - Static IR drop, VDD
-     - 0.56%
-     - 0.73%
+     - 0.63%
+     - 0.79%
    * - Static IR drop, VSS
-     - 0.59%
+     - 0.56%
      - 1.25%
 
 Spare cells
@@ -213,36 +213,39 @@ mean of its cells' centres in the level's own frame.
 
 .. include:: spares.rst
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 carries revision 3 of the slice, a respin in every layer with
-revision 2's registers, and reads ``ID`` as 0x534C0003 (specification,
-section Revisions). The slice's outline, pins and pin order are release
-1.1's, so the top's floorplan and the slices' placements stand. Both levels
-were laid out again.
+Release 1.4 carries revision 4 of the slice, laid out again in every layer,
+and reads ``ID`` as 0x534C0004 (specification, section Revisions). The
+slice's outline, pins and pin order are those of release 1.3, so the top's
+floorplan and the slices' placements stand. Both levels were laid out again.
 
-.. list-table:: What changes for an integrator against release 1.2
+.. list-table:: What changes for an integrator against release 1.3
    :header-rows: 1
    :widths: 22 78
 
    * - Item
      - Change
    * - ``ID``
-     - 0x534C0003. Bits 15:0 come from the tie block ``u_slice_regs.u_revision``,
-       which a metal-only change can rewrite.
-   * - Registers
-     - Those of revision 2, ``EVENTS.run_lost`` included.
-   * - Timing views
-     - Written without any driving cell, so each input arc is the slice's own.
-       A top that times its own driver up to the slice pin reads the slice as
-       flat timing does.
-   * - Unread inputs
-     - ``reg_req_wdata[7]`` and ``reg_req_wdata[31:11]`` each end at a spare
-       buffer with an open output. The views carry no arc on them.
-   * - Spares
-     - Placed afresh in both levels, at about 1% of each level's logic cells,
-       with the slice's port spares and tie block listed in the table above.
+     - 0x534C0004.
+   * - Idle codewords
+     - A received idle codeword's 145 IDLE bytes pass through the buffer and
+       appear in the output codewords. The engine sends idle codewords only
+       while a lane is not in RUN.
+   * - Register ranges
+     - ``EB_TARGET`` holds 25 to 41 words and ``COMP_CTRL.band`` 0 to 3;
+       writes outside are held at the nearest end. A pair joins only when its
+       lanes' errors lie within 2 x band + 6 words.
+   * - Receive reset
+     - With its recovered clock stopped, a lane stays in reset on the
+       transmit side after its PHY reset is released, until the clock runs
+       again (section Clocks and resets).
+   * - Hand-off SDC
+     - One file per mode and sign-off corner, each with that corner's
+       insertion in its budgets.
+   * - Scan budgets
+     - 2.0 ns each way in shift at both levels, as the specification gives.
    * - Scan
      - Chains stitched afresh. Their lengths are in the section Scan and test
        pins.
@@ -251,7 +254,7 @@ Metal-only changes
 ==================
 
 A change in the metal layers alone is made on the routed slice of release
-1.3 in these steps.
+1.4 in these steps.
 
 #. Specify the change in the specification and the interface, and write
    the RTL, reference model and testbench changes. The release's own

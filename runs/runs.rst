@@ -95,6 +95,12 @@ flow of their day; their sources are named by commit.
    route-24, c9e7497, slice revision 3, "ECO, extracted", "21,325", "3,097", "6,232", "6,336", +23.3, 0, +7.9, 0, "0 after the repair stage; stopped in the top's flow"
    route-25, 259c781, slice revision 3, "ECO, extracted", "21,325", "3,097", "6,232", "6,336", +23.3, 0, +7.9, 0, "0 after the repair stage; DEF as route-23"
    route-25, 259c781, top, "ECO, extracted", "7,595", 957, "61,307", "61,416", +114.1, 0, +9.8, 0, "0 after the repair stage; DEF as route-23"
+   route-26, c5995c9, slice revision 4, global route, "21,163", "3,096", "6,232", "6,336", +10.6, 0, +10.0, 0, not run
+   route-26, c5995c9, slice revision 4, "ECO, extracted", "21,175", "3,097", "6,232", "6,336", +32.3, 0, +6.8, 0, 0 after the repair stage
+   route-26, c5995c9, top, global route, "7,654", 975, "61,307", "61,416", +37.8, 0, +10.8, 0, not run
+   route-26, c5995c9, top, "ECO, extracted", "7,661", 975, "61,307", "61,416", +59.8, 0, +5.7, 0, 0 after the repair stage
+   route-27, e30839e, slice revision 4, "ECO, extracted", "21,175", "3,097", "6,232", "6,336", +32.3, 0, +6.8, 0, "0 after the repair stage; DEF as route-26"
+   route-27, e30839e, top, "ECO, extracted", "7,661", 975, "61,307", "61,416", +59.8, 0, +5.7, 0, "0 after the repair stage; DEF as route-26"
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -161,9 +167,15 @@ signed off, since its clone had no copy of the locked limits beside it;
 route-25, the release run of release 1.3, rebuilt route-23's routed DEFs
 of both levels byte for byte.
 
+Route-26 and route-27 lay out slice revision 4 and the top of release 1.4
+(*Release 1.4, runs route-26 and route-27*). Route-26 is the layout of both
+levels at the RTL commit, in a clean clone; route-27, the release run, is a
+clean clone at the constraints' commit, whose scan budgets changed only the
+shift mode: its routed DEFs of both levels equal route-26's byte for byte.
+
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
-Both levels' rows come from route-23, each recorded by a second sign-off
+Both levels' rows come from route-27, each recorded by a second sign-off
 run on its databases. The rows of revision 2's configurations were taken
 out of the file by hand with those configurations; they stay at commit
 2984e28.

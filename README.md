@@ -14,52 +14,76 @@ aggregation. Each slice holds one `fakeregfile_64x64` correction buffer and two
 
 ![rtmr_top routed: eight slices in rows, side A PHY pins on the west edge, side B on the east, configuration at mid-north](runs/rtmr_top_final.png)
 
-The picture is the routed top of release 1.3, run route-23 (commit
-e79e29e), 202.35 x 303.52 um, scaled down from the flow's `6_final.png` by
+The picture is the routed top of release 1.4, run route-27 (commit
+e30839e), 202.35 x 303.52 um, scaled down from the flow's `6_final.png` by
 `make pictures`. Release 1.1's is `runs/rtmr_top_final_1_1.png`.
 
 ## Status
 
-The head of main builds release 1.3: slice revision 3, a respin in every
-layer with revision 2's registers and `ID` 0x534C0003, whose bits 15:0 come
-from a tie block that a metal-only change can rewrite. The 22 unread data
-inputs end at port spares, the spares' nets are routed on M1 to M3, the
-clock trees were changed at the causes of release 1.1's skew, and the timing
-views carry the slice's own arcs. Both levels were laid out again; the
-slice keeps release 1.1's outline, pins and pin order, and the top its
-floorplan (run record *Release 1.3, runs route-19 to route-25*).
+The head of main builds release 1.4: slice revision 4 (`ID` 0x534C0004) and
+the top, both laid out again in every layer, with revision 3's outline,
+pins, pin order and floorplan. Revision 4 mends six function faults of
+release 1.3: a received idle codeword now passes through the elastic buffer
+as IDLE bytes, the compensation's registers accept only the range in which a
+lane keeps RUN under the clock tolerance (`EB_TARGET` 25 to 41, band 0 to 3,
+with a pair joined only when its lanes' errors are close), the transmit side
+sees a receive reset end only once the receive side has left it, and
+`STATUS.occupancy` reads 0 from the first cycle of FLUSH. The scan ports
+hold the specification's 2.0 ns each way in shift at both levels, and the
+hand-off SDC is written per mode and corner (run record *Release 1.4, runs
+route-26 and route-27*).
 
-- `rtmr_slice`: SIGNOFF PASS, 29 checks, setup +23.3 ps at SS, hold +16.0 ps
-  at SS and +7.9 ps at FF.
-- `rtmr_top`: SIGNOFF OPEN, 29 checks passed, `sdc` open on its two tool
-  rows only; setup +113.8 ps at SS, hold +49.5 ps at SS and +10.6 ps at FF.
+- `rtmr_slice`: SIGNOFF PASS, 29 checks, setup +32.3 ps at SS, hold +16.5 ps
+  at SS and +6.8 ps at FF.
+- `rtmr_top`: SIGNOFF OPEN, 28 checks passed, `sdc` open on its two tool
+  rows only; setup +60.0 ps at SS, hold +43.9 ps at SS and
+  +11.1 ps at FF.
 - Flat timing in all eight slices, both modes, SS and FF: clean.
 - The project's checks: all pass but `make check-clock-skew`, whose
-  receive clock skew at SS is 30.0 ps against 30 ps (over by 0.008 ps).
+  receive clock skew is 43.3 ps at SS and 30.2 ps at FF against 30 ps.
+- Probe eco-2, a scratch metal-only patch, fails on this layout: the
+  held route leaves 9 M2 spacing violations at the output pin of the port
+  spare of `reg_req_wdata[11]` (section Release).
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - `rtmr_top:sdc:input_delay/*` and `output_delay/*`: 'tool:' rows. The
-  command counts the PHY budgets from the slices' clock pins and from the
-  top's own flops, since it sees no register inside a hardened slice. Flat
-  timing (`make check-flat`), which counts from the slice registers, stands
-  in and passes. Tried again with signoff 1.6d on route-23 and route-25:
-  they fail as before.
-- `clock_skew`: `rx_clk` spreads 30.0 ps at SS in the slice (release 1.1:
-  46.9 ps), between the receive tree's west branches, whose earliest flops
-  sit on a far-sink copy beside the correction buffer, and the elastic
-  buffer's marks east of the odd bank. `tx_clk` is at 23.2 ps (release 1.1:
-  45.2 ps); at FF both are under 25 ps, and every register file clock lies
-  inside its window. A trial that gave far-sink copies the smallest clock
-  buffer reached 29.3 ps but took the slice's setup to +11.6 ps, under the
-  +20 ps target, and was not taken.
-
-The weakness of release 1.1's views, a driving cell counted into each data
-input's arcs, is gone: probe views-1 reads every arc of the new views
-within 0.00 ps of views written without any driver.
+  command counts the PHY budgets, and the receive chains' scan ports, from
+  the slices' clock pins and from the top's own flops, since it sees no
+  register inside a hardened slice. Flat timing (`make check-flat`), which
+  counts from the slice registers, stands in and passes. Tried again with
+  signoff 1.6d on route-27: they fail as before.
+- `clock_skew`: `rx_clk` spreads 43.3 ps at SS and 30.2 ps at FF in the
+  slice against 30 ps (release 1.3: 30.0 and 17.9 ps). The latest flops are
+  a group of the correction readout and buffer write stage east of the
+  correction buffer, one tree level below the earliest; `tx_clk` is at
+  28.1 and 23.6 ps, and every register file clock lies inside its window.
+  No change of the tree was tried in this release.
 
 Weaknesses under which no check fails, so they have no pending row:
 
+- The transmit side's asynchronous receive reset synchronizer in `eb_ctrl`
+  still asserts the transmit side's view of the receive reset one edge
+  early, but its release no longer shows, since the receive side's own
+  reset, synchronized to `tx_clk`, always releases later. Mutant 22 of the
+  slice (its first stage never reset) survives there.
+- The slice's and the top's scan budgets are both 2.0 ns, as the
+  specification gives them, so the slice's leaves the top nothing for the
+  route from the south edge; flat timing in shift has over 7 ns of slack
+  at the scan ports.
+- A receive side that powers up with a log request high and never gets a
+  clock is caught on release 1.3 only from random power-up states, which
+  the bench check does not draw; `gatesim`'s random starts would.
+- Both benches hold twelve runs, the most that `signoff` takes, so the
+  release's cases are parts of existing runs. The top's runs take 44 to 46 s
+  together, above the 40 s under which `signoff` notes no slowdown of
+  `gatesim` and `mutants`.
+- In the top bench, a lane that returns alone is compared with its partner
+  again only from the third ordered set that both adjust alike.
+- In the hand-off shift SDC of the slice, the reference registers of the
+  budgets differ from sign-off's (by the clock arrivals, at most about 4 ps),
+  because OpenSTA passes no clock edge through a clock gate whose test
+  enable is 1.
 - The timing ECO's fallback, which routes every net again where the router
   stops on a pin without an access point and then runs the routing stage's
   repair rounds, has not run in a whole flow since it gained those rounds:
@@ -71,47 +95,46 @@ Weaknesses under which no check fails, so they have no pending row:
 
 ## Targets and results
 
-Figures are from run route-23, `make signoff THREADS=8` at commit e79e29e
-(run record *Release 1.3, runs route-19 to route-25*); route-25, the
-release run at commit 259c781, rebuilt both levels' routed DEFs byte for
-byte and gave the same figures. The verdicts are route-25's: route-23's
-sign-off runs failed `record` only, before `signoff.csv` was recorded from
-its databases. Timing is from `signoff` with extracted
-parasitics, 5% OCV and 10% on the typical-only register files. IR and power
-figures rest on the register files' estimated power and are estimates.
+Figures are from run route-27, release 1.4's release run (run record
+*Release 1.4, runs route-26 and route-27*): the layout of both levels in a
+clean clone of commit e30839e, then `make signoff THREADS=8` in that clone
+at commit d127664, which changed only the testbenches. The verdicts are
+those of the second sign-off run of each level on route-27's databases,
+which wrote `signoff.csv`; the first runs failed `record` only, and the
+top's also `levels`, which reads the slice's first run. Timing is from
+`signoff` with extracted parasitics, 5% OCV and 10% on the typical-only
+register files. IR and power figures rest on the register files' estimated
+power and are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 passed, `sdc` open (tool rows) |
-| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | at least +20 ps in the slice | +23.3 ps | +113.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | at least +5 ps in the slice | +16.0 ps (SS), +7.9 ps (FF) | +49.5 ps (SS), +10.6 ps (FF) |
-| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +30 ps and hold +36 ps at SS, setup +309 ps and hold +8 ps at FF; shift: setup +139 ps and hold +36 ps at SS, setup +464 ps and hold +8 ps at FF | |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 passed, `sdc` open (tool rows) |
+| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | at least +20 ps in the slice | +32.3 ps | +60.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | at least +5 ps in the slice | +16.5 ps (SS), +6.8 ps (FF) | +43.9 ps (SS), +11.1 ps (FF) |
+| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +32 ps and hold +36 ps at SS, setup +274 ps and hold +4 ps at FF; shift: setup +181 ps and hold +36 ps at SS, setup +517 ps and hold +4 ps at FF | |
+| Scan ports in shift | 2.0 ns each way | held in the slice's constraints and sign-off | held at the top |
 | Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (bench) | 320.0 (bench) |
 | Data latency | at most 60 cycles | 48.9 (bench) | 46.7 (bench) |
 | Compensation decision | both slices of a pair within 5 transmit cycles | | 3 cycles (`make check-comp-latency`) |
 | Utilization | 54% in the partition | 57.2% routed | |
 | Outline | slice at most 6,430 um2; die at most 63,100 um2, aspect 1.49 to 1.51 | 6,336 um2 | 61,417 um2, aspect 1.500 |
 | Channels | plain channels at most 12 um | | 6.02 um (`make check-channels`) |
-| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.56% VDD, 0.59% VSS | 0.73% VDD, 1.25% VSS |
-| Power at TT, workload activity (estimate) | | 13.59 mW | 111.9 mW |
-| SLVT share | at most 28% | 0.3% over both levels, 0.7% at the top (`make check-slvt`) | |
-| Clock skew in the slice (`make check-clock-skew`) | 30 ps | `rx_clk` 30.0 ps, `tx_clk` 23.2 ps at SS; 17.9 and 24.6 ps at FF (open) | |
+| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.63% VDD, 0.56% VSS | 0.79% VDD, 1.25% VSS |
+| Power at TT, workload activity (estimate) | | 13.55 mW | 111.6 mW |
+| SLVT share | at most 28% | 0.5% in the slice, 0.5% over both levels (`make check-slvt`) | 0.7% |
+| Clock skew in the slice (`make check-clock-skew`) | 30 ps | `rx_clk` 43.3 ps, `tx_clk` 28.1 ps at SS; 30.2 and 23.6 ps at FF (open) | |
 | DRC, LVS | no error class beyond a stock block's | 0, pass | 0, pass |
-| Cells | about 24,000 a slice, 13,000 at the top | 21,325 | 7,595 |
-| Spare cells, ties included (`make spare-cost`) | about 1% of each level's logic cells | 272 (22 on unread inputs): 1.28% of cells, 1.20% of area, 0.23% of leakage at TT; and the 32 cells of the `ID` tie block | 110: 1.45% of cells, 1.55% of area, 0.33% of leakage at TT |
-| Hold buffers | | 212 | 820 |
-| Scan chains (`make check-scan`) | every chain shifts | receive 1,083, transmit 1,840 | receive 1,083 in each slice; transmit 3,905, 3,995, 3,899, 3,803 |
-| Probe eco-2: metal-only patch, `frozen` with V3 to M5 held | passes | 11 of 11: 0 cells added, removed, resized or moved; 3 nets rerouted, on M1 to M3 | |
-| Probe views-1: arcs without the driving cells | within 0.1 ps | 0.00 ps, 78 setup and 76 hold arcs at each corner | hold +10.6 ps at FF with either set |
-| Coverage, mutants | | 96.1% lines, 93.6% branches; 28 of 30 | 98.5%, 98.7%; 28 of 30 |
+| Cells | about 24,000 a slice, 13,000 at the top | 21,175 | 7,661 |
+| Spare cells, ties included (`make spare-cost`) | about 1% of each level's logic cells | 272 (22 on unread inputs): 1.28% of cells, 1.20% of area, 0.23% of leakage at TT; and the 32 cells of the `ID` tie block | 110: 1.44% of cells, 1.53% of area, 0.31% of leakage at TT |
+| Hold buffers | | 296 | 713 |
+| Scan chains (`make check-scan`) | every chain shifts | receive 1,082, transmit 1,842 | receive 1,082 in each slice; transmit 3,912, 4,007, 3,892, 3,806 |
+| Probe eco-2: metal-only patch, `frozen` with V3 to M5 held | passes | fails: the patch's held route leaves 9 violations on M2 | |
+| Probe views-1: arcs without the driving cells | within 0.1 ps | 0.00 ps | hold +11.1 ps at FF with either set |
+| Coverage, mutants | | 96.1% lines, 93.6% branches; 27 of 30, 19 of 20 | 98.4%, 98.6%; 28 of 30, 19 of 20 |
 
 `make ci` runs its steps in three streams side by side: the function
 checks of the slice (with the reference model's self-test) and of the top,
-and the slice's flow through global placement with the early checks. It
-passed 8 of 8 steps on a fresh clone of commit 259c781 with an empty HOME
-in 10 min 4 s (`.ci/run`, `real 10m3.940s`), beside a layout run at 8
-threads. That clone had no copy of the locked limits beside it, so `lock`
-was not applicable there; CI's clone has one.
+and the slice's flow through global placement with the early checks. CIRESULT
 
 ## Use
 
@@ -152,34 +175,36 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys and Python 3, ImageMagick's
 | LEF | `slice-abstract`, `top-abstract` | `build/LEVEL/views/LEVEL.lef` |
 | Liberty, slow, fast, typical | `slice-abstract`, `top-abstract` | `build/LEVEL/views/LEVEL_slow.lib`, `_fast.lib`, `_typical.lib`, each written in a session of its own, with its clock insertion in `LEVEL_CORNER.latency.tcl` |
 | SPEF | `slice-gds`, `top-gds` | `build/LEVEL/6_final.spef` |
-| SDC of each mode | `slice-views`, `top-views` | `build/LEVEL/views/LEVEL_func.sdc`, `LEVEL_shift.sdc` |
+| SDC of each mode and corner | `slice-views`, `top-views` | `build/LEVEL/views/LEVEL_MODE_CORNER.sdc`, MODE `func` or `shift` and CORNER `slow` or `fast`, each written in a session with that corner's views alone and used at that corner |
 
 The integration notes (*garua-rtmr Integration Notes* in `doc/`) give the
 clocks, resets, scan chains, power grid, IR share, slice budgets, pin order,
-slice placements, spare cells, what release 1.3 changes for an integrator,
+slice placements, spare cells, what release 1.4 changes for an integrator,
 and the procedure of a metal-only change on its layout.
 
 ## Release
 
-Release 1.3 is the head of main. Its release run was `make signoff
-THREADS=8` from a clean checkout of commit 259c781 with an empty HOME, run
-route-25 (2 h 6 min, 20:55 to 23:01, run record *Release 1.3, runs route-19 to route-25*,
-section Route-25, the release run). It is not signed off as a whole,
-because the top's verdict is OPEN on its tool rows and the clock skew
-check misses by 0.008 ps. The commits after 259c781 add documents and run
-records only.
+Release 1.4 is the head of main. Its release run is route-27: in a clean
+clone of commit e30839e with an empty HOME, `make slice-gds slice-abstract
+top-gds THREADS=8` (30 min), then, in the same clone at commit d127664,
+which changed only the testbenches, `make signoff THREADS=8` (78 min, 09:27
+to 10:45), which found every layout stage up to date. It is not signed off
+as a whole: the top's verdict is OPEN on its tool rows, the clock skew
+check fails, and probe eco-2 fails. No script or patch of an earlier ECO or
+metal-only change is left that release 1.4 does not use; revision 2's
+metal-only ECO runs at commit 2984e28 (below).
 
 | Step of the release run | Result |
 |---|---|
-| `rtmr_slice` to GDS and views | passed |
-| `rtmr_slice` sign-off | SIGNOFF PASS, 29 checks, `lock` and `record` included |
-| `rtmr_top` to GDS | passed |
-| `rtmr_top` sign-off | SIGNOFF OPEN, 29 passed with `lock`, `levels` and `record`, `sdc` open on the tool rows (the make target counts it as a failed step) |
+| `rtmr_slice` to GDS and views | passed (stages up to date) |
+| `rtmr_slice` sign-off | SIGNOFF FAIL, 28 passed, `record` failed on the figures that release 1.4 moved; run again after `--record`: SIGNOFF PASS, 29 checks |
+| `rtmr_top` to GDS | passed (stages up to date) |
+| `rtmr_top` sign-off | SIGNOFF FAIL, 27 passed, `record` and `levels` failed (the slice's first run); run again with `--record` after the slice passed: SIGNOFF OPEN, 28 passed, `sdc` open on the tool rows |
 | hand-off views | passed |
-| project checks | all pass but `check-clock-skew` (`rx_clk` 30.0 ps at SS) |
+| project checks | all pass but `check-clock-skew` (`rx_clk` 43.3 ps at SS, 30.2 ps at FF) |
 | patch script on bad patches | passed: each of three bad patches stops with `ECO FAIL` |
-| probe eco-2 | passed: `frozen` 11 of 11, 0 cells added, removed, resized or moved, 3 nets rerouted |
-| probe views-1 | passed: largest arc move 0.00 ps; the top's hold at FF +10.6 ps with the probe's views |
+| probe eco-2 | failed: `ECO FAIL pass 1 left 9 routing violations`, Metal Spacing and end-of-line rules on M2 for `eco_wdata11` at (84.08, 0.85) um, inside the port spare `spare_port_0_reg_req_wdata_11`, against held shapes |
+| probe views-1 | passed: largest arc move 0.00 ps; the top's hold at FF +11.1 ps with the probe's views |
 
 Earlier releases build from their own commits, each with `git checkout
 COMMIT` in a clean clone and then `make signoff THREADS=8`; each run record
@@ -190,10 +215,7 @@ gives its figures.
 | 1.0 | 8b99101 | route-11 (figures of route-10) | the first full layout of both levels (run record *Timing ECO stage and the clean-checkout runs*) |
 | 1.1 | 551c11d | route-16 | spare cells at both levels and port budgets from sign-off's registers; slice SIGNOFF PASS, top OPEN on the tool rows, clock skew 46.9 and 45.2 ps (run record *Release 1.1, runs route-14 to route-16*) |
 | 1.2 | 2984e28 | route-18 | slice revision 2 (`EVENTS.run_lost`, `ID` 0x534C0002) as a metal-only ECO on release 1.1's layout; `make signoff` there builds release 1.1 and the revision (run record *Release 1.2, slice revision 2 by metal-only ECO, runs rev2-1 to rev2-6*) |
-
-At commit 551c11d, `make slice-gds THREADS=4` rebuilt release 1.1's slice
-on this session's machine with the same clock skew as route-16 (46.9 ps
-receive at SS), for the comparison in release 1.3's run record.
+| 1.3 | 259c781 | route-25 | slice revision 3 (`ID` 0x534C0003), a respin with a tie block for `ID`, port spares and views without drivers; slice SIGNOFF PASS, top OPEN on the tool rows, clock skew 30.0 ps (run record *Release 1.3, runs route-19 to route-25*) |
 
 ## Layout of the repository
 
