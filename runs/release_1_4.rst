@@ -282,9 +282,14 @@ on M2 at (84.08 to 84.10, 0.85 to 0.86) um, inside the port spare
 the new net ``eco_wdata11`` leaves the spare's output, against the shapes
 held from the routed slice. The router kept the same nine through its
 repair passes. The exit status 134 is OpenROAD's known abort in its
-teardown after the DEF is written, which the script allows for. Which held
-shape blocks the pin, and whether other port spares of this layout are
-blocked the same way, was not found out. In route-23 the same patch, with
+teardown after the DEF is written, which the script allows for. In the
+routed DEF the nearest held shape is the input net of a neighbouring port
+spare, ``reg_req_wdata[17]``, whose M2 wire starts at (84.105, 0.855) um and
+runs east from the spare's output pin: the port spares stand side by side
+at the pair edge (six of them, ``reg_req_wdata`` 11, 15, 16, 17, 23 and 26,
+within 83.6 to 84.5 um and 0.54 to 1.08 um), and their input wires pass the
+other spares' pins on M2. Whether other port spares' outputs are blocked the same way was
+not checked. In route-23 the same patch, with
 bit 2 of ``ID``, routed clean. The probe stays in ``make signoff`` and is
 listed as failed; a metal-only change that takes ``reg_req_wdata[11]`` on
 release 1.4's slice needs another route to that spare's output.

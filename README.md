@@ -134,7 +134,10 @@ power and are estimates.
 
 `make ci` runs its steps in three streams side by side: the function
 checks of the slice (with the reference model's self-test) and of the top,
-and the slice's flow through global placement with the early checks. CIRESULT
+and the slice's flow through global placement with the early checks. It
+passed 8 of 8 steps, `lock` included, on a fresh clone of commit 932574b
+beside the locked limits with an empty HOME in 11 min 21 s (`.ci/run`,
+`real 11m21.024s`).
 
 ## Use
 
@@ -155,8 +158,8 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys and Python 3, ImageMagick's
 | `make spare-cost`, `make pictures` | what the spares cost, and the layout pictures in `runs/` |
 | `make slice-metal-eco PATCH=...`, `make slice-metal-eco-gds PATCH=...` | a metal-only change on the routed slice from a patch file, under `build/eco/NAME` (integration notes, section Metal-only changes) |
 | `make eco-patch-faults` | the patch script on three bad patches, each of which must fail |
-| `make probe-eco-2` | probe eco-2: a scratch patch that flips `ID` bit 2 and takes `reg_req_wdata[11]` into a spare flip-flop, judged by `frozen` with V3 to M5 held |
-| `make probe-view-driver` | probe views-1: the slice's views written without any driving cell, compared arc by arc with the flow's, and the top's `slack` check with them |
+| `make probe-eco-2` | probe eco-2: a scratch patch that flips `ID` bit 1 and takes `reg_req_wdata[11]` into a spare flip-flop, judged by `frozen` with V3 to M5 held |
+| `make probe-view-driver` | probe views-1: the slice's views written without any driving cell, compared arc by arc with the flow's, and the top's `slack` check with them; it fails when an arc moves by more than 0.1 ps or a slack item that it lists fails |
 | `make probe-clock-tree` | the slice's clock trees: buffers, gates, each flop's level and the latest flops, at SS and FF |
 | `make model` | the Murphi models of the pair protocol (outside CI) |
 
