@@ -412,6 +412,11 @@ up to date.
    * - probe views-1
      - passed, largest arc move 0.00 ps
 
+After the release run, ``make check-faults THREADS=8`` on route-27's
+databases (8 min 30 s): each of the nine project checks failed on its bad
+input with its own line, flat timing's included, whose reader of the port
+budgets now takes the budgets' modes.
+
 Not run: ``make model`` (the pair protocol's RTL changed only in the join
 condition, which the models leave out); no attempt on the receive tree's
 skew; ``make feed-points`` (the top's floorplan is release 1.3's).
