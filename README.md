@@ -59,6 +59,10 @@ Open, each in `signoff/pending` with its figure and cause:
   correction buffer, one tree level below the earliest; `tx_clk` is at
   28.1 and 23.6 ps, and every register file clock lies inside its window.
   No change of the tree was tried in this release.
+- `probe_eco_2`: the scratch metal-only patch of probe eco-2 routes
+  `reg_req_wdata[11]` from its port spare with 9 M2 violations left at the
+  spare's output pin, beside the held M2 input wire of the neighbouring port
+  spare; the other port spares were not tried.
 
 Weaknesses under which no check fails, so they have no pending row:
 
