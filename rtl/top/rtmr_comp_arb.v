@@ -149,8 +149,10 @@ module rtmr_comp_arb (
     assign adj_solo_0 = adjust({in_err_0[7], in_err_0}, band, enable);
     assign adj_solo_1 = adjust({in_err_1[7], in_err_1}, band, enable);
 
-    // Two lanes join only this close, because identical decisions keep their difference for
-    // as long as they stay paired: 2 x band for where each may rest, 6 for the ripple of both.
+    // Two lanes join only this close, and a pair decides together only while they stay this
+    // close, because identical decisions keep their difference: 2 x band for where each may
+    // rest, 6 for the ripple of both. A target write moves one lane's error by up to 16
+    // words, and the pair then ends at its next decision.
     assign err_difference = {in_err_0[7], in_err_0} - {in_err_1[7], in_err_1};
     assign err_distance = err_difference[8] ? 9'd0 - err_difference : err_difference;
     assign errors_close = err_distance <= {5'd0, band, 1'b0} + 9'd6;
@@ -212,7 +214,7 @@ module rtmr_comp_arb (
             end
 
             WINDOW_OFFER: begin
-                if (paired && both_active && partner_valid) begin
+                if (paired && both_active && partner_valid && (partner_poison || errors_close)) begin
                     rsp_valid_next = 2'b11;
                     pending[~owner] = 1'b0;
                     window_next = WINDOW_NONE;
@@ -224,6 +226,13 @@ module rtmr_comp_arb (
                         rsp_tag_next = {tag_count, tag_count};
                         tag_count_next = tag_count + 2'd1;
                     end
+                end else if (paired && both_active && partner_valid) begin
+                    // The other lane's OS request with the errors too far apart ends the
+                    // pair without an event: the offer gets apply = 0, and the OS request
+                    // is decided solo below.
+                    rsp_valid_next[owner] = 1'b1;
+                    window_next = WINDOW_NONE;
+                    paired_next = 1'b0;
                 end else if (owner_valid || timer_last || !paired || !both_active) begin
                     rsp_valid_next[owner] = 1'b1;
                     window_next = WINDOW_NONE;
@@ -244,6 +253,12 @@ module rtmr_comp_arb (
 
         os = pending & ~req_poison;
         poison = pending & req_poison;
+
+        // an OS request while paired with the errors too far apart ends the pair without
+        // an event, and the requests of this cycle are decided solo
+        if (paired_next && both_active && os != 2'b00 && !errors_close) begin
+            paired_next = 1'b0;
+        end
         pair_ok = paired_next & both_active;
 
         // remaining requests
