@@ -359,19 +359,6 @@ dict for {bit pair} $tie_blocks {
     }
     place_spare $pair [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
     lappend untouched {*}$pair
-
-    # The open output's pin gets M2 to itself until the level is routed, since a trial
-    # flip found its pin access taken by other nets' M2 wires held around it.
-    foreach inst $pair {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
-                set box [$iterm getBBox]
-                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
     foreach inst $pair {
         lassign [$inst getLocation] x y
         puts $record "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
@@ -381,6 +368,29 @@ close $record
 if {[dict size $tie_blocks]} {
     puts "spares: [dict size $tie_blocks] tie block bits placed beside their loads"
 }
+
+# Every open output of a spare cell, a port spare or the tie block gets M2 to itself until
+# the level is routed, since trial changes found such pins' access taken by other nets'
+# M2 wires held around them.
+set open_outputs 0
+set spare_cells [concat {*}[dict values $tie_blocks]]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_cells $inst
+    }
+}
+foreach inst $spare_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+            set box [$iterm getBBox]
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            incr open_outputs
+        }
+    }
+}
+puts "spares: $open_outputs open outputs keep M2 to themselves until routed"
 
 # Gates, ties, tie nets, port buffers with their port nets, and the tie block are kept
 # from repair. The flops stay free, because the clock tree builder must move their clock
