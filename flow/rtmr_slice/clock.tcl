@@ -42,6 +42,90 @@ detailed_placement {*}$legalize_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The builder places each branch buffer by its own balance of wire lengths, which left
+# two receive branches 17 and 28 um east of their leaf buffers and their flops 20 ps
+# behind the rest. Each buffer above leaf buffers moves among them.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {![llength $loads] || [llength [lsearch -all -inline -not [lmap load $loads {$load getName}] clkbuf_leaf_*]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+}
+
+# A first-level buffer whose branch buffers lie on both sides of the root keeps those on
+# its own side. A copy, fed from the root and placed among the others, takes them, and
+# is a size smaller, since it stands beside the root with its branches near. The builder
+# hung two receive branches west of the root from the eastern first-level buffer, 37 um
+# away.
+foreach root [$block getInsts] {
+    if {![string match clkbuf_0_* [$root getName]]} {
+        continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    lassign [$root getLocation] root_x root_y
+    foreach root_load [$root_net getITerms] {
+        set buffer [$root_load getInst]
+        if {![$root_load isInputSignal] || ![string match clkbuf_* [$buffer getName]]} {
+            continue
+        }
+        lassign [$buffer getLocation] x y
+        set output [[$buffer findITerm Y] getNet]
+        set far {}
+        set branches 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set branch [$iterm getInst]
+            if {![string match clkbuf_* [$branch getName]]} {
+                set far {}
+                break
+            }
+            incr branches
+            lassign [$branch getLocation] branch_x branch_y
+            if {($branch_x < $root_x) != ($x < $root_x)} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far] || [llength $far] == $branches} {
+            continue
+        }
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] [$buffer getName]_far]
+        set net [odb::dbNet_create $block [$output getName]_far]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $root_net
+        [$copy findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] branch_x branch_y
+            incr sum_x $branch_x
+            incr sum_y $branch_y
+        }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        puts "[$buffer getName]: [llength $far] of $branches branches on a copy across [$root getName]"
+    }
+}
+
 # The correction buffer spans the slice's height but for a 4 um band along the north
 # edge, which every horizontal wire across it must take. The builder balances its branches
 # with straight wires, so the branch buffers west of it, fed from a parent east of it, came
