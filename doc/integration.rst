@@ -213,6 +213,29 @@ mean of its cells' centres in the level's own frame.
 
 .. include:: spares.rst
 
+Release 1.5
+===========
+
+Release 1.5 keeps revision 4 of the slice and its ``ID`` of 0x534C0004. Its
+outline, pins, pin order and floorplan are those of release 1.4. Both levels
+were laid out again.
+
+.. list-table:: What changes for an integrator against release 1.4
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - Pairs
+     - A joined pair ends without an unpaired event at an OS request whose
+       two lanes' errors differ by more than 2 x band + 6 words, and its
+       lanes go on solo until they join again. A write of ``EB_TARGET`` to
+       one slice of a joined pair therefore moves that lane alone.
+   * - Slice layout
+     - The receive clock tree is rebalanced, and the open outputs of the
+       spare cells are kept free of other wires on M2 for a metal-only
+       change. The slice's views, scan chains and spare positions are new.
+
 Release 1.4
 ===========
 
@@ -254,7 +277,7 @@ Metal-only changes
 ==================
 
 A change in the metal layers alone is made on the routed slice of release
-1.4 in these steps.
+1.5 in these steps.
 
 #. Specify the change in the specification and the interface, and write
    the RTL, reference model and testbench changes. The release's own

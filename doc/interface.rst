@@ -310,7 +310,7 @@ Slice registers
 
 The slice registers exist in four revisions. Revision 1 is carried by
 releases 1.0 and 1.1, revision 2 by release 1.2, revision 3 by release 1.3 and
-revision 4 by release 1.4. Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its
+revision 4 by releases 1.4 and 1.5. Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its
 own value of ``ID``, and reads ``reg_req_wdata[6]``, which revision 1 ignores.
 Revision 3 has revision 2's registers and its own value of ``ID``.
 
@@ -318,7 +318,10 @@ Revision 4 has revision 3's registers with its own value of ``ID``, and
 ``EB_TARGET`` holds 25 to 41 words. Release 1.4's top holds ``COMP_CTRL.band``
 at 0 to 3 and joins a pair only when the two lanes' errors differ by at most
 2 x band + 6 words, so a lane that returns from a restart stays solo until its
-compensation has brought it there. A received idle codeword reaches
+compensation has brought it there. Release 1.5's top also ends a pair, without
+an unpaired event, at an OS request whose two errors differ by more than that,
+so a write of ``EB_TARGET`` to one slice of a joined pair moves only that lane.
+A received idle codeword reaches
 ``tx_data`` as 145 payload bytes, where earlier revisions dropped it.
 ``STATUS.rx_in_reset`` stays 1 until the receive side has left reset, which
 takes ``rx_clk`` edges, so a lane whose recovered clock is stopped stays in
@@ -344,7 +347,7 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - RO
      - 0x534C0001 in revision 1 (releases 1.0 and 1.1), 0x534C0002 in
        revision 2 (release 1.2), 0x534C0003 in revision 3 (release 1.3),
-       0x534C0004 in revision 4 (release 1.4)
+       0x534C0004 in revision 4 (releases 1.4 and 1.5)
      - bits 31:16 0x534C, bits 15:0 the slice revision
    * - 0x01
      - ``CTRL``

@@ -15,8 +15,9 @@ through a restart, and the transmit reset. ``model/pair_pipeline.m`` checks
 the same protocol cycle by cycle through the registers of the cycle table in
 the specification, section Cycle table. It adds the slice's decision queue and
 its decision registers by tag. Both models take the join whenever the two
-lanes' requests meet, and leave out its condition on the lanes' errors
-(specification, section Arbiter rules).
+lanes' requests meet, keep a pair joined until a window runs out or a lane
+leaves, and leave out the conditions on the lanes' errors under which a pair
+joins and ends (specification, section Arbiter rules).
 
 Both models check the protocol with the three changes proposed below under
 Findings. The message model is also run with the marks as the specification

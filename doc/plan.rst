@@ -84,7 +84,7 @@ Revision Releases  ``ID``     ``EVENTS``                                     Mad
 1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored        full layout
 2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6                metal-only ECO on release 1.1
 3        1.3       0x534C0003 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
-4        1.4       0x534C0004 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
+4        1.4, 1.5  0x534C0004 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
 ======== ========= ========== ============================================== ===============================
 
 Firmware that polls ``STATUS.running`` misses a lane that leaves RUN and
@@ -118,7 +118,13 @@ rules). The transmit side sees a receive reset end only after the receive side
 has left it, and the log takes no record meanwhile (section Resets).
 ``STATUS.occupancy`` reads 0 from the first cycle of FLUSH.
 
-Each release is built from its own commit. The head builds release 1.4 only.
+Release 1.5 keeps revision 4 and its ``ID``. Its top ends a pair whose lanes'
+errors have moved apart since they joined (sections Operating range and
+Arbiter rules). Both levels are laid out again, the slice with a rebalanced
+receive clock tree (section Clock trees) and with the open outputs of its
+spare cells kept free for a metal-only fix (section Spare cells).
+
+Each release is built from its own commit. The head builds release 1.5 only.
 
 Lanes
 -----
@@ -533,9 +539,11 @@ With band b, a lane in RUN stays within 2b + 10 words of its target.
        words of the target.
    * - lane against the pair's mean
      - b + 3
-     - Two lanes join only within J = 2b + 6 words of each other, 2b for where
-       each may rest inside the band and 6 for the ripple of both. Identical
-       decisions keep that difference.
+     - A pair decides together only while its lanes' errors are within
+       J = 2b + 6 words of each other, 2b for where each may rest inside the
+       band and 6 for the ripple of both. Identical decisions keep that
+       difference, and a pair whose errors drift further apart, through a
+       target write for instance, ends at its next decision.
    * - ripple
      - 3
      - 29 writes and 29 reads a codeword at unrelated phases move the
@@ -552,7 +560,12 @@ with the ripple. It then moves towards its target, because outside the band
 every decision points there and 4 symbols exceed the drift of 3.3 bytes. It
 joins its partner only once their errors are within J (section Arbiter rules),
 so a lane that returns from a PHY reset stays solo until its own compensation
-has brought it there.
+has brought it there. A write of ``EB_TARGET`` moves the lane's error by up to
+16 words at once. Its pair then ends without an event at the next OS request,
+each lane follows its own target solo, and the two join again once their
+errors are within J. Lanes that rest within 2b of each other never part
+through the ripple alone, while lanes that joined at the edge of J may part
+and join again.
 
 Transmit side
 =============
@@ -756,6 +769,11 @@ by a poison request.
    * - The other lane's OS request inside the offer
      - Decide with both lanes' errors of that cycle, send the decision to both
        and apply = 1 to both.
+   * - An OS request that would be decided for the pair, while the two
+       lanes' errors of that cycle differ by more than J = 2b + 6 words
+     - Paired becomes 0 without an event, an open poison offer gets
+       apply = 0, and the OS requests of that cycle are decided solo as for
+       lanes out of their pair.
    * - The other lane's poison request inside the offer, or poison from both
        in one cycle
      - Apply = 0 to both. No event, and the pair stays.
@@ -1022,17 +1040,17 @@ route their clocks without a non-default rule, which the middle of the slice
 has no room for. A top flip-flop that the builder leaves on an inner net of the
 tree gets a leaf buffer of its own.
 
-Revisions 1 and 2 missed the 30 ps bound once routed (46.9 ps on ``rx_clk``
-and 45.2 ps on ``tx_clk`` at SS). On ``tx_clk`` the 19 latest flip-flops hung
-on far-sink copies of three gated correction log entry clocks, because each
-entry's flip-flops were spread 15 to 20 um along a row, and without them the
-clock spread 22.7 ps. On ``rx_clk`` the main tree spread by itself, latest at
-the south edge below the correction buffer. From revision 3 each gated log
-entry's flip-flops are kept within one leaf's reach of their clock gate at
-placement, so no gate needs a far-sink copy, and the receive sinks at the
-south edge get a branch balanced with the rest of the tree. Both are judged at
-the clock tree stage and with global-route parasitics, which read the routed
-skew more closely than placement estimates do.
+The builder's tree is corrected in four places before timing repair. Each
+gated log entry's flip-flops are kept within one leaf's reach of their clock
+gate at placement, so no gate needs a far-sink copy. The receive sinks at the
+south edge below the correction buffer get a branch balanced with the rest of
+the tree. Each branch buffer above leaf buffers stands at the centre of its
+leaf buffers, since the builder may leave it tens of micrometres away. A
+first-level buffer whose branches lie on both sides of the root keeps those
+on its own side, and a copy one size smaller, fed from the root and placed
+among the others, takes them. Changes of the tree are judged at the clock
+tree stage with global-route parasitics, which read the routed skew more
+closely than placement estimates do.
 
 Performance
 ===========
@@ -1378,7 +1396,7 @@ From revision 3 the slice is also laid out so that a fix in metal alone keeps
 the masks from V3 up. Revision 2 showed the two places where that failed: an
 unread input had nothing below its M5 pin, so its connection took V3, M4 and
 V4, and three tie nets whose spare inputs were taken lost an M4 jog when they
-were routed again. Three provisions follow.
+were routed again. Four provisions follow.
 
 .. list-table::
    :header-rows: 1
@@ -1404,6 +1422,11 @@ were routed again. Three provisions follow.
      - The spares' tie nets, every net between spare cells and the tie
        block's bit nets are routed on M1 to M3 only, so a fix that takes a
        spare input or moves a bit reroutes nothing above V2.
+   * - free outputs
+     - Every open output pin of a spare cell, a port spare or the tie block
+       has an M2 obstruction of its own size while the level is routed, which
+       the final stage removes. Other nets' M2 wires then pass beside the pin
+       and not over it, so a fix can reach it on M1 and M2.
 
 A fix in metal alone is written as a patch of spare cells and connections
 (``eco/``), applied to the routed database, and its changed nets are routed
