@@ -233,7 +233,7 @@ were laid out again.
        one slice of a joined pair therefore moves that lane alone.
    * - Slice layout
      - The receive clock tree is rebalanced, and the open outputs of the
-       spare cells are kept free of other wires on M2 for a metal-only
+       port spares are kept free of other wires on M2 for a metal-only
        change. The slice's views, scan chains and spare positions are new.
 
 Release 1.4

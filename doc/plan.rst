@@ -122,7 +122,7 @@ Release 1.5 keeps revision 4 and its ``ID``. Its top ends a pair whose lanes'
 errors have moved apart since they joined (sections Operating range and
 Arbiter rules). Both levels are laid out again, the slice with a rebalanced
 receive clock tree (section Clock trees) and with the open outputs of its
-spare cells kept free for a metal-only fix (section Spare cells).
+port spares kept free for a metal-only fix (section Spare cells).
 
 Each release is built from its own commit. The head builds release 1.5 only.
 
@@ -1423,10 +1423,11 @@ were routed again. Four provisions follow.
        block's bit nets are routed on M1 to M3 only, so a fix that takes a
        spare input or moves a bit reroutes nothing above V2.
    * - free outputs
-     - Every open output pin of a spare cell, a port spare or the tie block
-       has an M2 obstruction of its own size while the level is routed, which
-       the final stage removes. Other nets' M2 wires then pass beside the pin
-       and not over it, so a fix can reach it on M1 and M2.
+     - The open output pin of each port spare and of the tie block has an M2
+       obstruction of its own size while the level is routed, which the
+       final stage removes. Other nets' M2 wires then pass beside the pin and
+       not over it, so a fix can reach it on M1 and M2. The spare gates and
+       flip-flops have none, because their tie net crosses the cell on M2.
 
 A fix in metal alone is written as a patch of spare cells and connections
 (``eco/``), applied to the routed database, and its changed nets are routed

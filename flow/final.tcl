@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_4_spare_route.odb
 
-# The open outputs of the spare cells and the tie block kept M2 to themselves while the
+# The open outputs of the port spares and the tie block kept M2 to themselves while the
 # level was routed. The obstructions go now, so that a metal-only change finds those pins
 # free.
 foreach obstruction [[ord::get_db_block] getObstructions] {

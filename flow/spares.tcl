@@ -369,13 +369,15 @@ if {[dict size $tie_blocks]} {
     puts "spares: [dict size $tie_blocks] tie block bits placed beside their loads"
 }
 
-# Every open output of a spare cell, a port spare or the tie block gets M2 to itself until
-# the level is routed, since trial changes found such pins' access taken by other nets'
-# M2 wires held around them.
+# The open output of a port spare or of the tie block gets M2 to itself until the level is
+# routed, since trial changes found such pins' access taken by other nets' M2 wires held
+# around them. The spare gates and flops are left out, because their own tie net crosses
+# the cell on M2 (blocked, it shorted at 176 places and left a neighbour's pin without
+# access).
 set open_outputs 0
 set spare_cells [concat {*}[dict values $tie_blocks]]
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_port_* [$inst getName]]} {
         lappend spare_cells $inst
     }
 }
