@@ -3418,8 +3418,16 @@ module rtmr_top_tb;
         begin
             reg_write(T_TOP, COMP_CTRL, control);
             reg_expect(T_TOP, COMP_CTRL, control_held, 32'hFFFFFFFF);
+
+            // Between the two writes the lanes' errors can differ by more than the join limit, and
+            // an ordered set there ends the pair. It is compared again from the third ordered set
+            // in a row that both lanes adjust alike.
+            pair_base[0] = FAR;
+            pair_from[0] = FAR;
             reg_write(0, EB_TARGET, target);
             reg_write(1, EB_TARGET, target);
+            pair_from[0] = future_cw(0, 0);
+            pair_agree[0] = 0;
             reg_expect(0, EB_TARGET, target_held, 32'hFFFFFFFF);
             reg_expect(1, EB_TARGET, target_held, 32'hFFFFFFFF);
         end
@@ -4516,6 +4524,13 @@ module rtmr_top_tb;
             reg_write(5, CTRL, 32'h405);
             reg_expect(5, CTRL, 32'h405, 32'hFFFFFFFF);
             reg_write(5, CTRL, 32'h425);
+
+            // These targets move lane 5's error up to 16 words from lane 4's, beyond the join
+            // limit, and pair 2 then ends at its next ordered set and decides solo until its lanes
+            // join again. It is compared again from the third ordered set in a row that both lanes
+            // adjust alike once the target is back at 32.
+            pair_base[2] = FAR;
+            pair_from[2] = FAR;
             reg_write(5, EB_TARGET, 5);
             reg_expect(5, EB_TARGET, 25, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 60);
@@ -4535,6 +4550,8 @@ module rtmr_top_tb;
             reg_write(5, EB_TARGET, 40);
             reg_expect(5, EB_TARGET, 40, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 32);
+            pair_from[2] = future_cw(2, 0);
+            pair_agree[2] = 0;
             reg_write(5, ID, 32'h0);
             reg_write(5, STATUS, 32'h0);
             reg_write(5, LOG_STATUS, 32'hFF);
