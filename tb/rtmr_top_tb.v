@@ -117,6 +117,11 @@ module rtmr_top_tb;
     real rx_phase [0:NL-1];
     real tx_ssc_depth;
     real tx_ssc_period;
+    real tx_ssc_phase;
+    integer alike_next [0:NP-1];
+    integer alike [0:NP-1];
+    integer alike_moved [0:NP-1];
+    reg pairs_unchecked;
     reg [7:0] rx_stop;
     integer stop_pops [0:NL-1];
     integer stop_after [0:NL-1];
@@ -751,7 +756,7 @@ module rtmr_top_tb;
         begin
             shape = 0.0;
             if (tx_ssc_depth > 0.0) begin
-                x = t / tx_ssc_period;
+                x = t / tx_ssc_period + tx_ssc_phase;
                 x = x - $floor(x);
                 shape = (x < 0.5) ? 2.0 * x : 2.0 - 2.0 * x;
             end
@@ -1256,7 +1261,7 @@ module rtmr_top_tb;
             b = cm_run_from[2 * p + 1];
             pair_base[p] = FAR;
             pair_from[p] = FAR;
-            if (cm_state[2 * p] == RUN && cm_state[2 * p + 1] == RUN) begin
+            if (cm_state[2 * p] == RUN && cm_state[2 * p + 1] == RUN && !pairs_unchecked) begin
                 // A lane that returns alone joins only once its error comes within the join limit
                 // of its partner's, which the bench cannot see. Its pair is compared again from the
                 // third ordered set in a row that both lanes adjust alike.
@@ -2408,6 +2413,7 @@ module rtmr_top_tb;
             lane_count = NL;
             tx_ssc_depth = 0.0;
             tx_ssc_period = 32258.0;
+            tx_ssc_phase = 0.0;
             tx_edges = 0;
             low_edges = 0;
             rise_edge = 0;
@@ -2577,7 +2583,11 @@ module rtmr_top_tb;
                 pair_from[i] = FAR;
                 pair_agree[i] = 0;
                 pair_checked[i] = 0;
+                alike_next[i] = 0;
+                alike[i] = 0;
+                alike_moved[i] = 0;
             end
+            pairs_unchecked = 1'b0;
         end
     endtask
 
@@ -3556,6 +3566,212 @@ module rtmr_top_tb;
         end
     endtask
 
+    // ordered sets of pair p adjusted on both lanes since the last call, counted while the
+    // lanes adjust alike; a difference starts the count again
+    task count_alike;
+        input integer p;
+        integer s0;
+        integer s1;
+        integer c;
+        begin
+            while (alike_next[p] < sc_next[p] - 8) begin
+                c = alike_next[p];
+                s0 = 2 * p * CR + c % CR;
+                s1 = s0 + CR;
+                if (sc_head[p * CR + c % CR] != NONE && ad_cw[s0] == c && ad_cw[s1] == c
+                    && ad_kind[s0] == A_OS && ad_kind[s1] == A_OS) begin
+                    if (ad_val[s0] != ad_val[s1]) begin
+                        alike[p] = 0;
+                        alike_moved[p] = 0;
+                    end else begin
+                        alike[p] = alike[p] + 1;
+                        if (ad_val[s0] != 0) begin
+                            alike_moved[p] = alike_moved[p] + 1;
+                        end
+                    end
+                end
+                alike_next[p] = c + 1;
+            end
+        end
+    endtask
+
+    // Item of the join limit after a target write. Every pair gets COMP_CTRL 0x138 and the
+    // targets first and 66 - first while its PHY resets hold it out of RUN, and joins. 8,000
+    // cycles after bring-up its first slice is written the partner's target, which is then held
+    // for one period of the 5,000 ppm spread, on the recovered clocks or on tx_clk. The partner
+    // must keep RUN within 2 x band + 10 = 16 words of its target, both lanes must keep every
+    // received byte, and once settled the partner must rest within 2 x band + 7 = 13 words of
+    // its target on average (the settled error and the lane against the pair's mean).
+    task target_write;
+        input [8*64-1:0] part;
+        input            receive;
+        input integer    first;
+        input [31:0]     shifts;
+        input real       phase_step;
+        input real       tx_phase;
+        integer errors_before;
+        integer second;
+        integer j;
+        integer written;
+        integer low [0:NP-1];
+        integer high [0:NP-1];
+        integer samples [0:NP-1];
+        real settled [0:NP-1];
+        real earlier [0:NL-1];
+        reg reported [0:NP-1];
+        reg [31:0] data;
+        reg [31:0] count;
+        begin
+            errors_before = errors;
+            second = 66 - first;
+
+            // spread phases counted from the start of the part, alike within a pair
+            for (j = 0; j < NL; j = j + 1) begin
+                rx_ppm[j] = 0.0;
+                ssc_depth[j] = receive ? 5000.0 : 0.0;
+                ssc_period[j] = 32258.0;
+                ssc_phase[j] = phase_step * (j / 2) - $realtime / 32258.0;
+            end
+            tx_ssc_depth = receive ? 0.0 : 5000.0;
+            tx_ssc_phase = tx_phase - $realtime / tx_ssc_period;
+
+            // Lanes here join up to 12 words apart, so the ripple can end and renew a pair at any
+            // ordered set, which the bench cannot see. The pairs are not compared in this part.
+            pairs_unchecked = 1'b1;
+            for (p = 0; p < NP; p = p + 1) begin
+                pair_base[p] = FAR;
+                pair_from[p] = FAR;
+            end
+
+            // settings written while the PHY resets hold every lane out of RUN
+            phy_rst_n = 8'h00;
+            @(negedge tx_clk);
+            apply_reset(15.3);
+            reset_bookkeeping;
+            check_first_alignment;
+            reg_write(T_TOP, COMP_CTRL, 32'h138);
+            reg_expect(T_TOP, COMP_CTRL, 32'h138, 32'hFFFFFFFF);
+            for (p = 0; p < NP; p = p + 1) begin
+                reg_write(2 * p, EB_TARGET, first);
+                reg_write(2 * p + 1, EB_TARGET, second);
+                reg_expect(2 * p, EB_TARGET, first, 32'hFFFFFFFF);
+                reg_expect(2 * p + 1, EB_TARGET, second, 32'hFFFFFFFF);
+            end
+
+            // Pair p's far end starts a codeword where the word counter of tx_data stands at byte p
+            // of shifts. The lane with the lower target then enters RUN a codeword before the other,
+            // and the pair joins with the other lane's error up to the join limit above its own. That
+            // leaves the written slice's partner nearest the buffer limit towards which the write
+            // moves the pair's mean.
+            for (p = 0; p < NP; p = p + 1) begin
+                j = (shifts[8 * p +: 8] - (tx_edges - mon_first[0]) + cw_pos[2 * p]) % 32;
+                pre_words[2 * p] = (j < 0) ? j + 32 : j;
+                pre_words[2 * p + 1] = pre_words[2 * p];
+            end
+            cycles(40);
+            phy_rst_n = 8'hFF;
+            wait_running(8'hFF, 3000);
+
+            // A pair counts as joined when its last 20 ordered sets before the write were adjusted
+            // alike on both lanes, 4 of them by a non-zero amount. The lanes' mean errors are shown
+            // beside it, since lanes that far apart would not decide alike on their own.
+            for (j = 0; j < NL; j = j + 1) begin
+                earlier[j] = 0.0;
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                alike_next[p] = sc_next[p];
+                alike[p] = 0;
+                alike_moved[p] = 0;
+                samples[p] = 0;
+            end
+            written = tx_edges + 8000;
+            while (tx_edges < written) begin
+                cycles(250);
+                for (p = 0; p < NP; p = p + 1) begin
+                    count_alike(p);
+                    if (tx_edges >= written - 4000) begin
+                        for (j = 2 * p; j < 2 * p + 2; j = j + 1) begin
+                            reg_read(j, STATUS, data);
+                            earlier[j] = earlier[j] + data[14:8];
+                        end
+                        samples[p] = samples[p] + 1;
+                    end
+                end
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                earlier[2 * p] = earlier[2 * p] / samples[p];
+                earlier[2 * p + 1] = earlier[2 * p + 1] / samples[p];
+                $display("pair %0d before the write: errors %.1f and %.1f words, the last %0d ordered sets adjusted alike, %0d of them non-zero",
+                         p, earlier[2 * p] - first, earlier[2 * p + 1] - second, alike[p], alike_moved[p]);
+                if (alike[p] < 20 || alike_moved[p] < 4) begin
+                    $display("ERROR pair %0d: not joined before the write", p);
+                    note_error;
+                end
+            end
+
+            // the write
+            for (p = 0; p < NP; p = p + 1) begin
+                reg_write(2 * p, EB_TARGET, second);
+                low[p] = 64;
+                high[p] = 0;
+                reported[p] = 1'b0;
+                settled[p] = 0.0;
+                samples[p] = 0;
+            end
+            written = tx_edges;
+
+            // the hold, with the partners sampled through STATUS
+            while (tx_edges < written + 32000) begin
+                cycles(urange(R_MISC, 100, 300));
+                for (p = 0; p < NP; p = p + 1) begin
+                    reg_read(2 * p + 1, STATUS, data);
+                    if (!reported[p] && (data[2:0] != 3'b110 || data[14:8] + 16 < second || data[14:8] > second + 16)) begin
+                        $display("ERROR %0t lane %0d: STATUS %h, occupancy %0d words, after its partner's target was written %0d",
+                                 $time, 2 * p + 1, data, data[14:8], second);
+                        note_error;
+                        reported[p] = 1'b1;
+                    end
+                    if (data[14:8] < low[p]) begin
+                        low[p] = data[14:8];
+                    end
+                    if (data[14:8] > high[p]) begin
+                        high[p] = data[14:8];
+                    end
+                    if (tx_edges >= written + 8000) begin
+                        settled[p] = settled[p] + data[14:8];
+                        samples[p] = samples[p] + 1;
+                    end
+                end
+            end
+
+            for (p = 0; p < NP; p = p + 1) begin
+                settled[p] = settled[p] / samples[p];
+                $display("pair %0d at targets %0d and %0d, slice %0d written %0d: lane %0d at %0d to %0d words, %.1f once settled, %.1f before",
+                         p, first, second, 2 * p, second, 2 * p + 1, low[p], high[p], settled[p], earlier[2 * p + 1]);
+                if (settled[p] < second - 13.0 || settled[p] > second + 13.0) begin
+                    $display("ERROR lane %0d: rests at %.1f words, target %0d", 2 * p + 1, settled[p], second);
+                    note_error;
+                end
+            end
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_read(j, EVENTS, data);
+                reg_read(j, CNT_RESTARTS, count);
+                if (data[6] || data[3:2] != 2'b00 || count[15:0] != 0) begin
+                    $display("ERROR lane %0d: EVENTS %h, CNT_RESTARTS %0d, expected it to keep RUN", j, data, count[15:0]);
+                    note_error;
+                end
+            end
+            pairs_unchecked = 1'b0;
+            for (j = 0; j < NL; j = j + 1) begin
+                ssc_depth[j] = 0.0;
+            end
+            tx_ssc_depth = 0.0;
+            tx_ssc_phase = 0.0;
+            reg_write(T_TOP, COMP_CTRL, 32'h118);
+            part_end(part, errors_before);
+        end
+    endtask
+
     // Lane k's PHY reset is asserted and its recovered clock stopped just after one of its edges,
     // settle cycles after the lane received the last word of a codeword, with every codeword in
     // error of the given kind. rst_n follows 5 to 40 cycles later for 6 to 20 cycles with the
@@ -3678,8 +3894,10 @@ module rtmr_top_tb;
             // a PHY reset of lane 0 repeated under spread clocks, at targets written beyond the range
             partner_resets("PHY resets of lane 0, target 16, recovered clocks spread", 1'b1, 16, 25);
             partner_resets("PHY resets of lane 0, target 48, tx_clk spread", 1'b0, 48, 41);
-            spread_clocks(1'b0);
-            tx_ssc_depth = 0.0;
+
+            // a target write to one slice of every joined pair, four trials at a time
+            target_write("target write in joined pairs, recovered clocks spread", 1'b1, 41, 32'h1C1A1816, 0.25, 0.0);
+            target_write("target write in joined pairs, tx_clk spread", 1'b0, 25, 32'h1C1A1816, 0.0, 0.5);
             report_lanes;
         end
     endtask
@@ -5061,7 +5279,7 @@ module rtmr_top_tb;
             period_ns = 1.0;
         end
         if (test_name == "rx_reset") begin
-            watchdog_ns = 150000;
+            watchdog_ns = 250000;
         end else if (test_name == "skp_range") begin
             watchdog_ns = 200000;
         end
