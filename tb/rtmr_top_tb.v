@@ -3659,14 +3659,15 @@ module rtmr_top_tb;
             end
 
             // Pair p's far end starts a codeword where the word counter of tx_data stands at byte p
-            // of shifts. The lane with the lower target then enters RUN a codeword before the other,
-            // and the pair joins with the other lane's error up to the join limit above its own. That
-            // leaves the written slice's partner nearest the buffer limit towards which the write
-            // moves the pair's mean.
+            // of shifts, and its second lane runs p words behind the first, so that pairs 2 and 3
+            // join through a window. The lane with the lower target then enters RUN a codeword
+            // before the other, and the pair joins with the other lane's error up to the join limit
+            // above its own. That leaves the written slice's partner nearest the buffer limit
+            // towards which the write moves the pair's mean.
             for (p = 0; p < NP; p = p + 1) begin
                 j = (shifts[8 * p +: 8] - (tx_edges - mon_first[0]) + cw_pos[2 * p]) % 32;
                 pre_words[2 * p] = (j < 0) ? j + 32 : j;
-                pre_words[2 * p + 1] = pre_words[2 * p];
+                pre_words[2 * p + 1] = pre_words[2 * p] + p;
             end
             cycles(40);
             phy_rst_n = 8'hFF;
@@ -3896,8 +3897,8 @@ module rtmr_top_tb;
             partner_resets("PHY resets of lane 0, target 48, tx_clk spread", 1'b0, 48, 41);
 
             // a target write to one slice of every joined pair, four trials at a time
-            target_write("target write in joined pairs, recovered clocks spread", 1'b1, 41, 32'h1C1A1816, 0.25, 0.0);
-            target_write("target write in joined pairs, tx_clk spread", 1'b0, 25, 32'h1C1A1816, 0.0, 0.5);
+            target_write("target write in joined pairs, recovered clocks spread", 1'b1, 41, 32'h1616181A, 0.25, 0.0);
+            target_write("target write in joined pairs, tx_clk spread", 1'b0, 25, 32'h1616181A, 0.0, 0.5);
             report_lanes;
         end
     endtask
