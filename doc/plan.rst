@@ -1739,7 +1739,10 @@ every later revision keeps it.
        reads and broadcasts during the reset, and an access in the first
        cycle after it. Twelve PHY resets of one lane under spread clocks at
        the ends of the target range, during which its partner must keep
-       RUN.
+       RUN. A write of ``EB_TARGET`` from 41 to 25, and from 25 to 41, to one
+       slice of each joined pair under 5,000 ppm of spread on the recovered
+       clocks or on ``tx_clk``, after which the partner must keep RUN within
+       2b + 10 words of its own target and rest within 2b + 7 of it.
      - R5, R6, S2
    * - reset
      - ``rst_n`` in mid-traffic during a write packet, and a packet presented
