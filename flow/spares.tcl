@@ -370,10 +370,9 @@ if {[dict size $tie_blocks]} {
 }
 
 # The open output of a port spare or of the tie block gets M2 to itself until the level is
-# routed, since trial changes found such pins' access taken by other nets' M2 wires held
-# around them. The spare gates and flops are left out, because their own tie net crosses
-# the cell on M2 (blocked, it shorted at 176 places and left a neighbour's pin without
-# access).
+# routed, since other nets' M2 wires held over such a pin can leave a later change no
+# access to it. The spare gates and flops are left out, because their own tie net
+# crosses the cell on M2.
 set open_outputs 0
 set spare_cells [concat {*}[dict values $tie_blocks]]
 foreach inst [$block getInsts] {

@@ -3595,7 +3595,7 @@ module rtmr_top_tb;
         end
     endtask
 
-    // Item of the join limit after a target write. Every pair gets COMP_CTRL 0x138 and the
+    // Target write in joined pairs. Every pair gets COMP_CTRL 0x138 and the
     // targets first and 66 - first while its PHY resets hold it out of RUN, and joins. 8,000
     // cycles after bring-up its first slice is written the partner's target, which is then held
     // for one period of the 5,000 ppm spread, on the recovered clocks or on tx_clk. The partner

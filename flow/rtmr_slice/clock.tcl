@@ -42,9 +42,9 @@ detailed_placement {*}$legalize_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# The builder places each branch buffer by its own balance of wire lengths, which left
-# two receive branches 17 and 28 um east of their leaf buffers and their flops 20 ps
-# behind the rest. Each buffer above leaf buffers moves among them.
+# Each buffer above leaf buffers moves to their centre. The builder places it by its own
+# balance of wire lengths, which can leave it tens of micrometres from its leaves with
+# their flops late.
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
         continue
@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
 # A first-level buffer whose branch buffers lie on both sides of the root keeps those on
 # its own side. A copy, fed from the root and placed among the others, takes them, and
 # is a size smaller, since it stands beside the root with its branches near. The builder
-# hung two receive branches west of the root from the eastern first-level buffer, 37 um
-# away.
+# can hang a branch from the first-level buffer across the root, whose flops then come
+# late.
 foreach root [$block getInsts] {
     if {![string match clkbuf_0_* [$root getName]]} {
         continue
