@@ -27,12 +27,8 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 
-# three buffers ahead of the registers of one leaf net, which must fail. The slice
-# misses the 30 ps bound on its own (the clock_skew row of signoff/pending), so the
-# fault is judged against 60 ps, which the slice meets, and make's fault target looks
-# for the skew failure of the faulted flop's clock.
+# three buffers ahead of the registers of one leaf net, which must fail
 if {[info exists ::env(FAULT)] && $::env(FAULT)} {
-    set clock_skew_limit 60
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
