@@ -101,6 +101,13 @@ flow of their day; their sources are named by commit.
    route-26, c5995c9, top, "ECO, extracted", "7,661", 975, "61,307", "61,416", +59.8, 0, +5.7, 0, 0 after the repair stage
    route-27, e30839e, slice revision 4, "ECO, extracted", "21,175", "3,097", "6,232", "6,336", +32.3, 0, +6.8, 0, "0 after the repair stage; DEF as route-26"
    route-27, e30839e, top, "ECO, extracted", "7,661", 975, "61,307", "61,416", +59.8, 0, +5.7, 0, "0 after the repair stage; DEF as route-26"
+   route-28, 3530a08, slice revision 4, "detailed route, stopped", not kept, not kept, "6,232", "6,336", not kept, not kept, not kept, not kept, "181, then DRT-1231 in the repair stage"
+   route-29, 8a3ac90, slice revision 4, global route, "21,056", "3,088", "6,232", "6,336", +12.8, 0, +10.0, 0, not run
+   route-29, 8a3ac90, slice revision 4, "ECO, extracted", "21,056", "3,088", "6,232", "6,336", +28.7, 0, +8.1, 0, 0 after the repair stage
+   route-29, 8a3ac90, top, global route, "7,899", 979, "61,307", "61,416", +17.4, 0, +10.2, 0, not run
+   route-29, 8a3ac90, top, "ECO, extracted", "7,934", 982, "61,307", "61,416", +52.6, 0, +6.1, 0, 0 after the repair stage
+   route-30, 91cb56d, slice revision 4, "ECO, extracted", "21,056", "3,088", "6,232", "6,336", +28.7, 0, +8.1, 0, "0 after the repair stage; DEF as route-29"
+   route-30, 91cb56d, top, "ECO, extracted", "7,934", 982, "61,307", "61,416", +52.6, 0, +6.1, 0, "0 after the repair stage; DEF as route-29"
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -173,9 +180,15 @@ levels at the RTL commit, in a clean clone; route-27, the release run, is a
 clean clone at the constraints' commit, whose scan budgets changed only the
 shift mode: its routed DEFs of both levels equal route-26's byte for byte.
 
+Route-28 to route-30 lay out release 1.5 (*Release 1.5, runs route-28 to
+route-30*). Route-28, in a clean clone, was stopped when its slice's repair
+stage failed; route-29 is the same clone at the next commit, and route-30,
+the release run, a clean clone with an empty build folder, whose routed
+DEFs of both levels equal route-29's byte for byte.
+
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
-Both levels' rows come from route-27, each recorded by a second sign-off
+Both levels' rows come from route-30, each recorded by a second sign-off
 run on its databases. The rows of revision 2's configurations were taken
 out of the file by hand with those configurations; they stay at commit
 2984e28.
