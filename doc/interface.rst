@@ -752,13 +752,6 @@ Two register accesses never meet, because the path carries one at a time.
    * - Broadcast write
      - It reaches every slice in the same cycle, and each slice resolves its
        own cases as above.
-   * - ``EB_TARGET`` write to one slice of a joined pair
-     - top ``rx_reset``
-     - Targets 41 and 25, band 3, spread recovered clocks, and the mirror
-       with targets 25 and 41 and spread ``tx_clk``. The first slice is
-       written its partner's target 8,000 cycles after bring-up. The
-       partner keeps RUN within 16 words of its target, with every byte
-       delivered and ``EVENTS`` clear, and rests within 13 words of it.
    * - Any access to a slice whose receive side is in reset
      - It completes normally. A write to a receive-side field of ``CTRL`` is
        stored and reaches the receive side when it leaves reset.
