@@ -14,36 +14,30 @@ aggregation. Each slice holds one `fakeregfile_64x64` correction buffer and two
 
 ![rtmr_top routed: eight slices in rows, side A PHY pins on the west edge, side B on the east, configuration at mid-north](runs/rtmr_top_final.png)
 
-The picture is the routed top of release 1.4, run route-27 (commit
-e30839e), 202.35 x 303.52 um, scaled down from the flow's `6_final.png` by
+The picture is the routed top of release 1.5, run route-30 (commit
+91cb56d), 202.35 x 303.52 um, scaled down from the flow's `6_final.png` by
 `make pictures`. Release 1.1's is `runs/rtmr_top_final_1_1.png`.
 
 ## Status
 
-The head of main builds release 1.4: slice revision 4 (`ID` 0x534C0004) and
-the top, both laid out again in every layer, with revision 3's outline,
-pins, pin order and floorplan. Revision 4 mends six function faults of
-release 1.3: a received idle codeword now passes through the elastic buffer
-as IDLE bytes, the compensation's registers accept only the range in which a
-lane keeps RUN under the clock tolerance (`EB_TARGET` 25 to 41, band 0 to 3,
-with a pair joined only when its lanes' errors are close), the transmit side
-sees a receive reset end only once the receive side has left it, and
-`STATUS.occupancy` reads 0 from the first cycle of FLUSH. The scan ports
-hold the specification's 2.0 ns each way in shift at both levels, and the
-hand-off SDC is written per mode and corner (run record *Release 1.4, runs
-route-26 and route-27*).
+The head of main builds release 1.5: slice revision 4 (`ID` 0x534C0004)
+and a top whose compensation arbiters end a joined pair once its lanes'
+errors differ by more than 2 x band + 6 words, so that a write of one
+slice's `EB_TARGET` moves that lane alone. Both levels are laid out again
+in every layer with release 1.4's outline, pins, pin order and floorplan:
+the slice's receive clock tree is rebalanced, and the open outputs of its
+port spares are kept free on M2 for a metal-only change (run record
+*Release 1.5, runs route-28 to route-30*).
 
-- `rtmr_slice`: SIGNOFF PASS, 29 checks, setup +32.3 ps at SS, hold +16.5 ps
-  at SS and +6.8 ps at FF.
+- `rtmr_slice`: SIGNOFF PASS, 29 checks, setup +31.3 ps at SS, hold
+  +13.6 ps at SS and +8.1 ps at FF.
 - `rtmr_top`: SIGNOFF OPEN, 28 checks passed, `sdc` open on its two tool
-  rows only; setup +60.0 ps at SS, hold +43.9 ps at SS and
-  +11.1 ps at FF.
+  rows only; setup +52.6 ps at SS, hold +52.7 ps at SS and +8.6 ps at FF.
 - Flat timing in all eight slices, both modes, SS and FF: clean.
-- The project's checks: all pass but `make check-clock-skew`, whose
-  receive clock skew is 43.3 ps at SS and 30.2 ps at FF against 30 ps.
-- Probe eco-2, a scratch metal-only patch, fails on this layout: the
-  held route leaves 9 M2 spacing violations at the output pin of the port
-  spare of `reg_req_wdata[11]` (section Release).
+- The project's checks: all pass. The slice's clocks spread 23.0 ps
+  (`rx_clk`) and 24.0 ps (`tx_clk`) at SS and 20.2 and 22.2 ps at FF,
+  against 30 ps.
+- Probe eco-2, a scratch metal-only patch held to M1 to M3, passes.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -52,20 +46,18 @@ Open, each in `signoff/pending` with its figure and cause:
   the slices' clock pins and from the top's own flops, since it sees no
   register inside a hardened slice. Flat timing (`make check-flat`), which
   counts from the slice registers, stands in and passes. Tried again with
-  signoff 1.6d on route-27: they fail as before.
-- `clock_skew`: `rx_clk` spreads 43.3 ps at SS and 30.2 ps at FF in the
-  slice against 30 ps (release 1.3: 30.0 and 17.9 ps). The latest flops are
-  a group of the correction readout and buffer write stage east of the
-  correction buffer, one tree level below the earliest; `tx_clk` is at
-  28.1 and 23.6 ps, and every register file clock lies inside its window.
-  No change of the tree was tried in this release.
-- `probe_eco_2`: the scratch metal-only patch of probe eco-2 routes
-  `reg_req_wdata[11]` from its port spare with 9 M2 violations left at the
-  spare's output pin, beside the held M2 input wire of the neighbouring port
-  spare; the other port spares were not tried.
+  signoff 1.6d on route-29 and route-30: they fail as before.
 
 Weaknesses under which no check fails, so they have no pending row:
 
+- Lanes that join at the edge of the join limit can part through the
+  ripple of their occupancy and join again, and adjust alone meanwhile.
+  A partner then rests up to 2 x band + 7 words from its target, inside
+  the specification's margin but beyond a solo lane's band + 4.
+- The top's mutant 4 (a join window's owner answered every cycle) survives.
+  By reasoning no input at the top's ports reaches it, since a slice
+  requests at most once a codeword and a window lasts at most 15 cycles;
+  no tool proved it. Mutants 30 and 100 of the top lie inside the slice.
 - The transmit side's asynchronous receive reset synchronizer in `eb_ctrl`
   still asserts the transmit side's view of the receive reset one edge
   early, but its release no longer shows, since the receive side's own
@@ -78,12 +70,23 @@ Weaknesses under which no check fails, so they have no pending row:
 - A receive side that powers up with a log request high and never gets a
   clock is caught on release 1.3 only from random power-up states, which
   the bench check does not draw; `gatesim`'s random starts would.
-- Both benches hold twelve runs, the most that `signoff` takes, so the
-  release's cases are parts of existing runs. The top's runs take 44 to 46 s
-  together, above the 40 s under which `signoff` notes no slowdown of
+- Both benches hold twelve runs, the most that `signoff` takes, so each
+  release's cases are parts of existing runs. The top's runs take 48 to
+  64 s together, above the 40 s under which `signoff` notes no slowdown of
   `gatesim` and `mutants`.
-- In the top bench, a lane that returns alone is compared with its partner
-  again only from the third ordered set that both adjust alike.
+- In the top bench, a lane that returns alone, or a pair across a target
+  write that can part it, is compared with its partner again only from the
+  third ordered set that both adjust alike, and the target write part
+  compares no pair. That part's rest check cannot tell release 1.4's
+  trials that did not restart from release 1.5, and its check that a pair
+  is joined reads the lanes' adjustments.
+- On the slice's receive clock the four-level branches that the correction
+  buffer's detour feeds from the root are the earliest at SS and the
+  latest at FF, inside the bound at both.
+- Only one of the 22 port spares (`reg_req_wdata[11]`) has been taken by a
+  metal-only patch on this layout; the spare gates' and flip-flops' open
+  outputs have no M2 obstruction, since their tie nets cross the cells on
+  M2.
 - In the hand-off shift SDC of the slice, the reference registers of the
   budgets differ from sign-off's (by the clock arrivals, at most about 4 ps),
   because OpenSTA passes no clock edge through a clock gate whose test
@@ -91,21 +94,24 @@ Weaknesses under which no check fails, so they have no pending row:
 - The timing ECO's fallback, which routes every net again where the router
   stops on a pin without an access point and then runs the routing stage's
   repair rounds, has not run in a whole flow since it gained those rounds:
-  no run after route-21 needed it.
+  no run after route-21 needed it. The route repair stage has no such
+  fallback (route-28 stopped there on `DRT-1231`).
 - The spare route stage (`flow/spare_route.tcl`) and the check of the spare
   nets' layers (`tests/checks/spare_layers.tcl`) each select the spare nets
   with their own copy of nearly the same loop; the check's also takes the
-  spare tie nets by name.
+  spare tie nets by name. Likewise the slice's copy of a first-level clock
+  buffer (`flow/rtmr_slice/clock.tcl`) and the far-sink copies of a leaf
+  buffer (`flow/clock_leaves.tcl`) are made by two nearly equal blocks.
 
 ## Targets and results
 
-Figures are from run route-27, release 1.4's release run (run record
-*Release 1.4, runs route-26 and route-27*): the layout of both levels in a
-clean clone of commit e30839e, then `make signoff THREADS=8` in that clone
-at commit d127664, which changed only the testbenches. The verdicts are
-those of the second sign-off run of each level on route-27's databases,
-which wrote `signoff.csv`; the first runs failed `record` only, and the
-top's also `levels`, which reads the slice's first run. Timing is from
+Figures are from run route-30, release 1.5's release run (run record
+*Release 1.5, runs route-28 to route-30*): `make signoff THREADS=8` in a
+clean clone of commit 91cb56d with an empty build folder and HOME. The
+slice's verdict is that run's; the top's first run failed `record` only
+(the synthesized cells that the arbiters' new condition adds), and its
+verdict is that of a second sign-off run on the same databases with
+`--record`, which wrote `signoff.csv` with the slice's. Timing is from
 `signoff` with extracted parasitics, 5% OCV and 10% on the typical-only
 register files. IR and power figures rest on the register files' estimated
 power and are estimates.
@@ -113,35 +119,35 @@ power and are estimates.
 | Target | Specification | Slice | Top |
 |---|---|---|---|
 | `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 passed, `sdc` open (tool rows) |
-| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | at least +20 ps in the slice | +32.3 ps | +60.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | at least +5 ps in the slice | +16.5 ps (SS), +6.8 ps (FF) | +43.9 ps (SS), +11.1 ps (FF) |
-| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +32 ps and hold +36 ps at SS, setup +274 ps and hold +4 ps at FF; shift: setup +181 ps and hold +36 ps at SS, setup +517 ps and hold +4 ps at FF | |
+| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty | at least +20 ps in the slice | +31.3 ps | +52.6 ps |
+| Hold at SS and FF, 8 ps uncertainty | at least +5 ps in the slice | +13.6 ps (SS), +8.1 ps (FF) | +52.7 ps (SS), +8.6 ps (FF) |
+| Flat timing, both netlists with SPEF per slice (`make check-flat`) | clean in both modes | func: setup +40 ps and hold +35 ps at SS, setup +271 ps and hold +6 ps at FF; shift: setup +198 ps and hold +35 ps at SS, setup +533 ps and hold +6 ps at FF | |
 | Scan ports in shift | 2.0 ns each way | held in the slice's constraints and sign-off | held at the top |
 | Throughput | 40 Gb/s a slice, 320 Gb/s the chip | 40.0 (bench) | 320.0 (bench) |
 | Data latency | at most 60 cycles | 48.9 (bench) | 46.7 (bench) |
 | Compensation decision | both slices of a pair within 5 transmit cycles | | 3 cycles (`make check-comp-latency`) |
-| Utilization | 54% in the partition | 57.2% routed | |
+| Utilization | 54% in the partition | 57.1% routed | |
 | Outline | slice at most 6,430 um2; die at most 63,100 um2, aspect 1.49 to 1.51 | 6,336 um2 | 61,417 um2, aspect 1.500 |
 | Channels | plain channels at most 12 um | | 6.02 um (`make check-channels`) |
-| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.63% VDD, 0.56% VSS | 0.79% VDD, 1.25% VSS |
-| Power at TT, workload activity (estimate) | | 13.55 mW | 111.6 mW |
-| SLVT share | at most 28% | 0.5% in the slice, 0.5% over both levels (`make check-slvt`) | 0.7% |
-| Clock skew in the slice (`make check-clock-skew`) | 30 ps | `rx_clk` 43.3 ps, `tx_clk` 28.1 ps at SS; 30.2 and 23.6 ps at FF (open) | |
+| Static IR drop (estimate) | 0.8% slice, 1.7% top, each rail | 0.58% VDD, 0.55% VSS | 0.97% VDD, 1.25% VSS |
+| Power at TT, workload activity (estimate) | | 13.54 mW | 111.7 mW |
+| SLVT share | at most 28% | 0.5% in the slice, 0.5% over both levels (`make check-slvt`) | 0.5% |
+| Clock skew in the slice (`make check-clock-skew`) | 30 ps | `rx_clk` 23.0 ps, `tx_clk` 24.0 ps at SS; 20.2 and 22.2 ps at FF | |
 | DRC, LVS | no error class beyond a stock block's | 0, pass | 0, pass |
-| Cells | about 24,000 a slice, 13,000 at the top | 21,175 | 7,661 |
-| Spare cells, ties included (`make spare-cost`) | about 1% of each level's logic cells | 272 (22 on unread inputs): 1.28% of cells, 1.20% of area, 0.23% of leakage at TT; and the 32 cells of the `ID` tie block | 110: 1.44% of cells, 1.53% of area, 0.31% of leakage at TT |
-| Hold buffers | | 296 | 713 |
-| Scan chains (`make check-scan`) | every chain shifts | receive 1,082, transmit 1,842 | receive 1,082 in each slice; transmit 3,912, 4,007, 3,892, 3,806 |
-| Probe eco-2: metal-only patch, `frozen` with V3 to M5 held | passes | fails: the patch's held route leaves 9 violations on M2 | |
-| Probe views-1: arcs without the driving cells | within 0.1 ps | 0.00 ps | hold +11.1 ps at FF with either set |
-| Coverage, mutants | | 96.1% lines, 93.6% branches; 27 of 30, 19 of 20 | 98.4%, 98.6%; 28 of 30, 19 of 20 |
+| Cells | about 24,000 a slice, 13,000 at the top | 21,056 | 7,934 |
+| Spare cells, ties included (`make spare-cost`) | about 1% of each level's logic cells | 272 (22 on unread inputs): 1.29% of cells, 1.21% of area, 0.23% of leakage at TT; and the 32 cells of the `ID` tie block | 110: 1.39% of cells, 1.51% of area, 0.30% of leakage at TT |
+| Hold buffers | | 179 | 830 |
+| Scan chains (`make check-scan`) | every chain shifts | receive 1,082, transmit 1,842 | receive 1,082 in each slice; transmit 3,908, 4,013, 3,897, 3,799 |
+| Probe eco-2: metal-only patch, `frozen` with V3 to M5 held | passes | passes, no routing violation | |
+| Probe views-1: arcs without the driving cells | within 0.1 ps | 0.00 ps | hold +8.6 ps at FF with either set |
+| Coverage, mutants | | 96.1% lines, 93.6% branches; 27 of 30, 19 of 20 | 98.2%, 98.5%; 28 of 30, 19 of 20 |
 
 `make ci` runs its steps in three streams side by side: the function
 checks of the slice (with the reference model's self-test) and of the top,
 and the slice's flow through global placement with the early checks. It
-passed 8 of 8 steps, `lock` included, on a fresh clone of commit 932574b
-beside the locked limits with an empty HOME in 11 min 21 s (`.ci/run`,
-`real 11m21.024s`).
+passed 8 of 8 steps, `lock` included, on a fresh clone of commit d4096ba
+beside the locked limits with an empty HOME in 10 min 45 s (`.ci/run`,
+`real 10m44.902s`).
 
 ## Use
 
@@ -186,32 +192,38 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys and Python 3, ImageMagick's
 
 The integration notes (*garua-rtmr Integration Notes* in `doc/`) give the
 clocks, resets, scan chains, power grid, IR share, slice budgets, pin order,
-slice placements, spare cells, what release 1.4 changes for an integrator,
-and the procedure of a metal-only change on its layout.
+slice placements, spare cells, what releases 1.4 and 1.5 change for an
+integrator, and the procedure of a metal-only change on release 1.5's layout.
 
 ## Release
 
-Release 1.4 is the head of main. Its release run is route-27: in a clean
-clone of commit e30839e with an empty HOME, `make slice-gds slice-abstract
-top-gds THREADS=8` (30 min), then, in the same clone at commit d127664,
-which changed only the testbenches, `make signoff THREADS=8` (78 min, 09:27
-to 10:45), which found every layout stage up to date. It is not signed off
-as a whole: the top's verdict is OPEN on its tool rows, the clock skew
-check fails, and probe eco-2 fails. No script or patch of an earlier ECO or
-metal-only change is left that release 1.4 does not use; revision 2's
-metal-only ECO runs at commit 2984e28 (below).
+Release 1.5 is the head of main. Its release run is route-30: in a clean
+clone of commit 91cb56d beside the locked limits, with an empty build
+folder and HOME, `make signoff THREADS=8` (98 min, 14:38 to 16:16), which
+laid out both levels and ran every step below. Its routed DEFs of both
+levels equal route-29's byte for byte. The later commits change only the
+documents, `signoff.csv` and the clock skew check's fault case, which is
+run by `make check-faults` and not by `make signoff`. Release 1.5 is not
+signed off as a whole: the top's verdict is OPEN on its tool rows. No
+script or patch of an earlier ECO or metal-only change is left that
+release 1.5 does not use; revision 2's metal-only ECO runs at commit
+2984e28 (below).
 
 | Step of the release run | Result |
 |---|---|
-| `rtmr_slice` to GDS and views | passed (stages up to date) |
-| `rtmr_slice` sign-off | SIGNOFF FAIL, 28 passed, `record` failed on the figures that release 1.4 moved; run again after `--record`: SIGNOFF PASS, 29 checks |
-| `rtmr_top` to GDS | passed (stages up to date) |
-| `rtmr_top` sign-off | SIGNOFF FAIL, 27 passed, `record` and `levels` failed (the slice's first run); run again with `--record` after the slice passed: SIGNOFF OPEN, 28 passed, `sdc` open on the tool rows |
+| `rtmr_slice` to GDS and views | passed |
+| `rtmr_slice` sign-off | SIGNOFF PASS, 29 checks |
+| `rtmr_top` to GDS | passed |
+| `rtmr_top` sign-off | SIGNOFF FAIL, 28 passed, `record` failed on `synth_cells` (5,759, recorded as 5,608), `sdc` open on the tool rows; run again with `--record` on the same databases: SIGNOFF OPEN, 28 passed, `sdc` open on the tool rows |
 | hand-off views | passed |
-| project checks | all pass but `check-clock-skew` (`rx_clk` 43.3 ps at SS, 30.2 ps at FF) |
+| project checks | passed, clock skew included |
 | patch script on bad patches | passed: each of three bad patches stops with `ECO FAIL` |
-| probe eco-2 | failed: `ECO FAIL pass 1 left 9 routing violations`, Metal Spacing and end-of-line rules on M2 for `eco_wdata11` at (84.08, 0.85) um, inside the port spare `spare_port_0_reg_req_wdata_11`, against held shapes |
-| probe views-1 | passed: largest arc move 0.00 ps; the top's hold at FF +11.1 ps with the probe's views |
+| probe eco-2 | passed: no routing violation, `frozen` 11 of 11 items |
+| probe views-1 | passed: largest arc move 0.00 ps; the top's hold at FF +8.6 ps with the probe's views |
+
+After the release run, `make check-faults THREADS=4` in the same clone at
+commit d4096ba (6 min 4 s): each of the nine project checks failed on its
+bad input with its own line, as it must.
 
 Earlier releases build from their own commits, each with `git checkout
 COMMIT` in a clean clone and then `make signoff THREADS=8`; each run record
@@ -223,6 +235,7 @@ gives its figures.
 | 1.1 | 551c11d | route-16 | spare cells at both levels and port budgets from sign-off's registers; slice SIGNOFF PASS, top OPEN on the tool rows, clock skew 46.9 and 45.2 ps (run record *Release 1.1, runs route-14 to route-16*) |
 | 1.2 | 2984e28 | route-18 | slice revision 2 (`EVENTS.run_lost`, `ID` 0x534C0002) as a metal-only ECO on release 1.1's layout; `make signoff` there builds release 1.1 and the revision (run record *Release 1.2, slice revision 2 by metal-only ECO, runs rev2-1 to rev2-6*) |
 | 1.3 | 259c781 | route-25 | slice revision 3 (`ID` 0x534C0003), a respin with a tie block for `ID`, port spares and views without drivers; slice SIGNOFF PASS, top OPEN on the tool rows, clock skew 30.0 ps (run record *Release 1.3, runs route-19 to route-25*) |
+| 1.4 | 2cdf701 | route-27 | slice revision 4 (`ID` 0x534C0004): idle codewords through the buffer, narrower compensation ranges and a join condition, the receive reset's end seen late; slice SIGNOFF PASS, top OPEN on the tool rows, clock skew 43.3 ps, probe eco-2 failed (run record *Release 1.4, runs route-26 and route-27*) |
 
 ## Layout of the repository
 
