@@ -15,7 +15,7 @@ of release 1.4:
   requests of that cycle are decided solo.
 - The slice's receive clock spread 43.3 ps at SS and 30.2 ps at FF. The
   tree builder had left two branch buffers 17 and 28 um east of their 26
-  leaf buffers, which lie at x = 66 to 81 um just west of the root at
+  leaf buffers, which lie at x = 66 to 82 um around the root at
   79 um, and hung both from the first-level buffer east of the root at
   115 um, so their flops came about 20 ps after the rest. Each
   buffer above leaf buffers now stands at the centre of its leaf buffers,
