@@ -11,13 +11,35 @@ proc behind_macro {macros x1 y1 x2 y2} {
     return 0
 }
 
+# A clock buffer of the given master, fed from parent and placed at the centre of sinks,
+# each {x y iterm}, whose pins move to its output net. Returns the new buffer.
+proc copy_clock_buffer {master parent name net_name sinks} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
 # Moves the sinks of a leaf net that lie farther than limit (database units) from its
 # buffer, or behind a macro from it, to copies of that buffer, placed among them and
 # driven from the same net as the original, so that they stay at the leaf's level of
 # the tree. Far sinks are taken in runs along x of at most twice the limit, and macro
 # clock pins stay. Returns the number of sinks moved and of copies made.
 proc split_far_sinks {net macros limit} {
-    set block [ord::get_db_block]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         return {0 0}
@@ -59,24 +81,8 @@ proc split_far_sinks {net macros limit} {
     set index 0
     set moved 0
     foreach run $runs {
-        set name [$buffer getName]_far_$index
-        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-        set leaf [odb::dbNet_create $block [$net getName]_far_$index]
-        $leaf setSigType CLOCK
-        [$copy findITerm A] connect $parent
-        [$copy findITerm Y] connect $leaf
-        set sum_x 0
-        set sum_y 0
-        foreach sink $run {
-            lassign $sink x y iterm
-            $iterm disconnect
-            $iterm connect $leaf
-            incr sum_x $x
-            incr sum_y $y
-            incr moved
-        }
-        $copy setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
-        $copy setPlacementStatus PLACED
+        copy_clock_buffer [$buffer getMaster] $parent [$buffer getName]_far_$index [$net getName]_far_$index $run
+        incr moved [llength $run]
         incr index
     }
     return [list $moved $index]

@@ -100,28 +100,14 @@ foreach root [$block getInsts] {
             incr branches
             lassign [$branch getLocation] branch_x branch_y
             if {($branch_x < $root_x) != ($x < $root_x)} {
-                lappend far $iterm
+                lappend far [list $branch_x $branch_y $iterm]
             }
         }
         if {![llength $far] || [llength $far] == $branches} {
             continue
         }
-        set copy [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] [$buffer getName]_far]
-        set net [odb::dbNet_create $block [$output getName]_far]
-        $net setSigType CLOCK
-        [$copy findITerm A] connect $root_net
-        [$copy findITerm Y] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $net
-            lassign [[$iterm getInst] getLocation] branch_x branch_y
-            incr sum_x $branch_x
-            incr sum_y $branch_y
-        }
-        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $copy setPlacementStatus PLACED
+        copy_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers 1]] $root_net \
+            [$buffer getName]_far [$output getName]_far $far
         puts "[$buffer getName]: [llength $far] of $branches branches on a copy across [$root getName]"
     }
 }
