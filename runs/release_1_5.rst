@@ -414,6 +414,14 @@ whose clock skew check judges its fault case against 30 ps again (6 min 4
 s): each of the nine project checks failed on its bad input with its own
 line.
 
+At commit 35f4d49 the two copies of a clock buffer (the far-sink copies
+of a leaf buffer and the slice's copy of a first-level buffer) come from
+one procedure. ``make views THREADS=8`` at that commit in a clean clone,
+on a copy of route-30's build folder, redid both levels from the clock
+tree stage (``real 31m49.809s``); the routed DEFs, the slice's LEF and
+Liberty views equal route-30's byte for byte, and ``make
+check-clock-skew`` read the same figures.
+
 Not run: ``make model`` (the models leave out the conditions on the
 lanes' errors); ``make feed-points`` (the top's floorplan is release
 1.4's); ``make pin-order`` ran and left its table unchanged. The design

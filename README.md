@@ -99,9 +99,7 @@ Weaknesses under which no check fails, so they have no pending row:
 - The spare route stage (`flow/spare_route.tcl`) and the check of the spare
   nets' layers (`tests/checks/spare_layers.tcl`) each select the spare nets
   with their own copy of nearly the same loop; the check's also takes the
-  spare tie nets by name. Likewise the slice's copy of a first-level clock
-  buffer (`flow/rtmr_slice/clock.tcl`) and the far-sink copies of a leaf
-  buffer (`flow/clock_leaves.tcl`) are made by two nearly equal blocks.
+  spare tie nets by name.
 
 ## Targets and results
 
@@ -201,9 +199,14 @@ Release 1.5 is the head of main. Its release run is route-30: in a clean
 clone of commit 91cb56d beside the locked limits, with an empty build
 folder and HOME, `make signoff THREADS=8` (98 min, 14:38 to 16:16), which
 laid out both levels and ran every step below. Its routed DEFs of both
-levels equal route-29's byte for byte. The later commits change only the
-documents, `signoff.csv` and the clock skew check's fault case, which is
-run by `make check-faults` and not by `make signoff`. Release 1.5 is not
+levels equal route-29's byte for byte. The later commits change the
+documents, `signoff.csv`, the clock skew check's fault case, which is run
+by `make check-faults` and not by `make signoff`, and, at commit 35f4d49,
+the clock tree scripts, whose two copies of a clock buffer now come from
+one procedure. `make views THREADS=8` at that commit on a copy of
+route-30's build folder redid both levels from the clock tree stage
+(32 min) and gave routed DEFs and views equal to route-30's byte for byte,
+and `make check-clock-skew` the same figures. Release 1.5 is not
 signed off as a whole: the top's verdict is OPEN on its tool rows. No
 script or patch of an earlier ECO or metal-only change is left that
 release 1.5 does not use; revision 2's metal-only ECO runs at commit
