@@ -11,6 +11,10 @@ module rtmr_comp_arb (
     input      [15:0] comp_err,
     input      [1:0]  comp_active,
 
+    input      [1:0]  reg_req_valid,
+    input             reg_req_write,
+    input      [5:0]  reg_req_addr,
+
     output reg [1:0]  comp_dec_valid,
     output reg [7:0]  comp_dec_adj,
     output reg [3:0]  comp_dec_tag,
@@ -27,6 +31,8 @@ module rtmr_comp_arb (
     localparam [1:0] WINDOW_OFFER = 2'd2;
     localparam [1:0] WINDOW_JOIN  = 2'd3;
 
+    localparam [5:0] ADDR_EB_TARGET = 6'h02;
+
     reg        in_valid_0;
     reg        in_valid_1;
     reg        in_poison_0;
@@ -34,6 +40,7 @@ module rtmr_comp_arb (
     reg [7:0]  in_err_0;
     reg [7:0]  in_err_1;
     reg [1:0]  in_active;
+    reg [2:0]  target_written;
 
     reg [3:0]  window_length;
     reg [2:0]  band;
@@ -45,6 +52,7 @@ module rtmr_comp_arb (
     reg [3:0]  timer;
     reg [1:0]  stored_tag;
     reg [1:0]  tag_count;
+    reg        check;
 
     reg        paired_next;
     reg [1:0]  window_next;
@@ -52,6 +60,7 @@ module rtmr_comp_arb (
     reg [3:0]  timer_next;
     reg [1:0]  stored_tag_next;
     reg [1:0]  tag_count_next;
+    reg        check_next;
     reg [1:0]  dec_valid_next;
     reg        dec_paired_next;
     reg [3:0]  dec_tag_next;
@@ -81,6 +90,7 @@ module rtmr_comp_arb (
     wire [8:0] err_difference;
     wire [8:0] err_distance;
     wire       errors_close;
+    wire       errors_apart;
 
     // adjustment from a level in words, positive level means the buffer is too full
     function [3:0] adjust;
@@ -122,6 +132,18 @@ module rtmr_comp_arb (
         end
     end
 
+    // A target write is at the slices' pins in the cycle that it leaves the hop, and their
+    // comp_err shows it at the input register four cycles later, which is when this delay
+    // arms the check.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            target_written <= 3'b000;
+        end else begin
+            target_written[0] <= reg_req_valid != 2'b00 && reg_req_write && reg_req_addr == ADDR_EB_TARGET;
+            target_written[2:1] <= target_written[1:0];
+        end
+    end
+
     always @(posedge clk) begin
         in_poison_0 <= comp_req_poison[0];
         in_poison_1 <= comp_req_poison[1];
@@ -149,13 +171,14 @@ module rtmr_comp_arb (
     assign adj_solo_0 = adjust({in_err_0[7], in_err_0}, band, enable);
     assign adj_solo_1 = adjust({in_err_1[7], in_err_1}, band, enable);
 
-    // Two lanes join only this close, and a pair decides together only while they stay this
-    // close, because identical decisions keep their difference: 2 x band for where each may
-    // rest, 6 for the ripple of both. A target write moves one lane's error by up to 16
-    // words, and the pair then ends at its next decision.
+    // Two lanes join only this close: 2 x band for where each may rest, 6 for the ripple of
+    // both. Identical decisions keep their difference, so a joined pair is held to it again
+    // only at its first decision after a target or band write, since the ripple alone can
+    // take the samples of lanes that joined at the edge past it.
     assign err_difference = {in_err_0[7], in_err_0} - {in_err_1[7], in_err_1};
     assign err_distance = err_difference[8] ? 9'd0 - err_difference : err_difference;
     assign errors_close = err_distance <= {5'd0, band, 1'b0} + 9'd6;
+    assign errors_apart = check & ~errors_close;
 
     assign req_valid = {in_valid_1, in_valid_0};
     assign req_poison = {in_poison_1, in_poison_0};
@@ -170,6 +193,7 @@ module rtmr_comp_arb (
         timer_next = timer - 4'd1;
         stored_tag_next = stored_tag;
         tag_count_next = tag_count;
+        check_next = check | target_written[2] | (cfg_band != band);
         dec_valid_next = 2'b00;
         dec_paired_next = 1'b0;
         dec_tag_next = 4'd0;
@@ -214,7 +238,7 @@ module rtmr_comp_arb (
             end
 
             WINDOW_OFFER: begin
-                if (paired && both_active && partner_valid && (partner_poison || errors_close)) begin
+                if (paired && both_active && partner_valid && (partner_poison || !errors_apart)) begin
                     rsp_valid_next = 2'b11;
                     pending[~owner] = 1'b0;
                     window_next = WINDOW_NONE;
@@ -254,9 +278,9 @@ module rtmr_comp_arb (
         os = pending & ~req_poison;
         poison = pending & req_poison;
 
-        // an OS request while paired with the errors too far apart ends the pair without
+        // an OS request of a checked pair with the errors too far apart ends the pair without
         // an event, and the requests of this cycle are decided solo
-        if (paired_next && both_active && os != 2'b00 && !errors_close) begin
+        if (paired_next && both_active && os != 2'b00 && errors_apart) begin
             paired_next = 1'b0;
         end
         pair_ok = paired_next & both_active;
@@ -319,6 +343,11 @@ module rtmr_comp_arb (
                 end
             end
         end
+
+        // any decision uses up the check, a solo one too, since a join compares the errors itself
+        if (dec_valid_next != 2'b00) begin
+            check_next = target_written[2] | (cfg_band != band);
+        end
     end
 
     // pair state
@@ -330,6 +359,7 @@ module rtmr_comp_arb (
             timer <= 4'd0;
             stored_tag <= 2'd0;
             tag_count <= 2'd0;
+            check <= 1'b0;
         end else begin
             paired <= paired_next;
             window <= window_next;
@@ -337,6 +367,7 @@ module rtmr_comp_arb (
             timer <= timer_next;
             stored_tag <= stored_tag_next;
             tag_count <= tag_count_next;
+            check <= check_next;
         end
     end
 
