@@ -213,6 +213,31 @@ mean of its cells' centres in the level's own frame.
 
 .. include:: spares.rst
 
+Release 1.6
+===========
+
+Release 1.6 keeps release 1.5's slice, revision 4 with the ``ID`` of
+0x534C0004, whose sources and layout are unchanged. The top is laid out
+again with release 1.5's outline, pins, pin order and floorplan.
+
+.. list-table:: What changes for an integrator against release 1.5
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - Pairs
+     - A joined pair is held to the join distance of 2 x band + 6 words only
+       at its first decision after a write of ``EB_TARGET`` to either slice
+       or a change of ``COMP_CTRL.band``, and ends there without an unpaired
+       event if its lanes' errors lie further apart. With nothing written,
+       both lanes adjust every ordered set alike for as long as both stay in
+       RUN. A write of ``EB_TARGET`` to one slice of a joined pair moves its
+       partner too, as in release 1.5.
+   * - Top layout
+     - The arbiters read their pair's register requests. The top's scan
+       chains and spare positions are new.
+
 Release 1.5
 ===========
 
@@ -230,7 +255,10 @@ were laid out again.
      - A joined pair ends without an unpaired event at an OS request whose
        two lanes' errors differ by more than 2 x band + 6 words, and its
        lanes go on solo until they join again. A write of ``EB_TARGET`` to
-       one slice of a joined pair therefore moves that lane alone.
+       one slice of a joined pair can also move its partner, by half the
+       step while the pair stays joined, or to within band + 3 words of the
+       pair's mean error once the lanes join again, inside the margin of the
+       specification's section Operating range.
    * - Slice layout
      - The receive clock tree is rebalanced, and the open outputs of the
        port spares are kept free of other wires on M2 for a metal-only

@@ -310,7 +310,7 @@ Slice registers
 
 The slice registers exist in four revisions. Revision 1 is carried by
 releases 1.0 and 1.1, revision 2 by release 1.2, revision 3 by release 1.3 and
-revision 4 by releases 1.4 and 1.5. Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its
+revision 4 by releases 1.4 to 1.6. Revision 2 adds ``EVENTS.run_lost`` (bit 6) and its
 own value of ``ID``, and reads ``reg_req_wdata[6]``, which revision 1 ignores.
 Revision 3 has revision 2's registers and its own value of ``ID``.
 
@@ -318,10 +318,14 @@ Revision 4 has revision 3's registers with its own value of ``ID``, and
 ``EB_TARGET`` holds 25 to 41 words. Release 1.4's top holds ``COMP_CTRL.band``
 at 0 to 3 and joins a pair only when the two lanes' errors differ by at most
 2 x band + 6 words, so a lane that returns from a restart stays solo until its
-compensation has brought it there. Release 1.5's top also ends a pair, without
-an unpaired event, at an OS request whose two errors differ by more than that,
-so a write of ``EB_TARGET`` to one slice of a joined pair moves only that lane.
-A received idle codeword reaches
+compensation has brought it there. Release 1.6's top ends a joined pair,
+without an unpaired event, only at its first decision after a write of
+``EB_TARGET`` to either slice or a change of ``COMP_CTRL.band``, and only if
+the two errors then differ by more than that. A write of ``EB_TARGET`` to one
+slice of a joined pair therefore moves its partner too, by half the step
+while the pair stays joined, or to within band + 3 words of the pair's mean
+error once the lanes join again, inside the margin of the specification's
+section Operating range. A received idle codeword reaches
 ``tx_data`` as 145 payload bytes, where earlier revisions dropped it.
 ``STATUS.rx_in_reset`` stays 1 until the receive side has left reset, which
 takes ``rx_clk`` edges, so a lane whose recovered clock is stopped stays in
@@ -347,7 +351,7 @@ Bits that no field names read 0 and ignore writes. Addresses not listed read
      - RO
      - 0x534C0001 in revision 1 (releases 1.0 and 1.1), 0x534C0002 in
        revision 2 (release 1.2), 0x534C0003 in revision 3 (release 1.3),
-       0x534C0004 in revision 4 (releases 1.4 and 1.5)
+       0x534C0004 in revision 4 (releases 1.4 to 1.6)
      - bits 31:16 0x534C, bits 15:0 the slice revision
    * - 0x01
      - ``CTRL``
@@ -740,13 +744,16 @@ Two register accesses never meet, because the path carries one at a time.
    * - ``CTRL`` or ``EB_TARGET`` write
      - Hardware never updates these registers, so the order is free. A new
        target applies from the next cycle, to the start level of FILL and to
-       ``comp_err``.
+       ``comp_err``, and the pair's first decision that sees it holds a
+       joined pair to the join distance (specification, section Arbiter
+       rules).
    * - Change of a receive-side field of ``CTRL``
      - The six bits can reach the receive side a cycle apart, so they must be
        changed only while ``CTRL.lane_enable`` is 0.
    * - ``COMP_CTRL`` write while a window is open
      - The open window keeps its length. The new values reach the arbiters as
-       given in the specification, section Decision rule.
+       given in the specification, section Decision rule, and a new band
+       holds each joined pair to the join distance at its next decision.
    * - ``IRQ_MASK`` write and an event in one cycle
      - The order is free, and ``stat_irq`` follows both one cycle later.
    * - Broadcast write

@@ -84,7 +84,7 @@ Revision Releases  ``ID``     ``EVENTS``                                     Mad
 1        1.0, 1.1  0x534C0001 bits 5:0, data bit 6 of a write ignored        full layout
 2        1.2       0x534C0002 bits 6:0, ``run_lost`` in bit 6                metal-only ECO on release 1.1
 3        1.3       0x534C0003 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
-4        1.4, 1.5  0x534C0004 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
+4        1.4 - 1.6 0x534C0004 bits 6:0, ``run_lost`` in bit 6                full layout (respin)
 ======== ========= ========== ============================================== ===============================
 
 Firmware that polls ``STATUS.running`` misses a lane that leaves RUN and
@@ -118,13 +118,16 @@ rules). The transmit side sees a receive reset end only after the receive side
 has left it, and the log takes no record meanwhile (section Resets).
 ``STATUS.occupancy`` reads 0 from the first cycle of FLUSH.
 
-Release 1.5 keeps revision 4 and its ``ID``. Its top ends a pair whose lanes'
-errors have moved apart since they joined (sections Operating range and
-Arbiter rules). Both levels are laid out again, the slice with a rebalanced
-receive clock tree (section Clock trees) and with the open outputs of its
-port spares kept free for a metal-only fix (section Spare cells).
+Release 1.5 keeps revision 4 and its ``ID``, and both levels are laid out
+again, the slice with a rebalanced receive clock tree (section Clock trees)
+and with the open outputs of its port spares kept free for a metal-only fix
+(section Spare cells). Its top ends a pair whose lanes' errors lie too far
+apart at a decision. Release 1.6 keeps release 1.5's slice and changes the
+top's arbiters alone, which hold a joined pair to that distance only at its
+first decision after a target or band write (sections Operating range and
+Arbiter rules). Its top is laid out again.
 
-Each release is built from its own commit. The head builds release 1.5 only.
+Each release is built from its own commit. The head builds release 1.6 only.
 
 Lanes
 -----
@@ -539,11 +542,12 @@ With band b, a lane in RUN stays within 2b + 10 words of its target.
        words of the target.
    * - lane against the pair's mean
      - b + 3
-     - A pair decides together only while its lanes' errors are within
-       J = 2b + 6 words of each other, 2b for where each may rest inside the
-       band and 6 for the ripple of both. Identical decisions keep that
-       difference, and a pair whose errors drift further apart, through a
-       target write for instance, ends at its next decision.
+     - Two lanes join only with their errors within J = 2b + 6 words of
+       each other, 2b for where each may rest inside the band and 6 for the
+       ripple of both. Identical decisions keep that difference, since the
+       two lanes' clocks share their frequency. Only a write of
+       ``EB_TARGET`` or of the band can change it, and the pair's first
+       decision after such a write is held to J again.
    * - ripple
      - 3
      - 29 writes and 29 reads a codeword at unrelated phases move the
@@ -560,12 +564,18 @@ with the ripple. It then moves towards its target, because outside the band
 every decision points there and 4 symbols exceed the drift of 3.3 bytes. It
 joins its partner only once their errors are within J (section Arbiter rules),
 so a lane that returns from a PHY reset stays solo until its own compensation
-has brought it there. A write of ``EB_TARGET`` moves the lane's error by up to
-16 words at once. Its pair then ends without an event at the next OS request,
-each lane follows its own target solo, and the two join again once their
-errors are within J. Lanes that rest within 2b of each other never part
-through the ripple alone, while lanes that joined at the edge of J may part
-and join again.
+has brought it there. Once joined, the two lanes adjust every ordered set
+alike for as long as both stay in RUN and nothing is written, wherever inside
+J they joined.
+
+A write of ``EB_TARGET`` moves that lane's error by up to 16 words at once.
+If the pair's first decision that sees the new target finds the errors more
+than J apart, the pair ends without an event, each lane follows its own
+target solo, and the two join again once their errors are within J.
+Otherwise the pair stays joined and decides on the mean error, which the
+write has moved by half the step. The partner therefore moves too, by half
+the step while the pair stays joined, or to within b + 3 words of the pair's
+mean error once the lanes join again, inside the margin above.
 
 Transmit side
 =============
@@ -769,8 +779,9 @@ by a poison request.
    * - The other lane's OS request inside the offer
      - Decide with both lanes' errors of that cycle, send the decision to both
        and apply = 1 to both.
-   * - An OS request that would be decided for the pair, while the two
-       lanes' errors of that cycle differ by more than J = 2b + 6 words
+   * - The first decision after a target write or a change of band (see
+       below), while the two lanes' errors of that cycle differ by more
+       than J = 2b + 6 words
      - Paired becomes 0 without an event, an open poison offer gets
        apply = 0, and the OS requests of that cycle are decided solo as for
        lanes out of their pair.
@@ -779,6 +790,16 @@ by a poison request.
      - Apply = 0 to both. No event, and the pair stays.
    * - The offer ends unmatched
      - Apply = 0 to the poisoned lane. No event, and the pair stays.
+
+Identical decisions keep a joined pair's error difference, so the arbiter
+compares a joined pair's errors only once after each write that can change
+it. A write of ``EB_TARGET`` to either slice of the pair, broadcast or not,
+counts for the decisions whose ``comp_err`` was sampled in the second cycle
+after the write's access cycle or later, the first to show the new target. A
+change of ``COMP_CTRL.band`` counts from the cycle in which the arbiter's
+copy takes it. The next decision that the arbiter makes, paired or solo, uses
+up the check, since a join compares the errors itself. At every other
+decision a joined pair stays joined whatever its errors.
 
 An ordered set that one lane sees and the other loses in a poisoned codeword
 is handled through the poison offer. An uncorrectable codeword without an
