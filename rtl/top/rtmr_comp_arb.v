@@ -14,6 +14,7 @@ module rtmr_comp_arb (
     input      [1:0]  reg_req_valid,
     input             reg_req_write,
     input      [5:0]  reg_req_addr,
+    input      [5:0]  reg_req_wdata,
 
     output reg [1:0]  comp_dec_valid,
     output reg [7:0]  comp_dec_adj,
@@ -32,6 +33,8 @@ module rtmr_comp_arb (
     localparam [1:0] WINDOW_JOIN  = 2'd3;
 
     localparam [5:0] ADDR_EB_TARGET = 6'h02;
+    localparam [5:0] TARGET_LOWEST  = 6'd25;
+    localparam [5:0] TARGET_HIGHEST = 6'd41;
 
     reg        in_valid_0;
     reg        in_valid_1;
@@ -40,7 +43,14 @@ module rtmr_comp_arb (
     reg [7:0]  in_err_0;
     reg [7:0]  in_err_1;
     reg [1:0]  in_active;
-    reg [2:0]  target_written;
+    reg [1:0]  target_write_0;
+    reg [1:0]  target_write_1;
+    reg [1:0]  target_write_2;
+    reg [5:0]  target_value_0;
+    reg [5:0]  target_value_1;
+    reg [5:0]  target_value_2;
+    reg [5:0]  target_0;
+    reg [5:0]  target_1;
 
     reg [3:0]  window_length;
     reg [2:0]  band;
@@ -52,7 +62,7 @@ module rtmr_comp_arb (
     reg [3:0]  timer;
     reg [1:0]  stored_tag;
     reg [1:0]  tag_count;
-    reg        check;
+    reg [7:0]  level_difference;
 
     reg        paired_next;
     reg [1:0]  window_next;
@@ -60,7 +70,7 @@ module rtmr_comp_arb (
     reg [3:0]  timer_next;
     reg [1:0]  stored_tag_next;
     reg [1:0]  tag_count_next;
-    reg        check_next;
+    reg [7:0]  level_difference_next;
     reg [1:0]  dec_valid_next;
     reg        dec_paired_next;
     reg [3:0]  dec_tag_next;
@@ -90,7 +100,10 @@ module rtmr_comp_arb (
     wire [8:0] err_difference;
     wire [8:0] err_distance;
     wire       errors_close;
-    wire       errors_apart;
+    wire [6:0] target_difference;
+    wire [8:0] pair_difference;
+    wire [8:0] pair_distance;
+    wire       pair_apart;
 
     // adjustment from a level in words, positive level means the buffer is too full
     function [3:0] adjust;
@@ -132,15 +145,41 @@ module rtmr_comp_arb (
         end
     end
 
-    // A target write is at the slices' pins in the cycle that it leaves the hop, and their
-    // comp_err shows it at the input register four cycles later, which is when this delay
-    // arms the check.
+    // Copy of both slices' EB_TARGET, held to its range as the slices hold it. A write is at
+    // the slices' pins in the cycle that it leaves the hop, and their comp_err shows it at the
+    // input register four cycles later, so the copy takes it through three stages to change
+    // in that cycle too.
     always @(posedge clk) begin
         if (!rst_n) begin
-            target_written <= 3'b000;
+            target_write_0 <= 2'b00;
+            target_write_1 <= 2'b00;
+            target_write_2 <= 2'b00;
         end else begin
-            target_written[0] <= reg_req_valid != 2'b00 && reg_req_write && reg_req_addr == ADDR_EB_TARGET;
-            target_written[2:1] <= target_written[1:0];
+            target_write_0 <= reg_req_write && reg_req_addr == ADDR_EB_TARGET ? reg_req_valid : 2'b00;
+            target_write_1 <= target_write_0;
+            target_write_2 <= target_write_1;
+        end
+    end
+
+    always @(posedge clk) begin
+        target_value_0 <= reg_req_wdata < TARGET_LOWEST ? TARGET_LOWEST
+                        : reg_req_wdata > TARGET_HIGHEST ? TARGET_HIGHEST
+                        : reg_req_wdata;
+        target_value_1 <= target_value_0;
+        target_value_2 <= target_value_1;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            target_0 <= 6'd32;
+            target_1 <= 6'd32;
+        end else begin
+            if (target_write_2[0]) begin
+                target_0 <= target_value_2;
+            end
+            if (target_write_2[1]) begin
+                target_1 <= target_value_2;
+            end
         end
     end
 
@@ -171,14 +210,19 @@ module rtmr_comp_arb (
     assign adj_solo_0 = adjust({in_err_0[7], in_err_0}, band, enable);
     assign adj_solo_1 = adjust({in_err_1[7], in_err_1}, band, enable);
 
-    // Two lanes join only this close: 2 x band for where each may rest, 6 for the ripple of
-    // both. Identical decisions keep their difference, so a joined pair is held to it again
-    // only at its first decision after a target or band write, since the ripple alone can
-    // take the samples of lanes that joined at the edge past it.
+    // Two lanes join only this close: 2 x band for where each may rest, 3 for the ripple
+    // between a sample and the level.
     assign err_difference = {in_err_0[7], in_err_0} - {in_err_1[7], in_err_1};
     assign err_distance = err_difference[8] ? 9'd0 - err_difference : err_difference;
-    assign errors_close = err_distance <= {5'd0, band, 1'b0} + 9'd6;
-    assign errors_apart = check & ~errors_close;
+    assign errors_close = err_distance <= {5'd0, band, 1'b0} + 9'd3;
+
+    // Identical decisions keep a joined pair's level difference, so its errors differ by
+    // that less the targets' difference. The pair is held to the join distance on this
+    // figure and not on fresh samples, whose ripple would part lanes that joined at the edge.
+    assign target_difference = {1'b0, target_0} - {1'b0, target_1};
+    assign pair_difference = {level_difference[7], level_difference} - {{2{target_difference[6]}}, target_difference};
+    assign pair_distance = pair_difference[8] ? 9'd0 - pair_difference : pair_difference;
+    assign pair_apart = pair_distance > {5'd0, band, 1'b0} + 9'd3;
 
     assign req_valid = {in_valid_1, in_valid_0};
     assign req_poison = {in_poison_1, in_poison_0};
@@ -193,7 +237,7 @@ module rtmr_comp_arb (
         timer_next = timer - 4'd1;
         stored_tag_next = stored_tag;
         tag_count_next = tag_count;
-        check_next = check | target_written[2] | (cfg_band != band);
+        level_difference_next = level_difference;
         dec_valid_next = 2'b00;
         dec_paired_next = 1'b0;
         dec_tag_next = 4'd0;
@@ -238,7 +282,7 @@ module rtmr_comp_arb (
             end
 
             WINDOW_OFFER: begin
-                if (paired && both_active && partner_valid && (partner_poison || !errors_apart)) begin
+                if (paired && both_active && partner_valid && (partner_poison || !pair_apart)) begin
                     rsp_valid_next = 2'b11;
                     pending[~owner] = 1'b0;
                     window_next = WINDOW_NONE;
@@ -251,7 +295,7 @@ module rtmr_comp_arb (
                         tag_count_next = tag_count + 2'd1;
                     end
                 end else if (paired && both_active && partner_valid) begin
-                    // The other lane's OS request with the errors too far apart ends the
+                    // The other lane's OS request with the pair too far apart ends the
                     // pair without an event: the offer gets apply = 0, and the OS request
                     // is decided solo below.
                     rsp_valid_next[owner] = 1'b1;
@@ -278,9 +322,9 @@ module rtmr_comp_arb (
         os = pending & ~req_poison;
         poison = pending & req_poison;
 
-        // an OS request of a checked pair with the errors too far apart ends the pair without
-        // an event, and the requests of this cycle are decided solo
-        if (paired_next && both_active && os != 2'b00 && errors_apart) begin
+        // an OS request with the pair too far apart ends the pair without an event, and the
+        // requests of this cycle are decided solo
+        if (paired_next && both_active && os != 2'b00 && pair_apart) begin
             paired_next = 1'b0;
         end
         pair_ok = paired_next & both_active;
@@ -333,6 +377,7 @@ module rtmr_comp_arb (
                     window_next = WINDOW_NONE;
                 end else if (errors_close && (os == 2'b11 || (window == WINDOW_JOIN && os[~owner]))) begin
                     paired_next = 1'b1;
+                    level_difference_next = err_difference[7:0] + {target_difference[6], target_difference};
                     window_next = WINDOW_NONE;
                 end else if (os != 2'b00) begin
                     window_next = WINDOW_JOIN;
@@ -342,11 +387,6 @@ module rtmr_comp_arb (
                     window_next = WINDOW_NONE;
                 end
             end
-        end
-
-        // any decision uses up the check, a solo one too, since a join compares the errors itself
-        if (dec_valid_next != 2'b00) begin
-            check_next = target_written[2] | (cfg_band != band);
         end
     end
 
@@ -359,7 +399,7 @@ module rtmr_comp_arb (
             timer <= 4'd0;
             stored_tag <= 2'd0;
             tag_count <= 2'd0;
-            check <= 1'b0;
+            level_difference <= 8'd0;
         end else begin
             paired <= paired_next;
             window <= window_next;
@@ -367,7 +407,7 @@ module rtmr_comp_arb (
             timer <= timer_next;
             stored_tag <= stored_tag_next;
             tag_count <= tag_count_next;
-            check <= check_next;
+            level_difference <= level_difference_next;
         end
     end
 
