@@ -227,16 +227,17 @@ again with release 1.5's outline, pins, pin order and floorplan.
    * - Item
      - Change
    * - Pairs
-     - A joined pair is held to the join distance of 2 x band + 6 words only
-       at its first decision after a write of ``EB_TARGET`` to either slice
-       or a change of ``COMP_CTRL.band``, and ends there without an unpaired
-       event if its lanes' errors lie further apart. With nothing written,
-       both lanes adjust every ordered set alike for as long as both stay in
-       RUN. A write of ``EB_TARGET`` to one slice of a joined pair moves its
-       partner too, as in release 1.5.
+     - A pair joins only when its lanes' errors lie within 2 x band + 3
+       words, where release 1.5 took 2 x band + 6. A joined pair ends
+       without an unpaired event only where a write of ``EB_TARGET`` or a
+       smaller band takes the level difference that its lanes had at the
+       join, less their targets' difference, past that distance. With
+       nothing written, both lanes adjust every ordered set alike for as
+       long as both stay in RUN. A write of ``EB_TARGET`` to one slice of a
+       joined pair moves its partner too, as in release 1.5.
    * - Top layout
-     - The arbiters read their pair's register requests. The top's scan
-       chains and spare positions are new.
+     - The arbiters take their pair's target writes from the register hop.
+       The top's scan chains and spare positions are new.
 
 Release 1.5
 ===========

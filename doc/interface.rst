@@ -315,17 +315,18 @@ own value of ``ID``, and reads ``reg_req_wdata[6]``, which revision 1 ignores.
 Revision 3 has revision 2's registers and its own value of ``ID``.
 
 Revision 4 has revision 3's registers with its own value of ``ID``, and
-``EB_TARGET`` holds 25 to 41 words. Release 1.4's top holds ``COMP_CTRL.band``
-at 0 to 3 and joins a pair only when the two lanes' errors differ by at most
-2 x band + 6 words, so a lane that returns from a restart stays solo until its
-compensation has brought it there. Release 1.6's top ends a joined pair,
-without an unpaired event, only at its first decision after a write of
-``EB_TARGET`` to either slice or a change of ``COMP_CTRL.band``, and only if
-the two errors then differ by more than that. A write of ``EB_TARGET`` to one
-slice of a joined pair therefore moves its partner too, by half the step
-while the pair stays joined, or to within band + 3 words of the pair's mean
-error once the lanes join again, inside the margin of the specification's
-section Operating range. A received idle codeword reaches
+``EB_TARGET`` holds 25 to 41 words. From release 1.4 the top holds
+``COMP_CTRL.band`` at 0 to 3. Release 1.6's top joins a pair only when the two
+lanes' errors differ by at most 2 x band + 3 words, so a lane that returns
+from a restart stays solo until its compensation has brought it there. Apart
+from an unpaired event or a lane leaving RUN, a joined pair ends, without an
+unpaired event, only where a write of ``EB_TARGET`` or a smaller band takes
+the pair's distance past that (specification, section Arbiter rules). A write
+of ``EB_TARGET`` to one slice of a joined pair therefore moves its partner
+too, by half the step while the pair stays joined, or to within band + 3
+words of the pair's mean error once the lanes join again, inside the margin
+of the specification's section Operating range. A received idle codeword
+reaches
 ``tx_data`` as 145 payload bytes, where earlier revisions dropped it.
 ``STATUS.rx_in_reset`` stays 1 until the receive side has left reset, which
 takes ``rx_clk`` edges, so a lane whose recovered clock is stopped stays in
@@ -743,17 +744,25 @@ Two register accesses never meet, because the path carries one at a time.
        Restart).
    * - ``CTRL`` or ``EB_TARGET`` write
      - Hardware never updates these registers, so the order is free. A new
-       target applies from the next cycle, to the start level of FILL and to
-       ``comp_err``, and the pair's first decision that sees it holds a
-       joined pair to the join distance (specification, section Arbiter
-       rules).
+       target applies from the next cycle to the start level of FILL, and
+       reaches ``comp_err`` at the slice pins in the second cycle after the
+       access cycle. The arbiter's copy of the target changes in the cycle
+       in which that ``comp_err`` reaches its input register (specification,
+       section Arbiter rules).
+   * - ``EB_TARGET`` writes to both slices of a joined pair, one after the
+       other
+     - A decision between the two writes sees the first alone. Where that
+       takes the pair's distance past the join distance, the pair ends
+       without an unpaired event and joins again once the lanes' errors are
+       close. A broadcast write changes both targets in one cycle.
    * - Change of a receive-side field of ``CTRL``
      - The six bits can reach the receive side a cycle apart, so they must be
        changed only while ``CTRL.lane_enable`` is 0.
    * - ``COMP_CTRL`` write while a window is open
      - The open window keeps its length. The new values reach the arbiters as
-       given in the specification, section Decision rule, and a new band
-       holds each joined pair to the join distance at its next decision.
+       given in the specification, section Decision rule. A smaller band
+       ends, at its next decision, a joined pair whose distance exceeds the
+       new join distance.
    * - ``IRQ_MASK`` write and an event in one cycle
      - The order is free, and ``stat_irq`` follows both one cycle later.
    * - Broadcast write
@@ -837,7 +846,7 @@ whose requests come in known cycles.
    * - Requests of both lanes in one arbiter cycle
      - top ``registers``
      - Out of pair, two OS requests in one cycle are decided solo. With
-       errors more than 2 x band + 6 words apart (targets 25 and 41) they
+       errors more than 2 x band + 3 words apart (targets 25 and 41) they
        give a delete and an insert and the lanes stay solo. With errors
        within that distance they join the pair, and the next ordered set is
        decided for the pair. Poison from both gives no adjustment, OS and

@@ -123,9 +123,10 @@ again, the slice with a rebalanced receive clock tree (section Clock trees)
 and with the open outputs of its port spares kept free for a metal-only fix
 (section Spare cells). Its top ends a pair whose lanes' errors lie too far
 apart at a decision. Release 1.6 keeps release 1.5's slice and changes the
-top's arbiters alone, which hold a joined pair to that distance only at its
-first decision after a target or band write (sections Operating range and
-Arbiter rules). Its top is laid out again.
+top's arbiters alone. They join a pair within a smaller distance, and hold a
+joined pair to the level difference that its lanes had at the join, less
+their targets' difference, so that the ripple of later samples never parts
+it (sections Operating range and Arbiter rules). Its top is laid out again.
 
 Each release is built from its own commit. The head builds release 1.6 only.
 
@@ -542,12 +543,13 @@ With band b, a lane in RUN stays within 2b + 10 words of its target.
        words of the target.
    * - lane against the pair's mean
      - b + 3
-     - Two lanes join only with their errors within J = 2b + 6 words of
-       each other, 2b for where each may rest inside the band and 6 for the
-       ripple of both. Identical decisions keep that difference, since the
-       two lanes' clocks share their frequency. Only a write of
-       ``EB_TARGET`` or of the band can change it, and the pair's first
-       decision after such a write is held to J again.
+     - Two lanes join only with their sampled errors within J = 2b + 3
+       words of each other, 2b for where each may rest inside the band and
+       3 for the ripple between a sample and the lane's level, so their
+       levels lie within 2b + 6. Identical decisions keep the difference of
+       the levels, since the two lanes' clocks share their frequency. A
+       target write changes the errors' difference, and the pair ends where
+       it takes the pair's distance past J (section Arbiter rules).
    * - ripple
      - 3
      - 29 writes and 29 reads a codeword at unrelated phases move the
@@ -569,13 +571,14 @@ alike for as long as both stay in RUN and nothing is written, wherever inside
 J they joined.
 
 A write of ``EB_TARGET`` moves that lane's error by up to 16 words at once.
-If the pair's first decision that sees the new target finds the errors more
-than J apart, the pair ends without an event, each lane follows its own
-target solo, and the two join again once their errors are within J.
-Otherwise the pair stays joined and decides on the mean error, which the
-write has moved by half the step. The partner therefore moves too, by half
-the step while the pair stays joined, or to within b + 3 words of the pair's
-mean error once the lanes join again, inside the margin above.
+If the write takes the pair's distance past J, the pair ends without an event at its
+next decision, each lane follows its own target solo, and the two join again
+once their errors are within J. Otherwise the pair stays joined and decides
+on the mean error, which the write has moved by half the step. The partner
+therefore moves too, by half the step while the pair stays joined, or to
+within b + 3 words of the pair's mean error once the lanes join again,
+inside the margin above. A smaller band ends in the same way a pair that its
+new J no longer holds.
 
 Transmit side
 =============
@@ -779,27 +782,28 @@ by a poison request.
    * - The other lane's OS request inside the offer
      - Decide with both lanes' errors of that cycle, send the decision to both
        and apply = 1 to both.
-   * - The first decision after a target write or a change of band (see
-       below), while the two lanes' errors of that cycle differ by more
-       than J = 2b + 6 words
+   * - An OS request that would be decided for the pair while the pair's
+       distance (below) exceeds J = 2b + 3 words
      - Paired becomes 0 without an event, an open poison offer gets
        apply = 0, and the OS requests of that cycle are decided solo as for
-       lanes out of their pair.
+       lanes out of their pair, so they open or complete a join window.
    * - The other lane's poison request inside the offer, or poison from both
        in one cycle
      - Apply = 0 to both. No event, and the pair stays.
    * - The offer ends unmatched
      - Apply = 0 to the poisoned lane. No event, and the pair stays.
 
-Identical decisions keep a joined pair's error difference, so the arbiter
-compares a joined pair's errors only once after each write that can change
-it. A write of ``EB_TARGET`` to either slice of the pair, broadcast or not,
-counts for the decisions whose ``comp_err`` was sampled in the second cycle
-after the write's access cycle or later, the first to show the new target. A
-change of ``COMP_CTRL.band`` counts from the cycle in which the arbiter's
-copy takes it. The next decision that the arbiter makes, paired or solo, uses
-up the check, since a join compares the errors itself. At every other
-decision a joined pair stays joined whatever its errors.
+The arbiter keeps a copy of both slices' ``EB_TARGET`` (T0 for slice 2p, T1
+for slice 2p+1), taken from the register path and held to the register's
+range. A write, broadcast or not, changes the copy in the cycle in which the
+slice's ``comp_err`` at the arbiter's input register first shows it, which
+is the write's access cycle + 3. When a pair joins, the arbiter stores the
+level difference err0 - err1 + T0 - T1 of the completing cycle. Identical
+decisions keep the difference of the lanes' levels, so the stored figure
+less the present T0 - T1 is the errors' difference without the ripple of
+later samples. Its magnitude is the pair's distance, which only a target
+write changes, and it is compared with J of the arbiter's band in the
+deciding cycle. A joined pair is never held to fresh samples of its errors.
 
 An ordered set that one lane sees and the other loses in a poisoned codeword
 is handled through the poison offer. An uncorrectable codeword without an
@@ -836,7 +840,7 @@ While unpaired and with both lanes active, an OS request opens a join window
 (poison requests do not count). When the other lane's OS request falls inside
 it, or both lanes send OS requests in one cycle, the pair joins if the two
 lanes' errors, both taken from the arbiter's input register in the cycle of
-the completing request, differ by at most J = 2b + 6 words (section Operating
+the completing request, differ by at most J = 2b + 3 words (section Operating
 range). Paired then becomes 1 for the requests that follow. Otherwise the
 completing request opens a join window of its own, owned by the requesting
 lane, or by lane 2p+1 when both lanes requested in that cycle. The two
