@@ -115,6 +115,8 @@ module rtmr_top_tb;
     real ssc_period [0:NL-1];
     real ssc_phase [0:NL-1];
     real rx_phase [0:NL-1];
+    real rx_resume [0:NL-1];
+    real tx_ppm;
     real tx_ssc_depth;
     real tx_ssc_period;
     real tx_ssc_phase;
@@ -122,6 +124,11 @@ module rtmr_top_tb;
     integer alike [0:NP-1];
     integer alike_moved [0:NP-1];
     reg pairs_unchecked;
+    integer steady_next [0:NP-1];
+    integer steady_sets [0:NP-1];
+    integer steady_apart [0:NP-1];
+    integer steady_joined [0:NP-1];
+    integer steady_moved [0:NP-1];
     reg [7:0] rx_stop;
     integer stop_pops [0:NL-1];
     integer stop_after [0:NL-1];
@@ -337,6 +344,11 @@ module rtmr_top_tb;
                         skipped = 1'b0;
                         stop_pops[gl] = stop_after[gl];
                         stop_after[gl] = 0;
+                    end
+
+                    // a new phase holds the clock low until then
+                    if (rx_resume[gl] > edge_time) begin
+                        edge_time = rx_resume[gl];
                     end
                 end
             end
@@ -760,7 +772,7 @@ module rtmr_top_tb;
                 x = x - $floor(x);
                 shape = (x < 0.5) ? 2.0 * x : 2.0 - 2.0 * x;
             end
-            tx_half = period_ns / (1.0 - tx_ssc_depth * shape * 1.0e-6) / 2.0;
+            tx_half = period_ns / (1.0 + tx_ppm * 1.0e-6 - tx_ssc_depth * shape * 1.0e-6) / 2.0;
         end
     endfunction
 
@@ -2411,6 +2423,7 @@ module rtmr_top_tb;
                 end
             end
             lane_count = NL;
+            tx_ppm = 0.0;
             tx_ssc_depth = 0.0;
             tx_ssc_period = 32258.0;
             tx_ssc_phase = 0.0;
@@ -2459,6 +2472,7 @@ module rtmr_top_tb;
                 ssc_period[i] = 3000.0;
                 ssc_phase[i] = 0.0;
                 rx_phase[i] = 0.0;
+                rx_resume[i] = 0.0;
                 stop_pops[i] = 0;
                 stop_after[i] = 0;
                 lose_cw[i] = 0;
@@ -2586,6 +2600,11 @@ module rtmr_top_tb;
                 alike_next[i] = 0;
                 alike[i] = 0;
                 alike_moved[i] = 0;
+                steady_next[i] = 0;
+                steady_sets[i] = 0;
+                steady_apart[i] = 0;
+                steady_joined[i] = -1;
+                steady_moved[i] = 0;
             end
             pairs_unchecked = 1'b0;
         end
@@ -2843,6 +2862,200 @@ module rtmr_top_tb;
         end
     endtask
 
+    // Ordered sets that both lanes of pair p adjusted, in order. Solo decisions that agree on
+    // fewer than 4 symbols come from errors within 2 x band of each other, so the pair has joined
+    // by the first such set at the latest, and every later set must be adjusted alike.
+    task follow_pair;
+        input integer p;
+        integer s0;
+        integer s1;
+        integer c;
+        reg seen0;
+        reg seen1;
+        begin
+            while (steady_next[p] < sc_next[p] - 8) begin
+                c = steady_next[p];
+                s0 = 2 * p * CR + c % CR;
+                s1 = s0 + CR;
+                seen0 = ad_cw[s0] == c && ad_kind[s0] == A_OS;
+                seen1 = ad_cw[s1] == c && ad_kind[s1] == A_OS;
+                if (sc_head[p * CR + c % CR] != NONE && seen0 && seen1) begin
+                    steady_sets[p] = steady_sets[p] + 1;
+                    if (steady_joined[p] < 0) begin
+                        if (ad_val[s0] != ad_val[s1]) begin
+                            steady_apart[p] = steady_apart[p] + 1;
+                        end else if (ad_val[s0] > -4 && ad_val[s0] < 4) begin
+                            steady_joined[p] = steady_sets[p];
+                        end
+                    end else if (ad_val[s0] != ad_val[s1]) begin
+                        $display("ERROR %0t pair %0d: joined from ordered set %0d, ordered set %0d (received codeword %0d) adjusted by %0d on lane %0d and by %0d on lane %0d",
+                                 $time, p, steady_joined[p], steady_sets[p], c, ad_val[s0], 2 * p, ad_val[s1], 2 * p + 1);
+                        note_error;
+                    end else if (ad_val[s0] != 0) begin
+                        steady_moved[p] = steady_moved[p] + 1;
+                    end
+                end else if (sc_head[p * CR + c % CR] != NONE && steady_joined[p] >= 0) begin
+                    $display("ERROR %0t pair %0d: ordered set of received codeword %0d adjusted on %0s",
+                             $time, p, c, seen0 ? "the first lane only" : seen1 ? "the second lane only" : "neither lane");
+                    note_error;
+                end
+                steady_next[p] = c + 1;
+            end
+        end
+    endtask
+
+    // The later lane enters RUN with up to two codewords in its buffer, whose marks were settled
+    // in FILL without a request, so pair p is followed from the third codeword after that.
+    task follow_from;
+        input integer p;
+        begin
+            steady_next[p] = ((cm_run_from[2 * p] > cm_run_from[2 * p + 1]) ? cm_run_from[2 * p] : cm_run_from[2 * p + 1]) + 3;
+            steady_sets[p] = 0;
+            steady_apart[p] = 0;
+            steady_joined[p] = -1;
+            steady_moved[p] = 0;
+        end
+    endtask
+
+    localparam integer STEADY_BITS = 11;
+
+    // Joined pairs with nothing written. Every register holds its reset value (window 8, band 1,
+    // target 32), each pair's recovered clocks run 60 ppm slow and in phase, and tx_clk 62 ppm
+    // fast. Pair p's far end starts a codeword where the word counter of tx_data stands at byte p
+    // of shifts, its second lane runs byte p of skews words behind the first, and its recovered
+    // clocks rise byte p of phases in 32nds of a period after a tx_clk edge. After a broadcast
+    // restart the second lane then enters RUN a codeword after the first and about 20 words
+    // fuller, so the lanes adjust apart and join with their errors near the join limit. Once
+    // joined, both lanes must adjust every ordered set alike for the rest of the hold, with no
+    // unpaired event, no event, no restart and every byte delivered.
+    task steady_pairs;
+        input [8*64-1:0] part;
+        input [31:0]     shifts;
+        input [31:0]     skews;
+        input [31:0]     phases;
+        input integer    hold;
+        integer errors_before;
+        integer j;
+        integer bits;
+        integer words;
+        integer start;
+        integer resyncs [0:NL-1];
+        begin
+            errors_before = errors;
+            for (j = 0; j < NL; j = j + 1) begin
+                rx_ppm[j] = -60.0;
+                ssc_depth[j] = 0.0;
+                err_permille[j] = 0;
+            end
+            tx_ppm = 62.0;
+            tx_ssc_depth = 0.0;
+            pairs_unchecked = 1'b1;
+            for (p = 0; p < NP; p = p + 1) begin
+                pair_base[p] = FAR;
+                pair_from[p] = FAR;
+                sc_on[p] = 1'b1;
+                sc_gap_min[p] = 2;
+                sc_gap_max[p] = 4;
+                sc_len_min[p] = 8;
+                sc_len_max[p] = 16;
+                sc_head_max[p] = 144;
+                sc_cross[p] = 20;
+            end
+
+            // Clock phases against tx_clk, codeword phases and bit offsets are set while the PHY
+            // resets hold every lane, and the streams and the schedule start again, so that
+            // earlier parts do not move the trials. Every lane takes one bit offset, so the skew
+            // at the pins is a whole number of words.
+            phy_rst_n = 8'h00;
+            @(negedge tx_clk);
+            apply_reset(15.3);
+            reset_bookkeeping;
+            check_first_alignment;
+            @(posedge tx_clk);
+            for (j = 0; j < NL; j = j + 1) begin
+                rx_resume[j] = $realtime + (4.0 + phases[8 * (j / 2) +: 8] / 32.0) * period_ns;
+            end
+            cycles(8);
+            for (j = 0; j < 16; j = j + 1) begin
+                rng[j] = (seed * 32'h9E3779B9) ^ ((j + 1) * 32'h2C1B3C6D) ^ 32'h16;
+                if (rng[j] == 0) begin
+                    rng[j] = 32'h1234567;
+                end
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                sc_gap[p] = 4;
+            end
+            for (j = 0; j < NL; j = j + 1) begin
+                bits = (STEADY_BITS - line_bits[j] + 40) % 40;
+                line_buf[j] = line_buf[j] | (({rnd(R_LINE), rnd(R_LINE)} & ((128'd1 << bits) - 1)) << line_bits[j]);
+                line_bits[j] = line_bits[j] + bits;
+            end
+
+            // the second lane's words are counted from the first lane's, so that it runs behind
+            // it on the same codeword
+            for (p = 0; p < NP; p = p + 1) begin
+                j = 2 * p;
+                words = (shifts[8 * p +: 8] - (tx_edges - mon_first[0]) + cw_pos[j] - line_bits[j] / 40) % 32;
+                pre_words[j] = (words < 0) ? words + 32 : words;
+                words = pre_words[j] + skews[8 * p +: 8] + 32 * (gen_cw[j + 1] - gen_cw[j]) + cw_pos[j + 1] - cw_pos[j]
+                        - line_bits[j + 1] / 40 + line_bits[j] / 40;
+                while (words < 0) begin
+                    pre_words[j] = pre_words[j] + 32;
+                    words = words + 32;
+                end
+                pre_words[j + 1] = words;
+            end
+            cycles(40);
+            phy_rst_n = 8'hFF;
+            wait_running(8'hFF, 3000);
+            broadcast_restart;
+
+            for (p = 0; p < NP; p = p + 1) begin
+                follow_from(p);
+            end
+            for (j = 0; j < NL; j = j + 1) begin
+                resyncs[j] = cm_resyncs[j];
+            end
+            start = tx_edges;
+            while (tx_edges < start + hold) begin
+                cycles(256);
+                for (p = 0; p < NP; p = p + 1) begin
+                    follow_pair(p);
+                end
+            end
+
+            // A pair whose lanes entered RUN together would join at once and show nothing of the
+            // case, so every pair must first have adjusted several ordered sets apart.
+            for (p = 0; p < NP; p = p + 1) begin
+                $display("pair %0d: %0d ordered sets on both lanes, %0d adjusted apart before joining at set %0d, %0d alike since, %0d of them non-zero",
+                         p, steady_sets[p], steady_apart[p], steady_joined[p],
+                         (steady_joined[p] < 0) ? 0 : steady_sets[p] - steady_joined[p] + 1, steady_moved[p]);
+                if (steady_apart[p] < 4) begin
+                    $display("ERROR pair %0d: only %0d ordered sets adjusted apart after the restart", p, steady_apart[p]);
+                    note_error;
+                end
+                if (steady_joined[p] < 0 || steady_sets[p] - steady_joined[p] < 40) begin
+                    $display("ERROR pair %0d: joined at ordered set %0d of %0d, too late to be followed", p, steady_joined[p], steady_sets[p]);
+                    note_error;
+                end
+            end
+            for (j = 0; j < NL; j = j + 1) begin
+                if (cm_resyncs[j] != resyncs[j]) begin
+                    $display("ERROR lane %0d: output resynchronised %0d times during the hold", j, cm_resyncs[j] - resyncs[j]);
+                    note_error;
+                end
+                reg_expect(j, STATUS, 32'h6, 32'h7);
+                reg_expect(j, EVENTS, 32'h0, 32'h3F);
+                reg_expect(j, CNT_RESTARTS, 32'h1, 32'hFFFF);
+            end
+            check_unpaired(4'b0000);
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'hFFF);
+            tx_ppm = 0.0;
+            pairs_unchecked = 1'b0;
+            part_end(part, errors_before);
+        end
+    endtask
+
     task run_pair_skew;
         integer j;
         begin
@@ -2918,6 +3131,8 @@ module rtmr_top_tb;
             check_unpaired(4'b0000);
             check_lanes_up;
             report_lanes;
+
+            steady_pairs("joined pairs with nothing written", 32'h15151414, 32'h06060606, 32'h0A041C14, 8000);
         end
     endtask
 
