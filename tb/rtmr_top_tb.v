@@ -3850,8 +3850,10 @@ module rtmr_top_tb;
             tx_ssc_depth = receive ? 0.0 : 5000.0;
             tx_ssc_phase = tx_phase - $realtime / tx_ssc_period;
 
-            // Lanes here join up to 12 words apart, so the ripple can end and renew a pair at any
-            // ordered set, which the bench cannot see. The pairs are not compared in this part.
+            // Lanes here join up to 12 words apart, and a joined pair decides together until the
+            // write, whatever the ripple of its samples, so it is followed until then. The write
+            // ends it at its next ordered set and it joins again where the bench cannot see, so
+            // the pairs are not compared after the write.
             pairs_unchecked = 1'b1;
             for (p = 0; p < NP; p = p + 1) begin
                 pair_base[p] = FAR;
@@ -3899,12 +3901,14 @@ module rtmr_top_tb;
                 alike[p] = 0;
                 alike_moved[p] = 0;
                 samples[p] = 0;
+                follow_from(p);
             end
             written = tx_edges + 8000;
             while (tx_edges < written) begin
                 cycles(250);
                 for (p = 0; p < NP; p = p + 1) begin
                     count_alike(p);
+                    follow_pair(p);
                     if (tx_edges >= written - 4000) begin
                         for (j = 2 * p; j < 2 * p + 2; j = j + 1) begin
                             reg_read(j, STATUS, data);
@@ -3917,9 +3921,9 @@ module rtmr_top_tb;
             for (p = 0; p < NP; p = p + 1) begin
                 earlier[2 * p] = earlier[2 * p] / samples[p];
                 earlier[2 * p + 1] = earlier[2 * p + 1] / samples[p];
-                $display("pair %0d before the write: errors %.1f and %.1f words, the last %0d ordered sets adjusted alike, %0d of them non-zero",
-                         p, earlier[2 * p] - first, earlier[2 * p + 1] - second, alike[p], alike_moved[p]);
-                if (alike[p] < 20 || alike_moved[p] < 4) begin
+                $display("pair %0d before the write: errors %.1f and %.1f words, the last %0d ordered sets adjusted alike, %0d of them non-zero, joined from set %0d",
+                         p, earlier[2 * p] - first, earlier[2 * p + 1] - second, alike[p], alike_moved[p], steady_joined[p]);
+                if (alike[p] < 20 || alike_moved[p] < 4 || steady_joined[p] < 0) begin
                     $display("ERROR pair %0d: not joined before the write", p);
                     note_error;
                 end
