@@ -786,7 +786,8 @@ by a poison request.
        distance (below) exceeds J = 2b + 3 words
      - Paired becomes 0 without an event, an open poison offer gets
        apply = 0, and the OS requests of that cycle are decided solo as for
-       lanes out of their pair, so they open or complete a join window.
+       lanes out of their pair. They open a join window but complete none,
+       so the pair does not join again in that cycle.
    * - The other lane's poison request inside the offer, or poison from both
        in one cycle
      - Apply = 0 to both. No event, and the pair stays.

@@ -70,7 +70,6 @@ module rtmr_comp_arb (
     reg [3:0]  timer_next;
     reg [1:0]  stored_tag_next;
     reg [1:0]  tag_count_next;
-    reg [7:0]  level_difference_next;
     reg [1:0]  dec_valid_next;
     reg        dec_paired_next;
     reg [3:0]  dec_tag_next;
@@ -224,6 +223,14 @@ module rtmr_comp_arb (
     assign pair_distance = pair_difference[8] ? 9'd0 - pair_difference : pair_difference;
     assign pair_apart = pair_distance > {5'd0, band, 1'b0} + 9'd3;
 
+    // followed while apart and held while joined, so a join keeps the figure of its
+    // completing cycle
+    always @(posedge clk) begin
+        if (!paired) begin
+            level_difference <= err_difference[7:0] + {target_difference[6], target_difference};
+        end
+    end
+
     assign req_valid = {in_valid_1, in_valid_0};
     assign req_poison = {in_poison_1, in_poison_0};
     assign both_active = in_active[0] & in_active[1];
@@ -237,7 +244,6 @@ module rtmr_comp_arb (
         timer_next = timer - 4'd1;
         stored_tag_next = stored_tag;
         tag_count_next = tag_count;
-        level_difference_next = level_difference;
         dec_valid_next = 2'b00;
         dec_paired_next = 1'b0;
         dec_tag_next = 4'd0;
@@ -371,13 +377,13 @@ module rtmr_comp_arb (
             end
             tag_count_next = tag_count + {1'b0, os[0]} + {1'b0, os[1]};
 
-            // joining, only while no offer is held
+            // Joining, only while no offer is held. A pair that ends in this cycle does not
+            // join again in it, because the level difference is taken only while apart.
             if (window == WINDOW_JOIN || window_next == WINDOW_NONE) begin
                 if (!both_active) begin
                     window_next = WINDOW_NONE;
-                end else if (errors_close && (os == 2'b11 || (window == WINDOW_JOIN && os[~owner]))) begin
+                end else if (!paired && errors_close && (os == 2'b11 || (window == WINDOW_JOIN && os[~owner]))) begin
                     paired_next = 1'b1;
-                    level_difference_next = err_difference[7:0] + {target_difference[6], target_difference};
                     window_next = WINDOW_NONE;
                 end else if (os != 2'b00) begin
                     window_next = WINDOW_JOIN;
@@ -399,7 +405,6 @@ module rtmr_comp_arb (
             timer <= 4'd0;
             stored_tag <= 2'd0;
             tag_count <= 2'd0;
-            level_difference <= 8'd0;
         end else begin
             paired <= paired_next;
             window <= window_next;
@@ -407,7 +412,6 @@ module rtmr_comp_arb (
             timer <= timer_next;
             stored_tag <= stored_tag_next;
             tag_count <= tag_count_next;
-            level_difference <= level_difference_next;
         end
     end
 
