@@ -257,7 +257,6 @@ module rtmr_top_tb;
     integer ad_kind [0:NL*CR-1];
     integer pair_base [0:NP-1];
     integer pair_from [0:NP-1];
-    integer pair_agree [0:NP-1];
     integer pair_checked [0:NP-1];
 
     // throughput and latency
@@ -1274,15 +1273,11 @@ module rtmr_top_tb;
             pair_base[p] = FAR;
             pair_from[p] = FAR;
             if (cm_state[2 * p] == RUN && cm_state[2 * p + 1] == RUN && !pairs_unchecked) begin
-                // A lane that returns alone joins only once its error comes within the join limit
-                // of its partner's, which the bench cannot see. Its pair is compared again from the
-                // third ordered set in a row that both lanes adjust alike.
-                if (a - b <= 2 && b - a <= 2) begin
-                    pair_base[p] = ((a > b) ? a : b) + 2;
-                end else begin
-                    pair_from[p] = ((a > b) ? a : b) + 2;
-                    pair_agree[p] = 0;
-                end
+                // Lanes join only once their errors come within the join limit, which the bench
+                // cannot see, also when they enter RUN together. Solo decisions that agree on
+                // fewer than 4 symbols come from errors within 2 x band of each other, so the pair
+                // is compared from the first ordered set that both lanes adjust so.
+                pair_from[p] = ((a > b) ? a : b) + 2;
             end
         end
     endtask
@@ -1521,8 +1516,7 @@ module rtmr_top_tb;
                     note_error;
                 end
                 if (pair_from[p] < FAR && c >= pair_from[p] && kind == A_OS && ad_kind[so] == A_OS) begin
-                    pair_agree[p] = (ad_val[so] == adj) ? pair_agree[p] + 1 : 0;
-                    if (pair_agree[p] == 3) begin
+                    if (ad_val[so] == adj && adj > -4 && adj < 4) begin
                         pair_base[p] = c + 1;
                         pair_from[p] = FAR;
                     end
@@ -2595,7 +2589,6 @@ module rtmr_top_tb;
                 sc_idle_until[i] = 2;
                 pair_base[i] = FAR;
                 pair_from[i] = FAR;
-                pair_agree[i] = 0;
                 pair_checked[i] = 0;
                 alike_next[i] = 0;
                 alike[i] = 0;
@@ -3644,15 +3637,14 @@ module rtmr_top_tb;
             reg_write(T_TOP, COMP_CTRL, control);
             reg_expect(T_TOP, COMP_CTRL, control_held, 32'hFFFFFFFF);
 
-            // Between the two writes the lanes' errors can differ by more than the join limit, and
-            // an ordered set there ends the pair. It is compared again from the third ordered set
-            // in a row that both lanes adjust alike.
+            // Between the two writes the pair's distance can exceed the join limit, and a decision
+            // there ends the pair. It is compared again from the first ordered set that both lanes
+            // adjust alike by fewer than 4 symbols.
             pair_base[0] = FAR;
             pair_from[0] = FAR;
             reg_write(0, EB_TARGET, target);
             reg_write(1, EB_TARGET, target);
             pair_from[0] = future_cw(0, 0);
-            pair_agree[0] = 0;
             reg_expect(0, EB_TARGET, target_held, 32'hFFFFFFFF);
             reg_expect(1, EB_TARGET, target_held, 32'hFFFFFFFF);
         end
@@ -3850,7 +3842,7 @@ module rtmr_top_tb;
             tx_ssc_depth = receive ? 0.0 : 5000.0;
             tx_ssc_phase = tx_phase - $realtime / tx_ssc_period;
 
-            // Lanes here join up to 12 words apart, and a joined pair decides together until the
+            // Lanes here join up to 9 words apart, and a joined pair decides together until the
             // write, whatever the ripple of its samples, so it is followed until then. The write
             // ends it at its next ordered set and it joins again where the bench cannot see, so
             // the pairs are not compared after the write.
@@ -4193,7 +4185,10 @@ module rtmr_top_tb;
             check_first_alignment;
             wait_running(8'hFF, 1500);
             rok = 8'h00;
-            cycles(12 * 32);
+
+            // the lanes enter RUN out of their pairs, so a pair is compared only once its
+            // adjustments show the join
+            cycles(48 * 32);
             quiet_all;
             cycles(300);
             for (j = 0; j < NL; j = j + 1) begin
@@ -4526,10 +4521,10 @@ module rtmr_top_tb;
     endtask
 
     // Lanes 4 and 5 request in the same cycle, out of pair, with band 0. With errors 10 words
-    // apart, beyond the join limit of 6, both ordered sets are decided solo and the pair stays
+    // apart, beyond the join limit of 3, both ordered sets are decided solo and the pair stays
     // apart without an unpaired event. Lane 4's first decision there also shows the occupancy's
     // ripple at the request's phase, which is the same on both lanes and at every ordered set,
-    // because their clocks run at one rate and phase. With errors 4 words apart the two requests
+    // because their clocks run at one rate and phase. With errors 2 words apart the two requests
     // then join the pair and are still decided solo, so a delete and an insert, and the next
     // ordered set is decided for the pair. Poison from both gives nothing, OS with poison the
     // same adjustment.
@@ -4555,7 +4550,7 @@ module rtmr_top_tb;
             end
             reg_expect(T_TOP, UNPAIRED_BASE + 2, 32'h0, 32'hFFFF);
 
-            split_targets(2, -2, ripple);
+            split_targets(1, -1, ripple);
             c = future_cw(2, 3);
             force_os(2, c, 60, 12);
             force_os(2, c + 3, 60, 12);
@@ -4604,6 +4599,8 @@ module rtmr_top_tb;
         integer kept;
         integer q;
         integer sign;
+        integer round;
+        reg joined;
         begin
             pair_base[0] = FAR;
             pair_from[0] = FAR;
@@ -4612,11 +4609,34 @@ module rtmr_top_tb;
             cfg_ready_pct = 100;
             events = 0;
             kept = 0;
+
+            // The band 0 of the case before ends pair 1, whose lanes read 4 to 5 words apart, and
+            // the pair joins again only once both lanes have settled. Ordered sets are forced where
+            // the trials place theirs until each pair adjusts one alike by fewer than 4 symbols,
+            // which it does only once joined.
+            joined = 1'b0;
+            for (round = 0; round < 16 && !joined; round = round + 1) begin
+                c = (future_cw(0, 3) > future_cw(1, 3)) ? future_cw(0, 3) : future_cw(1, 3);
+                force_os(0, c, 60, 12);
+                force_os(1, c, 60, 12);
+                wait_adjusted(8'h0F, c);
+                joined = 1'b1;
+                for (q = 0; q < 2; q = q + 1) begin
+                    if (adj_of(2 * q, c) != adj_of(2 * q + 1, c) || adj_of(2 * q, c) < -3 || adj_of(2 * q, c) > 3) begin
+                        joined = 1'b0;
+                    end
+                end
+            end
+            if (!joined) begin
+                $display("ERROR pairs 0 and 1 not joined after %0d forced ordered sets", round);
+                note_error;
+            end
+
             for (trial = 0; trial < 24; trial = trial + 1) begin
                 sign = (trial % 2 == 0) ? -1 : 1;
-                for (k = 0; k < 4; k = k + 1) begin
-                    reg_write(k, EB_TARGET, (sign < 0) ? 24 : 40);
-                end
+                // a broadcast moves both targets of a pair in one cycle, so no decision sees one
+                // alone and ends the pair
+                reg_write(T_ALL, EB_TARGET, (sign < 0) ? 24 : 40);
                 reg_write(T_TOP, COMP_CTRL, 32'h118);
                 c = (future_cw(0, 3) > future_cw(1, 3)) ? future_cw(0, 3) : future_cw(1, 3);
                 force_os(0, c, 60, 12);
@@ -4965,8 +4985,8 @@ module rtmr_top_tb;
 
             // These targets move lane 5's error up to 16 words from lane 4's, beyond the join
             // limit, and pair 2 then ends at its next ordered set and decides solo until its lanes
-            // join again. It is compared again from the third ordered set in a row that both lanes
-            // adjust alike once the target is back at 32.
+            // join again. It is compared again from the first ordered set that both lanes adjust
+            // alike by fewer than 4 symbols once the target is back at 32.
             pair_base[2] = FAR;
             pair_from[2] = FAR;
             reg_write(5, EB_TARGET, 5);
@@ -4989,7 +5009,6 @@ module rtmr_top_tb;
             reg_expect(5, EB_TARGET, 40, 32'hFFFFFFFF);
             reg_write(5, EB_TARGET, 32);
             pair_from[2] = future_cw(2, 0);
-            pair_agree[2] = 0;
             reg_write(5, ID, 32'h0);
             reg_write(5, STATUS, 32'h0);
             reg_write(5, LOG_STATUS, 32'hFF);
