@@ -3049,6 +3049,205 @@ module rtmr_top_tb;
         end
     endtask
 
+    // received codeword of pair p's first ordered set from codeword first on, once both lanes have adjusted it, else -1
+    function integer first_set;
+        input integer p;
+        input integer first;
+        integer c;
+        integer found;
+        begin
+            found = 0;
+            first_set = -1;
+            for (c = first; c < sc_next[p] && !found; c = c + 1) begin
+                if (sc_head[p * CR + c % CR] != NONE) begin
+                    found = 1;
+                    if (ad_cw[2 * p * CR + c % CR] == c && ad_cw[(2 * p + 1) * CR + c % CR] == c) begin
+                        first_set = c;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function rejoined;
+        input integer p;
+        begin
+            rejoined = steady_joined[p] >= 0 && steady_sets[p] - steady_joined[p] + 1 >= 8;
+        end
+    endfunction
+
+    task follow_pairs;
+        input integer hold;
+        integer start;
+        begin
+            start = tx_edges;
+            while (tx_edges < start + hold) begin
+                cycles(256);
+                for (p = 0; p < NP; p = p + 1) begin
+                    follow_pair(p);
+                end
+            end
+        end
+    endtask
+
+    // lanes still in RUN with nothing lost since the restart that brought them up
+    task check_kept_run;
+        integer j;
+        begin
+            for (j = 0; j < NL; j = j + 1) begin
+                reg_expect(j, STATUS, 32'h6, 32'h7);
+                reg_expect(j, EVENTS, 32'h0, 32'h7F);
+                reg_expect(j, CNT_RESTARTS, 32'h1, 32'hFFFF);
+            end
+            check_unpaired(4'b0000);
+            reg_expect(T_TOP, EVENT_SUMMARY, 32'h0, 32'hFFF);
+        end
+    endtask
+
+    // Target writes to the pairs that steady_pairs leaves joined, under the same clocks. Writes of
+    // the value that every slice holds change no target difference, so every ordered set stays
+    // adjusted alike. Then each pair's first slice is written 41, and its partner 41 as soon as
+    // the pair has adjusted an ordered set apart. Every pair joined with its second lane's error
+    // above the first's, because that lane entered RUN fuller, so the first step of 9 words takes
+    // the pair's distance past the join limit of 5 at band 1.
+    task steady_writes;
+        input [8*64-1:0] same_part;
+        input [8*64-1:0] new_part;
+        integer errors_before;
+        integer j;
+        integer start;
+        integer done;
+        integer c;
+        integer a;
+        integer b;
+        integer moved [0:NP-1];
+        integer first [0:NP-1];
+        integer sets [0:NP-1];
+        integer target [0:NL-1];
+        integer resyncs [0:NL-1];
+        reg [NP-1:0] parted;
+        reg [NL-1:0] reported;
+        reg [31:0] data;
+        begin
+            errors_before = errors;
+            tx_ppm = 62.0;
+            pairs_unchecked = 1'b1;
+            for (j = 0; j < NL; j = j + 1) begin
+                resyncs[j] = cm_resyncs[j];
+                reg_write(j, EVENTS, 32'h7F);
+            end
+
+            // a broadcast and single writes of the targets that the slices hold
+            for (p = 0; p < NP; p = p + 1) begin
+                sets[p] = steady_sets[p];
+                moved[p] = steady_moved[p];
+            end
+            reg_write(T_ALL, EB_TARGET, 32);
+            follow_pairs(2000);
+            for (p = 0; p < NP; p = p + 1) begin
+                reg_write(2 * p, EB_TARGET, 32);
+            end
+            follow_pairs(2000);
+            for (p = 0; p < NP; p = p + 1) begin
+                $display("pair %0d: %0d ordered sets adjusted alike across the writes of 32, %0d of them non-zero",
+                         p, steady_sets[p] - sets[p], steady_moved[p] - moved[p]);
+                if (steady_sets[p] - sets[p] < 24) begin
+                    $display("ERROR pair %0d: only %0d ordered sets followed across the writes", p, steady_sets[p] - sets[p]);
+                    note_error;
+                end
+            end
+            for (j = 0; j < NL; j = j + 1) begin
+                if (cm_resyncs[j] != resyncs[j]) begin
+                    $display("ERROR lane %0d: output resynchronised %0d times after the writes of 32", j, cm_resyncs[j] - resyncs[j]);
+                    note_error;
+                end
+            end
+            check_kept_run;
+            part_end(same_part, errors_before);
+
+            // 41 to the first slice of every pair, then to its partner once the pair has parted
+            errors_before = errors;
+            for (j = 0; j < NL; j = j + 1) begin
+                target[j] = 32;
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                reg_write(2 * p, EB_TARGET, 41);
+                target[2 * p] = 41;
+                first[p] = sc_next[p] + 1;
+            end
+            parted = 0;
+            reported = 0;
+            start = tx_edges;
+            done = 0;
+            while (tx_edges < start + 5000 && !done) begin
+                cycles(32);
+                for (p = 0; p < NP; p = p + 1) begin
+                    c = parted[p] ? -1 : first_set(p, first[p]);
+                    if (c >= 0) begin
+                        parted[p] = 1'b1;
+                        reg_write(2 * p + 1, EB_TARGET, 41);
+                        target[2 * p + 1] = 41;
+                        a = adj_of(2 * p, c);
+                        b = adj_of(2 * p + 1, c);
+                        $display("pair %0d: first ordered set after the write (received codeword %0d) adjusted by %0d on lane %0d and by %0d on lane %0d",
+                                 p, c, a, 2 * p, b, 2 * p + 1);
+                        if (a == b || ad_kind[2 * p * CR + c % CR] != A_OS || ad_kind[(2 * p + 1) * CR + c % CR] != A_OS) begin
+                            $display("ERROR pair %0d: still joined at its first ordered set after slice %0d was written 41", p, 2 * p);
+                            note_error;
+                        end
+                        steady_next[p] = sc_next[p] + 1;
+                        steady_sets[p] = 0;
+                        steady_apart[p] = 0;
+                        steady_joined[p] = -1;
+                        steady_moved[p] = 0;
+                    end else if (parted[p]) begin
+                        follow_pair(p);
+                    end
+                end
+
+                // within 2 x band + 10 words of the target, the written one from its write
+                for (j = 0; j < NL; j = j + 1) begin
+                    reg_read(j, STATUS, data);
+                    if (!reported[j] && (data[2:0] != 3'b110 || data[14:8] + 12 < target[j] || data[14:8] > target[j] + 12)) begin
+                        $display("ERROR %0t lane %0d: STATUS %h, occupancy %0d words against its target of %0d",
+                                 $time, j, data, data[14:8], target[j]);
+                        note_error;
+                        reported[j] = 1'b1;
+                    end
+                end
+
+                done = 1;
+                for (p = 0; p < NP; p = p + 1) begin
+                    if (!parted[p] || !rejoined(p)) begin
+                        done = 0;
+                    end
+                end
+            end
+            for (p = 0; p < NP; p = p + 1) begin
+                $display("pair %0d after the second write: %0d ordered sets on both lanes, %0d adjusted apart before joining at set %0d, %0d alike since, %0d of them non-zero",
+                         p, steady_sets[p], steady_apart[p], steady_joined[p],
+                         (steady_joined[p] < 0) ? 0 : steady_sets[p] - steady_joined[p] + 1, steady_moved[p]);
+                if (!parted[p]) begin
+                    $display("ERROR pair %0d: no ordered set adjusted on both lanes after its first slice was written 41", p);
+                    note_error;
+                end else if (!rejoined(p)) begin
+                    $display("ERROR pair %0d: not joined again for 8 ordered sets after both targets were written 41", p);
+                    note_error;
+                end
+            end
+            for (j = 0; j < NL; j = j + 1) begin
+                if (cm_resyncs[j] != resyncs[j]) begin
+                    $display("ERROR lane %0d: output resynchronised %0d times after the writes of 41", j, cm_resyncs[j] - resyncs[j]);
+                    note_error;
+                end
+            end
+            check_kept_run;
+            tx_ppm = 0.0;
+            pairs_unchecked = 1'b0;
+            part_end(new_part, errors_before);
+        end
+    endtask
+
     task run_pair_skew;
         integer j;
         begin
@@ -3126,6 +3325,7 @@ module rtmr_top_tb;
             report_lanes;
 
             steady_pairs("joined pairs with nothing written", 32'h15151414, 32'h06060606, 32'h0A041C14, 8000);
+            steady_writes("joined pairs written their own targets", "joined pairs given new targets one slice at a time");
         end
     endtask
 
