@@ -402,9 +402,20 @@ def decide(err, band=1, enable=True):
     return 0
 
 
+def join_limit(band):
+    return 2 * band + 3
+
+
 def pair_joins(err0, err1, band=1):
-    """An unpaired join completes only with the two lanes' errors within 2 x band + 6 words."""
-    return abs(err0 - err1) <= 2 * band + 6
+    """An unpaired join completes only with the two lanes' errors within 2 x band + 3 words."""
+    return abs(err0 - err1) <= join_limit(band)
+
+
+def pair_holds(level_difference, target0, target1, band=1):
+    """A joined pair stays joined at a decision while the level difference stored at its join
+    (err0 - err1 + target0 - target1 of the completing cycle), less the present target0 - target1,
+    is within 2 x band + 3 words. Fresh samples of the errors are not compared."""
+    return abs(level_difference - (target0 - target1)) <= join_limit(band)
 
 
 def start_level(target):
@@ -689,8 +700,18 @@ def self_test():
     check("decisions", [decide(e) for e in (-9, -5, -2, -1, 0, 1, 2, 5, 9)]
           == [4, 4, 1, 0, 0, 0, -1, -4, -4])
     check("decisions at band 3", [decide(e, 3) for e in (-9, -4, -3, 3, 4, 8)] == [4, 1, 0, 0, -1, -4])
-    check("join within 2 x band + 6", pair_joins(5, -3, 1) and pair_joins(-3, 5, 1) and not pair_joins(6, -3, 1)
-          and pair_joins(6, -6, 3) and not pair_joins(7, -6, 3) and pair_joins(3, -3, 0) and not pair_joins(4, -3, 0))
+    check("join within 2 x band + 3", pair_joins(3, -2, 1) and pair_joins(-2, 3, 1) and not pair_joins(4, -2, 1)
+          and not pair_joins(-2, 4, 1) and pair_joins(5, -4, 3) and not pair_joins(6, -4, 3)
+          and pair_joins(2, -1, 0) and not pair_joins(3, -1, 0))
+    check("joined pair held to its level difference",
+          [pair_holds(d, t0, t1, b) for d, t0, t1, b in
+           ((-4, 32, 32, 1), (5, 32, 32, 1), (-5, 32, 32, 1), (6, 32, 32, 1), (5, 32, 32, 0), (3, 32, 32, 0))]
+          == [True, True, True, False, False, True])
+    check("target writes against the stored difference",
+          [pair_holds(d, t0, t1, b) for d, t0, t1, b in
+           ((-4, 41, 32, 1), (4, 41, 32, 1), (3, 41, 32, 1), (14, 41, 32, 1), (15, 41, 32, 1),
+            (-4, 32, 41, 1), (-3, 32, 41, 1), (-4, 41, 41, 1), (-7, 25, 41, 3), (-6, 25, 41, 3), (0, 25, 41, 3))]
+          == [False, True, False, True, False, True, False, True, True, False, False])
 
     # register holds and the start level
     check("EB_TARGET holds 25 to 41", [eb_target_held(d) for d in (0, 16, 24, 25, 32, 41, 42, 48, 63, 0x41, 0xFFFFFF9E)]
