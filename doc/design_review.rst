@@ -614,3 +614,96 @@ leaves open.
        release.
      - run ``resets``, which fails on the mutant with ``STATUS 0x00000009 in
        access cycle 3``
+
+Release 1.6's change of the arbiter rules was reviewed against the
+requirements and the specification alone, in its first form, which held a
+joined pair to fresh samples of its errors at its first decision after a
+target or band write. The review worked the clock tolerance and spread of a
+pair, restarts, PHY resets and poisoned codewords of one lane, unpaired
+events, joins after an end, a window or offer open at a write, broadcasts,
+band and target writes in one cycle, writes during FILL and the cycle
+counts of the cycle table and the register path. It found the rows below,
+and the rules took their present form.
+
+.. list-table:: Review of the release 1.6 arbiter rules
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A sample lies up to 3 words off its lane's level, so lanes joined
+       with samples J = 2b + 6 apart can rest with levels 2b + 9 apart. At
+       band 3 with both targets 41 and the pair's mean settled at +7, lane 0
+       then peaks 18 words over its target (59 words). After the target
+       write of the ``rx_reset`` case, a pair that passed the check at 12
+       words with levels 15 apart takes its partner down to 8 words.
+     - serious
+     - Joins take J = 2b + 3 on the samples, so a joined pair's levels lie
+       within 2b + 6 and each lane within b + 3 of the mean (section
+       Operating range).
+     - runs ``pair_skew`` (pairs joined with nothing written) and
+       ``rx_reset`` (target write in joined pairs)
+   * - V2
+     - A write that leaves the targets' difference as it was (a broadcast
+       of the value both slices hold, or a slice rewritten with its own
+       value) armed the check, and the ripple of the next samples could
+       then end a pair that joined at the edge.
+     - serious
+     - At the join the arbiter stores the lanes' level difference, and a
+       joined pair is held to it less the difference of its copy of the two
+       targets. No sample is compared after the join.
+     - run ``pair_skew``
+   * - V3
+     - Both slices of a joined pair are given target 41 by two single
+       writes. A decision between them sees the first alone, ends the pair,
+       and the lanes adjust solo for an ordered set or more.
+     - minor
+     - None to the design. The interface gives the outcome and that a
+       broadcast write changes both targets in one cycle.
+     - run ``pair_skew``
+   * - V4
+     - The interface said a new target applies to ``comp_err`` from the
+       next cycle, and its test row, from the second cycle after the access
+       cycle.
+     - minor
+     - Reworded: ``comp_err`` shows it at the slice pins in the second cycle
+       after the access cycle.
+     - none needed
+   * - V5
+     - The cycle from which a write counted was given at the slice pins,
+       while windows and joins are timed at the arbiter's input register.
+     - minor
+     - The rule now gives the cycle in which the arbiter's copy of a
+       target changes, at its input register (the write's access cycle
+       + 3).
+     - none. A simulation of the ``registers`` run compared the copy with
+       each slice's target two cycles earlier (0 mismatches over 65
+       changes), but no kept test covers it.
+   * - V6
+     - The cycle and the band with which a band change was judged were not
+       stated.
+     - minor
+     - No band change is watched. The pair's distance is compared with J of
+       the arbiter's band in the deciding cycle.
+     - none. In run ``registers`` a band of 0 ends pair 1, which the run
+       joins again before its next case, but no check judges the end.
+   * - V7
+     - What follows a pair's end at an OS request was open: the request
+       could complete a join in that cycle, and a poison request of that
+       cycle had no stated outcome.
+     - minor
+     - The requests are decided solo as for lanes out of their pair. They
+       open a join window but complete none in that cycle, and a poison
+       request gets apply = 0 at once.
+     - none
+   * - V8
+     - The interface said a joined pair ends without an event only after a
+       write, leaving out unpaired events and a lane leaving RUN, and the
+       test plan's "rest" named no quantity.
+     - minor
+     - Both reworded. The rest is the mean occupancy over one spread period.
+     - none needed

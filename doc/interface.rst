@@ -866,13 +866,23 @@ whose requests come in known cycles.
      - A broadcast restart drops every bit of ``stat_lane_up`` in the same
        cycle. Broadcast ``EB_TARGET`` and ``CTRL`` writes, also during a
        receive reset.
+   * - ``EB_TARGET`` writes to both slices of a joined pair, one after the
+       other
+     - top ``pair_skew``
+     - Four pairs joined at target 32 and band 1. Slice 2p is written 41,
+       and slice 2p+1 once the pair has adjusted an ordered set apart. The
+       pair joins again and adjusts alike, with ``UNPAIRED_p`` 0, no event
+       and every lane within 12 words of its own target. A broadcast of 32
+       and a write of slice 2p's own target 32 end no pair.
    * - ``EB_TARGET`` write to one slice of a joined pair
      - top ``rx_reset``
      - Targets 41 and 25, band 3, spread recovered clocks, and the mirror
        with targets 25 and 41 and spread ``tx_clk``. The first slice is
        written its partner's target 8,000 cycles after bring-up. The
        partner keeps RUN within 16 words of its target, with every byte
-       delivered and ``EVENTS`` clear, and rests within 13 words of it.
+       delivered and ``EVENTS`` clear, and its mean occupancy over one
+       spread period lies within 13 words of it. Each pair is compared from
+       its join up to the write.
    * - Any access to a slice whose receive side is in reset
      - slice ``resets``, top ``rx_reset``
      - ``STATUS`` reads, ``CTRL`` writes and reads, and a ``correct_en``

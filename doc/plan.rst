@@ -1749,8 +1749,17 @@ every later revision keeps it.
        byte offset.
      - R3, R4
    * - pair_skew
-     - One lane locking late, and lanes skewed inside the window.
-     - R1, S3
+     - One lane locking late, and lanes skewed inside the window. Four
+       pairs at register reset values, each second lane entering RUN a
+       codeword after the first and about 20 words fuller, must adjust every
+       ordered set alike from their join over 8,000 cycles with nothing
+       written, with ``UNPAIRED_p`` 0 and no event. The same pairs then stay
+       alike across a broadcast of the target that every slice holds and a
+       write of slice 2p's own target. Given target 41 one slice at a time,
+       each pair must adjust its first ordered set after the first write
+       apart, join again after the second and adjust alike, every lane
+       within 2b + 10 words of its own target.
+     - R1, S3, V1, V2, V3
    * - poison
      - An uncorrectable codeword carrying the ordered set on one lane. An
        uncorrectable codeword without an ordered set on one lane, checking
@@ -1768,7 +1777,9 @@ every later revision keeps it.
        RUN. A write of ``EB_TARGET`` from 41 to 25, and from 25 to 41, to one
        slice of each joined pair under 5,000 ppm of spread on the recovered
        clocks or on ``tx_clk``, after which the partner must keep RUN within
-       2b + 10 words of its own target and rest within 2b + 7 of it.
+       2b + 10 words of its own target, and its mean occupancy over one
+       spread period must lie within 2b + 7 of it. Each pair is compared
+       from its join up to the write.
      - R5, R6, S2
    * - reset
      - ``rst_n`` in mid-traffic during a write packet, and a packet presented
@@ -1784,7 +1795,7 @@ every later revision keeps it.
    * - registers
      - Packets and error responses, broadcasts, and every case where requests
        meet. Requests of both lanes in one cycle with errors 10 words apart
-       must stay solo, and 4 words apart must join the pair.
+       must stay solo, and 2 words apart at band 0 must join the pair.
      - R8
    * - buffer_limits
      - Overflow and underflow restarts.
