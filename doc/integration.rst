@@ -112,10 +112,10 @@ chains on the south edge.
 
 The scan flip-flops have only an inverted output, so a chain inverts at every
 stage. The chain order is written to ``build/rtmr_top/scan_chains.txt`` and
-``build/rtmr_slice/scan_chains.txt`` by the flow. In release 1.5 (run
-route-30, ``make check-scan``, which shifts every chain in simulation) chains
-0 to 7 hold 1,082 flip-flops each, and chains 8 to 11 hold 3,908, 4,013,
-3,897 and 3,799; a slice's transmit chain holds 1,842.
+``build/rtmr_slice/scan_chains.txt`` by the flow. In release 1.6 (run
+route-34, ``make check-scan``, which shifts every chain in simulation) chains
+0 to 7 hold 1,082 flip-flops each, and chains 8 to 11 hold 3,891, 4,066,
+3,984 and 3,852; a slice's transmit chain holds 1,842.
 
 Port budgets
 ============
@@ -147,7 +147,7 @@ Inside the block, one set of slice port budgets serves all eight placed
 contexts. The table gives each slice port with its budget, the clock it is
 timed against, and the worst slack over the eight slices from flat timing
 (``make check-flat``, both netlists with the extracted parasitics of each
-slice, run route-30). It is written by the generator named in its first
+slice, run route-34). It is written by the generator named in its first
 line. Flat timing passes in both modes at SS and FF.
 
 .. include:: slice_budgets.rst
@@ -184,15 +184,15 @@ the top's M6 and M7 straps is not counted at either level.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, run route-30)
+   * - Figure (sign-off, run route-34)
      - Slice
      - Top
    * - Power, at the typical corner with the workload's activity
      - 13.54 mW (5.61 mW of it in the register files)
-     - 111.7 mW with the eight slices
+     - 112.0 mW with the eight slices
    * - Static IR drop, VDD
      - 0.58%
-     - 0.97%
+     - 0.89%
    * - Static IR drop, VSS
      - 0.55%
      - 1.25%
@@ -306,7 +306,7 @@ Metal-only changes
 ==================
 
 A change in the metal layers alone is made on the routed slice of release
-1.5 in these steps.
+1.6, which is release 1.5's, in these steps.
 
 #. Specify the change in the specification and the interface, and write
    the RTL, reference model and testbench changes. The release's own

@@ -108,6 +108,13 @@ flow of their day; their sources are named by commit.
    route-29, 8a3ac90, top, "ECO, extracted", "7,934", 982, "61,307", "61,416", +52.6, 0, +6.1, 0, 0 after the repair stage
    route-30, 91cb56d, slice revision 4, "ECO, extracted", "21,056", "3,088", "6,232", "6,336", +28.7, 0, +8.1, 0, "0 after the repair stage; DEF as route-29"
    route-30, 91cb56d, top, "ECO, extracted", "7,934", 982, "61,307", "61,416", +52.6, 0, +6.1, 0, "0 after the repair stage; DEF as route-29"
+   route-31, 16ba9e5, top, "ECO, extracted", not kept, not kept, "61,307", "61,416", +35.0, 0, +10.1, 0, "0 after the repair stage; 6 slew violations left"
+   route-32, 6235b8a, top, global route, not kept, not kept, "61,307", "61,416", +11.4, 0, +10.0, 0, not run
+   route-32, 6235b8a, top, "ECO, extracted", "9,603", "1,222", "61,307", "61,416", +21.6, 0, +8.5, 0, 0 after the repair stage
+   route-33, 315cfcf, top, global route, "9,587", "1,226", "61,307", "61,416", +10.4, 0, +10.0, 0, not run
+   route-33, 315cfcf, top, "ECO, extracted", "9,609", "1,228", "61,307", "61,416", +22.3, 0, +9.4, 0, 0 after the repair stage
+   route-34, 3af7466, slice revision 4, "ECO, extracted", "21,056", "3,088", "6,232", "6,336", +28.7, 0, +8.1, 0, "0 after the repair stage; DEF as route-30"
+   route-34, 3af7466, top, "ECO, extracted", "9,609", "1,228", "61,307", "61,416", +22.3, 0, +9.4, 0, "0 after the repair stage; DEF as route-33"
 
 Runs route-2 and route-3 share the floorplan of commit 1c5f720. Route-3's
 first detailed route (d36c0f6) kept the double-spaced clock roots and was
@@ -186,9 +193,16 @@ stage failed; route-29 is the same clone at the next commit, and route-30,
 the release run, a clean clone with an empty build folder, whose routed
 DEFs of both levels equal route-29's byte for byte.
 
+Route-31 to route-34 lay out release 1.6 (*Release 1.6, runs route-31 to
+route-34*). Route-31 to route-33 lay out the top alone in a working build
+that held a copy of route-30's databases, one run for each form of the
+arbiters; route-34, the release run, is a clean clone with an empty build
+folder, whose slice DEF equals route-30's and top DEF route-33's byte for
+byte.
+
 ``signoff.csv`` holds the main figures of the sign-off runs and is written by
 ``signoff run --record``; its ``record`` check compares later runs with it.
-Both levels' rows come from route-30, each recorded by a second sign-off
+Both levels' rows come from route-34, each recorded by a second sign-off
 run on its databases. The rows of revision 2's configurations were taken
 out of the file by hand with those configurations; they stay at commit
 2984e28.
