@@ -260,3 +260,20 @@ build folder and HOME: ``make signoff THREADS=8`` ran from 20:28 to 22:02
    * - probe views-1
      - passed, largest arc move 0.00 ps, the top's hold at FF +9.4 ps with
        the probe's views
+
+Both levels' sign-off ran again at commit 44fcc87, which adds the
+testbench's last two parts and the reference model's change, on route-34's
+databases with ``--record``: slice SIGNOFF PASS (28 checks, ``record`` not
+applicable while recording), top SIGNOFF OPEN (28 passed, ``sdc`` open on
+its tool rows). A first top run with ``--record`` ran beside the slice's,
+read the slice's sign-off folder while that run had emptied it, and failed
+``levels`` (``no run of its own has judged this GDS``) with 3.7 mW of power,
+the top's alone. It was run again once the slice's had ended, and that
+run's figures stand in ``signoff.csv``. ``make check-faults THREADS=4`` at
+44fcc87 in the same clone (5 min 28 s): each of the nine checks failed on
+its bad input, as it must. ``.ci/run`` on a fresh clone of commit bd2d6ce
+with an empty HOME: 8 of 8 steps in 10 min 28 s.
+
+Not run: ``make model`` (its models leave out the error conditions that the
+change concerns), and the issue's second case of spread ``tx_clk`` with
+targets 41 and band 3, which the bench does not hold.

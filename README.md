@@ -163,9 +163,9 @@ power and are estimates.
 `make ci` runs its steps in three streams side by side: the function
 checks of the slice (with the reference model's self-test) and of the top,
 and the slice's flow through global placement with the early checks. It
-passed 8 of 8 steps, `lock` included, on a fresh clone of commit d4096ba
-beside the locked limits with an empty HOME in 10 min 45 s (`.ci/run`,
-`real 10m44.902s`).
+passed 8 of 8 steps, `lock` included, on a fresh clone of commit bd2d6ce
+beside the locked limits with an empty HOME in 10 min 28 s (`.ci/run`,
+`real 10m28.402s`).
 
 ## Use
 
