@@ -2931,7 +2931,6 @@ module rtmr_top_tb;
         integer j;
         integer bits;
         integer words;
-        integer start;
         integer resyncs [0:NL-1];
         begin
             errors_before = errors;
@@ -3009,13 +3008,7 @@ module rtmr_top_tb;
             for (j = 0; j < NL; j = j + 1) begin
                 resyncs[j] = cm_resyncs[j];
             end
-            start = tx_edges;
-            while (tx_edges < start + hold) begin
-                cycles(256);
-                for (p = 0; p < NP; p = p + 1) begin
-                    follow_pair(p);
-                end
-            end
+            follow_pairs(hold);
 
             // A pair whose lanes entered RUN together would join at once and show nothing of the
             // case, so every pair must first have adjusted several ordered sets apart.
